@@ -1,0 +1,434 @@
+Thunderbird-FGM slot packer specification
+==========================================
+
+The Thunderbird-FGM slot packer takes up to 512 client tributaries, each below
+1 Gb/s, from a 512-bit client bus and packs them byte by byte into the 512-bit
+line bus of the 400G uplink framer. The line carries multiframes of 256 words
+of 64 bytes, grouped into 64 cells of four words. A slot map, read once per line
+word, names the tributary and byte count that each of the 16 FIFO banks sends
+in that word, and sets every switch of a 128-lane byte-wide Benes network that
+puts those bytes in their line positions. The block is one flat level,
+``fgm_packer``, built on ASAP7 with RVT and LVT cells only, with a core clock of
+1.15 GHz (870 ps).
+
+Ports, registers and the outcome of requests that meet on one resource are in
+the interface description (see *Thunderbird-FGM interface*). This document
+gives the function, the sizes and the implementation plan.
+
+Sizes
+-----
+
+``NUM_BANKS`` is the size parameter. It is set once, in ``fgm_packer``, to 16,
+and every other size follows from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value at 16 banks
+     - derivation
+   * - tributaries
+     - 512
+     - fixed by the product
+   * - tributaries per bank
+     - 32
+     - 512 / 16
+   * - FIFO per tributary
+     - 32 bytes, 4 SRAM words of 8 bytes
+     - 128 words / 32 tributaries
+   * - bank SRAM
+     - 16 x fakeregfile_128x64 (1R1W)
+     - one per bank
+   * - network lanes
+     - 128
+     - 8 byte lanes per bank
+   * - network stages
+     - 13
+     - 2 log2(128) - 1
+   * - switches
+     - 832
+     - 13 x 64
+   * - map entry
+     - 1,024 bits
+     - 16 x 12 bank bits + 832 settings
+   * - map SRAM
+     - 8 x fakeram7_256x256 (1RW)
+     - two copies of four 256-bit slices
+
+Tributary ``t`` lives in bank ``t mod 16`` at index ``t div 16``. Its FIFO is
+SRAM words ``4*index`` to ``4*index+3``. Byte ``k`` of its stream is stored in
+byte lane ``k mod 8`` of FIFO word ``(k div 8) mod 4``, with byte lane ``j`` at
+bits ``8j+7:8j`` of the SRAM word.
+
+At 8 banks each bank would have to serve 64 tributaries from 256 reads per
+multiframe. Each tributary needs at least two preload reads per multiframe
+under the run-length limit below, so 128 of the 256 reads would be preloads
+and the line could carry only about half its payload. The design is therefore
+built and signed off at 16 banks.
+
+Line format
+-----------
+
+A multiframe is 256 line words, numbered 0 to 255 in the order of transfer. A
+cell is four consecutive words, so word ``w`` lies in cell ``w div 4``. Line
+byte ``n`` is ``line_data[8n+7:8n]``.
+
+Bytes 0 to 7 of the first word of every cell (``w mod 4 = 0``) are the cell
+overhead, written by the output stage over whatever the network delivers
+there.
+
+.. list-table:: Cell overhead
+   :header-rows: 1
+
+   * - byte
+     - contents
+   * - 0
+     - bits 5:0 cell number ``c = w div 4``; bit 6 multiframe start (``c = 0``);
+       bit 7 map copy used for this word (0 copy A, 1 copy B)
+   * - 1
+     - justification bits of banks 0 to 7 (bit ``b`` for bank ``b``) for
+       index ``c mod 32``
+   * - 2
+     - justification bits of banks 8 to 15 (bit ``b - 8``) for index
+       ``c mod 32``
+   * - 3
+     - multiframe number, modulo 256
+   * - 4 to 6
+     - 0x00
+   * - 7
+     - check byte, the XOR of bytes 0 to 6
+
+A justification bit of 1 means that the justification byte of tributary
+``16 * index + bank`` carries data in the next multiframe, and 0 means that it
+carries stuff. Each index is therefore signalled in cells ``c`` and ``c + 32``
+of the multiframe before the one in which it applies. After a core reset, or
+while the packer is disabled, every decision is stuff, so the first multiframe
+after enabling uses stuff for every justification byte.
+
+The payload of a multiframe is 256 x 64 - 64 x 8 = 15,872 bytes. A byte
+position that appears once per multiframe carries 8 bits per multiframe; with
+the framer taking about 70% of the 1.15 GHz cycles, a multiframe lasts about
+318 ns and one byte position carries about 25 Mb/s.
+
+Slot map
+--------
+
+A map entry describes one line word. It has 1,024 bits in four 256-bit slices,
+and each slice is one fakeram7_256x256 word at the entry's address.
+
+.. list-table:: Map entry
+   :header-rows: 1
+
+   * - slice
+     - bits
+     - contents
+   * - 0
+     - ``12b+11 : 12b`` for ``b`` = 0 to 15
+     - bank field of bank ``b``
+   * - 0
+     - 255:192
+     - settings of network stage 0 (bit ``192 + j`` for switch ``j``)
+   * - 1
+     - ``64(s-1)+63 : 64(s-1)``
+     - settings of stage ``s`` = 1 to 4
+   * - 2
+     - ``64(s-5)+63 : 64(s-5)``
+     - settings of stage ``s`` = 5 to 8
+   * - 3
+     - ``64(s-9)+63 : 64(s-9)``
+     - settings of stage ``s`` = 9 to 12
+
+.. list-table:: Bank field
+   :header-rows: 1
+
+   * - bits
+     - name
+     - meaning
+   * - 4:0
+     - index
+     - tributary index in the bank (tributary ``16 * index + b``)
+   * - 8:5
+     - count
+     - bytes sent in this word, 0 to 8
+   * - 9
+     - preload
+     - load the read window of tributary ``index`` (count must be 0)
+   * - 10
+     - justification
+     - the slot's last byte is the tributary's justification byte
+   * - 11
+     - reserved
+     - written 0, ignored
+
+A field with count 0 and preload 0 is idle. A field with count 1 to 8 and
+preload 0 is a data slot. The bytes of a data slot leave bank ``b`` on network
+inputs ``8b`` to ``8b + count - 1``, in stream order. Every other network input
+carries 0x00 in that word.
+
+Benes network
+-------------
+
+The network has 128 lanes and 13 stages of 64 switches. Let ``x[s]`` be the
+lane vector that enters stage ``s``, with ``x[0]`` the bank lanes. Stage ``s``
+pairs lanes ``2j`` and ``2j+1`` in switch ``j``, and exchanges them where the
+switch's setting bit is 1. Between stages the lanes are rewired inside blocks
+of ``m`` lanes (local position ``p`` counted from the block's first lane):
+
+* after stages 0 to 5, ``m = 128 >> s``, and local lane ``2j`` goes to local
+  ``j`` and local lane ``2j+1`` to local ``m/2 + j`` (an unshuffle);
+* after stages 6 to 11, ``m = 128 >> (11 - s)``, and local lane ``j`` goes to
+  local ``2j`` and local lane ``m/2 + j`` to local ``2j+1`` (a shuffle).
+
+The outputs of stage 12 are the network outputs. Outputs 0 to 63 are line
+bytes 0 to 63, and outputs 64 to 127 are not used. Every permutation of the
+128 lanes can be set. The map compiler sets the switches by the looping
+algorithm.
+
+Gather rule
+-----------
+
+A bank SRAM gives one 8-byte word per cycle, and a slot of up to 8 bytes at
+any byte offset can span two words. Each bank therefore holds a read window of
+two words of one tributary, the *window tributary*: the word that holds the
+read pointer ``rp`` (kept in a 64-bit window register) and the next word, read
+in the slot's own cycle.
+
+.. list-table:: Slot actions in bank ``b``
+   :header-rows: 1
+
+   * - slot
+     - condition
+     - SRAM word read
+     - result
+   * - preload
+     - always
+     - ``rp div 8`` of ``index``
+     - window tributary set to ``index``, window register loaded
+   * - data
+     - window tributary is ``index``, and the FIFO holds at least ``need``
+       bytes
+     - ``(rp div 8) + 1``
+     - ``count`` bytes sent from the window at offset ``rp mod 8``; ``rp``
+       advances by ``need``; the window register takes the new word if the
+       pointer crossed into it
+   * - data
+     - window tributary is not ``index``
+     - ``rp div 8`` of the window tributary
+     - stuff sent, map-rule alarm, no pointer change
+   * - data
+     - FIFO holds fewer than ``need`` bytes
+     - ``rp div 8``
+     - stuff sent, underflow alarm, no pointer change
+   * - idle
+     - always
+     - ``rp div 8`` of the window tributary
+     - nothing sent
+
+``need`` is ``count``, less one when the justification bit is set and the
+tributary's decision for this multiframe is stuff. A slot that consumes no
+data reloads the window register from the SRAM, with forwarding. This keeps
+the window register equal to the FIFO's contents after an empty FIFO has been
+written. When the ingress writes the word that the bank reads in the same
+cycle, the bank forwards the write data, because the SRAM returns the old
+contents.
+
+A preload with a count other than 0 raises the map-rule alarm and acts as a
+preload. A data slot with a count above 8, or a justification bit with count
+0, raises the map-rule alarm and sends stuff. Stuff is 0x00 on every lane of
+the slot.
+
+The map compiler must keep the rule: the first data slot of a run of one
+tributary in one bank follows a preload of that tributary in an earlier word of
+that bank, with only idle words of that bank between them. Across a map
+switch, word 0 of the new map in every bank is idle, a preload, or a data slot
+of the tributary that word 255 of the active map leaves in the window.
+
+FIFO fill budget
+~~~~~~~~~~~~~~~~
+
+The ingress writes whole 8-byte words, so a FIFO accepts a word only while it
+holds at most 24 bytes. The fill level is ``8 * wp - rp`` modulo 64, with
+``wp`` the write pointer in words. With a tributary of ``r`` bytes per
+multiframe served in runs of at most 16 bytes spread over the multiframe, the
+fill swings by at most 16 bytes between runs, plus 7 bytes of write
+granularity, plus one byte of justification. The justification engine holds
+the mean near 16 bytes, so the fill stays within 0 to 32 bytes if the client
+delivers no more than one 8-byte word early or late. The map compiler
+therefore limits each run to 16 bytes (two full data slots).
+
+Justification
+-------------
+
+Each tributary has exactly one justification slot per multiframe. Its engine
+compares the tributary's fill level with 16 bytes: at 16 bytes or more the
+justification byte of the next multiframe carries data, otherwise stuff. A
+tributary of ``N`` allocated bytes per multiframe therefore carries ``N`` or
+``N - 1`` bytes, and tracks any client rate between the two. The map compiler
+gives a tributary of nominal rate ``r`` bytes per multiframe ``N = ceil(r + 0.5)``
+bytes, so that a client offset of plus or minus 100 ppm stays inside the
+range.
+
+Bank ``b`` evaluates index ``c`` when the first word of cell ``c``
+(``c`` = 0 to 31) passes its pointer stage, and keeps the result for the next
+multiframe. The decisions take effect together when word 0 of the next
+multiframe reaches the pointer stage.
+
+Pipeline
+--------
+
+Cycles count from the cycle in which a word's address is applied to map
+slice 0 (cycle 0; the macro latches the address on the edge that ends it). A
+stall holds every stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 0
+     - word counter addresses slice 0 of both copies
+   * - 1
+     - slice 0 read, copy select, map register beside the slice 0 macros
+   * - 2
+     - bank fields carried to each bank and registered there; stage 0
+       settings delayed
+   * - 3
+     - pointer lookup, fill check and pointer update; bank SRAM read address;
+       slice 1 address
+   * - 4
+     - bank SRAM read, forwarding, window select, aligned register; slice 2
+       address; slice 1 settings register
+   * - 5
+     - network stages 0 to 4, section register; slice 3 address; slice 2
+       settings register
+   * - 6
+     - network stages 5 to 8, section register; slice 3 settings register
+   * - 7
+     - network stages 9 to 12, section register
+   * - 8
+     - overhead insertion, output register
+
+Slices 1, 2 and 3 are addressed 3, 4 and 5 advancing cycles after slice 0, so
+each setting reaches its section through one settings register beside the
+macros. Only the stage 0 settings travel through flops (cycles 2 to 4).
+
+The latency ``L`` is 9: a word whose slice 0 address is applied in cycle 0 is
+on ``line_data`` in cycle 9 when nothing stalls. With stalls, exactly ``L``
+advancing cycles separate the two.
+
+Flow control
+------------
+
+The framer pulls words with ``line_ready``, on average in about 70% of cycles.
+The output stage holds two words, an output register that drives the line
+ports and a skid register. ``line_ready`` is used in the cycle it arrives: the
+output register takes the next word on every edge at which it is empty or its
+word is transferred. All other stages advance together on the registered
+advance enable, which is high when at most one of the two output-stage words
+will be occupied after the current edge. A word that the pipeline delivers can
+therefore always be stored, and the pipeline fills while the framer waits for
+``line_valid``. With ``line_ready`` held high the block gives one word per
+cycle.
+
+Every SRAM keeps its chip enable (or read enable) high and takes its address
+through a multiplexer: the new address on an advancing edge, and otherwise a
+register that holds the last address applied on an advancing edge. A stalled
+SRAM therefore reads the same word again, and the bank's write forwarding is
+applied on every edge.
+
+The ingress never stalls. A word for a full FIFO is dropped and counted. A
+beat with two or more words for one bank is a protocol error, and all of those
+words are dropped. ``client_ready`` is low while the core is in reset or the
+packer is disabled.
+
+Map switch
+----------
+
+APB writes go only to the standby copy. The active copy is switched at a
+multiframe boundary by a switch command that names the target multiframe
+``T``.
+
+* A switch command is accepted when ``(T - M) mod 256`` is 2 or more, or when
+  it is 1 and slice 0 has not yet read word ``256 - L`` = 247 of the current
+  multiframe ``M``. Otherwise it ends with ``apb_slverr``.
+* The switch is decided once, when slice 0 reads word 247 of multiframe
+  ``T - 1``. That read sets a flag that travels with word 247 to the output,
+  where ``line_map_switch`` is asserted with its transfer. Word 0 of multiframe
+  ``T``, the first word under the new map, is transferred exactly ``L`` = 9
+  transfers later.
+* The same decision makes each slice change copy at its own read of word 0 of
+  multiframe ``T``, so every bit of that word comes from the new copy.
+* While the packer is disabled, a switch command exchanges the copies at once
+  and ``T`` is ignored. Software selects a complete map this way before it
+  enables the packer, because after a reset copy A is active and its contents
+  are unknown at power-up.
+
+Map-busy is set from an accepted command until all four slices have finished
+with it. Map writes and further commands then end with ``apb_slverr``.
+
+Clear writes zeros to every entry of the standby copy, 256 cycles. Copy
+writes each entry of the active copy to the standby copy as slice ``k`` of the
+active copy is read for the line, over the next 256 advancing reads of each
+slice. Copy is refused with ``apb_slverr`` while the packer is disabled,
+because the active copy is then not read.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - core
+     - ``clk``
+     - 870 ps
+     - everything but the APB slave
+   * - APB
+     - ``pclk``
+     - 10 ns
+     - the APB slave and its half of the crossing
+
+The clocks are asynchronous. The only crossings are the APB request and
+acknowledge (toggles through two-flop synchronizers, with address, data and
+response held stable while a toggle crosses), the alarm interrupt into
+``pclk``, and each reset into the other domain.
+
+Every flop has a synchronous reset or none, because the ASAP7 scan flops have
+no asynchronous reset. ``rst_n`` and ``presetn`` pass through two-flop
+synchronizers, so both edges of each internal reset are synchronous and no
+flop sees a reset edge inside its setup window. In the core, the synchronized
+reset first clears ``client_ready`` and blocks the start of a map write, and
+two cycles later resets the rest of the core. While the core is in reset,
+every clock gate is open. In ``test_mode`` the synchronizers are bypassed and
+the reset pins act directly.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_n``
+     - FIFOs, pointers, pipeline and every core register are cleared: packer
+       disabled, copy A active, no switch pending, alarms and counters zero.
+       The map contents survive. An APB access in flight, or one that starts
+       while the APB side sees the core in reset, ends with ``apb_slverr``.
+   * - ``presetn``
+     - the APB slave and both halves of the crossing return to idle;
+       ``apb_ready`` is low while the slave is in reset. The core keeps its
+       configuration and keeps packing. A map write or command that the core
+       has already taken completes.
+
+A reset must be held low for at least 16 ``clk`` cycles and at least 4
+``pclk`` cycles, with both clocks running. This covers the two synchronizer
+stages of each domain, the two-cycle lead of ``client_ready``, the crossing in
+both directions, every pipeline stage and the clock gates, which are opened by
+the reset itself.
+
+The block has two modes. In ``func`` both clocks run at their periods. In
+``shift`` ``scan_en`` and ``test_mode`` are high and ``clk`` and ``pclk`` run at
+100 MHz. Every flop is a scan flop, in 16 chains of at most 1,200 flops, with
+the ``clk`` and ``pclk`` domains on separate chains. The clock gates
+(``fgm_clock_gate``, the ASAP7 ICG) take ``scan_en`` on their test enable.
