@@ -152,7 +152,7 @@ Ports
      - scan shift enable and test mode, low in ``func``
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 16 each
+     - 17 each
      - 
      - south
      - scan chains
@@ -283,8 +283,8 @@ Where requests meet
    * - switch while disabled
      - copies exchanged at once; OKAY
    * - ingress write and gather read of one tributary in one cycle
-     - the read uses the pointers before the edge; the write's bytes count
-       from the next cycle
+     - both use the pointers before the edge (the write's full check too);
+       the write's bytes count from the next cycle
    * - ingress write and bank read of one SRAM word in one cycle
      - the write data is forwarded into the window
    * - beat with two or more words for one bank

@@ -225,8 +225,10 @@ in the slot's own cycle.
      - nothing sent
 
 ``need`` is ``count``, less one when the justification bit is set and the
-tributary's decision for this multiframe is stuff. A slot that consumes no
-data reloads the window register from the SRAM, with forwarding. This keeps
+tributary's decision for this multiframe is stuff. A data slot whose ``need``
+is 0 (count 1, justification, decision stuff) sends one stuff byte and acts as
+a slot that consumes no data. A slot that consumes no data reloads the window
+register from word ``rp div 8`` of the window tributary, with forwarding. This keeps
 the window register equal to the FIFO's contents after an empty FIFO has been
 written. When the ingress writes the word that the bank reads in the same
 cycle, the bank forwards the write data, because the SRAM returns the old
@@ -234,8 +236,10 @@ contents.
 
 A preload with a count other than 0 raises the map-rule alarm and acts as a
 preload. A data slot with a count above 8, or a justification bit with count
-0, raises the map-rule alarm and sends stuff. Stuff is 0x00 on every lane of
-the slot.
+0, raises the map-rule alarm, sends stuff on all eight lanes and consumes no
+data. Stuff is 0x00 on every lane of the slot. After a reset the window holds
+no tributary, so every data slot raises the map-rule alarm until the bank's
+first preload.
 
 The map compiler must keep the rule: the first data slot of a run of one
 tributary in one bank follows a preload of that tributary in an earlier word of
@@ -254,7 +258,12 @@ fill swings by at most 16 bytes between runs, plus 7 bytes of write
 granularity, plus one byte of justification. The justification engine holds
 the mean near 16 bytes, so the fill stays within 0 to 32 bytes if the client
 delivers no more than one 8-byte word early or late. The map compiler
-therefore limits each run to 16 bytes (two full data slots).
+therefore limits each run to 16 bytes (two full data slots). It also places a
+tributary's runs so that its evaluation word (``4 * index``, see
+Justification) lies about half way between two of its runs. A run placed right
+after the evaluation word lets the fill swing off centre, and the model then
+shows a periodic underflow at a nominal rate of ``N - 0.5``. The compiler
+never emits a justification slot of count 1.
 
 Justification
 -------------
@@ -264,14 +273,16 @@ compares the tributary's fill level with 16 bytes: at 16 bytes or more the
 justification byte of the next multiframe carries data, otherwise stuff. A
 tributary of ``N`` allocated bytes per multiframe therefore carries ``N`` or
 ``N - 1`` bytes, and tracks any client rate between the two. The map compiler
-gives a tributary of nominal rate ``r`` bytes per multiframe ``N = ceil(r + 0.5)``
-bytes, so that a client offset of plus or minus 100 ppm stays inside the
-range.
+gives a tributary of nominal rate ``r`` bytes per multiframe
+``N = floor(r) + 1`` bytes, and refuses a rate within 100 ppm of a whole
+number of bytes, so that a client offset of plus or minus 100 ppm stays
+inside the range.
 
 Bank ``b`` evaluates index ``c`` when the first word of cell ``c``
 (``c`` = 0 to 31) passes its pointer stage, and keeps the result for the next
-multiframe. The decisions take effect together when word 0 of the next
-multiframe reaches the pointer stage.
+multiframe. The fill is taken from the pointers before that edge, as the
+gather's own fill check does. The decisions take effect together when word 0
+of the next multiframe reaches the pointer stage.
 
 Pipeline
 --------
@@ -429,6 +440,8 @@ the reset itself.
 
 The block has two modes. In ``func`` both clocks run at their periods. In
 ``shift`` ``scan_en`` and ``test_mode`` are high and ``clk`` and ``pclk`` run at
-100 MHz. Every flop is a scan flop, in 16 chains of at most 1,200 flops, with
-the ``clk`` and ``pclk`` domains on separate chains. The clock gates
+100 MHz. Every flop is a scan flop, in 17 chains of at most 1,200 flops: chains 0
+to 15 hold the ``clk`` domain and chain 16 the ``pclk`` domain. The first
+synthesis gave 18,108 flops, of which about 18,000 are in the ``clk`` domain,
+more than 15 chains can hold, so the plan's 16 chains became 17. The clock gates
 (``fgm_clock_gate``, the ASAP7 ICG) take ``scan_en`` on their test enable.

@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone, in two rounds,
+by working concrete cases through it. Each fault below was shown with a
+failing case. The fixes are in the *Thunderbird-FGM slot packer specification*
+and the *Thunderbird-FGM interface*. The last column names the bench run
+(``+test=NAME``) or flow run that covers the case; a case whose run does not
+pass yet is listed in the pending file with the run's result.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A stall re-reads each SRAM at the next word's address, so map entry 17
+       is lost and 18 used twice; holding the chip enable low instead gives X
+       in the kit's model.
+     - serious
+     - Chip enable stays high; each SRAM address comes through a mux that
+       holds the last address applied on an advancing edge.
+     - ``workload`` (random stalls with the full map); placed timing of the
+       advance-enable path
+   * - R2
+     - A run that starts in word 0 of a new map has no preload, so a
+       tributary present in both maps loses bytes to the map-rule alarm.
+     - serious
+     - Boundary rule: word 0 of a new map is idle, a preload, or continues the
+       window; the compiler checks the new map against the active one.
+     - compiler tests; ``switch``
+   * - R3
+     - With stalls inside the switch window the indication is not a fixed
+       count of cycles or transfers before the new map's word 0.
+     - serious
+     - A flag set at the read of word 247 travels with that word; word 0 of
+       the new map follows exactly 9 transfers later.
+     - ``switch`` (stalls around the boundary)
+   * - R4
+     - At 8 banks the preload reads leave room for about half the payload.
+     - serious
+     - Built and signed off at 16 banks.
+     - cell count of the first synthesis (runs table)
+   * - R5
+     - An advance taken from the registered ``line_ready`` alone never fills
+       an empty pipeline, and gated clocks keep the synchronous reset out.
+     - serious
+     - Advance from output-stage occupancy; clock gates open in reset.
+     - ``ready_low``; four-state simulation after reset
+   * - R6
+     - A reset of one domain alone leaves the request and acknowledge
+       toggles unequal, so an access is repeated or invented.
+     - serious
+     - Each reset reaches both halves of the crossing; an access in flight
+       ends with ``apb_slverr``.
+     - ``resets`` (each reset in each cycle of an APB transfer)
+   * - R7
+     - An edit after a copy command is overwritten by the copy, and a write
+       to slice 3 collides with that slice's switch.
+     - serious
+     - Map-busy from a command until all slices are done; writes and commands
+       then fail; the active test is made in the write cycle.
+     - ``switch`` (copy then edit, writes around a switch, readback)
+   * - R8
+     - The window can load a word that the ingress writes in the same cycle.
+     - minor
+     - Write forwarding into the window.
+     - ``alarms`` (same-cycle write and read)
+   * - R9
+     - An empty FIFO after reset lets the read pointer pass the write
+       pointer, and the tributary then looks full.
+     - minor
+     - Underflow sends stuff, keeps the pointer and sets an alarm.
+     - ``alarms``
+   * - R10
+     - ``client_ready`` is still high in the cycle a reset starts.
+     - minor
+     - ``client_ready`` is cleared two cycles before the core reset acts (see
+       S5).
+     - ``resets`` (``rst_n`` with ``client_valid`` high)
+   * - R11
+     - Sections of 7 and 6 stages split slice 2 across two cycles.
+     - minor
+     - Sections cut at slice boundaries (0 to 4, 5 to 8, 9 to 12).
+     - placed timing of each section; ``workload``
+   * - R12
+     - Two map copies fill the 64 KiB APB space.
+     - minor
+     - The lower half is a window on one copy; registers in the upper half.
+     - ``regs``
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With ``line_ready`` registered, the output register changes on an
+       edge at which the framer did not take the word, so a word is lost or
+       sent twice.
+     - serious
+     - ``line_ready`` drives the output register's enable in its own cycle
+       (409 ps of budget); the pipeline advance is registered from the
+       occupancy of the output and skid registers.
+     - ``workload`` (``line_ready`` changing every cycle); placed timing of
+       ``line_ready``
+   * - S2
+     - After an underflow the window register still holds a word that was
+       read before the ingress wrote it, and a later slot sends it as data.
+     - serious
+     - Every slot that consumes no data reloads the window from word
+       ``rp div 8``, with forwarding.
+     - ``alarms`` (empty tributary with a preload and data slots while the
+       client writes)
+   * - S3
+     - A switch command that reaches the core after word 247 of the
+       multiframe before its target switches the map without
+       ``line_map_switch``, or switches only some slices.
+     - serious
+     - The switch is decided once, at the read of word 247, for all slices; a
+       command too late for its target ends with ``apb_slverr``.
+     - ``switch`` (late command)
+   * - S4
+     - After a core reset copy A is active, possibly half-written, and
+       nothing lets software select the complete copy before packing starts.
+     - serious
+     - While the packer is disabled, a switch command exchanges the copies at
+       once; software selects a complete map before enabling.
+     - ``switch`` (switch while disabled); ``resets``
+   * - S5
+     - An asynchronous reset edge reaches some synchronous-reset flops before
+       a clock edge and others after it, so a map write can go to a wrong
+       address, and the neighbour can disagree on ``client_ready``.
+     - serious
+     - Both edges of each internal reset are synchronized; ``client_ready``
+       falls and map writes are blocked two cycles before the rest of the
+       core is reset.
+     - ``resets`` (map readback after a reset in mid-write)
+   * - S6
+     - An APB read of the active copy has no free port; waiting for the
+       line's own read hangs the bus while the framer holds ``line_ready``
+       low.
+     - serious
+     - The read is captured from the line's read of that entry, and ends with
+       ``apb_slverr`` after 1,024 core cycles.
+     - ``regs`` (active read with ``line_ready`` low)
