@@ -1,0 +1,220 @@
+Reference model and map compiler
+================================
+
+The reference model of ``fgm_packer`` is written in Python 3.11 with the
+standard library alone. It describes the block one line word at a time, with
+``line_ready`` held high, and stands beside the RTL as the executable reading
+of the *Thunderbird-FGM slot packer specification*. The map compiler builds
+slot maps from tributary rates and checks them, and a generator writes the map
+images and tributary files that the testbench loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``model/fgm_model.py``
+     - map entry and bank field encoding, Benes network and looping
+       algorithm, bank gather rule, FIFO fill, justification engine, cell
+       overhead, line model, demapper, paced client source
+   * - ``model/compiler.py``
+     - run splitting, placement, line positions, routing, map checker
+   * - ``model/cases.py``
+     - the test cases and the writers of ``tests/cases``
+   * - ``model/tests/``
+     - pytest tests of the model and the compiler
+
+Line model
+----------
+
+``LineModel`` takes a slot map (or a function of the multiframe number that
+returns the map copy and map) and advances one line word per call of
+``step``, given the client words written in that cycle. It has no pipeline
+latency, no stalls and no APB side. Within one word the steps are taken in
+this order:
+
+#. The ingress steers each client word to its bank. A bank that receives two
+   or more words drops them all (protocol error). A word for a FIFO that
+   holds more than 24 bytes is dropped (overflow).
+#. At word 0 every bank takes its pending justification decisions. At the
+   first word of cell ``c`` below 32, index ``c`` of every bank is evaluated
+   from its fill level, ``(8 * wp - rp) mod 64``, against 16 bytes.
+#. Each bank applies its field as the table "Slot actions" of the
+   specification's "Gather rule" section gives, with the pointers as they
+   were before the word. The SRAM read returns the same cycle's write data
+   when the addresses are equal.
+#. Accepted client words are written and their write pointers advance.
+#. The lanes pass the network, and the cell overhead replaces bytes 0 to 7 of
+   the first word of every cell.
+
+The bank keeps its window register as a separate copy of one SRAM word, as
+the hardware does, so a stale window would show up as wrong bytes in the
+demapped stream. Justification bits in the overhead of cell ``c`` are the
+decisions held for index ``c mod 32``, which in cells 0 to 31 are the ones
+evaluated in that same word.
+
+``Demapper`` recovers each tributary's bytes from line words and the map. It
+decodes the justification bits from the overhead of the previous multiframe
+(all stuff in multiframe 0), drops the stuff byte of a justification slot,
+and skips a slot whose bytes are all 0x00 as a stuff slot. Client bytes are
+never 0x00, so no data is lost this way. It also checks the cell number,
+multiframe number, zero bytes and check byte of every overhead.
+
+Map compiler
+------------
+
+The compiler takes the allocated bytes per multiframe ``N`` of each active
+tributary. For a client of ``r`` bytes per multiframe, ``allocation`` gives
+``N = floor(r) + 1`` and refuses a client within 100 ppm of a whole number of
+bytes, since the tributary carries ``N - 1`` or ``N`` bytes.
+
+Each tributary is split into ``ceil(N / 16)`` runs of nearly equal size, and
+the last run ends in the justification byte. A run of up to 8 bytes has one
+data slot and a longer run has two, placed in the two words after a preload
+of the same tributary in the same bank. A justification slot always has at
+least two bytes.
+
+Runs are placed word by word. Each run has a target word chosen so that the
+tributary's evaluation word (``4 * index``) lies half way between two of its
+runs. The fill level sampled by the justification engine is then the middle of
+its swing, and the engine holds that middle near 16 bytes. A tributary whose
+run directly follows its own evaluation word sees a periodic underflow with a
+client at its nominal rate, as one of the tests shows for a 16-byte run. At every
+word the compiler starts the runs of free banks whose target has come, or that
+must start to finish the bank's runs by word 255, as long as their smallest
+byte counts fit into the next two words. The first data slots are then filled
+up to the capacity of the next word (64 bytes, or 56 in the first word of a
+cell), because no later run can use it. No run starts at word 254 or 255, so
+word 0 of every map is idle or a preload in every bank and any two maps can
+follow each other.
+
+The bytes of each word go to shuffled payload positions (bytes 8 to 63 in the
+first word of a cell, 0 to 63 otherwise). Every other network input goes to a
+remaining output, either at random or, for short images, to its own lane
+where that is free, which leaves words without data with all switches
+straight. The looping algorithm then sets the switches for the whole
+128-lane permutation.
+
+The checker raises ``MapRuleError`` with every violation found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - field
+     - reserved bit 0, preload with count 0, count at most 8, justification
+       only on a data slot, and not on a slot of one byte
+   * - word
+     - byte count within the capacity of the word
+   * - line positions
+     - every data lane routed to a payload position of its word
+   * - gather rule
+     - every data slot continues a run that a preload of the same tributary
+       opened in that bank with only idle words between, and no run exceeds
+       16 bytes; the map is walked twice, once after its own word 255 and
+       once after word 255 of a given active map
+   * - word 0
+     - idle or a preload in every bank
+   * - allocation
+     - each tributary has its ``N`` bytes and exactly one justification slot
+
+Map images and tributary files
+------------------------------
+
+``python3 -m model.cases`` (run from the repository root) writes every file
+of ``tests/cases`` again from fixed seeds, with the same bytes each time. A
+map image holds one map window write per line, four hex digits of byte
+address and eight of data, for the words that are not zero. It is meant to be
+written after a clear command, and its last line is ``FFFFFFFFFFFF``. A
+tributary file has one line per tributary 0 to 511, with four hex digits of
+``N`` and eight of the nominal client rate in bytes per 256 multiframes, both
+zero for an inactive tributary. Both files begin with ``//`` comment lines
+that name the generator.
+
+.. list-table:: Test cases (figures printed by ``python3 -m model.cases``)
+   :header-rows: 1
+
+   * - case
+     - tributaries (``N``)
+     - writes
+     - built as
+   * - ``basic``
+     - 0 (8), 1 (16), 17 (24), 33 (40), 100 (30), 255 (12), 300 (3), 511 (64)
+     - 575
+     - compiled, clients at ``N - 0.5``
+   * - ``justify``
+     - 5 (20), 22 (20)
+     - 114
+     - compiled; client 5 at 19.10 and client 22 at 19.90 bytes per
+       multiframe, so one mostly stuffs and the other mostly sends data
+   * - ``switch_a``, ``switch_b``
+     - 18 (20), 40 (10), 258 (24), 263 (32), 284 (18), 498 (16)
+     - 335, 313
+     - compiled with the same tributaries. Map A starts runs of 284 and 498
+       with a preload at word 0, map B those of 258 and 263, and the other
+       runs move. Each map is checked against the other as the active map.
+   * - ``maprule``
+     - 3 (16), 19 (16), 35 (10)
+     - 129
+     - compiled, then a data slot of tributary 35 (count 4) is added in word
+       136 of bank 3 without a preload, while the window holds tributary 19.
+       Its bytes go to line bytes 38, 19, 51 and 39. The generator stops
+       unless the checker rejects the map.
+   * - ``run``
+     - 341 (32), 501 (16), 502 (16), 359 (11)
+     - 179
+     - slots placed by hand: bank 5 sends 341 in words 21 and 22 and 501 in
+       words 24 and 25, after preloads in words 20 and 23, bank 6 sends 502
+       in words 22 and 23, and bank 7 sends a lone slot of 3 bytes of 359 in
+       word 31, for same-cycle write and read of one FIFO word, stale window
+       and underflow
+   * - ``full``
+     - all 512 (30 each)
+     - 8,186
+     - compiled, 15,360 of the 15,872 payload bytes, runs of 15 bytes;
+       clients at random rates from 29.10 to 29.90 bytes per multiframe
+
+Tests
+-----
+
+``python3 -m pytest model/tests`` runs the tests, which need the ``pytest``
+package. They cover the following:
+
+* the looping algorithm routes identity, reversal and 500 random permutations,
+  and refuses a list that is not a permutation;
+* the full map keeps the gather rule, the word capacity and word 0 idle, its
+  image decodes back to the same entries, and the bank model raises no
+  map-rule alarm on it;
+* the checker rejects a map for each of nine faults, a line position in the
+  overhead, and a switch that breaks the boundary rule;
+* the line model with all 512 tributaries demaps to the client streams over
+  8 multiframes, with no overflow and no underflow after multiframe 5;
+* the small maps, a switch from map A to B and back, and the ``maprule``
+  case demap correctly, the last with one map-rule alarm and one stuff slot
+  per multiframe;
+* a write in the same cycle as a read of the same FIFO word reaches the
+  stream through forwarding, and the stream breaks when forwarding is
+  removed;
+* a client near ``N - 1`` and one near ``N``, also at plus and minus
+  100 ppm, are tracked without overflow, with most decisions stuff and data
+  respectively, and a stuck engine is seen to overflow;
+* a run placed right after its tributary's evaluation word underflows
+  periodically after start-up, and the compiler's placement of the same
+  tributary does not;
+* the files in ``tests/cases`` are equal to a fresh generation.
+
+With clients at their nominal rates that start together with the line, the
+FIFOs start empty, so underflow alarms are raised in the first multiframes
+(up to multiframe 5 in these cases) and none after.
+
+Limits of the model
+-------------------
+
+The model has no latency, stalls, skid register, APB, map switch command or
+reset, and it writes client words in the cycle they are given. Where the
+specification leaves a choice, the model takes these readings: a data slot
+whose ``need`` is 0 reads the next word and does not reload its window; a
+field with a count above 8 sends 0x00 on the bank's eight lanes; the window
+tributary resets to index 0; the fill level for the ingress full test and for
+the justification evaluation is taken before the word's own pointer updates.
