@@ -312,3 +312,21 @@ Where requests meet
 
 Minimum reset length: 16 ``clk`` cycles and 4 ``pclk`` cycles, for either
 reset and for both together.
+
+Further rules
+-------------
+
+* A map window read that needs a macro port (the standby copy, or the active
+  copy while the packer is disabled) ends with ``apb_slverr`` while
+  ``MAP_BUSY`` is set.
+* An active-copy read is captured only from a read made on an advancing edge.
+* When ``ENABLE`` falls, a pending or started switch completes at once and a
+  copy in progress is abandoned; ``MAP_BUSY`` then falls.
+* ``SWITCH_TARGET`` holds ``T`` of the last accepted switch command, also of
+  one accepted while the packer is disabled.
+* Writes to read-only registers are ignored and end OKAY.
+* A clearing write to ``DROP_COUNT`` or ``LINE_WORDS`` keeps the increment of
+  the cycle in which it acts. Software stalls the line first for an exact
+  count.
+* A line transfer is counted in ``LINE_WORDS`` even on the edge at which the
+  packer is disabled.

@@ -74,7 +74,6 @@ module fgm_output #(
       adv_map <= 1'b1;
       adv_bank <= 1'b1;
       adv_network <= 1'b1;
-      line_transfer <= 1'b0;
     end
     else begin
       line_valid <= output_valid_next;
@@ -83,8 +82,12 @@ module fgm_output #(
       adv_map <= !(output_valid_next & skid_valid_next);
       adv_bank <= !(output_valid_next & skid_valid_next);
       adv_network <= !(output_valid_next & skid_valid_next);
-      line_transfer <= line_valid & line_ready;
     end
+  end
+
+  // a transfer on the edge that disables the packer still counts
+  always_ff @(posedge clk) begin
+    line_transfer <= line_valid & line_ready;
   end
 
   // skid register, loaded with every delivered word

@@ -1,0 +1,18 @@
+module fgm_sram_map (
+  input  logic         clk,
+  input  logic         write_enable,
+  input  logic [7:0]   address,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data
+);
+
+  fakeram7_256x256 u_macro (
+    .clk     (clk),
+    .ce_in   (1'b1),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

@@ -1,0 +1,77 @@
+include = "signoff/fgm_packer.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/fgm_packer/synth.v"
+def = "build/fgm_packer/final.def"
+gds = "build/fgm_packer/final.gds"
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "both reset pins are asynchronous and reach only two-flop synchronizers in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_toggle"]
+reason = "APB request toggle into the core clock, one access in flight at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge_toggle"]
+reason = "acknowledge toggle of the core side back into the APB clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.irq_level"]
+reason = "alarm interrupt level, a core register, into the APB clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.link_apb_synced"]
+reason = "reset of the APB half of the request crossing, stretched in the APB clock, into the core clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_address", "u_apb.request_write", "u_apb.request_wdata"]
+reason = "held from the request toggle until its acknowledge, and taken by the core only after the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_rdata", "u_regs.response_error"]
+reason = "held from the acknowledge toggle until the next request, and taken by the APB side only after the synchronized acknowledge"
+
+[timing]
+max_delay_ns = 0.87
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.39]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
