@@ -443,5 +443,11 @@ The block has two modes. In ``func`` both clocks run at their periods. In
 100 MHz. Every flop is a scan flop, in 17 chains of at most 1,200 flops: chains 0
 to 15 hold the ``clk`` domain and chain 16 the ``pclk`` domain. The first
 synthesis gave 18,108 flops, of which about 18,000 are in the ``clk`` domain,
-more than 15 chains can hold, so the plan's 16 chains became 17. The clock gates
-(``fgm_clock_gate``, the ASAP7 ICG) take ``scan_en`` on their test enable.
+more than 15 chains can hold, so the plan's 16 chains became 17.
+
+Clock gates (``fgm_clock_gate``, the ASAP7 ICG) serve the advance-enable
+groups: each bank's pipeline registers and window, the network sections, the
+skid register and the output register. They take ``scan_en`` on their test
+enable. The pointer-file entries use enable multiplexers instead of the
+plan's gate per entry, because 1,024 small gates cut the simulator's speed to
+a ninth and add as many leaves to the clock tree.

@@ -185,28 +185,21 @@ module fgm_bank #(
     end
   end
 
-  // read pointer file, one gate per entry
-  // the entry of the field index is rewritten on every advance, with its own value unless the slot sends
+  // read pointer file
+  // the entry of the field index is rewritten on every advance, with its own value unless the slot sends;
+  // plain enables, because a clock gate for each of the 1,024 entries cost the simulator nine tenths of its speed
   logic [5:0] read_pointer_next;
 
   assign read_pointer_next = slot_send ? advanced_pointer : slot_read_pointer;
 
   for (genvar entry = 0; entry < TRIBUTARIES; entry++) begin : g_read_pointer
-    logic       entry_clock;
     logic [5:0] pointer;
 
-    fgm_clock_gate u_gate (
-      .clk         (clk),
-      .enable      ((adv & (field_index == INDEX_BITS'(entry))) | dp_reset),
-      .test_enable (scan_en),
-      .gated_clock (entry_clock)
-    );
-
-    always_ff @(posedge entry_clock) begin
+    always_ff @(posedge clk) begin
       if (dp_reset) begin
         pointer <= '0;
       end
-      else begin
+      else if (adv & (field_index == INDEX_BITS'(entry))) begin
         pointer <= read_pointer_next;
       end
     end
@@ -391,23 +384,15 @@ module fgm_bank #(
     end
   end
 
-  // write pointer file, one gate per entry
+  // write pointer file
   for (genvar entry = 0; entry < TRIBUTARIES; entry++) begin : g_write_pointer
-    logic       entry_clock;
     logic [2:0] pointer;
 
-    fgm_clock_gate u_gate (
-      .clk         (clk),
-      .enable      ((write_accept & (write_index == INDEX_BITS'(entry))) | dp_reset),
-      .test_enable (scan_en),
-      .gated_clock (entry_clock)
-    );
-
-    always_ff @(posedge entry_clock) begin
+    always_ff @(posedge clk) begin
       if (dp_reset) begin
         pointer <= '0;
       end
-      else begin
+      else if (write_accept & (write_index == INDEX_BITS'(entry))) begin
         pointer <= write_side_pointer + 3'd1;
       end
     end
