@@ -1,0 +1,36 @@
+set build_dir $::env(BUILD_DIR)
+set_thread_count $::env(FLOW_THREADS)
+
+# libraries
+source $::env(KIT_DIR)/kit.tcl
+read_liberty {*}$kit_libs_ss
+read_liberty {*}$kit_macro_libs
+read_lef -tech $kit_tech_lef
+read_lef -library {*}$kit_cell_lefs {*}$kit_macro_lefs
+
+# cells kept out of the netlist
+# scan flops come in after the floorplan, and every flop must have a scan twin there, so DFFHQx4, DFFLQx4 and the
+# asynchronous set/reset flop are barred
+set_dont_use {SDF* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx*}
+set_dont_use -quiet {*x1p*_ASAP7* *xp*_ASAP7*}
+set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
+
+# design rules
+# registers keep their names and values so that the sign-off and equivalence checks pair them with the RTL
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# design
+read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
+read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+
+# synthesis cuts paths at a case-analysis pin but does not carry its constant forward, so the test-mode reset bypass
+# would look like a timed path from the reset pins. No mode times that path (func holds test_mode low and shift holds
+# the resets), so the reset pins are cut here, in synthesis only.
+set_false_path -from [get_ports {rst_n presetn}]
+
+synthesize -stages $build_dir/synth_stages
+report_results
+report_cell_usage
+write_netlist $build_dir/synth.v
