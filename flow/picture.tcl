@@ -1,0 +1,21 @@
+source $::env(KIT_DIR)/kit.tcl
+set build_dir $::env(BUILD_DIR)
+set picture_dir $build_dir/pictures
+file mkdir $picture_dir
+
+read_lef $kit_tech_lef
+foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
+  read_lef $lef
+}
+read_def $build_dir/place.def
+
+# whole block with its power grid
+save_image -width 1600 $picture_dir/place.png
+
+# cells and macros without wires and straps
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false} $picture_dir/cells.png
+
+# small view for the documents
+save_image -width 640 -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+  $picture_dir/layout.png

@@ -1,0 +1,88 @@
+source flow/settings.tcl
+set report_dir $build_dir/reports/place
+file mkdir $report_dir
+set_thread_count $flow_threads
+
+# design and constraints
+foreach lib [concat $kit_libs_ss $kit_macro_libs] {
+  read_liberty $lib
+}
+read_db $build_dir/floorplan.odb
+read_sdc $::env(SDC_FILE)
+source $kit_rc_script
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+set block [ord::get_db_block]
+
+# global placement
+global_placement -timing_driven -density $place_density
+
+# scan chains by location
+source flow/scan.tcl
+stitch_scan_chains $block $scan_chains $scan_chain_limit $scan_pclk_chain $sync_first_pattern \
+  $report_dir/scan_chains.rpt
+
+# electrical repair and legal placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# timing at the slow corner
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -max -digits 1 > $report_dir/slack.rpt
+report_tns -digits 1 >> $report_dir/slack.rpt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+  > $report_dir/setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+
+# scan enable tree
+# repairs build it from buffers and inverter pairs
+set tree_buffers 0
+set widest 0
+set scan_enables 0
+set pending [list [$block findNet scan_en]]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    incr loads
+    set inst [$iterm getInst]
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SE"} {
+      incr scan_enables
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+      incr tree_buffers
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+  set widest [expr {max($widest, $loads)}]
+}
+puts "scan_en tree: $tree_buffers buffers, $scan_enables SE pins, largest fanout $widest"
+
+# utilization over the core, cells, taps and macros together
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set used 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER}} {
+    continue
+  }
+  set used [expr {$used + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  incr cells
+}
+set utilization [format "%.1f" [expr {100.0 * $used / $core_area}]]
+puts "utilization: $utilization% of [format %.0f $core_area] um2, $cells instances"
+
+# congestion estimate from a global route
+global_route -allow_congestion -verbose -congestion_report_file $report_dir/congestion.rpt
+
+write_db $build_dir/place.odb
+write_def $build_dir/place.def

@@ -1,0 +1,93 @@
+set top $::env(TOP)
+set build_dir $::env(BUILD_DIR)
+set flow_threads $::env(FLOW_THREADS)
+source $::env(KIT_DIR)/kit.tcl
+
+# floorplan
+# the outline follows the netlist until it is frozen, at the starting utilization and a 1.2:1 core
+set core_utilization 0.56
+set core_aspect 1.2
+set frozen_core_size {}
+set core_margin 1.08
+set placement_grid_x 0.432
+set placement_grid_y 2.16
+
+# macros
+set map_master fakeram7_256x256
+set bank_master fakeregfile_128x64
+set map_pattern {^u_map\.g_slice\[(\d)\]\.g_copy\[(\d)\]\.}
+set bank_pattern {^g_bank\[(\d+)\]\.}
+set macro_halo 2.0
+# on the placement grid an unmirrored macro's M4 pins sit on M5 tracks, and the router's via on each pin then
+# breaks the end-of-line rule against the macro's own supply stripes, so those macros move off the tracks
+set macro_pin_offset 0.032
+set map_channel 18.0
+set map_east_margin 10.0
+set bank_west_margin 10.0
+set bank_channel 16.0
+set bank_rows 4
+
+# pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pin_corner_keepout 5.0
+set client_lanes 8
+set line_pin_span {0.0 1.0}
+
+# taps
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set strap_m5 {0.12 5.4}
+set strap_m6 {0.288 5.4}
+set strap_m7 {0.544 10.8}
+set strap_m8 {1.6 21.6}
+set strap_m9 {1.6 21.6}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# scan
+set scan_chains 17
+set scan_chain_limit 1200
+set scan_pclk_chain 16
+set scan_twins {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1
+  DFFLQNx2 SDFLx2
+  DFFLQNx3 SDFLx3
+}
+set sync_first_pattern {sync_first}
+
+# placement
+set place_density 0.60
+
+# clock tree
+# the tree routes on M4 to M7, so its wires are estimated as M5 rather than by the kit's default, which is near M2
+set clock_wire_layer M5
+set clock_insertion_limit 380
+set clock_skew_limit 60
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set clock_memory_buffer BUFx8_ASAP7_75t_L
+set memory_clock_ps_per_um 0.3
+set setup_margin 0
+set hold_margin 0
+
+# global and detailed routing
+# a global route that misses setup by more than this is not worth a detailed route
+set route_setup_floor -43.5
+
+# finishing
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set resistance_m8 8.4e-3
+set resistance_m9 8.9e-3
