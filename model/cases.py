@@ -119,7 +119,7 @@ def generate(out):
             if allocation(nominal[trib] / 256) != size:
                 raise MapRuleError(f"{name}: tributary {trib} has {size} bytes for {nominal[trib] / 256} bytes per multiframe")
         writes = write_image(out / f"{name}.map.hex", slot_map, name)
-        write_tributaries(out / f"{name}.trib.hex", allocated, nominal, name)
+        write_tributaries(out / f"{name}.tributary.hex", allocated, nominal, name)
         summary.append((name, len(allocated), sum(allocated.values()), writes))
     return summary, broken
 
