@@ -58,6 +58,21 @@ module fgm_bank #(
   logic                  field_preload;
   logic                  field_justify;
   logic                  field_valid;
+  logic                  field_stuff;
+  logic [3:0]            field_need;
+  logic                  map_decision;
+  logic                  map_stuff;
+
+  // pointer files and decisions
+  logic [5:0] read_pointer [TRIBUTARIES];
+  logic [2:0] write_pointer [TRIBUTARIES];
+  logic [TRIBUTARIES-1:0] next_decision;
+  logic [TRIBUTARIES-1:0] current_decision;
+
+  // the stuff decision is looked up a cycle early to keep it out of the pointer loop; at the end of a multiframe
+  // the current decisions are replaced on this same edge, so the next ones are read instead
+  assign map_decision = multiframe_last ? next_decision[map_field[INDEX_BITS-1:0]] : current_decision[map_field[INDEX_BITS-1:0]];
+  assign map_stuff = map_field[10] & !map_decision;
 
   always_ff @(posedge stage_clock) begin
     if (dp_reset) begin
@@ -66,6 +81,8 @@ module fgm_bank #(
       field_count <= '0;
       field_preload <= 1'b0;
       field_justify <= 1'b0;
+      field_stuff <= 1'b0;
+      field_need <= '0;
     end
     else begin
       field_valid <= map_valid;
@@ -73,14 +90,10 @@ module fgm_bank #(
       field_count <= map_field[8:5];
       field_preload <= map_field[9];
       field_justify <= map_field[10];
+      field_stuff <= map_stuff;
+      field_need <= map_field[8:5] - {3'b000, map_stuff};
     end
   end
-
-  // pointer files and decisions
-  logic [5:0] read_pointer [TRIBUTARIES];
-  logic [2:0] write_pointer [TRIBUTARIES];
-  logic [TRIBUTARIES-1:0] next_decision;
-  logic [TRIBUTARIES-1:0] current_decision;
 
   // sram write stage
   logic                    sram_write_enable;
@@ -97,7 +110,6 @@ module fgm_bank #(
   logic       slot_data;
   logic       slot_malformed;
   logic       slot_window_hit;
-  logic       slot_decision;
   logic [3:0] slot_need;
   logic [2:0] slot_write_pointer;
   logic [5:0] slot_fill;
@@ -114,8 +126,7 @@ module fgm_bank #(
   assign slot_data = field_valid & !field_preload & ((field_count != 4'd0) | field_justify);
   assign slot_malformed = (field_count > 4'd8) | (field_count == 4'd0);
   assign slot_window_hit = window_valid & (window_tributary == field_index);
-  assign slot_decision = current_decision[field_index];
-  assign slot_need = field_count - {3'b000, field_justify & !slot_decision};
+  assign slot_need = field_need;
 
   // fill of the window tributary
   assign slot_write_pointer = write_pointer[field_index];
@@ -178,7 +189,7 @@ module fgm_bank #(
       send <= slot_send;
       send_count <= field_count;
       send_offset <= window_pointer[2:0];
-      send_last_stuff <= slot_send & field_justify & !slot_decision;
+      send_last_stuff <= slot_send & field_stuff;
       // a slot that consumes nothing, a lone stuffed justification byte included, reloads the window,
       // so that it never keeps a word read before the ingress wrote it
       window_load <= !(slot_consume & !slot_crossed);
