@@ -75,11 +75,14 @@ set clock_insertion_limit 380
 set clock_skew_limit 60
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
 set clock_root_buffer BUFx24_ASAP7_75t_L
+# no BUFx4 in the tree, because BUFx4 leaves that drove clock gates came out 30 to 40 ps late after routing
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 set clock_memory_buffer BUFx8_ASAP7_75t_L
 set memory_clock_ps_per_um 0.3
+set memory_clock_tolerance 8
+set memory_clock_tries 8
 set setup_margin 0
 set hold_margin 0
 
