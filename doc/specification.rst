@@ -451,3 +451,95 @@ skid register and the output register. They take ``scan_en`` on their test
 enable. The pointer-file entries use enable multiplexers instead of the
 plan's gate per entry, because 1,024 small gates cut the simulator's speed to
 a ninth and add as many leaves to the clock tree.
+
+Timing budgets
+--------------
+
+The core clock is 870 ps at the slow corner (SS, 0.63 V, 100 C), with 26 ps
+of setup uncertainty and 5% early and late derates on cells and nets (10% on
+the SRAM macros, whose views are typical only). That leaves about 800 ps of
+logic and wire per cycle. The SRAMs give read data 218 ps after the clock
+(typical view) and want their inputs 50 ps before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - remark
+   * - client inputs to the input register
+     - 870 - 350 - 26 = 494 ps
+     - a flop at the port, no logic
+   * - input register to ``client_ready`` output
+     - 870 - 390 - 26 = 454 ps
+     - ``client_ready`` is a flop
+   * - ``line_ready`` to the output register's clock-gate enable and the
+       advance register
+     - 870 - 435 - 26 = 409 ps
+     - one gate level before the clock gates
+   * - output register to line outputs
+     - 870 - 390 - 26 = 454 ps
+     - flops at the port
+   * - pointer loop (index register, lookups, fill check, read address, SRAM
+       setup)
+     - about 800 ps
+     - the decision and need are registered with the bank field, one cycle
+       ahead
+   * - SRAM read, forwarding, window select, aligned register
+     - about 580 ps after the SRAM's 218 ps
+     - 
+   * - network section of four or five stages
+     - about 800 ps
+     - mostly wire across the band
+   * - APB inputs and outputs
+     - 4.0 ns at 10 ns
+     - 
+
+The clock tree is built to at most 380 ps of insertion delay and 60 ps of
+skew at the slow corner. Both neighbours are built to the same latency, so
+port budgets count from the mean clock arrival at the registers. Skew is
+measured over the clock pins of every register (through the clock gates) and
+of every SRAM; a clock gate's own clock pin counts for insertion delay only.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.2:1 with its long side east-west, sized so
+that cells, taps and macros fill 56% of the core after synthesis and scan
+insertion. The first full netlist (86,254 cells, 13,581 um2 of cells after
+scan insertion, 26,838 um2 of macros) gave a die of 296.8 x 248.4 um with a
+1.08 um core margin. The outline is frozen at RTL freeze.
+
+Data flows west to east. The client pins stand on the west edge in lane
+order, the line pins on the east edge in byte order, and the APB, scan, clock
+and reset pins on the south edge under the bank columns. Pins alternate
+between M4 and M6 on the east and west edges and between M5 and M7 on the
+south edge.
+
+The 16 bank SRAMs stand in four columns of four in the western third. Columns
+0 and 1, and 2 and 3, are mirrored pairs whose pin edges face a 16 um channel
+that holds the banks' write and read logic. The map SRAMs stand in a north row
+(copy A) and a south row (copy B), slice 0 at the west end and slice ``k`` of
+copy B straight below slice ``k`` of copy A. Slices 0 and 1, and 2 and 3, are
+mirrored pairs facing an 18 um channel that opens into the network band
+between the rows. Every macro keeps a 2 um halo. An unmirrored macro stands
+0.032 um off the 0.432 um placement grid, because on the grid its M4 pins lie
+on M5 tracks and the router's via on each pin breaks the end-of-line rule
+against the macro's own supply stripes.
+
+Signals and clocks route on M2 to M7, clocks on M4 to M7. M8 and M9 carry
+power only.
+
+Power
+-----
+
+The supplies are VDD and VSS. The grid has M1 and M2 rails, straps on M5 and
+M6 at 5.4 um, M7 at 10.8 um, and M8 and M9 at 21.6 um, with the block's
+supply pins on M9. The SRAMs have their own grid on M5, M6 and M7 that lands
+on their M4 supply pins; the bank SRAMs are narrower than the core's M7 pitch,
+so that grid brings M5 and M7 at half the core pitch. Vias between M6 and M7
+and between M8 and M9 use a wider cut pitch than the kit's default, which
+breaks the cut spacing rules.
+
+Static IR drop is at most 3% per rail, with 6 mW for each map SRAM and 3 mW
+for each bank SRAM on top of the cells' power from the workload run.

@@ -1,0 +1,75 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner (SS,
+0.63 V, 100 C) with the constraints' 26 ps setup uncertainty and 5% derates;
+hold is at the fast corner. Placement figures use ideal clocks and the
+placer's wire estimate. Figures that rest on the SRAMs' typical-only models
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - source
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - router DRC
+     - area
+   * - `01 first synthesis <01-first-synthesis.rst>`_
+     - RTL before its first commit
+     - synthesis
+     - -3 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 38,042 um2, 76,850 cells
+   * - `02 first placement <02-first-placement.rst>`_
+     - same netlist
+     - placement
+     - -166
+     - -55,990
+     - 
+     - 0
+     - 
+     - 57.4%
+   * - `03 pointer files <03-pointer-files.rst>`_
+     - bench, commit e7ee82d
+     - simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `04 placement with enables <04-placement-enables.rst>`_
+     - c28737d
+     - placement
+     - -51.3
+     - -85.4
+     - 
+     - 0
+     - 
+     - 57.3%
+   * - `05 decision looked up early <05-decision-early.rst>`_
+     - 2290ffd
+     - placement
+     - +17.9
+     - 0
+     - 
+     - 0
+     - 
+     - 57.3%, 86,254 cells
+   * - `06 trial route <06-trial-route.rst>`_
+     - placement of 04 with macros moved
+     - GDS
+     - +33.4
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 
