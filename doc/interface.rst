@@ -330,3 +330,14 @@ Further rules
   count.
 * A line transfer is counted in ``LINE_WORDS`` even on the edge at which the
   packer is disabled.
+* Clearing ``CTRL.ENABLE`` holds the datapath in reset: FIFOs, pointers,
+  pipeline and justification decisions are cleared, the map and the
+  registers keep their contents.
+* A client word counts in its FIFO's fill at most 8 ``clk`` cycles after its
+  transfer.
+* ``client_ready`` falls at the third ``clk`` edge after ``rst_n`` falls (two
+  synchronizer stages and its own register), so beats may still be accepted
+  at the first three edges; their words are cleared with the FIFOs.
+* The APB side sees a core reset, and its end, within 5 ``pclk`` cycles. A map
+  write in flight when the core reset starts is either completed or not made;
+  no other word changes.

@@ -75,3 +75,14 @@ output_ns = [0.0, 0.39]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "every APB access is 32 bits wide, so the byte offset within a word is ignored, as the interface states"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched by location after global placement, so only the layout has the chains; the RTL ties scan_out low"

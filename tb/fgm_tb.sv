@@ -1209,8 +1209,6 @@ module fgm_tb;
   task automatic hold_reset(input bit core, input bit apb, input int clk_cycles, input int pclk_cycles);
     int clk_edges;
     int pclk_edges;
-    int first;
-    first = cycle;
     if (core)
       rst_n = 0;
     if (apb)
@@ -1352,7 +1350,7 @@ module fgm_tb;
       justified_data[t] = 0;
       justified_stuff[t] = 0;
     end
-    wait_multiframes(20);
+    wait_multiframes(40);
     low_rate = 0;
     high_rate = 0;
     for (int t = 0; t < TRIBS; t++) begin
@@ -1361,7 +1359,7 @@ module fgm_tb;
         stuff_count = justified_stuff[t];
         $display("tributary %0d rate %0d/256 per multiframe: %0d data and %0d stuff justification bytes", t, rate[t], data_count, stuff_count);
         checks++;
-        if (data_count + stuff_count < 18)
+        if (data_count + stuff_count < 38)
           fail($sformatf("tributary %0d passed only %0d justification slots", t, data_count + stuff_count));
         if (rate[t] % 256 < 64 && stuff_count > 2 * data_count)
           low_rate++;
@@ -1688,7 +1686,6 @@ module fgm_tb;
     int mapped [8];
     int n;
     logic [15:0] busy_banks;
-    bit error;
     load_case("basic");
     sink_mode = SINK_RANDOM;
     sink_percent = 80;
@@ -2203,7 +2200,7 @@ module fgm_tb;
           map_mem[c][e][s] = 0;
       end
     end
-    limit_us = (test_name == "workload") ? 400 : 300;
+    limit_us = (test_name == "workload") ? 300 : 150;
     $display("run %s: clk %0.3f ns, pclk %0.3f ns (%0.3f ns while loading maps), seed %0d", test_name, clk_period, pclk_period, load_pclk_period, seed);
     fork
       begin
