@@ -76,12 +76,30 @@ module fgm_reset_sync (
   end
 
   // test mode bypass
-  assign core_reset_early = test_mode ? !rst_n : !core_released;
-  assign core_reset = test_mode ? !rst_n : core_delay[1];
-  assign link_reset_core = test_mode ? (!rst_n || !presetn) : link_core_synced;
-  assign apb_reset = test_mode ? !presetn : !apb_released;
-  assign core_reset_apb = test_mode ? !rst_n : !core_released_apb;
-  assign link_reset_apb = test_mode ? (!rst_n || !presetn) : link_apb_synced;
-  assign request_reset = test_mode ? (!rst_n || !presetn) : request_delay;
+  // Each reset pin reaches the bypass through one kept gate, which test_mode = 0 holds at 0. Written as a
+  // multiplexer, synthesis adds a consensus term in which the pin stays an input of a gate whose output
+  // still moves, and the functional mode's crossing check then sees the pin reach the registers.
+  logic core_test_reset;
+  logic apb_test_reset;
+
+  NOR2x1_ASAP7_75t_R u_core_test_reset (
+    .A (!test_mode),
+    .B (rst_n),
+    .Y (core_test_reset)
+  );
+
+  NOR2x1_ASAP7_75t_R u_apb_test_reset (
+    .A (!test_mode),
+    .B (presetn),
+    .Y (apb_test_reset)
+  );
+
+  assign core_reset_early = core_test_reset || (!test_mode && !core_released);
+  assign core_reset = core_test_reset || (!test_mode && core_delay[1]);
+  assign link_reset_core = core_test_reset || apb_test_reset || (!test_mode && link_core_synced);
+  assign apb_reset = apb_test_reset || (!test_mode && !apb_released);
+  assign core_reset_apb = core_test_reset || (!test_mode && !core_released_apb);
+  assign link_reset_apb = core_test_reset || apb_test_reset || (!test_mode && link_apb_synced);
+  assign request_reset = core_test_reset || apb_test_reset || (!test_mode && request_delay);
 
 endmodule
