@@ -30,6 +30,9 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # the resets), so the reset pins are cut here, in synthesis only.
 set_false_path -from [get_ports {rst_n presetn}]
 
+# the test-mode reset gates stay as written, so that test_mode = 0 holds their outputs constant in the layout
+set_dont_touch [get_cells -hierarchical *_test_reset]
+
 synthesize -stages $build_dir/synth_stages
 report_results
 report_cell_usage
