@@ -53,7 +53,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +pclk_ns=1.27",
+      "+test=workload +load_pclk_ns=1.27",
       "+test=justify +pclk_ns=1.27",
       "+test=switch +pclk_ns=1.27 +seed=3",
       "+test=alarms +pclk_ns=1.27",

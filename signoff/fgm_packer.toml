@@ -86,3 +86,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched by location after global placement, so only the layout has the chains; the RTL ties scan_out low"
+
+[power]
+workload = "test=workload,load_pclk_ns=1.27"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
