@@ -73,3 +73,12 @@ are estimates.
      - 0
      - 0
      - 
+   * - `07 first whole sign-off <07-first-signoff.rst>`_
+     - layout of a878195
+     - sign-off
+     - +45.4
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 58.7%, 106,106 placed cells
