@@ -29,18 +29,19 @@ export FLOW_THREADS
 export SDC_FILE := $(FUNC_SDC)
 export TOP
 
-.PHONY: all kit cases cases-check model-test bench synth floorplan place picture check-vt check-vt-planted check-floorplan \
-	equiv early signoff-function ci signoff clean FORCE
+.PHONY: all kit cases cases-check model-test bench synth floorplan place cts route finish views gds picture check-vt \
+	check-vt-planted check-floorplan check-floorplan-planted check-clock-tree check-clock-tree-planted equiv equiv-synth \
+	early signoff-function layout-checks ci signoff clean FORCE
 
-all: place
+all: gds views
 
 # stamps
 # a stamp holds the content hashes of a stage's inputs and is rewritten only when they change, so a stage reruns on
 # new content and never on a new date alone
 define hash_inputs
-@mkdir -p $(@D)
-@{ sha256sum $(sort $(filter-out FORCE,$^)); echo "$(1)"; } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@mkdir -p $(@D); new=$@.$$$$.new; \
+{ sha256sum $(sort $(filter-out FORCE,$^)); echo "$(1)"; } > $$new; \
+if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # technology set-up
@@ -105,14 +106,6 @@ $(BUILD_DIR)/synth.v: $(STAMPS)/synth
 	@grep -E "FLOW-04[0-6]|^(cells|registers|area|worst slack)" $(LOGS)/synth.log | tee $(BUILD_DIR)/reports/synth/summary.txt
 	$(PYTHON) scripts/check_slvt.py $@
 
-# equivalence of the synthesized netlist and the RTL
-equiv: $(BUILD_DIR)/equiv.stamp
-
-$(BUILD_DIR)/equiv.stamp: $(BUILD_DIR)/synth.v
-	@mkdir -p $(LOGS)
-	$(check_equivalence)
-	@touch $@
-
 # layout stages
 floorplan: $(BUILD_DIR)/floorplan.odb
 
@@ -133,13 +126,113 @@ $(BUILD_DIR)/place.odb: $(STAMPS)/place
 	$(PNR) flow/place.tcl > $(LOGS)/place.log 2>&1 || { tail -n 30 $(LOGS)/place.log; exit 1; }
 	$(PYTHON) scripts/check_slvt.py $(BUILD_DIR)/place.def
 
+cts: $(BUILD_DIR)/cts.odb
+
+$(STAMPS)/cts: $(BUILD_DIR)/place.odb $(KIT_DIR)/manifest.txt $(SDC_FILE) flow/cts.tcl flow/settings.tcl FORCE
+	$(call hash_inputs,$(PNR_VERSION))
+
+$(BUILD_DIR)/cts.odb: $(STAMPS)/cts
+	@mkdir -p $(LOGS)
+	$(PNR) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || { tail -n 30 $(LOGS)/cts.log; exit 1; }
+
+# routing gates
+# a router violation or a negative setup or hold slack fails the step unless signoff/pending has a row for it, keyed
+# $(TOP):routing for the router and $(TOP):slack (or $(TOP):slack:ITEM) for timing. The database is kept either way,
+# so later stages and the diagnosis can use it.
+PENDING := signoff/pending
+listed_open = awk -v key="$(TOP):$(1)" '$$1 == key || index($$1, key ":") == 1 {found = 1} END {exit !found}' $(PENDING) 2>/dev/null
+
+define router_gate
+	@report=$(1); \
+	if [ ! -f $$report ]; then echo "FAIL: no router report $$report"; exit 1; fi; \
+	violations=$$(grep -c '^violation type' $$report || true); \
+	if [ -s $$report ] && [ $$violations -eq 0 ]; then echo "FAIL: $$report could not be read"; exit 1; fi; \
+	echo "router violations: $$violations"; \
+	if [ $$violations -ne 0 ]; then \
+		if $(call listed_open,routing); then echo "router violations are listed in $(PENDING)"; \
+		else echo "FAIL: router violations not listed in $(PENDING)"; exit 1; fi; \
+	fi
+endef
+
+define slack_gate
+	@report=$(1); \
+	if [ ! -f $$report ]; then echo "FAIL: no slack report $$report"; exit 1; fi; \
+	setup=$$(awk '$$1 == "worst" && $$2 == "slack" && $$3 == "max" {print $$4}' $$report); \
+	hold=$$(awk '$$1 == "worst" && $$2 == "slack" && $$3 == "min" {print $$4}' $$report); \
+	if ! [[ "$$setup" =~ ^-?[0-9.]+$$ && "$$hold" =~ ^-?[0-9.]+$$ ]]; then echo "FAIL: $$report could not be read"; exit 1; fi; \
+	echo "worst setup slack $$setup ps, worst hold slack $$hold ps ($$report)"; \
+	if awk -v setup=$$setup -v hold=$$hold 'BEGIN {exit !(setup < 0 || hold < 0)}'; then \
+		if $(call listed_open,slack); then echo "negative slack is listed in $(PENDING)"; \
+		else echo "FAIL: negative slack not listed in $(PENDING)"; exit 1; fi; \
+	fi
+endef
+
+route: $(BUILD_DIR)/route.odb
+	$(call router_gate,$(BUILD_DIR)/reports/route/drc.rpt)
+	$(call slack_gate,$(BUILD_DIR)/reports/route/slack.rpt)
+
+$(STAMPS)/route: $(BUILD_DIR)/cts.odb $(KIT_DIR)/manifest.txt $(SDC_FILE) flow/route.tcl flow/settings.tcl FORCE
+	$(call hash_inputs,$(PNR_VERSION))
+
+$(BUILD_DIR)/route.odb: $(STAMPS)/route
+	@mkdir -p $(LOGS)
+	$(PNR) flow/route.tcl > $(LOGS)/route.log 2>&1 || { tail -n 30 $(LOGS)/route.log; exit 1; }
+
+# the final timing is on extracted wires, so its slack is held to the same rule as the router's
+FINAL_OUTPUTS := $(addprefix $(BUILD_DIR)/,final.def final.v final.sdc final.spef $(TOP).lef)
+
+finish: $(BUILD_DIR)/final.odb
+	$(call slack_gate,$(BUILD_DIR)/reports/finish/slack.rpt)
+
+$(STAMPS)/finish: $(BUILD_DIR)/route.odb $(KIT_DIR)/manifest.txt $(SDC_FILE) flow/finish.tcl flow/settings.tcl FORCE
+	$(call hash_inputs,$(PNR_VERSION))
+
+$(BUILD_DIR)/final.odb: $(STAMPS)/finish
+	@mkdir -p $(LOGS)
+	$(PNR) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || { tail -n 30 $(LOGS)/finish.log; exit 1; }
+	$(PYTHON) scripts/check_slvt.py $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v
+
+$(FINAL_OUTPUTS): $(BUILD_DIR)/final.odb
+	@test -f $@ || { echo "FAIL: the finishing stage wrote no $@"; exit 1; }
+
+# timing views, one session per corner
+VIEW_CORNERS := ss ff
+VIEWS := $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(TOP)_$(corner).lib)
+
+views: $(VIEWS)
+
+$(STAMPS)/views: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(KIT_DIR)/manifest.txt $(SDC_FILE) flow/views.tcl flow/settings.tcl FORCE
+	$(call hash_inputs,$(PNR_VERSION))
+
+$(BUILD_DIR)/$(TOP)_%.lib: $(STAMPS)/views
+	@mkdir -p $(LOGS)
+	VIEW_CORNER=$* $(PNR) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -n 30 $(LOGS)/views_$*.log; exit 1; }
+
+# layout merge
+# KLayout reads the routed DEF and the cells' GDS, and the memories stay black boxes
+KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
+kit_value = $(shell sed -n 's/^$(1) := //p' $(KIT_DIR)/kit.mk)
+
+gds: $(BUILD_DIR)/final.gds
+
+$(STAMPS)/gds: $(BUILD_DIR)/final.def $(KIT_DIR)/manifest.txt flow/gds.py FORCE
+	$(call hash_inputs,$(shell $(KLAYOUT_PYTHON) -c 'import klayout.db; print(klayout.db.__version__)' 2>/dev/null))
+
+$(BUILD_DIR)/final.gds: $(STAMPS)/gds
+	@mkdir -p $(LOGS)
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(BUILD_DIR)/final.def --layers $(call kit_value,KIT_LAYER_TECH) \
+		--cells $(call kit_value,KIT_GDS) --black-box fakeram7_256x256 fakeregfile_128x64 --top $(TOP) --out $@ \
+		> $(LOGS)/gds.log 2>&1 || { tail -n 30 $(LOGS)/gds.log; exit 1; }
+	@tail -n 1 $(LOGS)/gds.log
+	$(PYTHON) scripts/check_slvt.py $@
+
 # pictures are drawn by OpenROAD, which reads the DEF
 picture: $(BUILD_DIR)/place.odb
 	@mkdir -p $(BUILD_DIR)/pictures
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -n 30 $(LOGS)/picture.log; exit 1; }
 
 # threshold voltage checks
-VT_CHECKED = $(wildcard $(BUILD_DIR)/synth.v $(BUILD_DIR)/*.def $(BUILD_DIR)/*.gds $(BUILD_DIR)/*.gds.gz)
+VT_CHECKED = $(wildcard $(BUILD_DIR)/synth.v $(BUILD_DIR)/final.v $(BUILD_DIR)/*.def $(BUILD_DIR)/*.gds $(BUILD_DIR)/*.gds.gz)
 
 check-vt: $(BUILD_DIR)/synth.v
 	$(PYTHON) scripts/check_slvt.py $(VT_CHECKED)
@@ -154,40 +247,129 @@ check-vt-planted: | $(LOGS)
 		echo "the check missed the planted SLVT cell (exit status $$status)"; exit 1; \
 	fi
 
+# floorplan and scan targets
 check-floorplan: $(BUILD_DIR)/place.odb
 	$(PYTHON) scripts/check_floorplan.py $(BUILD_DIR)/place.def
 
+# a copy of the placed DEF with client_data[0] moved to the east edge must fail on that pin
+PLANTED_DIR := $(BUILD_DIR)/planted
+
+check-floorplan-planted: $(BUILD_DIR)/place.odb
+	@mkdir -p $(PLANTED_DIR) $(LOGS)
+	@awk '/^DIEAREA/ {east = $$7} \
+		/^ *- client_data\[0\] \+ NET/ {pin = 1} \
+		pin && $$2 == "LAYER" {half = $$9} \
+		pin && /(FIXED|PLACED) \(/ {sub(/\( -?[0-9]+ /, "( " east - half " "); pin = 0; moved = 1} \
+		{print} \
+		END {exit !moved}' $(BUILD_DIR)/place.def > $(PLANTED_DIR)/place_east_pin.def \
+		|| { echo "client_data[0] not found in $(BUILD_DIR)/place.def"; exit 1; }
+	@status=0; $(PYTHON) scripts/check_floorplan.py $(PLANTED_DIR)/place_east_pin.def > $(LOGS)/planted_floorplan.log 2>&1 \
+		|| status=$$?; \
+	grep -E "^FAIL|^check_floorplan" $(LOGS)/planted_floorplan.log; \
+	if [ $$status -eq 1 ] && grep -q "pin client_data\[0\] is on the east edge, expected west" $(LOGS)/planted_floorplan.log; then \
+		echo "the floorplan check found the planted east pin, as expected"; \
+	else \
+		echo "the floorplan check missed the planted east pin (exit status $$status)"; exit 1; \
+	fi
+
+# clock tree targets, at both corners on the extracted layout
+check-clock-tree: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef
+	@mkdir -p $(LOGS)
+	@for corner in ss ff; do \
+		CHECK_CORNER=$$corner $(PNR) scripts/check_clock_tree.tcl > $(LOGS)/check_clock_tree_$$corner.log 2>&1; \
+		status=$$?; \
+		grep -E "^(clock tree|insertion|FAIL|PASS)" $(LOGS)/check_clock_tree_$$corner.log; \
+		[ $$status -eq 0 ] && grep -q "^PASS: clock tree" $(LOGS)/check_clock_tree_$$corner.log || exit 1; \
+	done
+
+# the placed database has no tree, so its clock arrives nanoseconds late and the check must fail
+check-clock-tree-planted: $(BUILD_DIR)/place.odb
+	@mkdir -p $(LOGS)
+	@status=0; CHECK_CORNER=ss CHECK_DB=$(BUILD_DIR)/place.odb CHECK_SPEF=placement $(PNR) scripts/check_clock_tree.tcl \
+		> $(LOGS)/planted_clock_tree.log 2>&1 || status=$$?; \
+	grep -E "^(insertion|FAIL|PASS)" $(LOGS)/planted_clock_tree.log; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL: insertion delay over the limit" $(LOGS)/planted_clock_tree.log; then \
+		echo "the clock tree check fails on a database without a tree, as it must"; \
+	else \
+		echo "the clock tree check passed a database without a tree (exit status $$status)"; exit 1; \
+	fi
+
+# equivalence with the RTL
+# equiv proves the final netlist, with scan_en held low and the scan outputs taken off both sides; equiv-synth proves
+# the synthesized netlist, which has no scan yet
+equiv: $(BUILD_DIR)/final.v
+	@mkdir -p $(LOGS)
+	$(call check_equivalence,$(BUILD_DIR)/final.v,scan)
+
+equiv-synth: $(BUILD_DIR)/synth.v
+	@mkdir -p $(LOGS)
+	$(call check_equivalence,$(BUILD_DIR)/synth.v,)
+
 # sign-off
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_JOBS ?= 4
+
 early: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP).function
 
-signoff: place
-	signoff run $(SIGNOFF_CONFIG)
+# placement, macros, supplies and routing of the finished layout, judged by the sign-off command alone
+layout-checks: $(BUILD_DIR)/final.def
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP).layout
+
+# project checks
+-include scripts/checks.mk
+
+# the project's own checks run even when the sign-off command fails, and either failure fails the target
+signoff: gds views
+	@mkdir -p $(LOGS)
+	@rm -f $(LOGS)/signoff.failed
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP) || touch $(LOGS)/signoff.failed
+	$(MAKE) --no-print-directory own-checks
+	@if [ -f $(LOGS)/signoff.failed ]; then echo "the sign-off command failed"; exit 1; fi
 
 # continuous integration
-CI_STEPS := kit check-vt-planted cases-check model-test signoff-function synth equiv floorplan place check-vt check-floorplan early
+# the sign-off command's function checks need only the sources, so they run beside the layout flow on their own cores
+CI_STEPS := kit cases-check model-test check-vt-planted synth floorplan place check-floorplan check-floorplan-planted early \
+	cts route finish check-clock-tree check-clock-tree-planted gds layout-checks check-vt equiv
 
 # each stage runs once: later steps take its output as it is, or fail on its absence, and never build it again
 ci:
 	@mkdir -p $(LOGS)
-	@passed=0; failed=0; failures=""; done_outputs=""; \
+	@passed=0; failed=0; failures=""; done_outputs=""; finished=0; \
+	$(MAKE) --no-print-directory signoff-function > $(LOGS)/ci_function.log 2>&1 & function_job=$$!; \
 	for step in $(CI_STEPS); do \
 		echo "== $$step"; \
-		if $(MAKE) --no-print-directory $$done_outputs $$step; then \
+		target=$$step; \
+		if [ $$step = equiv ] && [ $$finished -eq 0 ]; then \
+			echo "no final netlist, so the synthesized one is proved instead"; target=equiv-synth; \
+		fi; \
+		start=$$(date +%s); \
+		if [ $$step = finish ]; then \
+			$(MAKE) --no-print-directory $$done_outputs $(BUILD_DIR)/final.v && finished=1; \
+			done_outputs="$$done_outputs -o $(BUILD_DIR)/final.odb"; \
+		fi; \
+		if $(MAKE) --no-print-directory $$done_outputs $$target; then \
 			passed=$$((passed + 1)); \
 		else \
 			failed=$$((failed + 1)); failures="$$failures $$step"; \
 		fi; \
+		echo "-- $$step: $$(( $$(date +%s) - start )) s"; \
 		case $$step in \
 			kit) done_outputs="$$done_outputs -o $(KIT_DIR)/manifest.txt" ;; \
 			synth) done_outputs="$$done_outputs -o $(BUILD_DIR)/synth.v" ;; \
 			floorplan) done_outputs="$$done_outputs -o $(BUILD_DIR)/floorplan.odb" ;; \
 			place) done_outputs="$$done_outputs -o $(BUILD_DIR)/place.odb" ;; \
+			cts) done_outputs="$$done_outputs -o $(BUILD_DIR)/cts.odb" ;; \
+			route) done_outputs="$$done_outputs -o $(BUILD_DIR)/route.odb" ;; \
+			gds) done_outputs="$$done_outputs -o $(BUILD_DIR)/final.gds" ;; \
 		esac; \
 	done; \
+	echo "== signoff-function"; \
+	if wait $$function_job; then passed=$$((passed + 1)); else failed=$$((failed + 1)); failures="$$failures signoff-function"; fi; \
+	cat $(LOGS)/ci_function.log; \
 	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -85,10 +85,25 @@ set_max_delay -ignore_clock_latency -from $reset_ports 870
 set_false_path -hold -from $reset_ports
 
 # clock domain crossing
-# every path between clk and pclk is bounded to one core period, so held data settles well before its toggle has
+# every path from pclk to clk is bounded to one core period, so held data settles well before its toggle has
 # passed two synchronizer stages
 set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] 870
+# the same bound holds from clk to pclk, for the response and the toggles that return
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 870
 
 # the first synchronizer stages sample an asynchronous toggle, so hold is not checked into them
 set_false_path -hold -to [get_pins *sync_first*/D]
+
+# apb request into the core
+set request_fields [get_cells {u_apb.request_address* u_apb.request_write* u_apb.request_wdata*}]
+set core_request [get_cells {u_regs.register_address* u_regs.register_write* u_regs.register_wdata*}]
+# the request fields stand still from the request toggle until the acknowledge, and the core loads them only after
+# the toggle has passed its synchronizer, so hold is not checked on them
+set_false_path -hold -from $request_fields -to $core_request
+
+# core response to the apb side
+set response_fields [get_cells {u_regs.response_rdata* u_regs.response_error*}]
+set apb_response [get_cells {u_apb.apb_rdata* u_apb.apb_slverr*}]
+# the response stands still from the acknowledge toggle until the next request, and the apb side loads it only
+# after the acknowledge has passed its synchronizer, so hold is not checked on it
+set_false_path -hold -from $response_fields -to $apb_response

@@ -77,7 +77,21 @@ set_output_delay {*}$apb_side -min 0 $apb_outputs
 # clock domain crossing
 # the domains stay asynchronous while shifting, and the data pins of the crossing keep the functional bound
 set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] 870
+# the same bound holds from clk to pclk
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 870
 
 # the first synchronizer stages sample an asynchronous toggle, so hold is not checked into them
 set_false_path -hold -to [get_pins *sync_first*/D]
+
+# apb request into the core
+set request_fields [get_cells {u_apb.request_address* u_apb.request_write* u_apb.request_wdata*}]
+set core_request [get_cells {u_regs.register_address* u_regs.register_write* u_regs.register_wdata*}]
+# the request fields are qualified by the synchronized request toggle, as in the functional mode, so hold is not
+# checked on them
+set_false_path -hold -from $request_fields -to $core_request
+
+# core response to the apb side
+set response_fields [get_cells {u_regs.response_rdata* u_regs.response_error*}]
+set apb_response [get_cells {u_apb.apb_rdata* u_apb.apb_slverr*}]
+# the response is qualified by the synchronized acknowledge, as in the functional mode, so hold is not checked on it
+set_false_path -hold -from $response_fields -to $apb_response

@@ -67,6 +67,9 @@ set sync_first_pattern {sync_first}
 
 # placement
 set place_density 0.60
+# the final layout may hold this share of the core, which left room for the tree and the hold buffers in the
+# trial route (run 06)
+set utilization_limit 0.65
 
 # clock tree
 # the tree routes on M4 to M7, so its wires are estimated as M5 rather than by the kit's default, which is near M2

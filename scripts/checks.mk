@@ -1,0 +1,187 @@
+CHECKS_DIR := $(BUILD)/checks
+CHECK_THREADS := 4
+CHECK_NAMES := scan-shift reset-state utilization final-vt check-clock-tree
+PLANTED_NAMES := scan-shift-planted reset-state-planted utilization-planted check-vt-planted \
+	check-clock-tree-planted
+
+SCAN_CHAINS = $(shell sed -n 's/^set scan_chains //p' flow/settings.tcl)
+SCAN_REPORT ?= $(BUILD_DIR)/reports/place/scan_chains.rpt
+CELL_MODEL_SOURCE := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS = $(sort $(wildcard $(CHECKS_DIR)/cells/*.v))
+MACRO_MODELS := sim/fakeram7_256x256.sv sim/fakeregfile_128x64.sv
+SCAN_BENCH := tb/scan/scan_shift_tb.sv
+
+.PHONY: own-checks own-checks-planted scan-shift reset-state utilization final-vt scan-shift-planted \
+	reset-state-planted utilization-planted scan-shift-on reset-state-on
+
+# the checks read the flow's outputs as they are and never build them, so a missing one fails the check
+require = @for file in $(1); do [ -f $$file ] || { echo "FAIL: no $$file"; exit 1; }; done
+KEEP_LAYOUT = $(addprefix -o $(BUILD_DIR)/,place.odb final.odb final.spef)
+
+# every check runs, and the figures of all of them are gathered, before the verdict
+own-checks:
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/*.figure
+	@touch $(CHECKS_DIR)/started
+	@passed=0; failed=0; failures=""; \
+	for check in $(CHECK_NAMES); do \
+		echo "== $$check"; \
+		if $(MAKE) --no-print-directory $(KEEP_LAYOUT) $$check; then \
+			passed=$$((passed + 1)); \
+		else \
+			failed=$$((failed + 1)); failures="$$failures $$check"; \
+		fi; \
+	done; \
+	for corner in ss ff; do \
+		[ $(LOGS)/check_clock_tree_$$corner.log -nt $(CHECKS_DIR)/started ] && \
+		sed -n "s/^insertion \([0-9.]*\) ps.*skew \([0-9.]*\) ps.*/clock_insertion_$${corner}_ps \1\nclock_skew_$${corner}_ps \2/p" \
+			$(LOGS)/check_clock_tree_$$corner.log; \
+	done > $(CHECKS_DIR)/check-clock-tree.figure || true; \
+	cat $(CHECKS_DIR)/*.figure > $(CHECKS_DIR)/figures.txt 2>/dev/null || true; \
+	echo "== figures"; cat $(CHECKS_DIR)/figures.txt; \
+	[ -z "$$failures" ] || echo "failed checks:$$failures"; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# each planted fault must make its check fail
+own-checks-planted:
+	@passed=0; failed=0; failures=""; \
+	for check in $(PLANTED_NAMES); do \
+		echo "== $$check"; \
+		if $(MAKE) --no-print-directory $(KEEP_LAYOUT) $$check; then \
+			passed=$$((passed + 1)); \
+		else \
+			failed=$$((failed + 1)); failures="$$failures $$check"; \
+		fi; \
+	done; \
+	[ -z "$$failures" ] || echo "planted faults missed:$$failures"; \
+	echo "planted faults: $$passed found, $$failed missed"; \
+	[ $$failed -eq 0 ]
+
+# cell models
+# the kit's models are written for the RVT cells, so the LVT ones are renamed copies, made at run time
+$(CHECKS_DIR)/cells/stamp: | $(CELL_MODEL_SOURCE)
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@for model in $(CELL_MODEL_SOURCE)/asap7sc7p5t_*_RVT_*.v $(CELL_MODEL_SOURCE)/empty.v; do \
+		name=$$(basename $$model .v); \
+		cp $$model $(@D)/$$name.rvt.v; \
+		sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(@D)/$$name.lvt.v; \
+	done
+	@touch $@
+
+# scan shift through every chain of the final netlist
+# the chain lengths come from the layout's stitching report, and the trace of the netlist must agree with them
+define scan_shift
+	@mkdir -p $(2)
+	@trace=0; $(PYTHON) scripts/trace_scan_chains.py $(1) --chains $(SCAN_CHAINS) --report $(SCAN_REPORT) \
+		--plusargs $(2)/scan.plusargs > $(2)/trace.log 2>&1 || trace=$$?; \
+	tail -n 4 $(2)/trace.log; \
+	[ -s $(2)/scan.plusargs ] || { echo "no chain lengths for the simulation"; exit 1; }; \
+	simulation=0; $(call simulate_netlist,scan_shift_tb,$(CELL_MODELS),$(MACRO_MODELS) $(1) $(SCAN_BENCH) $$(cat $(2)/scan.plusargs)) \
+		> $(2)/simulation.log 2>&1 || simulation=$$?; \
+	grep -E "^chain [0-9]+: length|^scan_shift|^SCAN" $(2)/simulation.log | tail -n 20 || true; \
+	grep -E "^scan_(chain_flops|flops_off_chains|shift_failed_chains) " $(2)/trace.log $(2)/simulation.log -h > $(2)/scan-shift.figure || true; \
+	if [ $$simulation -ne 0 ] || ! grep -q "^SCAN PASS" $(2)/simulation.log; then \
+		echo "scan shift: the simulation failed (see $(2)/simulation.log)"; exit 1; \
+	fi; \
+	if [ $$trace -ne 0 ]; then echo "scan shift: the trace failed (see $(2)/trace.log)"; exit 1; fi
+endef
+
+scan-shift: $(CHECKS_DIR)/cells/stamp
+	$(call require,$(BUILD_DIR)/final.v $(SCAN_REPORT))
+	$(call scan_shift,$(BUILD_DIR)/final.v,$(CHECKS_DIR)/scan)
+	@cp $(CHECKS_DIR)/scan/scan-shift.figure $(CHECKS_DIR)/scan-shift.figure
+
+# two scan flops trade their scan inputs, so that two chains cross
+scan-shift-planted: $(CHECKS_DIR)/cells/stamp
+	$(call require,$(BUILD_DIR)/final.v $(SCAN_REPORT))
+	@mkdir -p $(CHECKS_DIR)/scan_planted
+	$(PYTHON) scripts/plant_scan_fault.py $(BUILD_DIR)/final.v $(CHECKS_DIR)/scan_planted/final.v
+	@if $(MAKE) --no-print-directory scan-shift-on NETLIST=$(CHECKS_DIR)/scan_planted/final.v \
+		RUN_DIR=$(CHECKS_DIR)/scan_planted; then \
+		echo "the scan shift check passed a netlist with crossed chains"; exit 1; \
+	fi; \
+	grep -q "^scan_shift_failed_chains [1-9]" $(CHECKS_DIR)/scan_planted/simulation.log || \
+		{ echo "the planted netlist failed, but not in the simulation"; exit 1; }; \
+	echo "scan shift check fails on crossed chains, as it must"
+
+scan-shift-on:
+	$(call scan_shift,$(NETLIST),$(RUN_DIR))
+
+# four-state simulation through the reset, of the RTL and of the final netlist, whose cells do not take the RTL's
+# optimistic branch on an unknown condition
+define reset_state
+	@mkdir -p $(2)
+	@status=0; $(1) > $(2)/simulation.log 2>&1 || status=$$?; \
+	grep -E "unknown|^after reset|samples|^RESET" $(2)/simulation.log || true; \
+	sed -n 's/^reset_unknown_outputs /$(3) /p' $(2)/simulation.log > $(2)/reset-state.figure; \
+	if [ $$status -ne 0 ] || ! grep -q "^RESET PASS" $(2)/simulation.log; then \
+		echo "reset state: failed (see $(2)/simulation.log)"; exit 1; \
+	fi
+endef
+
+RESET_BENCH := scripts/reset_state_tb.sv
+reset_rtl = $(call simulate,reset_state_tb,$(sort $(wildcard sim/*.sv)) $(1) $(RESET_BENCH))
+reset_netlist = $(call simulate_netlist,reset_state_tb,$(CELL_MODELS),$(MACRO_MODELS) $(1) $(RESET_BENCH))
+
+reset-state: $(CHECKS_DIR)/cells/stamp
+	$(call require,$(RTL_FILES))
+	$(call reset_state,$(call reset_rtl,$(RTL_FILES)),$(CHECKS_DIR)/reset,reset_unknown_outputs)
+	$(call require,$(BUILD_DIR)/final.v)
+	$(call reset_state,$(call reset_netlist,$(BUILD_DIR)/final.v),$(CHECKS_DIR)/reset_netlist,reset_unknown_outputs_netlist)
+	@cat $(CHECKS_DIR)/reset/reset-state.figure $(CHECKS_DIR)/reset_netlist/reset-state.figure > $(CHECKS_DIR)/reset-state.figure
+
+# the reset of apb_slverr is removed from a copy of the RTL
+RESET_PLANTED_DIR := $(CHECKS_DIR)/reset_planted
+reset-state-planted:
+	$(call require,$(RTL_FILES))
+	@rm -rf $(RESET_PLANTED_DIR)
+	@mkdir -p $(RESET_PLANTED_DIR)/rtl
+	@cp $(RTL_FILES) $(RESET_PLANTED_DIR)/rtl/
+	@sed -i "0,/^ *apb_slverr <= 1'b0;$$/{//d}" $(RESET_PLANTED_DIR)/rtl/fgm_apb.sv
+	@! cmp -s rtl/fgm_apb.sv $(RESET_PLANTED_DIR)/rtl/fgm_apb.sv || { echo "the reset to remove was not found"; exit 1; }
+	@if $(MAKE) --no-print-directory reset-state-on RTL_COPY="$(addprefix $(RESET_PLANTED_DIR)/rtl/,$(notdir $(RTL_FILES)))" \
+		RUN_DIR=$(RESET_PLANTED_DIR); then \
+		echo "the reset state check passed RTL without the reset of apb_slverr"; exit 1; \
+	fi; \
+	grep -q "^apb_slverr unknown" $(RESET_PLANTED_DIR)/simulation.log || \
+		{ echo "the planted RTL failed, but not on apb_slverr"; exit 1; }; \
+	echo "reset state check fails on a removed reset, as it must"
+
+reset-state-on:
+	$(call reset_state,$(call reset_rtl,$(RTL_COPY)),$(RUN_DIR),reset_unknown_outputs)
+
+# utilization of the core in the final layout
+utilization:
+	$(call require,$(BUILD_DIR)/final.odb)
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; $(CHECK_PNR) scripts/check_utilization.tcl > $(CHECKS_DIR)/utilization.log 2>&1 || status=$$?; \
+	grep -E "^core|^utilization|^PASS|^FAIL" $(CHECKS_DIR)/utilization.log || true; \
+	grep -h "^core_utilization_pct" $(CHECKS_DIR)/utilization.log > $(CHECKS_DIR)/utilization.figure || true; \
+	[ $$status -eq 0 ] && grep -q "^PASS" $(CHECKS_DIR)/utilization.log
+
+# a bound below the starting utilization
+utilization-planted:
+	$(call require,$(BUILD_DIR)/final.odb)
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; CHECK_UTILIZATION_LIMIT=0.50 $(CHECK_PNR) scripts/check_utilization.tcl \
+		> $(CHECKS_DIR)/utilization_planted.log 2>&1 || status=$$?; \
+	grep -E "^utilization|^FAIL|^PASS" $(CHECKS_DIR)/utilization_planted.log || true; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL: utilization over the limit" $(CHECKS_DIR)/utilization_planted.log; then \
+		echo "utilization check fails on a bound of 50%, as it must"; \
+	else \
+		echo "the utilization check did not fail on a bound of 50% (exit status $$status)"; exit 1; \
+	fi
+
+# threshold voltage of every cell in the synthesized and final netlists, the final DEF and the GDS
+FINAL_VT_FILES = $(BUILD_DIR)/synth.v $(BUILD_DIR)/final.v $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
+final-vt:
+	$(call require,$(FINAL_VT_FILES))
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; $(PYTHON) scripts/check_slvt.py $(FINAL_VT_FILES) > $(CHECKS_DIR)/final_vt.log 2>&1 || status=$$?; \
+	cat $(CHECKS_DIR)/final_vt.log; \
+	sed -n 's/.*, \([0-9]*\) SLVT,.*/\1/p' $(CHECKS_DIR)/final_vt.log | \
+		awk '{ total += $$1; files++ } END { if (files == $(words $(FINAL_VT_FILES))) print "slvt_instances " total }' \
+		> $(CHECKS_DIR)/final-vt.figure; \
+	[ $$status -eq 0 ] && [ -s $(CHECKS_DIR)/final-vt.figure ]
