@@ -16,42 +16,52 @@ The picture is the placed block of run 05 (make picture, scaled to 640 pixels):
 bank SRAMs in four columns in the west, map SRAMs in a north row (copy A) and
 a south row (copy B), the Benes network in the band between them.
 
-**The block is not signed off.** The sign-off command has not yet been run
-whole on a routed database of the current RTL. Open items are listed in
+**The block is not signed off.** The first whole run of the sign-off command
+(run 07) failed nine checks; the fixes for six of them have landed since and
+wait for the next whole run. The open items are listed in
 [signoff/pending](signoff/pending).
 
 ## Targets
 
 Measured figures name the run that made them; the runs are described in
-[runs/](runs/index.rst). Timing is at SS with 5% derates and the specified
+[runs/](runs/index.rst). Run 07 is the sign-off command on the routed layout
+of commit a878195. Timing is at SS with 5% derates and the specified
 uncertainty unless a row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 870 ps, WNS >= 0 | +17.9 ps at placement (ideal clocks) | 05, commit 2290ffd |
-| setup after routing and extraction | WNS >= 0 | +33.4 ps (trial route of an earlier placement) | 06 |
-| hold at FF | WNS >= 0 | +6.9 ps (trial route) | 06 |
-| clock insertion delay | <= 380 ps | 326.9 ps at SS (trial route) | 06 |
-| clock skew | <= 60 ps | 47.3 ps at SS (trial route) | 06 |
-| port budgets, uncertainty, derates | as specified | constraints pass the sign-off command's early checks on the placed DEF | 05 |
-| throughput | 1,000 line words per 1,000 cycles | 1,000 (`FIGURE line_words_per_kcycle`, workload run) | bench, commit 808bb24 |
-| map read to line output | <= 10 cycles | 9 by design; the switch run checks 9 transfers to the new map | bench |
+| core clock, setup at SS | 870 ps, WNS >= 0 | +45.4 ps (func), +576.6 ps (shift) | 07 |
+| hold at FF | WNS >= 0 | +1.4 ps | 07 |
+| clock insertion delay | <= 380 ps | 287.8 ps (sign-off's mean latency); 324.7 ps worst sink at SS by check_clock_tree.tcl | 07 |
+| clock skew | <= 60 ps | 49.4 ps (sign-off); 51.5 ps at SS by check_clock_tree.tcl | 07 |
+| port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions and clocks pass; port-register skew 31.7 ps | 07 |
+| slew, capacitance, fanout | kit limits | 19 scan-enable pins over the slew limit, 4 inputs without a port buffer (pending) | 07 |
+| throughput | 1,000 line words per 1,000 cycles | 1,000 (`FIGURE line_words_per_kcycle`, workload run) | 07 |
+| map read to line output | <= 10 cycles | 9 by design; the switch runs check 9 transfers to the new map | bench |
 | outline | rectangle 1.2:1, long side east-west | 296.8 x 248.4 um (1.19:1) | 05 |
-| utilization | 56% at the start | 56% at the floorplan, 57.3% after placement | 05 |
+| utilization | 56% at the start | 56% at the floorplan, 58.7% routed | 07 |
 | pin edges | client west, line east, APB/scan/clocks south | check_floorplan.py passes | 05 |
-| routing layers | signals M1-M7, M8/M9 power only | set in the flow; trial route 0 violations | 06 |
-| static IR drop | <= 3% per rail | not measured by the sign-off command yet | |
-| SLVT instances | 0 | 0 in the netlist and the placed DEF | 05 |
-| size | about 85,000 placed cells, 24 macros | 86,254 cells after synthesis; 96,313 placed cells without taps | 05 |
+| routing layers | signals M1-M7, M8/M9 power only | routing check passes, 0 router violations | 07 |
+| DRC, LVS | no class beyond a stock block's | drc and lvs pass | 07 |
+| static IR drop | <= 3% per rail | not measured yet: run 07 had no workload power | |
+| SLVT instances | 0 | 0 in synthesis, final netlist, DEF and GDS | 07 |
+| size | about 85,000 placed cells, 24 macros | 86,230 synthesized cells; 106,106 placed cells with tree and hold buffers | 07 |
+| coverage | 90% of lines and branches | coverage check passes | 07 |
+| gate-level simulation | every run on both netlists | 20 of 20 | 07 |
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout.
-It checks the locked limits, runs the bench, the model tests and the Vt
-checks, synthesizes, places and routes the full-size block and runs the
-early sign-off checks on the placed design. `make signoff` rebuilds every
-stage to GDS and runs the whole sign-off command and the project's own checks;
-it is not part of CI.
+It checks the locked limits and runs the bench and the mutants check through
+the sign-off command, the model tests and the Vt checks with a planted SLVT
+cell, then synthesizes, places, builds the clock tree, routes and finishes
+the full-size block, proves the final netlist equal to the RTL, runs the
+early sign-off checks on the placed design and the sign-off command's layout
+checks on the routed one, and the floorplan and clock tree checks with their
+planted faults. Routing and finishing fail on a router violation or negative
+slack unless signoff/pending lists it. `make signoff` rebuilds every stage to
+GDS, runs the whole sign-off command and then the project's own checks
+(`make own-checks`); it is not part of CI.
 
 | command | what it does |
 |---|---|
