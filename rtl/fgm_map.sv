@@ -317,9 +317,17 @@ module fgm_map (
   // A write is refused while MAP_BUSY, so no slice changes copy between this test and the write.
   assign still_standby = slice_copy[held_slice] != access_macro[0];
 
+  // merge with constant selects, because the simulator reads the netlist form of a variable
+  // part-select write as zero for every word but the first
   always_comb begin
-    merged_data = port_data;
-    merged_data[32*held_word +: 32] = held_wdata;
+    for (int w = 0; w < 8; w++) begin
+      if (held_word == 3'(w)) begin
+        merged_data[32*w +: 32] = held_wdata;
+      end
+      else begin
+        merged_data[32*w +: 32] = port_data[32*w +: 32];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
