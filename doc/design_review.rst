@@ -53,14 +53,16 @@ First round
        an empty pipeline, and gated clocks keep the synchronous reset out.
      - serious
      - Advance from output-stage occupancy; clock gates open in reset.
-     - ``ready_low``; four-state simulation after reset
+     - ``line_hold`` (``line_ready`` low until ``line_valid``); four-state
+       simulation after reset (``make reset-state``)
    * - R6
      - A reset of one domain alone leaves the request and acknowledge
        toggles unequal, so an access is repeated or invented.
      - serious
      - Each reset reaches both halves of the crossing; an access in flight
        ends with ``apb_slverr``.
-     - ``resets`` (each reset in each cycle of an APB transfer)
+     - ``reset_core``, ``reset_apb`` (each reset in each cycle of an APB
+       transfer)
    * - R7
      - An edit after a copy command is overwritten by the copy, and a write
        to slice 3 collides with that slice's switch.
@@ -72,19 +74,19 @@ First round
      - The window can load a word that the ingress writes in the same cycle.
      - minor
      - Write forwarding into the window.
-     - ``alarms`` (same-cycle write and read)
+     - ``window`` (same-cycle write and read)
    * - R9
      - An empty FIFO after reset lets the read pointer pass the write
        pointer, and the tributary then looks full.
      - minor
      - Underflow sends stuff, keeps the pointer and sets an alarm.
-     - ``alarms``
+     - ``alarms``, ``window``
    * - R10
      - ``client_ready`` is still high in the cycle a reset starts.
      - minor
      - ``client_ready`` is cleared two cycles before the core reset acts (see
        S5).
-     - ``resets`` (``rst_n`` with ``client_valid`` high)
+     - ``reset_core`` (``rst_n`` with ``client_valid`` high)
    * - R11
      - Sections of 7 and 6 stages split slice 2 across two cycles.
      - minor
@@ -94,7 +96,7 @@ First round
      - Two map copies fill the 64 KiB APB space.
      - minor
      - The lower half is a window on one copy; registers in the upper half.
-     - ``regs``
+     - ``registers``
 
 Second round
 ------------
@@ -124,7 +126,7 @@ Second round
      - serious
      - Every slot that consumes no data reloads the window from word
        ``rp div 8``, with forwarding.
-     - ``alarms`` (empty tributary with a preload and data slots while the
+     - ``window`` (empty tributary with a preload and data slots while the
        client writes)
    * - S3
      - A switch command that reaches the core after word 247 of the
@@ -140,7 +142,7 @@ Second round
      - serious
      - While the packer is disabled, a switch command exchanges the copies at
        once; software selects a complete map before enabling.
-     - ``switch`` (switch while disabled); ``resets``
+     - ``switch``, ``registers`` (switch while disabled); ``reset_core``
    * - S5
      - An asynchronous reset edge reaches some synchronous-reset flops before
        a clock edge and others after it, so a map write can go to a wrong
@@ -149,7 +151,7 @@ Second round
      - Both edges of each internal reset are synchronized; ``client_ready``
        falls and map writes are blocked two cycles before the rest of the
        core is reset.
-     - ``resets`` (map readback after a reset in mid-write)
+     - ``reset_core`` (map readback after a reset in mid-write)
    * - S6
      - An APB read of the active copy has no free port; waiting for the
        line's own read hangs the bus while the framer holds ``line_ready``
@@ -157,4 +159,4 @@ Second round
      - serious
      - The read is captured from the line's read of that entry, and ends with
        ``apb_slverr`` after 1,024 core cycles.
-     - ``regs`` (active read with ``line_ready`` low)
+     - ``line_hold`` (active read with ``line_ready`` low)
