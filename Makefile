@@ -29,9 +29,9 @@ export FLOW_THREADS
 export SDC_FILE := $(FUNC_SDC)
 export TOP
 
-.PHONY: all kit cases cases-check model-test bench synth floorplan place cts route finish views gds picture check-vt \
-	check-vt-planted check-floorplan check-floorplan-planted check-clock-tree check-clock-tree-planted equiv equiv-synth \
-	early signoff-function layout-checks ci signoff clean FORCE
+.PHONY: all kit cases cases-check model-test bench synth floorplan place cts route finish views gds picture doc-picture \
+	check-vt check-vt-planted check-floorplan check-floorplan-planted check-clock-tree check-clock-tree-planted equiv \
+	equiv-synth early signoff-function layout-checks ci signoff clean FORCE
 
 all: gds views
 
@@ -230,6 +230,15 @@ $(BUILD_DIR)/final.gds: $(STAMPS)/gds
 picture: $(BUILD_DIR)/place.odb
 	@mkdir -p $(BUILD_DIR)/pictures
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -n 30 $(LOGS)/picture.log; exit 1; }
+
+# the documents' picture is the cells view of the routed block, scaled down
+DOC_PICTURE_DIR := $(BUILD_DIR)/pictures/routed
+
+doc-picture: $(BUILD_DIR)/final.def
+	@mkdir -p $(DOC_PICTURE_DIR) $(LOGS)
+	PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_DIR=$(DOC_PICTURE_DIR) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/picture.tcl > $(LOGS)/doc_picture.log 2>&1 || { tail -n 30 $(LOGS)/doc_picture.log; exit 1; }
+	convert $(DOC_PICTURE_DIR)/cells.png -resize 640x doc/layout.png
 
 # threshold voltage checks
 VT_CHECKED = $(wildcard $(BUILD_DIR)/synth.v $(BUILD_DIR)/final.v $(BUILD_DIR)/*.def $(BUILD_DIR)/*.gds $(BUILD_DIR)/*.gds.gz)

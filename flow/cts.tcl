@@ -221,6 +221,14 @@ report_clock_latency -digits 1 > $report_dir/tree.rpt
 # timing repair at both corners
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# electrical repair
+# timing repair also resizes and rebuffers the scan_en tree, which it does not time, so the limits are repaired
+# after it with the case analysis lifted
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $slew_margin
+read_sdc $::env(SDC_FILE)
 detailed_placement
 check_placement -verbose
 

@@ -66,4 +66,12 @@ report_worst_slack -max -digits 1 > $report_dir/slack.rpt
 report_tns -max -digits 1 >> $report_dir/slack.rpt
 report_worst_slack -min -digits 1 >> $report_dir/slack.rpt
 report_tns -min -digits 1 >> $report_dir/slack.rpt
+
+# electrical limits on extracted wires
+# the case analysis on scan_en and test_mode is lifted, because a constant net is not timed and its slew would go
+# unreported; this comes last, so the timing above is as constrained
+unset_case_analysis [get_ports {scan_en test_mode}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+foreach corner {ss ff} {
+  report_check_types -max_slew -max_capacitance -scenes $corner -digits 1
+}

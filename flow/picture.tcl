@@ -1,13 +1,21 @@
 source $::env(KIT_DIR)/kit.tcl
 set build_dir $::env(BUILD_DIR)
 set picture_dir $build_dir/pictures
+if {[info exists ::env(PICTURE_DIR)]} {
+  set picture_dir $::env(PICTURE_DIR)
+}
 file mkdir $picture_dir
 
 read_lef $kit_tech_lef
 foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
   read_lef $lef
 }
-read_def $build_dir/place.def
+# the placed block unless another layout is named, such as the routed one
+set layout_def $build_dir/place.def
+if {[info exists ::env(PICTURE_DEF)]} {
+  set layout_def $::env(PICTURE_DEF)
+}
+read_def $layout_def
 
 # whole block with its power grid
 save_image -width 1600 $picture_dir/place.png

@@ -22,9 +22,17 @@ source flow/scan.tcl
 stitch_scan_chains $block $scan_chains $scan_chain_limit $scan_pclk_chain $sync_first_pattern \
   $report_dir/scan_chains.rpt
 
+# port buffers
+# they come after the stitching, so that the scan ports get theirs too
+buffer_ports -inputs -outputs
+
 # electrical repair and legal placement
+# a repair leaves the nets of scan_en and test_mode alone while case analysis holds them, so it is lifted for the
+# repair and the constraints are read again after it
 estimate_parasitics -placement
-repair_design
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $slew_margin
+read_sdc $::env(SDC_FILE)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -67,6 +67,8 @@ set sync_first_pattern {sync_first}
 
 # placement
 set place_density 0.60
+# every repair keeps this share of each slew limit in hand, in percent, for the wires that routing adds
+set slew_margin 10
 # the final layout may hold this share of the core, which left room for the tree and the hold buffers in the
 # trial route (run 06)
 set utilization_limit 0.65
@@ -90,6 +92,11 @@ set setup_margin 0
 set hold_margin 0
 
 # global and detailed routing
+# the repair on extracted wires keeps some slack in hand for the sign-off's own extraction
+set routed_setup_margin 10
+# longer nets get buffers before the detailed route, because a memory output of about 200 um took 330 ps on
+# extracted wires where 120 ps had been estimated
+set max_wire_length 150
 # a global route that misses setup by more than this is not worth a detailed route
 set route_setup_floor -43.5
 
