@@ -508,7 +508,13 @@ The outline is a rectangle of 1.2:1 with its long side east-west, sized so
 that cells, taps and macros fill 56% of the core after synthesis and scan
 insertion. The first full netlist (86,254 cells, 13,581 um2 of cells after
 scan insertion, 26,838 um2 of macros) gave a die of 296.8 x 248.4 um with a
-1.08 um core margin. The outline is frozen at RTL freeze.
+1.08 um core margin.
+
+The RTL was frozen at commit c9b995e. Its netlist has 85,483 cells after
+synthesis, 13,700 um2 of cells after scan insertion and 26,838 um2 of macros,
+which at 56% give a core of 295.056 x 246.24 um (1.198:1) and a die of
+297.216 x 248.4 um. The flow's outline is fixed at that core. From the freeze
+on, an RTL change needs a reason from a report, a review or a failing test.
 
 Data flows west to east. The client pins stand on the west edge in lane
 order, the line pins on the east edge in byte order, and the APB, scan, clock

@@ -4,10 +4,11 @@ set flow_threads $::env(FLOW_THREADS)
 source $::env(KIT_DIR)/kit.tcl
 
 # floorplan
-# the outline follows the netlist until it is frozen, at the starting utilization and a 1.2:1 core
+# the outline followed the netlist until RTL freeze, at the starting utilization and a 1.2:1 core
 set core_utilization 0.56
 set core_aspect 1.2
-set frozen_core_size {}
+# frozen at RTL freeze (commit c9b995e): 13,700 um2 of cells after scan insertion and 26,838 um2 of macros at 56%
+set frozen_core_size {295.056 246.24}
 set core_margin 1.08
 set placement_grid_x 0.432
 set placement_grid_y 2.16

@@ -12,9 +12,14 @@ macros. The design is described in the
 
 ![placed block](doc/layout.png)
 
-The picture is the placed block of run 05 (make picture, scaled to 640 pixels):
+The picture is the routed block (`make doc-picture`, scaled to 640 pixels):
 bank SRAMs in four columns in the west, map SRAMs in a north row (copy A) and
 a south row (copy B), the Benes network in the band between them.
+
+The RTL is frozen at commit c9b995e: 85,483 synthesized cells, 13,700 um2 of
+cells after scan insertion and 26,838 um2 of macros, for a core of
+295.1 x 246.2 um at 56% utilization, which the flow now holds fixed. Later RTL
+changes need a reason from a report, a review or a failing test.
 
 **The block is not signed off.** The first whole run of the sign-off command
 (run 07) failed nine checks; the fixes for six of them have landed since and
