@@ -1,5 +1,7 @@
 include = "signoff/fgm_packer.limits.toml"
 design = "design.json"
+# the power run loads the full map at 10 ns and lasts about ten minutes on the final netlist
+patience = 2
 
 [files]
 synth = "build/fgm_packer/synth.v"
@@ -88,6 +90,6 @@ stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched by location after global placement, so only the layout has the chains; the RTL ties scan_out low"
 
 [power]
-workload = "test=workload,load_pclk_ns=1.27"
+workload = "+test=workload +load_pclk_ns=10"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"

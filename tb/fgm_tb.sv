@@ -1497,6 +1497,21 @@ module fgm_tb;
       map_expect(map_address(i * 11 % 256, i % 4, i % 8), 0, "standby copy readback");
     map_expect(map_address(7, 2, 3), 0, "standby copy word written with address bits 1:0 set");
 
+    // every word of one entry, back to back, then all of them read
+    for (int round = 0; round < 2; round++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        for (int w = 0; w < 8; w++) begin
+          map_write(map_address(100 + round, slice, (w * 3 + round) % 8), 32'h5000_0000 ^ 32'(round << 16) ^ 32'(slice << 8) ^ 32'(w * 16'h0111), error);
+          checks++;
+          if (error)
+            fail("back-to-back map write refused");
+        end
+      end
+      for (int slice = 0; slice < 4; slice++)
+        for (int w = 0; w < 8; w++)
+          map_expect(map_address(100 + round, slice, w), 0, $sformatf("entry %0d slice %0d word %0d after back-to-back writes", 100 + round, slice, w));
+    end
+
     // switch while disabled exchanges at once
     command_ok(OP_SWITCH, 77);
     reg_expect(STATUS, 32'h1, 32'h7, "STATUS after a switch while disabled");
@@ -1782,6 +1797,10 @@ module fgm_tb;
     expected_protocol[3] = 0;
     reg_expect(PROTOCOL_BANKS, expected_protocol, 32'hFFFF, "PROTOCOL_BANKS after clearing bank 3");
     reg_expect(DROP_COUNT, expected_drops, 32'hFFFF_FFFF, "DROP_COUNT after two protocol errors");
+    reg_write(PROTOCOL_BANKS, 32'hFFFF);
+    expected_protocol = 0;
+    protocol_every_bank();
+    overflow_every_bank();
 
     // underflow: stop one tributary's client
     first = events[EV_UNDERFLOW][mapped[0] % BANKS].size();
@@ -1794,6 +1813,27 @@ module fgm_tb;
     checks++;
     if (events[EV_UNDERFLOW][mapped[0] % BANKS].size() == first)
       fail($sformatf("no underflow seen with the client of tributary %0d stopped", mapped[0]));
+    alarm_snapshot(1);
+
+    // malformed fields in a copy of the running map
+    command_ok(OP_COPY, 0);
+    wait_not_busy();
+    add_window_malformed();
+    reg_read(STATUS, data);
+    first = 0;
+    for (int b = 0; b < BANKS; b++)
+      first += events[EV_MAP_RULE][b].size();
+    n = switches_done;
+    command_ok(OP_SWITCH, (int'(data[15:8]) + 2) % 256);
+    while (switches_done == n)
+      @(negedge clk);
+    wait_multiframes(3);
+    n = 0;
+    for (int b = 0; b < BANKS; b++)
+      n += events[EV_MAP_RULE][b].size();
+    checks++;
+    if (n - first < 3 * 2 * BANKS)
+      fail($sformatf("%0d map-rule slots seen in three multiframes of the map with malformed fields", n - first));
     alarm_snapshot(1);
 
     // window on another tributary and malformed fields
@@ -1822,41 +1862,176 @@ module fgm_tb;
       fail("apb_irq low with enabled alarms set");
   endtask
 
-  // fields that break the map rules, in entries with no slot in that bank
-  task automatic add_malformed_fields();
+  // two junk words for each of four banks per beat, sixteen banks in four beats
+  task automatic protocol_every_bank();
+    for (int group = 0; group < 4; group++) begin
+      while (beat_on_bus)
+        @(negedge clk);
+      for (int i = 0; i < 8; i++) begin
+        inject_tributary[i] = 4 * group + i / 2 + BANKS * (2 * group + i % 2 + 1);
+        inject_junk[i] = 1;
+      end
+      inject_count = 8;
+      wait_clk(30);
+      for (int b = 4 * group; b < 4 * group + 4; b++)
+        expected_protocol[b] = 1;
+      expected_drops += 8;
+      reg_expect(PROTOCOL_BANKS, expected_protocol, 32'hFFFF, $sformatf("PROTOCOL_BANKS after two words for each of banks %0d to %0d", 4 * group, 4 * group + 3));
+    end
+    reg_expect(DROP_COUNT, expected_drops, 32'hFFFF_FFFF, "DROP_COUNT after protocol errors in every bank");
+    reg_write(PROTOCOL_BANKS, 32'hFFFF);
+    expected_protocol = 0;
+    reg_expect(PROTOCOL_BANKS, 0, 32'hFFFF, "PROTOCOL_BANKS after clearing every bank");
+  endtask
+
+  // a tributary that neither copy maps and no test has written
+  function automatic int unused_tributary(int bank);
+    int t;
+    for (int index = TRIBS / BANKS - 1; index >= 0; index--) begin
+      t = BANKS * index + bank;
+      if (!forced[t] && rate[t] == 0 && copy_rate[0][t] == 0 && copy_rate[1][t] == 0 && next_word[t] == 0
+          && !tributary_in_map(0, t) && !tributary_in_map(1, t))
+        return t;
+    end
+    return -1;
+  endfunction
+
+  // five words to a tributary with no slots in each bank, the fifth is dropped
+  task automatic overflow_every_bank();
+    int victim [BANKS];
+    for (int b = 0; b < BANKS; b++) begin
+      victim[b] = unused_tributary(b);
+      checks++;
+      if (victim[b] < 0) begin
+        fail($sformatf("no unused tributary in bank %0d", b));
+        return;
+      end
+      forced[victim[b]] = 1;
+    end
+    reg_expect(OVERFLOW_BANKS, 0, 32'hFFFF, "OVERFLOW_BANKS before overflowing every bank");
+    for (int b = 0; b < BANKS; b++)
+      repeat (5) enqueue_word(victim[b]);
+    for (int i = 0; i < 400; i++) begin
+      bit left;
+      left = 0;
+      for (int b = 0; b < BANKS; b++)
+        if (pending[victim[b]] > 0)
+          left = 1;
+      if (!left)
+        break;
+      @(negedge clk);
+    end
+    wait_clk(40);
+    expected_overflow = 16'hFFFF;
+    expected_drops += BANKS;
+    reg_expect(OVERFLOW_BANKS, expected_overflow, 32'hFFFF, "OVERFLOW_BANKS after five words to one tributary of every bank");
+    reg_expect(DROP_COUNT, expected_drops, 32'hFFFF_FFFF, "DROP_COUNT after overflow in every bank");
+    for (int b = 0; b < BANKS; b++)
+      reg_expect(OVERFLOW_FIRST + 16'(4 * b), victim[b], 32'h1FF, $sformatf("OVERFLOW_FIRST of bank %0d", b));
+    reg_write(OVERFLOW_BANKS, 32'hFFFF);
+    expected_overflow = 0;
+    reg_expect(OVERFLOW_BANKS, 0, 32'hFFFF, "OVERFLOW_BANKS after clearing every bank");
+  endtask
+
+  // latest preload at or before an entry, cyclically, or -1
+  function automatic int window_at(int copy, int bank, int entry);
+    logic [11:0] field;
+    for (int back = 0; back < 256; back++) begin
+      field = bank_field(copy, (entry - back + 256) % 256, bank);
+      if (field[9])
+        return int'(field[4:0]);
+    end
+    return -1;
+  endfunction
+
+  // the slots after these idle entries do not depend on the window
+  function automatic bit window_free(int copy, int bank, int entry, int length);
+    logic [11:0] field;
+    for (int e = entry; e < entry + length; e++)
+      if (e > 255 || bank_field(copy, e, bank) != 0)
+        return 0;
+    for (int step = length; step < 256; step++) begin
+      field = bank_field(copy, (entry + step) % 256, bank);
+      if (field != 0)
+        return field[9];
+    end
+    return 1;
+  endfunction
+
+  task automatic write_field(input int entry, input int bank, input logic [11:0] field);
     bit error;
+    logic [255:0] word;
+    int first;
+    int last;
+    word = map_mem[apb_standby][entry][0];
+    word[12*bank +: 12] = field;
+    first = (12 * bank) / 32;
+    last = (12 * bank + 11) / 32;
+    map_write(map_address(entry, 0, first), word[32*first +: 32], error);
+    checks++;
+    if (error)
+      fail($sformatf("map write of a field of entry %0d bank %0d refused", entry, bank));
+    if (last != first)
+      map_write(map_address(entry, 0, last), word[32*last +: 32], error);
+  endtask
+
+  // malformed fields in every bank: on a preloaded empty fifo, and where a bank has traffic on its own window
+  task automatic add_window_malformed();
+    int tributary;
+    int placed;
+    int window_tributary;
+    int hits;
+    placed = 0;
+    hits = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      tributary = unused_tributary(b);
+      for (int e = 8 + 5 * b; e < 250 && tributary >= 0; e++) begin
+        if (window_free(apb_standby, b, e, 4)) begin
+          forced[tributary] = 1;
+          write_field(e, b, {1'b0, 1'b0, 1'b1, 4'd0, 5'(tributary / BANKS)});
+          write_field(e + 1, b, {1'b0, 1'b1, 1'b0, 4'd0, 5'(tributary / BANKS)});
+          write_field(e + 2, b, {1'b0, 1'b0, 1'b0, 4'd9, 5'(tributary / BANKS)});
+          placed++;
+          break;
+        end
+      end
+      for (int e = 0; e < 256; e++) begin
+        window_tributary = window_at(apb_standby, b, e);
+        if (bank_field(apb_standby, e, b) == 0 && window_tributary >= 0 && copy_rate[apb_standby][BANKS * window_tributary + b] > 0
+            && bank_field(apb_standby, (e + 255) % 256, b) != 0) begin
+          write_field(e, b, {1'b0, 1'b0, 1'b0, 4'd9, 5'(window_tributary)});
+          hits++;
+          break;
+        end
+      end
+    end
+    checks++;
+    if (placed < BANKS || hits == 0)
+      fail($sformatf("malformed fields placed in %0d banks, %0d on a window with traffic", placed, hits));
+  endtask
+
+  // fields that break the map rules, each kind in several banks, where no later slot relies on the window
+  task automatic add_malformed_fields();
     int placed;
     logic [11:0] field [3];
-    logic [255:0] word;
     field[0] = {1'b0, 1'b0, 1'b0, 4'd9, 5'd1};
     field[1] = {1'b0, 1'b1, 1'b0, 4'd0, 5'd2};
     field[2] = {1'b0, 1'b0, 1'b1, 4'd3, 5'd3};
     placed = 0;
-    for (int e = 40; e < 256 && placed < 3; e += 7) begin
-      if (map_mem[apb_standby][e][0][12*(12 + placed) +: 12] == 0 && !bank_in_use(apb_standby, 12 + placed, e)) begin
-        word = map_mem[apb_standby][e][0];
-        word[12*(12 + placed) +: 12] = field[placed];
-        map_write(map_address(e, 0, (12 * (12 + placed)) / 32), word[32*((12 * (12 + placed)) / 32) +: 32], error);
-        if ((12 * (12 + placed)) / 32 != (12 * (12 + placed) + 11) / 32)
-          map_write(map_address(e, 0, (12 * (12 + placed) + 11) / 32), word[32*((12 * (12 + placed) + 11) / 32) +: 32], error);
-        placed++;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int e = 40 + 11 * b; e < 250; e += 7) begin
+        if (window_free(apb_standby, b, e, 3)) begin
+          field[b % 3][8:5] = (b % 3 == 0) ? 4'(9 + b / 3) : field[b % 3][8:5];
+          write_field(e, b, field[b % 3]);
+          placed++;
+          break;
+        end
       end
     end
     checks++;
-    if (placed < 3)
-      fail("no room for malformed fields");
+    if (placed < 12)
+      fail($sformatf("malformed fields placed in only %0d banks", placed));
   endtask
-
-  // a preload in this bank would change the window that later slots rely on
-  function automatic bit bank_in_use(int copy, int bank, int entry);
-    logic [11:0] field;
-    for (int e = entry; e < entry + 3 && e < 256; e++) begin
-      field = bank_field(copy, e, bank);
-      if (field != 0)
-        return 1;
-    end
-    return 0;
-  endfunction
 
   // client writes at every offset around the slots of a drained tributary
   task automatic run_window();
@@ -1997,6 +2172,16 @@ module fgm_tb;
         fail("map write that ended OKAY was lost");
       map_mem[apb_standby][255][3][32*(offset % 8) +: 32] = data;
       route_valid[apb_standby][255] = 0;
+
+      // no other word of the slice, nor of the entry that a cleared address names, changed
+      pclk_period = load_pclk_period;
+      for (int w = 0; w < 8; w++) begin
+        reg_read(map_address(255, 3, w), data);
+        expect_equal(data, map_mem[apb_standby][255][3][32*w +: 32], $sformatf("word %0d of entry 255 slice 3 after a write cut by a reset", w));
+        reg_read(map_address(0, 3, w), data);
+        expect_equal(data, map_mem[apb_standby][0][3][32*w +: 32], $sformatf("word %0d of entry 0 slice 3 after a write cut by a reset", w));
+      end
+      pclk_period = run_pclk_period;
     end
   endtask
 
@@ -2009,6 +2194,14 @@ module fgm_tb;
     for (int offset = 0; offset < 90; offset++) begin
       reset_during_access(core, offset, offset % 3);
       wait_transfers(40 + random_below(60), 4000);
+    end
+
+    // map writes against a core reset in every cycle of the crossing
+    if (core) begin
+      for (int offset = 2; offset < 32; offset++) begin
+        reset_during_access(1, offset, 0);
+        wait_transfers(20 + random_below(20), 4000);
+      end
     end
     wait_multiframes(1);
   endtask
@@ -2202,7 +2395,11 @@ module fgm_tb;
           map_mem[c][e][s] = 0;
       end
     end
-    limit_us = (test_name == "workload") ? 300 : 150;
+    // the power run loads the full map at the signed-off APB period, which takes about 600 us
+    if (test_name == "workload")
+      limit_us = (load_pclk_period > 2.0) ? 1500 : 300;
+    else
+      limit_us = 150;
     $display("run %s: clk %0.3f ns, pclk %0.3f ns (%0.3f ns while loading maps), seed %0d", test_name, clk_period, pclk_period, load_pclk_period, seed);
     fork
       begin
