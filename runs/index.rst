@@ -82,3 +82,12 @@ are estimates.
      - 0
      - 0
      - 58.7%, 106,106 placed cells
+   * - `08 electrical repair and freeze <08-electrical-and-freeze.rst>`_
+     - 06845fe, frozen at 10306e4
+     - GDS
+     - +29.4 (flow), +35 (sign-off)
+     - 0
+     - +9.8 (flow), +8.6 (sign-off)
+     - 0
+     - 0
+     - 59.1%
