@@ -47,8 +47,10 @@ four inputs had no port buffer. Repair now lifts the case analysis on
 The RTL was then frozen at c9b995e and the outline fixed at the core it had
 been computed to (295.056 x 246.24 um); the flow rebuilt the same layout at
 that outline, with setup +29.4 ps and hold +9.8 ps after extraction by the
-flow's own report. A sign-off run on the layout before the electrical repair
-(commit 1edd298's RTL) passed structure, equiv, crossings, rtl, bench,
-coverage, lvs, grid, placement, gatesim (22 of 22), slack, corners and
-macros; its power check still refused the workload's 1.27 ns APB clock while
-loading the map, so the power run now loads it at 10 ns.
+flow's own report. A whole sign-off run on an intermediate layout with the
+electrical repair (RTL c9b995e, before the freeze) was stopped after 47
+minutes; by then it had passed structure, equiv, crossings, rtl, bench,
+coverage, lvs, grid, placement, gatesim (22 of 22), slack (36 of 36), corners
+and macros, and electrical failed only because its two pending rows no longer
+matched a failure. Its power check still refused the workload's 1.27 ns APB
+clock while loading the map, so the power run now loads it at 10 ns.
