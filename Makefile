@@ -321,8 +321,9 @@ SIGNOFF_JOBS ?= 4
 early: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def
 
+# coverage joins these checks from RTL freeze on
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP).function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP).function
 
 # placement, macros, supplies and routing of the finished layout, judged by the sign-off command alone
 layout-checks: $(BUILD_DIR)/final.def
