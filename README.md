@@ -57,8 +57,8 @@ uncertainty unless a row says otherwise.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout.
-It checks the locked limits and runs the bench and the mutants check through
-the sign-off command, the model tests and the Vt checks with a planted SLVT
+It checks the locked limits and runs the bench, coverage and the mutants check
+through the sign-off command, the model tests and the Vt checks with a planted SLVT
 cell, then synthesizes, places, builds the clock tree, routes and finishes
 the full-size block, proves the final netlist equal to the RTL, runs the
 early sign-off checks on the placed design and the sign-off command's layout
@@ -66,7 +66,8 @@ checks on the routed one, and the floorplan and clock tree checks with their
 planted faults. Routing and finishing fail on a router violation or negative
 slack unless signoff/pending lists it. `make signoff` rebuilds every stage to
 GDS, runs the whole sign-off command and then the project's own checks
-(`make own-checks`); it is not part of CI.
+(`make own-checks`); it is not part of CI. A fresh clone ran `.ci/run` in
+about 26 minutes on this machine (20 steps passed, before coverage joined).
 
 | command | what it does |
 |---|---|
