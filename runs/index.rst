@@ -91,3 +91,12 @@ are estimates.
      - 0
      - 0
      - 59.1%
+   * - `09 sign-off on the frozen layout <09-frozen-signoff.rst>`_
+     - layout of 1edd298 at the frozen outline
+     - sign-off
+     - +35.1
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 59.1%

@@ -21,38 +21,40 @@ cells after scan insertion and 26,838 um2 of macros, for a core of
 295.1 x 246.2 um at 56% utilization, which the flow now holds fixed. Later RTL
 changes need a reason from a report, a review or a failing test.
 
-**The block is not signed off.** The first whole run of the sign-off command
-(run 07) failed nine checks; the fixes for six of them have landed since and
-wait for the next whole run. The open items are listed in
+**The block is not signed off.** The whole sign-off run on the frozen
+layout (run 09) passed every check but the static IR drop, which is 5.64% on
+VDD and 3.86% on VSS against 3%. That miss is listed in
 [signoff/pending](signoff/pending).
 
 ## Targets
 
 Measured figures name the run that made them; the runs are described in
-[runs/](runs/index.rst). Run 07 is the sign-off command on the routed layout
-of commit a878195. Timing is at SS with 5% derates and the specified
+[runs/](runs/index.rst). Run 09 is the sign-off command and the project's own
+checks on the routed layout at the frozen outline (RTL c9b995e, flow and
+bench of commit 1edd298). Timing is at SS with 5% derates and the specified
 uncertainty unless a row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 870 ps, WNS >= 0 | +45.4 ps (func), +576.6 ps (shift) | 07 |
-| hold at FF | WNS >= 0 | +1.4 ps | 07 |
-| clock insertion delay | <= 380 ps | 287.8 ps (sign-off's mean latency); 324.7 ps worst sink at SS by check_clock_tree.tcl | 07 |
-| clock skew | <= 60 ps | 49.4 ps (sign-off); 51.5 ps at SS by check_clock_tree.tcl | 07 |
-| port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions and clocks pass; port-register skew 31.7 ps | 07 |
-| slew, capacitance, fanout | kit limits | 19 scan-enable pins over the slew limit, 4 inputs without a port buffer (pending) | 07 |
-| throughput | 1,000 line words per 1,000 cycles | 1,000 (`FIGURE line_words_per_kcycle`, workload run) | 07 |
+| core clock, setup at SS | 870 ps, WNS >= 0 | +35.1 ps (func) | 09 |
+| hold at FF | WNS >= 0 | +8.6 ps | 09 |
+| clock insertion delay | <= 380 ps | 312.8 ps worst sink at SS (check_clock_tree.tcl); 284.4 ps mean by sign-off | 09 |
+| clock skew | <= 60 ps | 42.1 ps at SS (check_clock_tree.tcl); 46.7 ps by sign-off | 09 |
+| port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions and clocks pass; port-register skew 21.6 ps | 09 |
+| slew, capacitance, fanout | kit limits | electrical passes | 09 |
+| throughput | 1,000 line words per 1,000 cycles | 1,000 (`FIGURE line_words_per_kcycle`, workload run) | 09 |
 | map read to line output | <= 10 cycles | 9 by design; the switch runs check 9 transfers to the new map | bench |
-| outline | rectangle 1.2:1, long side east-west | 296.8 x 248.4 um (1.19:1) | 05 |
-| utilization | 56% at the start | 56% at the floorplan, 58.7% routed | 07 |
-| pin edges | client west, line east, APB/scan/clocks south | check_floorplan.py passes | 05 |
-| routing layers | signals M1-M7, M8/M9 power only | routing check passes, 0 router violations | 07 |
-| DRC, LVS | no class beyond a stock block's | drc and lvs pass | 07 |
-| static IR drop | <= 3% per rail | not measured yet: run 07 had no workload power | |
-| SLVT instances | 0 | 0 in synthesis, final netlist, DEF and GDS | 07 |
-| size | about 85,000 placed cells, 24 macros | 86,230 synthesized cells; 106,106 placed cells with tree and hold buffers | 07 |
-| coverage | 90% of lines and branches | coverage check passes | 07 |
-| gate-level simulation | every run on both netlists | 20 of 20 | 07 |
+| outline | rectangle 1.2:1, long side east-west | die 297.2 x 248.4 um, core 295.1 x 246.2 um (1.198:1), frozen | 09 |
+| utilization | 56% at the start | 56% at the floorplan, 59.1% routed | 09 |
+| pin edges | client west, line east, APB/scan/clocks south | check_floorplan.py passes | 09 |
+| routing layers | signals M1-M7, M8/M9 power only | routing passes, 0 router violations | 09 |
+| DRC, LVS | no class beyond a stock block's | drc and lvs pass | 09 |
+| static IR drop | <= 3% per rail | **5.64% VDD, 3.86% VSS (missed)** | 09 |
+| power | | 301.7 mW (workload, TT, macro powers as specified; an estimate, since the SRAM views are typical only) | 09 |
+| SLVT instances | 0 | 0 in synthesis, final netlist, DEF and GDS | 09 |
+| size | about 85,000 placed cells, 24 macros | 85,459 synthesized cells; 108,310 placed cells with tree, hold and port buffers | 09 |
+| scan | 17 chains, at most 1,200 flops | 17 chains, 18,353 flops, shift simulation passes | 09 |
+| coverage, mutants, gate-level simulation | as the sign-off command requires | all pass (mutants 28 of 30 and 17 of 20) | 09 |
 
 ## Building and testing
 
