@@ -54,3 +54,9 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_line_words_per_kcycle"
 min = 1000
+
+# the outline fixed at RTL freeze: the frozen netlist's cells and the 24 macros at the
+# starting utilization of 56%, a 1.2:1 rectangle (core 295.056 x 246.24 um, die 297.216 x 248.4 um)
+[[goal]]
+figure = "die_area_um2"
+max = 73830
