@@ -29,7 +29,7 @@ export FLOW_THREADS
 export SDC_FILE := $(FUNC_SDC)
 export TOP
 
-.PHONY: all kit cases cases-check model-test bench synth floorplan place cts route finish views gds picture doc-picture \
+.PHONY: all kit cases cases-check model-test bench synth floorplan place cts route eco finish views gds picture doc-picture \
 	check-vt check-vt-planted check-floorplan check-floorplan-planted check-clock-tree check-clock-tree-planted equiv \
 	equiv-synth early signoff-function layout-checks ci signoff clean FORCE
 
@@ -178,13 +178,29 @@ $(BUILD_DIR)/route.odb: $(STAMPS)/route
 	@mkdir -p $(LOGS)
 	$(PNR) flow/route.tcl > $(LOGS)/route.log 2>&1 || { tail -n 30 $(LOGS)/route.log; exit 1; }
 
+$(BUILD_DIR)/route.spef: $(BUILD_DIR)/route.odb
+	@test -f $@ || { echo "FAIL: the routing stage wrote no $@"; exit 1; }
+
+# eco on the routed layout
+# the repair on the routing stage's extracted wires; reports/eco/changes.rpt lists every change, or says there was none
+eco: $(BUILD_DIR)/eco.odb
+	$(call router_gate,$(BUILD_DIR)/reports/eco/drc.rpt)
+	$(call slack_gate,$(BUILD_DIR)/reports/eco/slack.rpt)
+
+$(STAMPS)/eco: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef $(KIT_DIR)/manifest.txt $(SDC_FILE) flow/eco.tcl flow/settings.tcl FORCE
+	$(call hash_inputs,$(PNR_VERSION))
+
+$(BUILD_DIR)/eco.odb: $(STAMPS)/eco
+	@mkdir -p $(LOGS)
+	$(PNR) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -n 30 $(LOGS)/eco.log; exit 1; }
+
 # the final timing is on extracted wires, so its slack is held to the same rule as the router's
 FINAL_OUTPUTS := $(addprefix $(BUILD_DIR)/,final.def final.v final.sdc final.spef $(TOP).lef)
 
 finish: $(BUILD_DIR)/final.odb
 	$(call slack_gate,$(BUILD_DIR)/reports/finish/slack.rpt)
 
-$(STAMPS)/finish: $(BUILD_DIR)/route.odb $(KIT_DIR)/manifest.txt $(SDC_FILE) flow/finish.tcl flow/settings.tcl FORCE
+$(STAMPS)/finish: $(BUILD_DIR)/eco.odb $(KIT_DIR)/manifest.txt $(SDC_FILE) flow/finish.tcl flow/settings.tcl FORCE
 	$(call hash_inputs,$(PNR_VERSION))
 
 $(BUILD_DIR)/final.odb: $(STAMPS)/finish
@@ -343,7 +359,7 @@ signoff: gds views
 # continuous integration
 # the sign-off command's function checks need only the sources, so they run beside the layout flow on their own cores
 CI_STEPS := kit cases-check model-test check-vt-planted synth floorplan place check-floorplan check-floorplan-planted early \
-	cts route finish check-clock-tree check-clock-tree-planted gds layout-checks check-vt equiv
+	cts route eco finish check-clock-tree check-clock-tree-planted gds layout-checks check-vt equiv
 
 # each stage runs once: later steps take its output as it is, or fail on its absence, and never build it again
 ci:
@@ -374,6 +390,7 @@ ci:
 			place) done_outputs="$$done_outputs -o $(BUILD_DIR)/place.odb" ;; \
 			cts) done_outputs="$$done_outputs -o $(BUILD_DIR)/cts.odb" ;; \
 			route) done_outputs="$$done_outputs -o $(BUILD_DIR)/route.odb" ;; \
+			eco) done_outputs="$$done_outputs -o $(BUILD_DIR)/eco.odb" ;; \
 			gds) done_outputs="$$done_outputs -o $(BUILD_DIR)/final.gds" ;; \
 		esac; \
 	done; \

@@ -13,7 +13,7 @@ foreach lib [concat $kit_libs_ff $kit_macro_libs] {
 }
 
 # design and constraints
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]

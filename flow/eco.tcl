@@ -1,0 +1,245 @@
+source flow/settings.tcl
+set report_dir $build_dir/reports/eco
+file mkdir $report_dir
+set_thread_count $flow_threads
+
+# libraries at both corners
+define_corners ss ff
+foreach lib [concat $kit_libs_ss $kit_macro_libs] {
+  read_liberty -corner ss $lib
+}
+foreach lib [concat $kit_libs_ff $kit_macro_libs] {
+  read_liberty -corner ff $lib
+}
+
+# routed design and its extracted wires
+read_db $build_dir/route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $kit_rc_script
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/route.spef
+}
+set block [ord::get_db_block]
+
+# setup at the slow corner, hold at the fast one, and the electrical limits with scan_en and test_mode free, as the
+# finishing stage counts them
+proc eco_figures {} {
+  set figures [list [worst_slack -max -scene ss] [total_negative_slack -max -scene ss] \
+    [worst_slack -min -scene ff] [total_negative_slack -min -scene ff]]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  lappend figures [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
+  read_sdc $::env(SDC_FILE)
+  return $figures
+}
+
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc is_signal {net} {
+  return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
+}
+
+proc wire_print {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set data {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    lappend data [$wire getOpcode $i] [$wire getData $i]
+  }
+  return [list [$wire length] [zlib crc32 $data]]
+}
+
+set figures_before [eco_figures]
+
+# layout before the repair
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set nets_before [dict create]
+set wires_before [dict create]
+foreach net [$block getNets] {
+  if {[is_signal $net]} {
+    dict set nets_before [$net getName] [net_pins $net]
+    dict set wires_before [$net getName] [wire_print $net]
+  }
+}
+
+# repair on extracted wires
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $slew_margin
+read_sdc $::env(SDC_FILE)
+repair_timing -setup -setup_margin $routed_setup_margin
+
+# the hold repair also pads ends that meet hold narrowly, so it runs only where an end misses, and a layout that
+# meets hold is left as it is
+if {[worst_slack -min] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin
+}
+
+# changes
+# cells that the repair left as they were are locked, so that legalization moves only the new and resized ones
+set inserted {}
+set resized {}
+set moved {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $cells_before $name]} {
+    lappend inserted $name
+    continue
+  }
+  lassign [dict get $cells_before $name] old_master location orient
+  if {$master ne $old_master} {
+    lappend resized [list $name $old_master]
+  } elseif {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    lappend moved $name
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set removed {}
+dict for {name cell} $cells_before {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend removed [list $name [lindex $cell 0]]
+  }
+}
+
+# legalization
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose -report_file_name $report_dir/placement.rpt
+
+# nets whose pins changed or moved lose their wires
+set touched [dict create]
+foreach name [concat $inserted [lmap entry $resized {lindex $entry 0}] $moved] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [is_signal $net]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![is_signal $net]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set touched $name 1
+  }
+}
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# incremental route
+global_route -end_incremental
+foreach net [$block getNets] {
+  if {[is_signal $net] && [$net getWire] eq "NULL" && [llength [net_pins $net]] > 1} {
+    dict set touched [$net getName] 1
+  }
+}
+set rerouted [lsort [dict keys $touched]]
+detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+check_antennas -report_file $report_dir/antenna.rpt
+
+# the router also moves wires of untouched nets to make way
+set made_way {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[is_signal $net] && ![dict exists $touched $name] && [dict exists $wires_before $name] \
+      && [dict get $wires_before $name] ne [wire_print $net]} {
+    lappend made_way $name
+  }
+}
+
+write_db $build_dir/eco.odb
+
+# timing on extracted wires
+# extraction drops the router's patches, so it comes after the database is written
+extract_parasitics -ext_model_file $kit_rcx_rules
+write_spef $build_dir/eco.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/eco.spef
+}
+set figures_after [eco_figures]
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_worst_slack -max -digits 1 > $report_dir/slack.rpt
+report_tns -max -digits 1 >> $report_dir/slack.rpt
+report_worst_slack -min -digits 1 >> $report_dir/slack.rpt
+report_tns -min -digits 1 >> $report_dir/slack.rpt
+report_checks -path_delay max -scenes ss -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+  > $report_dir/setup.rpt
+report_checks -path_delay min -scenes ff -group_path_count 20 -sort_by_slack -digits 1 > $report_dir/hold.rpt
+
+# change list
+set stream [open $report_dir/changes.rpt w]
+puts $stream "eco on $build_dir/route.odb"
+puts $stream ""
+puts $stream [format "%-28s %10s %10s" "" before after]
+foreach label {"setup slack ss (ps)" "setup tns ss (ps)" "hold slack ff (ps)" "hold tns ff (ps)"} \
+    before [lrange $figures_before 0 3] after [lrange $figures_after 0 3] {
+  puts $stream [format "%-28s %10.1f %10.1f" $label $before $after]
+}
+foreach label {"slew violations" "capacitance violations"} before [lrange $figures_before 4 5] \
+    after [lrange $figures_after 4 5] {
+  puts $stream [format "%-28s %10d %10d" $label $before $after]
+}
+puts $stream ""
+if {[llength $inserted] + [llength $resized] + [llength $removed] + [llength $moved] + [llength $rerouted] \
+    + [llength $made_way] == 0} {
+  puts $stream "no changes"
+} else {
+  puts $stream "inserted [llength $inserted]"
+  foreach name [lsort $inserted] {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    puts $stream [format "  %s %s (%.3f %.3f)" $name [[$inst getMaster] getName] [ord::dbu_to_microns $x] \
+      [ord::dbu_to_microns $y]]
+  }
+  puts $stream "resized [llength $resized]"
+  foreach entry [lsort -index 0 $resized] {
+    lassign $entry name old_master
+    puts $stream "  $name $old_master -> [[[$block findInst $name] getMaster] getName]"
+  }
+  puts $stream "removed [llength $removed]"
+  foreach entry [lsort -index 0 $removed] {
+    puts $stream "  [lindex $entry 0] [lindex $entry 1]"
+  }
+  puts $stream "moved by the repair [llength $moved]"
+  foreach name [lsort $moved] {
+    puts $stream "  $name"
+  }
+  puts $stream "rerouted nets [llength $rerouted]"
+  foreach name $rerouted {
+    puts $stream "  $name"
+  }
+  puts $stream "nets whose wires moved to make way [llength $made_way]"
+  foreach name [lsort $made_way] {
+    puts $stream "  $name"
+  }
+}
+close $stream
