@@ -2186,6 +2186,8 @@ module fgm_tb;
   endtask
 
   task automatic run_reset(input bit core);
+    int completed;
+    bit written;
     load_case("basic");
     sink_mode = SINK_RANDOM;
     sink_percent = 80;
@@ -2202,8 +2204,57 @@ module fgm_tb;
         reset_during_access(1, offset, 0);
         wait_transfers(20 + random_below(20), 4000);
       end
+    end else begin
+      completed = 0;
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        reset_at_launch(attempt, written);
+        completed += written;
+        wait_transfers(20 + random_below(20), 4000);
+      end
+      $display("%0d of 8 map writes with presetn falling in their setup phase completed", completed);
+      checks++;
+      if (completed == 0)
+        fail("no map write with presetn falling in its setup phase completed");
     end
     wait_multiframes(1);
+  endtask
+
+  // presetn falls in the setup phase of a map write with pclk at 1.27 ns, so that the APB side clears its
+  // held request just after the core has taken it, which a pclk of 10 ns never allows
+  task automatic reset_at_launch(input int attempt, output bit written);
+    logic [31:0] data;
+    logic [15:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    bit error;
+    bit aborted;
+    address = map_address(254, 1, attempt % 8);
+    old_value = 32'hA500_0000 + attempt;
+    new_value = 32'h5A00_0000 + attempt;
+    pclk_period = 1.27;
+    map_write(address, old_value, error);
+    checks++;
+    if (error)
+      fail("map write ahead of an APB reset refused");
+
+    @(negedge pclk);
+    fork
+      apb_access(1, address, new_value, data, error, aborted, 1);
+      begin
+        #(0.1 * (attempt % 6));
+        hold_reset(0, 1, 16, 4);
+      end
+    join
+
+    // the core completes a write that it has taken, so the word holds one of the two values
+    reg_read(address, data);
+    checks++;
+    if (data != old_value && data != new_value)
+      fail($sformatf("map word after a write cut by an APB reset in its setup phase is 0x%08h, expected 0x%08h or 0x%08h", data, old_value, new_value));
+    written = (data == new_value);
+    map_mem[apb_standby][254][1][32*(attempt % 8) +: 32] = data;
+    route_valid[apb_standby][254] = 0;
+    pclk_period = run_pclk_period;
   endtask
 
   task automatic run_reset_start();
