@@ -36,7 +36,6 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells $filler_cells $build_dir/final.v
 write_sdc $build_dir/final.sdc
-write_abstract_lef -bloat_occupied_layers $build_dir/$top.lef
 
 # extraction
 # the kit has one set of extraction rules, so the slow and fast corners share one SPEF. The technology LEF gives

@@ -1,8 +1,8 @@
 CHECKS_DIR := $(BUILD)/checks
 CHECK_THREADS := 4
-CHECK_NAMES := scan-shift reset-state utilization final-vt check-clock-tree
+CHECK_NAMES := scan-shift reset-state utilization final-vt check-clock-tree check-views cell-report
 PLANTED_NAMES := scan-shift-planted reset-state-planted utilization-planted check-vt-planted \
-	check-clock-tree-planted
+	check-clock-tree-planted check-views-planted cell-report-planted
 
 SCAN_CHAINS = $(shell sed -n 's/^set scan_chains //p' flow/settings.tcl)
 SCAN_REPORT ?= $(BUILD_DIR)/reports/place/scan_chains.rpt
@@ -185,3 +185,90 @@ final-vt:
 		awk '{ total += $$1; files++ } END { if (files == $(words $(FINAL_VT_FILES))) print "slvt_instances " total }' \
 		> $(CHECKS_DIR)/final-vt.figure; \
 	[ $$status -eq 0 ] && [ -s $(CHECKS_DIR)/final-vt.figure ]
+
+# standard cells that the layout steps added, by kind, against the synthesized netlist
+CELL_REPORT_INPUTS = $(addprefix $(BUILD_DIR)/,synth.v final.v final.def place.def) $(KIT_DIR)/kit.mk
+count_cells = $(PYTHON) scripts/count_added_cells.py --synthesized $(BUILD_DIR)/synth.v --netlist $(1) --def $(2) \
+	--placed $(BUILD_DIR)/place.def --lef $(call kit_value,KIT_CELL_LEFS) $(call kit_value,KIT_MACRO_LEFS) --out $(3)
+
+.PHONY: cell-report cell-report-planted
+
+cell-report:
+	$(call require,$(CELL_REPORT_INPUTS))
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; $(call count_cells,$(BUILD_DIR)/final.v,$(BUILD_DIR)/final.def,$(CHECKS_DIR)/added_cells.rpt) \
+		> $(CHECKS_DIR)/added_cells.log 2>&1 || status=$$?; \
+	cat $(CHECKS_DIR)/added_cells.log; \
+	grep -E "^(added_cells|hold_buffers|hold_buffers_sram_inputs|unclassified_cells) " $(CHECKS_DIR)/added_cells.log \
+		> $(CHECKS_DIR)/cell-report.figure || true; \
+	[ $$status -eq 0 ] && grep -q "^PASS" $(CHECKS_DIR)/added_cells.log
+
+# one hold buffer takes a name that no layout step gives, in copies of the final netlist and DEF
+CELL_PLANTED_DIR := $(CHECKS_DIR)/cells_planted
+
+cell-report-planted:
+	$(call require,$(CELL_REPORT_INPUTS))
+	@rm -rf $(CELL_PLANTED_DIR)
+	@mkdir -p $(CELL_PLANTED_DIR)
+	@name=$$(grep -m 1 -oE '\bhold[0-9]+\b' $(BUILD_DIR)/final.v) || { echo "no hold buffer in $(BUILD_DIR)/final.v"; exit 1; }; \
+	for file in final.v final.def; do \
+		sed -E "s/\b$$name\b/spare_$$name/g" $(BUILD_DIR)/$$file > $(CELL_PLANTED_DIR)/$$file; \
+	done; \
+	status=0; $(call count_cells,$(CELL_PLANTED_DIR)/final.v,$(CELL_PLANTED_DIR)/final.def,$(CELL_PLANTED_DIR)/added_cells.rpt) \
+		> $(CELL_PLANTED_DIR)/added_cells.log 2>&1 || status=$$?; \
+	grep -E "^(unclassified|FAIL|PASS)" $(CELL_PLANTED_DIR)/added_cells.log || true; \
+	rm -f $(CELL_PLANTED_DIR)/final.v $(CELL_PLANTED_DIR)/final.def; \
+	if [ $$status -eq 1 ] && grep -q "^unclassified: spare_$$name " $(CELL_PLANTED_DIR)/added_cells.log; then \
+		echo "the cell report fails on an unknown cell name, as it must"; \
+	else \
+		echo "the cell report did not fail on the renamed cell spare_$$name (exit status $$status)"; exit 1; \
+	fi
+
+# hand-off views
+# they load in a fresh timing session, agree on their pins, and the Liberty agrees with the extracted layout at the
+# client and line ports, at every corner
+VIEW_CHECK_DIR = $(CHECKS_DIR)/views
+check_views = $(PYTHON) scripts/check_views.py --top $(TOP) --lef $(VIEW_DIR)/$(TOP).lef --netlist $(VIEW_DIR)/$(TOP).v \
+	--sdc $(VIEW_DIR)/$(TOP)_func.sdc --timer "$(CHECK_PNR)" --work $(2) \
+	$(foreach corner,$(1),--corner $(corner) $(or $(3),$(VIEW_DIR))/$(TOP)_$(corner).lib $(VIEW_DIR)/$(TOP)_$(corner).spef)
+
+.PHONY: check-views check-views-planted
+
+check-views:
+	$(call require,$(VIEWS))
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@status=0; $(call check_views,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)) --figures $(CHECKS_DIR)/check-views.figure \
+		> $(VIEW_CHECK_DIR)/check.log 2>&1 || status=$$?; \
+	grep -v "^FAIL" $(VIEW_CHECK_DIR)/check.log || true; \
+	grep -m 20 "^FAIL" $(VIEW_CHECK_DIR)/check.log || true; \
+	[ $$status -eq 0 ] && grep -q "^PASS: views agree" $(VIEW_CHECK_DIR)/check.log
+
+# two copies of the slow Liberty, one with the setup arc of client_data[0] moved 10 ps later and one with client_valid
+# turned into an output; the check must fail on each and name the fault
+VIEW_PLANTED_DIR = $(CHECKS_DIR)/views_planted
+move_setup_arc = 'if (/^\s*pin\("(.*?)"\)/) { $$pin = $$1 } if (/timing\(\)/) { $$setup = 0 } \
+	if (/timing_type : setup_rising;/) { $$setup = 1 } \
+	if ($$pin eq "client_data[0]" && $$setup && /^\s*(values\()?"/) { s/(-?\d+(?:\.\d+)?)/sprintf("%.2f", $$1 + 10)/ge; $$moved++ } \
+	END { exit !$$moved }'
+flip_direction = 'if (/^\s*pin\("(.*?)"\)/) { $$pin = $$1 } \
+	if ($$pin eq "client_valid" && !$$flipped && s/direction : input;/direction : output;/) { $$flipped = 1 } \
+	END { exit !$$flipped }'
+
+define planted_view
+	@mkdir -p $(VIEW_PLANTED_DIR)/$(1)
+	@perl -pe $(2) $(VIEW_DIR)/$(TOP)_ss.lib > $(VIEW_PLANTED_DIR)/$(1)/$(TOP)_ss.lib || { echo "the fault $(1) was not planted"; exit 1; }
+	@status=0; $(call check_views,ss,$(VIEW_PLANTED_DIR)/$(1),$(VIEW_PLANTED_DIR)/$(1)) > $(VIEW_PLANTED_DIR)/$(1)/check.log 2>&1 \
+		|| status=$$?; \
+	grep -m 5 -E "^(FAIL|ERROR|PASS)" $(VIEW_PLANTED_DIR)/$(1)/check.log || true; \
+	if [ $$status -eq 1 ] && grep -qE $(3) $(VIEW_PLANTED_DIR)/$(1)/check.log; then \
+		echo "the view check fails on the planted fault $(1), as it must"; \
+	else \
+		echo "the view check missed the planted fault $(1) (exit status $$status)"; exit 1; \
+	fi
+endef
+
+check-views-planted:
+	$(call require,$(VIEWS))
+	@rm -rf $(VIEW_PLANTED_DIR)
+	$(call planted_view,moved_arc,$(move_setup_arc),'^FAIL: ss: setup at client_data\[0\] is .* \(\+1[0-9]\.[0-9] ps\)')
+	$(call planted_view,flipped_pin,$(flip_direction),'^FAIL: pin client_valid is an output in the Liberty ss but an input in the netlist')
