@@ -24,13 +24,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # memory grid
 # M5 straps land on the macros' M4 supply pins, M6 and M7 straps carry them to the core grid's M8. The bank macros
-# are narrower than the core's M7 pitch, so the grid brings its own M7, and M5, at half the core's pitch. Its halo is half the
-# rows' keep-out, so that the rails next to a macro still meet a core strap.
+# are narrower than the core's M7 pitch, so the grid brings its own M5 and M7, with two M7 straps of each net on every
+# bank macro. Its halo is half the rows' keep-out, so that the rails next to a macro still meet a core strap.
 define_pdn_grid -name memory -macro -cells [list $map_master $bank_master] \
   -halo [lrepeat 4 [expr {$macro_halo / 2}]]
-foreach {layer strap scale} [list M5 $strap_m5 0.5 M6 $strap_m6 1.0 M7 $strap_m7 0.5] {
+foreach {layer strap} [list M5 $memory_strap_m5 M6 $memory_strap_m6 M7 $memory_strap_m7] {
   lassign $strap width pitch
-  set pitch [expr {$pitch * $scale}]
   add_pdn_stripe -grid memory -layer $layer -width $width -pitch $pitch -offset [expr {$pitch / 4}] \
     -spacing [expr {$pitch / 2 - $width}]
 }

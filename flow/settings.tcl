@@ -43,8 +43,13 @@ set rail_width 0.018
 set strap_m5 {0.12 5.4}
 set strap_m6 {0.288 5.4}
 set strap_m7 {0.544 10.8}
-set strap_m8 {1.6 21.6}
-set strap_m9 {1.6 21.6}
+# M8 and M9 at half the first grid's pitch, because the bank macros' current crossed up to 10 um of M8 to reach M9
+set strap_m8 {1.6 10.8}
+set strap_m9 {1.6 10.8}
+# a bank macro is 8.36 um wide, and an M7 pitch of 4.32 um puts two straps of each net on it
+set memory_strap_m5 {0.12 2.7}
+set memory_strap_m6 {0.288 5.4}
+set memory_strap_m7 {0.544 4.32}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 
