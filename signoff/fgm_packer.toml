@@ -93,3 +93,16 @@ reason = "the scan flops are swapped in after the floorplan and stitched by loca
 workload = "+test=workload +load_pclk_ns=10"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# the small hand-off views are kept in views/ and must equal the ones just built
+[[rebuilt]]
+committed = "views/fgm_packer.lef"
+built = "build/fgm_packer/views/fgm_packer.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/fgm_packer/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/fgm_packer/views/*.sdc"
