@@ -311,12 +311,7 @@ PLANTED_DIR := $(BUILD_DIR)/planted
 
 check-floorplan-planted: $(BUILD_DIR)/place.odb
 	@mkdir -p $(PLANTED_DIR) $(LOGS)
-	@awk '/^DIEAREA/ {east = $$7} \
-		/^ *- client_data\[0\] \+ NET/ {pin = 1} \
-		pin && $$2 == "LAYER" {half = $$9} \
-		pin && /(FIXED|PLACED) \(/ {sub(/\( -?[0-9]+ /, "( " east - half " "); pin = 0; moved = 1} \
-		{print} \
-		END {exit !moved}' $(BUILD_DIR)/place.def > $(PLANTED_DIR)/place_east_pin.def \
+	@awk -f tests/faults/east_pin.awk $(BUILD_DIR)/place.def > $(PLANTED_DIR)/place_east_pin.def \
 		|| { echo "client_data[0] not found in $(BUILD_DIR)/place.def"; exit 1; }
 	@status=0; $(PYTHON) scripts/check_floorplan.py $(PLANTED_DIR)/place_east_pin.def > $(LOGS)/planted_floorplan.log 2>&1 \
 		|| status=$$?; \
@@ -363,6 +358,8 @@ equiv-synth: $(BUILD_DIR)/synth.v
 # sign-off
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 4
+# --record or --release, for a run that renews the record or applies the release bars
+SIGNOFF_FLAGS ?=
 
 early: $(BUILD_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def
@@ -382,7 +379,7 @@ layout-checks: $(BUILD_DIR)/final.def
 signoff: gds views
 	@mkdir -p $(LOGS)
 	@rm -f $(LOGS)/signoff.failed
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP) || touch $(LOGS)/signoff.failed
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP) || touch $(LOGS)/signoff.failed
 	$(MAKE) --no-print-directory own-checks
 	@if [ -f $(LOGS)/signoff.failed ]; then echo "the sign-off command failed"; exit 1; fi
 

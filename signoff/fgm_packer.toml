@@ -106,3 +106,19 @@ built = "build/fgm_packer/views/*.lib"
 [[rebuilt]]
 committed = "views/*.sdc"
 built = "build/fgm_packer/views/*.sdc"
+
+# the project's own checks, each on its planted fault, in the release run
+[[fault]]
+name = "slvt_cell"
+build = "cp tests/cases/planted_slvt.v build/fgm_packer/synth.v"
+command = "python3 scripts/check_slvt.py build/fgm_packer/synth.v"
+says = "1 x INVx1_ASAP7_75t_SL"
+release = true
+
+[[fault]]
+name = "pin_on_the_east_edge"
+build = "awk -f tests/faults/east_pin.awk build/fgm_packer/place.def > build/fgm_packer/place.moved.def && mv build/fgm_packer/place.moved.def build/fgm_packer/place.def"
+command = "python3 scripts/check_floorplan.py build/fgm_packer/place.def"
+says = "pin client_data[0] is on the east edge, expected west"
+needs = ["build/fgm_packer/place.def"]
+release = true
