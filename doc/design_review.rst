@@ -160,3 +160,102 @@ Second round
      - The read is captured from the line's read of that entry, and ends with
        ``apb_slverr`` after 1,024 core cycles.
      - ``line_hold`` (active read with ``line_ready`` low)
+
+Closure findings
+----------------
+
+Findings from the layout and the sign-off runs after RTL freeze, and from the
+mutants check. None changed the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - finding
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C1
+     - The static drop reached 5.64% on VDD and 3.86% on VSS at the bank
+       SRAMs. Each 8.36 um bank macro had one M7 strap of VDD and two of VSS,
+       and the 21.6 um M8 pitch crossed some macros only once per net, so a
+       macro's 13.4 mA left through one via array and up to 12 um of M8.
+     - serious
+     - M8 and M9 at 10.8 um; the memory grid's M7 at 4.32 um, two straps of
+       each net on every bank macro.
+     - run 10 (1.11% on both rails on the run 09 placement); ``ir`` in the
+       whole sign-off run
+   * - C2
+     - The worst setup path ends at the enable of a bank's write clock gate.
+       The gate sits at the head of its gated branch, so its clock arrives
+       about 110 ps before the ingress index flops that launch the path, and
+       the gate's 94 ps setup time comes on top.
+     - minor
+     - None needed while setup is met; the margin is the smallest of the
+       block.
+     - ``slack`` in the whole sign-off run
+   * - C3
+     - A bank SRAM whose write clock is inverted writes half a cycle early,
+       so a read of the word being written at the next rising edge returns
+       the new word. The bank's write forwarding replaces the SRAM output in
+       exactly those reads with the same full word, and the one read at the
+       first edge of a datapath reset is discarded by that reset.
+     - none
+     - None: no port can see the SRAM's read-during-write behaviour. The
+       mutant survives the mutants check.
+     - ``workload`` (six forwarded reads in bank 2, identical logs with the
+       mutant)
+   * - C4
+     - A bank field register that ignores the map tag's valid bit acts in
+       the first slot after ``ENABLE`` rises, which carries entry 0 of the
+       active copy. The bank then executes word 0's field twice, which
+       repeats a preload or a map-rule alarm and sends lanes that the output
+       stage drops.
+     - none
+     - None: the valid bit of a bank's field has no effect at a port. The
+       mutant (bank 14) survives the mutants check.
+     - a scratch run with a preload in word 0 of bank 14 and four enables:
+       four extra preloads, otherwise identical logs
+   * - C5
+     - A core that reloads the APB write data in every cycle stores 0 for a
+       map write that it has taken, when an APB reset clears the held request
+       in the core cycle between taking it and passing it to the map. This
+       needs an APB clock period under two core cycles.
+     - minor
+     - The core keeps the write data taken with the request. Breaking this
+       contradicts "A map write or command that the core has already taken
+       completes" (*Thunderbird-FGM slot packer specification*, Clocks,
+       resets and modes).
+     - ``reset_apb`` (eight map writes with ``presetn`` falling in the setup
+       phase, APB clock 1.27 ns)
+   * - C6
+     - Map write data taken by the map in the idle cycle before
+       ``access_start`` instead of at it is the same value, because the
+       core's copy does not change while a request is in flight.
+     - none
+     - None: no port effect. The mutant survives the mutants check.
+     - ``registers``, ``switch`` (map writes and read-back)
+   * - C7
+     - Without the block on map writes that start while the synchronized
+       core reset is seen, such a write is still never made, because the
+       core reset lands two cycles later and the read-modify-write needs
+       three.
+     - none
+     - None: allowed by "A map write in flight when the core reset starts is
+       either completed or not made" (*Thunderbird-FGM interface*, Further
+       rules). The mutant survives the mutants check.
+     - ``reset_core`` (map writes against a core reset in every cycle of the
+       crossing)
+   * - C8
+     - Of the 24,557 cells that the layout added to the run 09 netlist, 8,276
+       are hold buffers: 2,716 on scan paths, 2,354 after the client input
+       ports, 2,130 before SRAM inputs and 1,076 before other registers. The
+       SRAM clock pins arrive within 8 ps of the registers that feed them;
+       the buffers before the SRAMs come from the macros' flat 50 ps hold
+       requirement, which exceeds a flop's clock-to-output delay.
+     - minor
+     - None: an earlier write clock for the bank SRAMs saved 389 buffers for
+       3.4 ps of setup and 3.1 ps of hold, and 30 ps earlier broke the 60 ps
+       skew limit.
+     - ``make cell-report`` on each layout; run 11 gives the final count

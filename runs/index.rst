@@ -100,3 +100,12 @@ are estimates.
      - 0
      - 0
      - 59.1%
+   * - `10 power grid over the bank macros <10-power-grid.rst>`_
+     - e875df4 (grid), rebuilt from the floorplan
+     - GDS; IR drop judged on the run 09 placement
+     - +17.7 (flow)
+     - 0
+     - +8.0 (flow)
+     - 0
+     - 0
+     - 59.1%
