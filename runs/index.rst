@@ -108,4 +108,4 @@ are estimates.
      - +8.0 (flow)
      - 0
      - 0
-     - 59.1%
+     - 59.3%
