@@ -184,8 +184,8 @@ mutants check. None changed the RTL.
      - serious
      - M8 and M9 at 10.8 um; the memory grid's M7 at 4.32 um, two straps of
        each net on every bank macro.
-     - run 10 (1.11% on both rails on the run 09 placement); ``ir`` in the
-       whole sign-off run
+     - run 10 (1.11% on both rails on the run 09 placement); ``ir`` in run
+       11 (1.09% VDD, 1.11% VSS)
    * - C2
      - The worst setup path ends at the enable of a bank's write clock gate.
        The gate sits at the head of its gated branch, so its clock arrives
@@ -194,7 +194,7 @@ mutants check. None changed the RTL.
      - minor
      - None needed while setup is met; the margin is the smallest of the
        block.
-     - ``slack`` in the whole sign-off run
+     - ``slack`` in run 11 (+21.8 ps at SS)
    * - C3
      - A bank SRAM whose write clock is inverted writes half a cycle early,
        so a read of the word being written at the next rising edge returns
@@ -248,14 +248,14 @@ mutants check. None changed the RTL.
      - ``reset_core`` (map writes against a core reset in every cycle of the
        crossing)
    * - C8
-     - Of the 24,557 cells that the layout added to the run 09 netlist, 8,276
-       are hold buffers: 2,716 on scan paths, 2,354 after the client input
-       ports, 2,130 before SRAM inputs and 1,076 before other registers. The
-       SRAM clock pins arrive within 8 ps of the registers that feed them;
-       the buffers before the SRAMs come from the macros' flat 50 ps hold
-       requirement, which exceeds a flop's clock-to-output delay.
+     - Of the 24,185 cells that the layout added to the synthesized netlist,
+       8,379 are hold buffers: 3,058 after the client input ports, 2,619 on
+       scan paths, 2,326 before SRAM inputs and 375 before other registers.
+       The SRAM clock pins arrive within 8 ps of the registers that feed
+       them; the buffers before the SRAMs come from the macros' flat 50 ps
+       hold requirement, which exceeds a flop's clock-to-output delay.
      - minor
      - None: an earlier write clock for the bank SRAMs saved 389 buffers for
        3.4 ps of setup and 3.1 ps of hold, and 30 ps earlier broke the 60 ps
        skew limit.
-     - ``make cell-report`` on each layout; run 11 gives the final count
+     - ``make cell-report``; run 11

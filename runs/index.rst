@@ -109,3 +109,12 @@ are estimates.
      - 0
      - 0
      - 59.3%
+   * - `11 sign-off on the closed layout <11-closed-signoff.rst>`_
+     - fresh clone of 931d711, ``make signoff``
+     - sign-off: SIGNOFF PASS
+     - +21.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 59.1%

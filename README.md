@@ -10,74 +10,83 @@ macros. The design is described in the
 [specification](doc/specification.rst) and its ports and registers in the
 [interface description](doc/interface.rst).
 
-![placed block](doc/layout.png)
+![routed block](doc/layout.png)
 
-The picture is the routed block (`make doc-picture`, scaled to 640 pixels):
-bank SRAMs in four columns in the west, map SRAMs in a north row (copy A) and
-a south row (copy B), the Benes network in the band between them.
-
-The RTL is frozen at commit c9b995e: 85,483 synthesized cells, 13,700 um2 of
-cells after scan insertion and 26,838 um2 of macros, for a core of
-295.1 x 246.2 um at 56% utilization, which the flow now holds fixed. Later RTL
-changes need a reason from a report, a review or a failing test.
-
-**The block is not signed off.** The whole sign-off run on the frozen
-layout (run 09) passed every check but the static IR drop, which is 5.64% on
-VDD and 3.86% on VSS against 3%. That miss is listed in
-[signoff/pending](signoff/pending).
+The routed block (`make doc-picture`, scaled to 640 pixels): bank SRAMs in
+four columns in the west, map SRAMs in a north row (copy A) and a south row
+(copy B), the Benes network in the band between them.
 
 ## Targets
 
 Measured figures name the run that made them; the runs are described in
-[runs/](runs/index.rst). Run 09 is the sign-off command and the project's own
-checks on the routed layout at the frozen outline (RTL c9b995e, flow and
-bench of commit 1edd298). Timing is at SS with 5% derates and the specified
+[runs/](runs/index.rst). Run 11 is `make signoff` on a fresh clone of commit
+931d711: the whole flow from an empty build folder, the sign-off command and
+the project's own checks. Timing is at SS with 5% derates and the specified
 uncertainty unless a row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 870 ps, WNS >= 0 | +35.1 ps (func) | 09 |
-| hold at FF | WNS >= 0 | +8.6 ps | 09 |
-| clock insertion delay | <= 380 ps | 312.8 ps worst sink at SS (check_clock_tree.tcl); 284.4 ps mean by sign-off | 09 |
-| clock skew | <= 60 ps | 42.1 ps at SS (check_clock_tree.tcl); 46.7 ps by sign-off | 09 |
-| port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions and clocks pass; port-register skew 21.6 ps | 09 |
-| slew, capacitance, fanout | kit limits | electrical passes | 09 |
-| throughput | 1,000 line words per 1,000 cycles | 1,000 (`FIGURE line_words_per_kcycle`, workload run) | 09 |
+| core clock, setup at SS | 870 ps, WNS >= 0 | +21.8 ps (func), +520.2 ps (shift) | 11 |
+| hold at FF | WNS >= 0 | +8.0 ps (func and shift) | 11 |
+| clock insertion delay | <= 380 ps | 320.9 ps latest sink at SS (`make check-clock-tree`); 290.2 ps mean by sign-off | 11 |
+| clock skew | <= 60 ps | 49.3 ps at SS (`make check-clock-tree`); 49.8 ps by sign-off | 11 |
+| port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions and clocks pass; port-register skew 24.8 ps | 11 |
+| slew, capacitance, fanout | kit limits | electrical passes | 11 |
+| throughput | 1,000 line words per 1,000 cycles | 1,000 (`FIGURE line_words_per_kcycle`, workload run) | 11 |
 | map read to line output | <= 10 cycles | 9 by design; the switch runs check 9 transfers to the new map | bench |
-| outline | rectangle 1.2:1, long side east-west | die 297.2 x 248.4 um, core 295.1 x 246.2 um (1.198:1), frozen | 09 |
-| utilization | 56% at the start | 56% at the floorplan, 59.1% routed | 09 |
-| pin edges | client west, line east, APB/scan/clocks south | check_floorplan.py passes | 09 |
-| routing layers | signals M1-M7, M8/M9 power only | routing passes, 0 router violations | 09 |
-| DRC, LVS | no class beyond a stock block's | drc and lvs pass | 09 |
-| static IR drop | <= 3% per rail | **5.64% VDD, 3.86% VSS (missed)** | 09 |
-| power | | 301.7 mW (workload, TT, macro powers as specified; an estimate, since the SRAM views are typical only) | 09 |
-| SLVT instances | 0 | 0 in synthesis, final netlist, DEF and GDS | 09 |
-| size | about 85,000 placed cells, 24 macros | 85,459 synthesized cells; 108,310 placed cells with tree, hold and port buffers | 09 |
-| scan | 17 chains, at most 1,200 flops | 17 chains, 18,353 flops, shift simulation passes | 09 |
-| coverage, mutants, gate-level simulation | as the sign-off command requires | all pass (mutants 28 of 30 and 17 of 20) | 09 |
+| outline | rectangle 1.2:1, long side east-west, fixed at RTL freeze | die 297.2 x 248.4 um (73,828 um2), core 295.1 x 246.2 um | 11 |
+| utilization | 56% at the start | 56% at the floorplan, 59.1% routed | 11 |
+| pin edges | client west, line east, APB/scan/clocks south | `check_floorplan.py` passes | 11 |
+| routing layers | signals M1-M7, M8/M9 power only | routing passes, 0 router violations | 11 |
+| DRC, LVS | no class beyond a stock block's | drc and lvs pass | 11 |
+| static IR drop | <= 3% per rail | 1.09% VDD, 1.11% VSS | 11 |
+| power | | 302.0 mW (workload, TT; an estimate, since the SRAM views are typical only) | 11 |
+| SLVT instances | 0 | 0 in synthesis, final netlist, DEF and GDS | 11 |
+| size | about 85,000 placed cells, 24 macros | 85,459 synthesized cells; 108,455 placed with tree, hold, repair and port buffers | 11 |
+| scan | 17 chains, at most 1,200 flops | 17 chains, 18,353 flops, shift simulation passes | 11 |
+| coverage, mutants, gate-level simulation | as the sign-off command requires | all pass (mutants 28 of 30 and 18 of 20) | 11 |
 
-## Building and testing
+## Closed and open
+
+**The block is signed off at commit 931d711:** run 11 gave SIGNOFF PASS
+(29 checks passed; frozen, antenna, levels, faults and record not
+applicable) and the project's own checks passed, 7 of 7. The pending list
+([signoff/pending](signoff/pending)) is empty.
+
+Open, with reasons in the [design review](doc/design_review.rst) and the
+[integration notes](doc/integration.rst): four mutants survive because no
+port can see their effect; the sign-off DRC deck samples 150 of 750 windows;
+the SRAM power and timing rest on typical-only views, so power and IR drop
+are estimates; the Liberty models cover the functional mode only.
+
+## Building, testing and signing off
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout.
 It checks the locked limits and runs the bench, coverage and the mutants check
-through the sign-off command, the model tests and the Vt checks with a planted SLVT
-cell, then synthesizes, places, builds the clock tree, routes and finishes
-the full-size block, proves the final netlist equal to the RTL, runs the
-early sign-off checks on the placed design and the sign-off command's layout
-checks on the routed one, and the floorplan and clock tree checks with their
-planted faults. Routing and finishing fail on a router violation or negative
-slack unless signoff/pending lists it. `make signoff` rebuilds every stage to
-GDS, runs the whole sign-off command and then the project's own checks
-(`make own-checks`); it is not part of CI. A fresh clone of commit 91c241a ran
-`.ci/run` in 21 minutes on this machine, with 20 steps passed and none failed.
+through the sign-off command, the model tests and the Vt checks with a planted
+SLVT cell, then synthesizes, places, builds the clock tree, routes, runs the
+ECO stage and finishes the full-size block, proves the final netlist equal to
+the RTL, runs the early sign-off checks on the placed design and the sign-off
+command's layout checks on the routed one, and the floorplan and clock tree
+checks with their planted faults. Routing, the ECO stage and finishing fail on
+a router violation or negative slack unless signoff/pending lists it. A fresh
+clone of commit 7573bc4 ran `.ci/run` in 25 min 39 s on this machine, with 21
+steps passed and none failed.
+
+`make signoff` rebuilds every stage to GDS and the hand-off views, runs the
+whole sign-off command and then the project's own checks (`make
+own-checks`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv and
+`SIGNOFF_FLAGS=--release` applies the release bars. It is not part of CI.
 
 | command | what it does |
 |---|---|
 | `make bench` | the top-level testbench (tb/fgm_tb.sv), every run |
 | `make model-test` | the reference model's tests (model/tests) |
 | `make cases` | regenerates tests/cases from the map compiler |
-| `make synth floorplan place` | the layout flow to placement, into build/fgm_packer |
-| `make picture` | pictures of the placed block |
+| `make synth floorplan place cts route eco finish` | the layout flow, stage by stage, into build/fgm_packer |
+| `make gds views` | the merged GDS and the hand-off views |
+| `make views-commit` | copies the small views into views/ |
+| `make own-checks`, `make own-checks-planted` | the project's own checks, and each on its planted fault |
 | `make signoff` | the whole flow and sign-off |
 
 Build outputs go to `build/`, which a developer may point at a cache folder.
@@ -101,10 +110,12 @@ everything.
 | tb/ | the top-level testbench |
 | model/ | reference model and map compiler (Python) |
 | tests/cases/ | generated map images and tributary descriptors, and a planted netlist for the Vt check |
+| tests/faults/ | planted faults for the project's own checks |
 | constraints/ | SDC for the `func` and `shift` modes |
 | flow/ | layout scripts, one per stage, and their settings |
 | scripts/ | technology set-up and the project's own checks |
 | tools/ | everything that names a particular tool |
 | signoff/ | sign-off configuration, locked limits and the pending list |
-| doc/ | specification, interface, design review, model |
+| doc/ | specification, interface, design review, integration notes, model |
+| views/ | the small hand-off views (LEF, Liberty, SDC), as `make views` builds them |
 | runs/ | records of the runs that decided something |
