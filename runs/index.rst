@@ -118,3 +118,12 @@ are estimates.
      - 0
      - 0
      - 59.1%
+   * - `12 release run <12-release.rst>`_
+     - build of run 11, ``--release``
+     - release: SIGNOFF PASS
+     - +21.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 59.1%

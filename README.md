@@ -48,6 +48,10 @@ uncertainty unless a row says otherwise.
 
 ## Closed and open
 
+**Release 1.0 is commit 931d711** ([release notes](doc/release.rst)): the
+release run (run 12, `--release` on the build of run 11) gave SIGNOFF PASS
+with 31 checks passed and both of its planted faults caught.
+
 **The block is signed off at commit 931d711:** run 11 gave SIGNOFF PASS
 (29 checks passed; frozen, antenna, levels, faults and record not
 applicable) and the project's own checks passed, 7 of 7. The pending list
