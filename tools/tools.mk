@@ -45,3 +45,11 @@ endef
 simulate = poppy sim --threads $(CHECK_THREADS) --top $(1) $(2)
 simulate_netlist = poppy sim --threads $(CHECK_THREADS) -nospecify --top $(1) $(addprefix -v ,$(2)) $(3)
 CHECK_PNR = laypnr -no_init -exit -threads $(CHECK_THREADS)
+
+# installed tools that the flow and CI call
+REQUIRED_TOOLS := gatesyn laypnr poppy eqcheck signoff openroad
+
+.PHONY: tools-present
+tools-present:
+	@missing=""; for tool in $(REQUIRED_TOOLS); do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
+	if [ -n "$$missing" ]; then echo "missing tools:$$missing"; exit 1; fi; echo "tools present: $(REQUIRED_TOOLS)"
