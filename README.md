@@ -74,8 +74,8 @@ the RTL, runs the early sign-off checks on the placed design and the sign-off
 command's layout checks on the routed one, and the floorplan and clock tree
 checks with their planted faults. Routing, the ECO stage and finishing fail on
 a router violation or negative slack unless signoff/pending lists it. A fresh
-clone of commit 7573bc4 ran `.ci/run` in 25 min 39 s on this machine, with 21
-steps passed and none failed.
+clone of commit d11ecd9 ran `.ci/run` with an empty home folder in 26 min
+48 s on this machine, with 21 steps passed and none failed.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views, runs the
 whole sign-off command and then the project's own checks (`make
