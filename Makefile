@@ -286,6 +286,25 @@ doc-picture: $(BUILD_DIR)/final.def
 		openroad -no_init -exit flow/picture.tcl > $(LOGS)/doc_picture.log 2>&1 || { tail -n 30 $(LOGS)/doc_picture.log; exit 1; }
 	convert $(DOC_PICTURE_DIR)/cells.png -resize 640x doc/layout.png
 
+# standard cells of the routed block by unit, and the README's picture of them
+# KLayout draws it from the table, because most cells carry a synthesis number, so no name pattern that OpenROAD's
+# selection takes can tell their unit
+UNIT_DIR := $(BUILD_DIR)/reports/units
+UNIT_LEFS = $(call kit_value,KIT_CELL_LEFS) $(call kit_value,KIT_MACRO_LEFS)
+
+.PHONY: cell-units doc-units-picture
+
+cell-units: $(UNIT_DIR)/cells.csv
+
+$(UNIT_DIR)/cells.csv: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v scripts/cell_units.py scripts/count_added_cells.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/cell_units.py --def $(BUILD_DIR)/final.def --netlist $(BUILD_DIR)/final.v --lef $(UNIT_LEFS) \
+		--csv $@ --summary $(UNIT_DIR)/summary.rpt
+
+doc-units-picture: $(UNIT_DIR)/cells.csv flow/unit_picture.py
+	$(KLAYOUT_PYTHON) flow/unit_picture.py --csv $< --def $(BUILD_DIR)/final.def --lef $(UNIT_LEFS) --width 640 \
+		--out doc/units.png
+
 # threshold voltage checks
 VT_CHECKED = $(wildcard $(BUILD_DIR)/synth.v $(BUILD_DIR)/final.v $(BUILD_DIR)/*.def $(BUILD_DIR)/*.gds $(BUILD_DIR)/*.gds.gz)
 

@@ -10,11 +10,24 @@ macros. The design is described in the
 [specification](doc/specification.rst) and its ports and registers in the
 [interface description](doc/interface.rst).
 
-![routed block](doc/layout.png)
+![standard cells of the routed block by unit](doc/units.png)
 
-The routed block (`make doc-picture`, scaled to 640 pixels): bank SRAMs in
-four columns in the west, map SRAMs in a north row (copy A) and a south row
-(copy B), the Benes network in the band between them.
+The standard cells of the routed block coloured by unit, with the SRAMs in
+grey (`make doc-units-picture`, run 11 layout). Client words enter on the
+west edge into the ingress registers (orange), which write the bank SRAMs in
+the four western columns. The banks' pointer files, read windows and
+alignment (light blue) fill the space around those columns, and the pointer
+files of banks 4, 6, 8 and 14 lie in the channel between map slices 0 and 1.
+The map SRAMs stand in a north row (copy A) and a south row (copy B), and the
+band between them holds the Benes network (dark blue) in alternate stripes
+with the map's copy select and registers (pink). The output stage (red)
+lines the east edge under the line pins. The justification logic (green)
+lies partly among the banks and partly at the east end of the band, next to
+the output stage, which writes its decisions into the cell overhead. The APB
+slave and registers (yellow) sit at the west end of the band, and the clock
+tree buffers are black. `scripts/cell_units.py` assigns registers to units
+by name and every other cell to the unit whose registers or SRAMs its
+fan-out reaches first.
 
 ## Targets
 
@@ -90,6 +103,7 @@ own-checks`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv and
 | `make synth floorplan place cts route eco finish` | the layout flow, stage by stage, into build/fgm_packer |
 | `make gds views` | the merged GDS and the hand-off views |
 | `make views-commit` | copies the small views into views/ |
+| `make cell-units`, `make doc-units-picture` | the standard cells by unit (build/fgm_packer/reports/units), and the picture above |
 | `make own-checks`, `make own-checks-planted` | the project's own checks, and each on its planted fault |
 | `make signoff` | the whole flow and sign-off |
 
@@ -101,9 +115,9 @@ The project needs the installed sign-off command `signoff` (configured in
 [signoff/](signoff/fgm_packer.toml)), which is the project's sign-off: only
 its SIGNOFF PASS signs the block off. Synthesis, layout, simulation and
 equivalence tools, their versions and which of them runs each step are listed
-in [tools/README.rst](tools/README.rst). OpenROAD draws the pictures and
-KLayout merges the GDS. Python 3 with pytest runs the model, and make drives
-everything.
+in [tools/README.rst](tools/README.rst). OpenROAD draws the layout pictures,
+KLayout draws the picture by unit and merges the GDS. Python 3 with pytest
+runs the model, and make drives everything.
 
 ## Layout of the repository
 
