@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-off views against each other and against the block's own timing at its ports."""
+"""Hand-off views against each other, against the block's own timing at its ports, and loaded alone."""
 
 import argparse
 import os
@@ -9,9 +9,18 @@ import subprocess
 import sys
 from pathlib import Path
 
-CORE_CLOCK = "clk"
-CLIENT_INPUTS = "client_valid client_data[*] client_tag[*] client_tag_valid[*]"
-LINE_OUTPUTS = "line_valid line_data[*] line_mf_start line_map_switch"
+CLIENT_INPUTS = ["client_valid", "client_data[*]", "client_tag[*]", "client_tag_valid[*]"]
+LINE_OUTPUTS = ["line_valid", "line_data[*]", "line_mf_start", "line_map_switch"]
+CORE_CHAINS = range(16)
+APB_CHAIN = 16
+# ports whose arcs each mode's model is compared on, as (clock, inputs, outputs)
+PORT_GROUPS = {
+    "func": [("clk", CLIENT_INPUTS, LINE_OUTPUTS)],
+    "shift": [
+        ("clk", [f"scan_in[{chain}]" for chain in CORE_CHAINS], [f"scan_out[{chain}]" for chain in CORE_CHAINS]),
+        ("pclk", [f"scan_in[{APB_CHAIN}]"], [f"scan_out[{APB_CHAIN}]"]),
+    ],
+}
 SIGNAL_LAYERS = [f"M{level}" for level in range(1, 8)]
 SUPPLY_LAYER = "M9"
 PORT_TOLERANCE_PS = 2.0
@@ -21,8 +30,17 @@ FIGURES = {
     ("output", "max"): "late clock to output",
     ("output", "min"): "early clock to output",
 }
-# the stated insertion is rounded to 0.1 ps
+# the stated insertion is rounded to 0.1 ps, and the stated offset of a reference pin to 0.01 ps
 INSERTION_TOLERANCE_PS = 0.1
+OFFSET_TOLERANCE_PS = 0.05
+# a reference pin of the handed constraints stands for the mean register arrival, at every corner
+REFERENCE_TOLERANCE_PS = 1.0
+# text that makes a view read another file when a tool loads it
+INCLUDES = {
+    ".lib": re.compile(r"^\s*include_file\s*\("),
+    ".v": re.compile(r"^\s*`include\b"),
+    ".sdc": re.compile(r"(^\s*|\[\s*)(source|open|exec|load|read_\w+)\s"),
+}
 # constraints that the model session takes from the mode's SDC, the rest being in the model's arcs. Its setup and hold
 # arcs hold the block's derates, but its clock-to-output arcs are nominal, so the model session derates cell delays as
 # a chip's session would; the derates that name the memories' cells are left out, since the model has none.
@@ -148,8 +166,8 @@ def write_wrapper(path, top, wrapper, ports, buses):
 def compare_pins(failures, lef, liberties, netlist_ports):
     lef_signals = {name: pin["direction"] for name, pin in lef["pins"].items() if pin["use"] == "SIGNAL"}
     views = {"LEF": lef_signals, "netlist": netlist_ports}
-    for corner, pins in liberties.items():
-        views[f"Liberty {corner}"] = pins
+    for name, pins in liberties.items():
+        views[f"Liberty {name}"] = pins
     reference_name, reference = "netlist", netlist_ports
     for view_name, pins in views.items():
         if view_name == reference_name:
@@ -192,25 +210,50 @@ def check_abstract(failures, lef):
           f"{' '.join(sorted(lef['obstructions']))}")
 
 
-def read_insertion(path):
-    found = {}
+def check_includes(failures, paths):
+    for path in paths:
+        pattern = INCLUDES.get(Path(path).suffix)
+        if pattern is None:
+            continue
+        with open(path) as view:
+            for number, line in enumerate(view, 1):
+                if not line.lstrip().startswith("#") and pattern.search(line):
+                    failures.add(f"{path} line {number} reads another file: {line.strip()}")
+    print(f"includes: {len(paths)} views searched for commands that read other files")
+
+
+def read_header(path):
+    """The insertion rows and reference pin rows at the head of a handed SDC."""
+    insertion = {}
+    references = {}
     for line in Path(path).read_text().splitlines():
-        match = re.match(r"#\s+(\w+)\s+(\w+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+(\d+)\s*$", line)
-        if match:
-            corner, clock = match.group(1), match.group(2)
-            found[(corner, clock)] = tuple(float(value) for value in match.groups()[2:5]) + (int(match.group(6)),)
-    return found
+        if not line.startswith("#"):
+            break
+        row = re.match(r"#\s+(\w+)\s+(\w+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+(\d+)\s*$", line)
+        if row:
+            corner, clock = row.group(1), row.group(2)
+            insertion[(corner, clock)] = tuple(float(value) for value in row.groups()[2:5]) + (int(row.group(6)),)
+            continue
+        row = re.match(r"#\s+(\w+)\s+(\w+)\s+([-\d.]+)\s+([-+\d.]+)\s+(\S+)\s*$", line)
+        if row:
+            corner, clock = row.group(1), row.group(2)
+            references[(corner, clock)] = (row.group(5), float(row.group(3)), float(row.group(4)))
+    return insertion, references
 
 
-def read_period(sdc_path):
+def read_period(sdc_path, clock):
     for line in Path(sdc_path).read_text().splitlines():
-        match = re.match(rf"\s*create_clock\s.*-name\s+{CORE_CLOCK}\s.*-period\s+([\d.]+)", line)
+        match = re.match(rf"\s*create_clock\s.*-name\s+{clock}\s.*-period\s+([\d.]+)", line)
         if match:
             return float(match.group(1))
-    raise ValueError(f"{sdc_path} creates no clock {CORE_CLOCK}")
+    raise ValueError(f"{sdc_path} creates no clock {clock}")
 
 
-def constraints_for(session, sdc_path, out_path):
+def port_pattern(patterns):
+    return re.compile("(?:" + "|".join(re.escape(pattern).replace(r"\*", r"\d+") for pattern in patterns) + ")$")
+
+
+def constraints_for(session, mode, sdc_path, out_path):
     lines = []
     for line in Path(sdc_path).read_text().splitlines():
         command = line.strip().split(" ", 1)[0]
@@ -218,10 +261,11 @@ def constraints_for(session, sdc_path, out_path):
             lines.append(line)
         elif session == "layout" and command not in LAYOUT_DROPPED:
             lines.append(line)
-    lines += [
-        f"set_input_delay 0 -clock {CORE_CLOCK} [get_ports {{{CLIENT_INPUTS}}}]",
-        f"set_output_delay 0 -clock {CORE_CLOCK} [get_ports {{{LINE_OUTPUTS}}}]",
-    ]
+    for clock, inputs, outputs in PORT_GROUPS[mode]:
+        lines += [
+            f"set_input_delay 0 -clock {clock} [get_ports {{{' '.join(inputs)}}}]",
+            f"set_output_delay 0 -clock {clock} [get_ports {{{' '.join(outputs)}}}]",
+        ]
     Path(out_path).write_text("\n".join(lines) + "\n")
 
 
@@ -234,87 +278,155 @@ def run_session(timer, script, environment, log_path):
 
 
 def read_session(path):
-    ports = {}
-    insertion = {}
-    annotation = {"counts": {}, "unannotated": {}}
+    found = {"ports": {}, "insertion": {}, "annotation": {"counts": {}, "unannotated": {}}, "outside": [],
+             "sdc_error": None, "references": {}}
     for line in Path(path).read_text().splitlines():
+        if "\t" in line:
+            fields = line.split("\t")
+            if fields[0] == "outside" and len(fields) == 4:
+                found["outside"].append(tuple(fields[1:]))
+            elif fields[0] == "sdc_error" and len(fields) == 2:
+                found["sdc_error"] = fields[1]
+            elif fields[0] == "reference" and len(fields) in (5, 7):
+                found["references"][fields[1]] = (fields[2], int(fields[3]), *(float(value) for value in fields[4:]))
+            else:
+                raise ValueError(f"{path}: unread line {line}")
+            continue
         fields = line.split()
         if not fields:
             continue
         if fields[0] == "annotation":
-            annotation["counts"][fields[1]] = int(fields[2])
+            found["annotation"]["counts"][fields[1]] = int(fields[2])
         elif fields[0] == "unannotated":
-            annotation["unannotated"][fields[1]] = fields[2]
+            found["annotation"]["unannotated"][fields[1]] = fields[2]
         elif fields[0] == "port":
             kind, name = fields[1], fields[2]
             try:
                 setup, hold = float(fields[3]), float(fields[4])
             except ValueError:
                 raise ValueError(f"{path}: port {name} has no slack ({fields[3]} {fields[4]})")
-            ports[name] = (kind, setup, hold)
+            found["ports"][name] = (kind, setup, hold)
         elif fields[0] == "insertion":
-            insertion[fields[1]] = tuple(float(value) for value in fields[2:5]) + (int(fields[5]),)
+            found["insertion"][fields[1]] = tuple(float(value) for value in fields[2:5]) + (int(fields[5]),)
         else:
             raise ValueError(f"{path}: unread line {line}")
-    return ports, insertion, annotation
+    return found
 
 
-def check_corner(failures, arguments, corner, liberty, spef, wrapper, wrapper_top, figures):
-    work = Path(arguments.work)
+def report_outside(failures, label, found):
+    for command, path, origin in found["outside"]:
+        source = f"reading {origin}" if origin else "the session"
+        failures.add(f"{label}: {source} calls {command} on {path}, which is not one of the views or the kit's files")
+    if found["sdc_error"]:
+        failures.add(f"{label}: the constraints did not load: {found['sdc_error']}")
+
+
+class Views:
+    def __init__(self, arguments):
+        self.arguments = arguments
+        self.kit = read_kit(arguments.kit)
+        self.sdc = dict(arguments.sdc)
+        self.spef = dict(arguments.spef)
+        self.work = Path(arguments.work)
+
+    def session(self, name, label, environment):
+        report = self.work / f"{label}.txt"
+        environment = {key: " ".join(value) if isinstance(value, list) else str(value)
+                       for key, value in environment.items()}
+        environment.update({"CHECK_SESSION": name, "CHECK_REPORT": str(report)})
+        run_session(self.arguments.timer, self.arguments.script, environment, self.work / f"{label}.log")
+        return read_session(report)
+
+    def kit_files(self, corner):
+        key = f"KIT_LIBS_{corner.upper()}"
+        if key not in self.kit:
+            raise ValueError(f"the kit has no Liberty for corner {corner}")
+        return {
+            "CHECK_LEFS": self.kit["KIT_TECH_LEF"] + self.kit["KIT_CELL_LEFS"] + self.kit["KIT_MACRO_LEFS"],
+            "CHECK_LIBERTIES": self.kit[key] + self.kit["KIT_MACRO_LIBS"],
+        }
+
+
+def read_kit(path):
+    kit = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"(\w+)\s*:=\s*(.*)$", line)
+        if match:
+            kit[match.group(1)] = match.group(2).split()
+    for key in ("KIT_TECH_LEF", "KIT_CELL_LEFS", "KIT_MACRO_LEFS", "KIT_MACRO_LIBS"):
+        if not kit.get(key):
+            raise ValueError(f"{path} gives no {key}")
+    return kit
+
+
+def check_model(failures, views, mode, corner, liberty, wrapper, wrapper_top, figures):
+    arguments = views.arguments
+    label = f"{mode} {corner}"
+    sdc = views.sdc[mode]
+    spef = views.spef.get(corner)
+    if spef is None:
+        raise ValueError(f"no parasitics for corner {corner}")
+    groups = PORT_GROUPS[mode]
+    inputs = [pattern for _, patterns, _ in groups for pattern in patterns]
+    outputs = [pattern for _, _, patterns in groups for pattern in patterns]
     results = {}
     for session in ("model", "layout"):
-        constraints = work / f"{session}_{corner}.sdc"
-        constraints_for(session, arguments.sdc, constraints)
-        report = work / f"{session}_{corner}.txt"
-        environment = {
-            "CHECK_SESSION": session,
-            "CHECK_CORNER": corner,
-            "CHECK_REPORT": str(report),
-            "CHECK_SDC": str(constraints),
-            "CHECK_INPUTS": CLIENT_INPUTS,
-            "CHECK_OUTPUTS": LINE_OUTPUTS,
-            "CHECK_LEF": arguments.lef,
-            "CHECK_LIBERTY": liberty,
-            "CHECK_WRAPPER": str(wrapper),
-            "CHECK_WRAPPER_TOP": wrapper_top,
-            "CHECK_NETLIST": arguments.netlist,
-            "CHECK_SPEF": spef,
-            "CHECK_TOP": arguments.top,
-        }
-        run_session(arguments.timer, arguments.script, environment, work / f"{session}_{corner}.log")
-        results[session] = read_session(report)
-    model_ports = results["model"][0]
-    layout_ports, insertion, annotation = results["layout"]
+        constraints = views.work / f"{session}_{mode}_{corner}.sdc"
+        constraints_for(session, mode, sdc, constraints)
+        environment = {"CHECK_SDC": constraints, "CHECK_INPUTS": inputs, "CHECK_OUTPUTS": outputs}
+        if session == "model":
+            environment.update({
+                "CHECK_LEFS": views.kit["KIT_TECH_LEF"] + [arguments.lef],
+                "CHECK_LIBERTIES": [liberty],
+                "CHECK_VERILOG": wrapper,
+                "CHECK_TOP": wrapper_top,
+            })
+        else:
+            environment.update(views.kit_files(corner))
+            environment.update({"CHECK_VERILOG": arguments.netlist, "CHECK_TOP": arguments.top, "CHECK_SPEF": spef})
+        results[session] = views.session(session, f"{session}_{mode}_{corner}", environment)
+        report_outside(failures, f"{label} {session} session", results[session])
+        if results[session]["sdc_error"]:
+            return None
+    model_ports = results["model"]["ports"]
+    layout = results["layout"]
+    layout_ports = layout["ports"]
 
     # the parasitics cover every net that has a load
+    annotation = layout["annotation"]
     counts = annotation["counts"]
     if set(counts) != {"unannotated", "partially_unannotated"}:
-        raise ValueError(f"{corner}: the annotation of the parasitics was not reported")
+        raise ValueError(f"{label}: the annotation of the parasitics was not reported")
     if counts["unannotated"] != len(annotation["unannotated"]):
-        raise ValueError(f"{corner}: {counts['unannotated']} drivers without parasitics, "
+        raise ValueError(f"{label}: {counts['unannotated']} drivers without parasitics, "
                          f"{len(annotation['unannotated'])} listed")
     if counts["partially_unannotated"]:
-        failures.add(f"{corner}: {counts['partially_unannotated']} drivers have parasitics only in part")
+        failures.add(f"{label}: {counts['partially_unannotated']} drivers have parasitics only in part")
     for name, loads in sorted(annotation["unannotated"].items()):
         if loads != "0":
-            failures.add(f"{corner}: {name} drives {loads} loads but has no parasitics in the SPEF")
-    print(f"{corner}: parasitics for every loaded net; {len(annotation['unannotated'])} drivers without a load")
+            failures.add(f"{label}: {name} drives {loads} loads but has no parasitics in the SPEF")
+    print(f"{label}: parasitics for every loaded net; {len(annotation['unannotated'])} drivers without a load")
 
-    # the model's checks at the client inputs and clock to output at the line outputs, against the layout's
+    # the model's checks at the inputs and clock to output at the outputs, against the layout's
     # both sessions take the ports at zero delay from the ideal clock edge, so each figure follows from a slack
-    period = read_period(arguments.sdc)
     if not layout_ports or set(model_ports) != set(layout_ports):
-        failures.add(f"{corner}: the model and the layout time different ports "
+        failures.add(f"{label}: the model and the layout time different ports "
                      f"({len(model_ports)} against {len(layout_ports)})")
         return
-    values = {label: [] for label in FIGURES.values()}
+    periods = {clock: read_period(sdc, clock) for clock, _, _ in groups}
+    matchers = [(clock, port_pattern(inputs + outputs)) for clock, inputs, outputs in groups]
+    values = {label_: [] for label_ in FIGURES.values()}
     worst = (0.0, None, None)
     for name, (kind, *model_slacks) in sorted(model_ports.items()):
+        clocks = [clock for clock, matcher in matchers if matcher.match(name)]
+        if len(clocks) != 1:
+            raise ValueError(f"{label}: port {name} belongs to {len(clocks)} port groups")
+        period = periods[clocks[0]]
         layout_slacks = layout_ports[name][1:]
         for side, model_slack, layout_slack in zip(("max", "min"), model_slacks, layout_slacks):
-            label = FIGURES[(kind, side)]
+            figure = FIGURES[(kind, side)]
             if abs(model_slack) > 1e6 or abs(layout_slack) > 1e6:
-                failures.add(f"{corner}: {label} at {name} is not timed (Liberty {model_slack}, layout {layout_slack})")
+                failures.add(f"{label}: {figure} at {name} is not timed (Liberty {model_slack}, layout {layout_slack})")
                 continue
             if side == "max":
                 model_value, layout_value = period - model_slack, period - layout_slack
@@ -322,44 +434,92 @@ def check_corner(failures, arguments, corner, liberty, spef, wrapper, wrapper_to
                 model_value, layout_value = -model_slack, -layout_slack
             else:
                 model_value, layout_value = model_slack, layout_slack
-            values[label].append((model_value, layout_value))
+            values[figure].append((model_value, layout_value))
             difference = model_value - layout_value
             if abs(difference) > abs(worst[0]):
-                worst = (difference, name, label)
+                worst = (difference, name, figure)
             if abs(difference) > PORT_TOLERANCE_PS:
-                failures.add(f"{corner}: {label} at {name} is {model_value:.1f} ps in the Liberty but "
+                failures.add(f"{label}: {figure} at {name} is {model_value:.1f} ps in the Liberty but "
                              f"{layout_value:.1f} ps on the layout ({difference:+.1f} ps)")
-    for label, pairs in values.items():
+    prefix = "views" if mode == "func" else f"views_{mode}"
+    for figure, pairs in values.items():
         if not pairs:
-            failures.add(f"{corner}: no port has a {label} figure")
+            failures.add(f"{label}: no port has a {figure} figure")
             continue
         model_values = [pair[0] for pair in pairs]
         layout_values = [pair[1] for pair in pairs]
-        print(f"{corner}: {label}, {len(pairs)} ports: Liberty {min(model_values):.1f} to {max(model_values):.1f} ps, "
+        print(f"{label}: {figure}, {len(pairs)} ports: Liberty {min(model_values):.1f} to {max(model_values):.1f} ps, "
               f"layout {min(layout_values):.1f} to {max(layout_values):.1f} ps")
-        key = label.replace(" ", "_")
-        figures[f"views_{key}_{corner}_ps"] = max(model_values)
-    print(f"{corner}: largest difference {worst[0]:+.2f} ps ({worst[2]} at {worst[1]}), limit {PORT_TOLERANCE_PS} ps")
-    figures[f"views_port_difference_{corner}_ps"] = abs(worst[0])
+        figures[f"{prefix}_{figure.replace(' ', '_')}_{corner}_ps"] = max(model_values)
+    print(f"{label}: largest difference {worst[0]:+.2f} ps ({worst[2]} at {worst[1]}), limit {PORT_TOLERANCE_PS} ps")
+    figures[f"{prefix}_port_difference_{corner}_ps"] = abs(worst[0])
 
     # the insertion stated with the handed constraints, against the layout
-    stated = {clock: values for (stated_corner, clock), values in read_insertion(arguments.sdc).items()
+    insertion = layout["insertion"]
+    stated = {clock: values for (stated_corner, clock), values in read_header(sdc)[0].items()
               if stated_corner == corner}
     if not insertion or set(stated) != set(insertion):
-        failures.add(f"{corner}: the constraints state the insertion of {' '.join(sorted(stated)) or 'no clock'}, the "
+        failures.add(f"{label}: the constraints state the insertion of {' '.join(sorted(stated)) or 'no clock'}, the "
                      f"layout has {' '.join(sorted(insertion)) or 'no clock'}")
     for clock in sorted(set(stated) & set(insertion)):
         given, measured = stated[clock], insertion[clock]
-        wrong = [label for label, given_value, measured_value in zip(("min", "mean", "max"), given, measured)
+        wrong = [name for name, given_value, measured_value in zip(("min", "mean", "max"), given, measured)
                  if abs(given_value - measured_value) > INSERTION_TOLERANCE_PS]
         if wrong or given[3] != measured[3]:
             stated_text = " ".join(f"{value:.1f}" for value in given[:3])
             measured_text = " ".join(f"{value:.1f}" for value in measured[:3])
-            failures.add(f"{corner}: {clock} insertion is stated as {stated_text} ps over {given[3]} registers but is "
+            failures.add(f"{label}: {clock} insertion is stated as {stated_text} ps over {given[3]} registers but is "
                          f"{measured_text} ps over {measured[3]} on the layout")
         else:
-            print(f"{corner}: {clock} insertion min {measured[0]:.1f} mean {measured[1]:.1f} max {measured[2]:.1f} ps "
+            print(f"{label}: {clock} insertion min {measured[0]:.1f} mean {measured[1]:.1f} max {measured[2]:.1f} ps "
                   f"over {measured[3]} registers, as stated")
+    return insertion
+
+
+def check_handed(failures, views, mode, corner, layout_insertion, figures):
+    """The handed constraints as they stand, on the handed netlist and parasitics, with nothing else but the kit."""
+    arguments = views.arguments
+    label = f"{mode} {corner}"
+    sdc = views.sdc[mode]
+    stated = {clock: values for (stated_corner, clock), values in read_header(sdc)[1].items()
+              if stated_corner == corner}
+    if not stated:
+        failures.add(f"{label}: {sdc} names no reference pin for corner {corner}")
+    environment = views.kit_files(corner)
+    environment.update({
+        "CHECK_VERILOG": arguments.netlist,
+        "CHECK_TOP": arguments.top,
+        "CHECK_SPEF": views.spef[corner],
+        "CHECK_SDC": sdc,
+        "CHECK_REFERENCES": " ".join(f"{clock} {{{pin}}}" for clock, (pin, _, _) in sorted(stated.items())),
+    })
+    found = views.session("handed", f"handed_{mode}_{corner}", environment)
+    report_outside(failures, f"{label} handed session", found)
+    if found["sdc_error"]:
+        return
+    for clock, (pin, _, stated_offset) in sorted(stated.items()):
+        measured = found["references"].get(clock)
+        if measured is None:
+            raise ValueError(f"{label}: the session did not report the reference pin of {clock}")
+        if measured[1] != 1:
+            failures.add(f"{label}: the reference pin {pin} of {clock} matches {measured[1]} pins of the netlist")
+            continue
+        mean, early, late = measured[2:]
+        offset = (early + late) / 2 - mean
+        if abs(offset) > REFERENCE_TOLERANCE_PS:
+            failures.add(f"{label}: the reference pin {pin} of {clock} arrives {offset:+.2f} ps from the mean "
+                         f"register arrival, limit {REFERENCE_TOLERANCE_PS} ps")
+        elif abs(offset - stated_offset) > OFFSET_TOLERANCE_PS:
+            failures.add(f"{label}: the reference pin {pin} of {clock} is stated {stated_offset:+.2f} ps from the mean "
+                         f"but is {offset:+.2f} ps")
+        else:
+            print(f"{label}: {clock} reference {pin} arrives {offset:+.2f} ps from the mean register arrival, as "
+                  f"stated")
+        figures[f"views_{mode}_reference_offset_{clock}_{corner}_ps"] = abs(offset)
+        if layout_insertion and clock in layout_insertion:
+            # the handed constraints keep the port drivers, which the views and the layout session leave out
+            print(f"{label}: {clock} mean arrival {mean:.2f} ps with the handed port drivers, "
+                  f"{layout_insertion[clock][1]:.2f} ps without ({mean - layout_insertion[clock][1]:+.2f} ps)")
 
 
 def main():
@@ -367,8 +527,11 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--sdc", required=True, help="the handed functional constraints")
-    parser.add_argument("--corner", nargs=3, action="append", metavar=("NAME", "LIBERTY", "SPEF"), required=True)
+    parser.add_argument("--sdc", nargs=2, action="append", metavar=("MODE", "SDC"), required=True,
+                        help="the handed constraints of a mode")
+    parser.add_argument("--spef", nargs=2, action="append", metavar=("CORNER", "SPEF"), required=True)
+    parser.add_argument("--model", nargs=3, action="append", metavar=("MODE", "CORNER", "LIBERTY"), required=True)
+    parser.add_argument("--kit", required=True, help="make include that names the kit's files")
     parser.add_argument("--timer", required=True, help="command that runs a Tcl script in the timer")
     parser.add_argument("--script", default=str(Path(__file__).with_suffix(".tcl")))
     parser.add_argument("--work", required=True)
@@ -380,28 +543,40 @@ def main():
     work = Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
     try:
-        for path in [arguments.lef, arguments.netlist, arguments.sdc] + [file for corner in arguments.corner
-                                                                          for file in corner[1:]]:
+        views = Views(arguments)
+        for mode, _ in arguments.sdc:
+            if mode not in PORT_GROUPS:
+                raise ValueError(f"mode {mode} is not one of {', '.join(PORT_GROUPS)}")
+        for mode, corner, _ in arguments.model:
+            if mode not in views.sdc:
+                raise ValueError(f"the {mode} model at {corner} has no constraints")
+        paths = [arguments.lef, arguments.netlist] + list(views.sdc.values()) + list(views.spef.values()) + \
+            [liberty for _, _, liberty in arguments.model]
+        for path in paths:
             if not Path(path).is_file():
                 raise FileNotFoundError(f"no view {path}")
         lef = read_lef(arguments.lef, arguments.top)
-        liberties = {name: read_liberty(liberty, arguments.top) for name, liberty, _ in arguments.corner}
+        liberties = {f"{mode} {corner}": read_liberty(liberty, arguments.top)
+                     for mode, corner, liberty in arguments.model}
         netlist_ports, buses = read_netlist_ports(arguments.netlist, arguments.top)
+        check_includes(failures, [arguments.lef, arguments.netlist] + list(views.sdc.values()) +
+                       [liberty for _, _, liberty in arguments.model])
         check_abstract(failures, lef)
         compare_pins(failures, lef, liberties, netlist_ports)
 
         wrapper_top = f"{arguments.top}_views"
         wrapper = work / f"{wrapper_top}.v"
         write_wrapper(wrapper, arguments.top, wrapper_top, netlist_ports, buses)
-        for name, liberty, spef in arguments.corner:
-            check_corner(failures, arguments, name, liberty, spef, wrapper, wrapper_top, figures)
+        for mode, corner, liberty in arguments.model:
+            insertion = check_model(failures, views, mode, corner, liberty, wrapper, wrapper_top, figures)
+            check_handed(failures, views, mode, corner, insertion, figures)
     except (OSError, ValueError, RuntimeError) as error:
         print(f"ERROR: {error}")
         print("check_views: could not run")
         return 2
 
     if arguments.figures:
-        Path(arguments.figures).write_text("".join(f"{key} {value:.1f}\n" for key, value in figures.items()))
+        Path(arguments.figures).write_text("".join(f"{key} {value:.2f}\n" for key, value in figures.items()))
     if failures.items:
         print(f"check_views: {len(failures.items)} faults")
         return 1

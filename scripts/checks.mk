@@ -225,26 +225,31 @@ cell-report-planted:
 	fi
 
 # hand-off views
-# they load in a fresh timing session, agree on their pins, and the Liberty agrees with the extracted layout at the
-# client and line ports, at every corner
+# the committed views and the built netlist and parasitics load in fresh timing sessions with only the kit's files,
+# read no other file, agree on their pins, and each mode's Liberty agrees with the extracted layout at its ports, at
+# every corner of the mode. $(1) is the work folder, $(2) the folder of the Liberty files, $(3) the functional
+# constraints, and $(4) and $(5) the corners of the functional and the shift models.
 VIEW_CHECK_DIR = $(CHECKS_DIR)/views
-check_views = $(PYTHON) scripts/check_views.py --top $(TOP) --lef $(VIEW_DIR)/$(TOP).lef --netlist $(VIEW_DIR)/$(TOP).v \
-	--sdc $(VIEW_DIR)/$(TOP)_func.sdc --timer "$(CHECK_PNR)" --work $(2) \
-	$(foreach corner,$(1),--corner $(corner) $(or $(3),$(VIEW_DIR))/$(TOP)_$(corner).lib $(VIEW_DIR)/$(TOP)_$(corner).spef)
+check_views = $(PYTHON) scripts/check_views.py --top $(TOP) --kit $(KIT_DIR)/kit.mk --timer "$(CHECK_PNR)" --work $(1) \
+	--lef views/$(TOP).lef --netlist $(VIEW_DIR)/$(TOP).v --sdc func $(3) --sdc shift views/$(TOP)_shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),--spef $(corner) $(VIEW_DIR)/$(TOP)_$(corner).spef) \
+	$(foreach corner,$(4),--model func $(corner) $(2)/$(TOP)_$(corner).lib) \
+	$(foreach corner,$(5),--model shift $(corner) $(2)/$(TOP)_shift_$(corner).lib)
 
 .PHONY: check-views check-views-planted
 
 check-views:
-	$(call require,$(VIEWS))
+	$(call require,$(VIEWS) $(addprefix views/,$(COMMITTED_VIEWS)) $(KIT_DIR)/kit.mk)
 	@mkdir -p $(VIEW_CHECK_DIR)
-	@status=0; $(call check_views,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)) --figures $(CHECKS_DIR)/check-views.figure \
-		> $(VIEW_CHECK_DIR)/check.log 2>&1 || status=$$?; \
+	@status=0; $(call check_views,$(VIEW_CHECK_DIR),views,views/$(TOP)_func.sdc,$(VIEW_CORNERS),$(SHIFT_CORNERS)) \
+		--figures $(CHECKS_DIR)/check-views.figure > $(VIEW_CHECK_DIR)/check.log 2>&1 || status=$$?; \
 	grep -v "^FAIL" $(VIEW_CHECK_DIR)/check.log || true; \
 	grep -m 20 "^FAIL" $(VIEW_CHECK_DIR)/check.log || true; \
 	[ $$status -eq 0 ] && grep -q "^PASS: views agree" $(VIEW_CHECK_DIR)/check.log
 
-# two copies of the slow Liberty, one with the setup arc of client_data[0] moved 10 ps later and one with client_valid
-# turned into an output; the check must fail on each and name the fault
+# planted faults, each in a copy of one committed view, checked at the slow corner: the setup arc of client_data[0]
+# moved 10 ps later, client_valid turned into an output, and the functional constraints sourcing the sign-off
+# command's sdc.tcl, as the first release's did. The check must fail on each and name the fault.
 VIEW_PLANTED_DIR = $(CHECKS_DIR)/views_planted
 move_setup_arc = 'if (/^\s*pin\("(.*?)"\)/) { $$pin = $$1 } if (/timing\(\)/) { $$setup = 0 } \
 	if (/timing_type : setup_rising;/) { $$setup = 1 } \
@@ -253,22 +258,32 @@ move_setup_arc = 'if (/^\s*pin\("(.*?)"\)/) { $$pin = $$1 } if (/timing\(\)/) { 
 flip_direction = 'if (/^\s*pin\("(.*?)"\)/) { $$pin = $$1 } \
 	if ($$pin eq "client_valid" && !$$flipped && s/direction : input;/direction : output;/) { $$flipped = 1 } \
 	END { exit !$$flipped }'
+source_signoff = 'if (!$$done && /^\# units/) { print "source /opt/signoff/sdc.tcl\n"; $$done = 1 } END { exit !$$done }'
 
+# $(1) is the fault, $(2) the folder of the Liberty files, $(3) the functional constraints, $(4) the expected message
 define planted_view
-	@mkdir -p $(VIEW_PLANTED_DIR)/$(1)
-	@perl -pe $(2) $(VIEW_DIR)/$(TOP)_ss.lib > $(VIEW_PLANTED_DIR)/$(1)/$(TOP)_ss.lib || { echo "the fault $(1) was not planted"; exit 1; }
-	@status=0; $(call check_views,ss,$(VIEW_PLANTED_DIR)/$(1),$(VIEW_PLANTED_DIR)/$(1)) > $(VIEW_PLANTED_DIR)/$(1)/check.log 2>&1 \
+	@status=0; $(call check_views,$(VIEW_PLANTED_DIR)/$(1),$(2),$(3),ss,) > $(VIEW_PLANTED_DIR)/$(1)/check.log 2>&1 \
 		|| status=$$?; \
 	grep -m 5 -E "^(FAIL|ERROR|PASS)" $(VIEW_PLANTED_DIR)/$(1)/check.log || true; \
-	if [ $$status -eq 1 ] && grep -qE $(3) $(VIEW_PLANTED_DIR)/$(1)/check.log; then \
+	if [ $$status -eq 1 ] && grep -qE $(4) $(VIEW_PLANTED_DIR)/$(1)/check.log; then \
 		echo "the view check fails on the planted fault $(1), as it must"; \
 	else \
 		echo "the view check missed the planted fault $(1) (exit status $$status)"; exit 1; \
 	fi
 endef
 
+# $(1) is the fault and $(2) the perl program that plants it in a copy of the committed view $(3)
+define plant_view
+	@mkdir -p $(VIEW_PLANTED_DIR)/$(1)
+	@perl -pe $(2) views/$(3) > $(VIEW_PLANTED_DIR)/$(1)/$(3) || { echo "the fault $(1) was not planted"; exit 1; }
+endef
+
 check-views-planted:
-	$(call require,$(VIEWS))
+	$(call require,$(VIEWS) $(addprefix views/,$(COMMITTED_VIEWS)) $(KIT_DIR)/kit.mk)
 	@rm -rf $(VIEW_PLANTED_DIR)
-	$(call planted_view,moved_arc,$(move_setup_arc),'^FAIL: ss: setup at client_data\[0\] is .* \(\+1[0-9]\.[0-9] ps\)')
-	$(call planted_view,flipped_pin,$(flip_direction),'^FAIL: pin client_valid is an output in the Liberty ss but an input in the netlist')
+	$(call plant_view,moved_arc,$(move_setup_arc),$(TOP)_ss.lib)
+	$(call planted_view,moved_arc,$(VIEW_PLANTED_DIR)/moved_arc,views/$(TOP)_func.sdc,'^FAIL: func ss: setup at client_data\[0\] is .* \(\+1[0-9]\.[0-9] ps\)')
+	$(call plant_view,flipped_pin,$(flip_direction),$(TOP)_ss.lib)
+	$(call planted_view,flipped_pin,$(VIEW_PLANTED_DIR)/flipped_pin,views/$(TOP)_func.sdc,'^FAIL: pin client_valid is an output in the Liberty func ss but an input in the netlist')
+	$(call plant_view,outside_source,$(source_signoff),$(TOP)_func.sdc)
+	$(call planted_view,outside_source,views,$(VIEW_PLANTED_DIR)/outside_source/$(TOP)_func.sdc,'^FAIL: func ss handed session: reading \S+_func\.sdc calls source on /opt/signoff/sdc\.tcl')

@@ -94,14 +94,31 @@ workload = "+test=workload +load_pclk_ns=10"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
-# the small hand-off views are kept in views/ and must equal the ones just built
+# the small hand-off views are kept in views/ and must equal the ones just built: the abstract, the functional
+# timing models at ss, tt and ff, the shift timing models at ss and ff, and each mode's constraints
 [[rebuilt]]
 committed = "views/fgm_packer.lef"
 built = "build/fgm_packer/views/fgm_packer.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
-built = "build/fgm_packer/views/*.lib"
+committed = "views/fgm_packer_ss.lib"
+built = "build/fgm_packer/views/fgm_packer_ss.lib"
+
+[[rebuilt]]
+committed = "views/fgm_packer_tt.lib"
+built = "build/fgm_packer/views/fgm_packer_tt.lib"
+
+[[rebuilt]]
+committed = "views/fgm_packer_ff.lib"
+built = "build/fgm_packer/views/fgm_packer_ff.lib"
+
+[[rebuilt]]
+committed = "views/fgm_packer_shift_ss.lib"
+built = "build/fgm_packer/views/fgm_packer_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/fgm_packer_shift_ff.lib"
+built = "build/fgm_packer/views/fgm_packer_shift_ff.lib"
 
 [[rebuilt]]
 committed = "views/*.sdc"
