@@ -73,6 +73,7 @@ set sync_first_pattern {sync_first}
 
 # placement
 set place_density 0.60
+set tie_cell_pattern {^TIE(HI|LO)x\d+_ASAP7_75t_[RL]$}
 # every repair keeps this share of each slew limit in hand, in percent, for the wires that routing adds
 set slew_margin 10
 # the final layout may hold this share of the core, which left room for the tree and the hold buffers in the

@@ -34,6 +34,8 @@ ADDED_KINDS = [
     ("logic rebuilt by setup repair (remap)", re.compile(r"^remap\d+$"), "logic"),
     (LOAD_SLEW, re.compile(r"^load_slew\d+$"), "buffer"),
     ("long wire buffers (max_length)", re.compile(r"^max_length\d+$"), "buffer"),
+    ("wire repair buffers (wire)", re.compile(r"^wire\d+$"), "buffer"),
+    ("capacitance repair buffers (max_cap)", re.compile(r"^max_cap\d+$"), "buffer"),
     (CLOCK_TREE, re.compile(r"^clkbuf_(?!memory_)\w+$"), "buffer"),
     ("memory clock buffers (clkbuf_memory)", re.compile(r"^clkbuf_memory_\d+$"), "buffer"),
     ("input port buffers (input)", re.compile(r"^input\d+$"), "buffer"),
