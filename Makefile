@@ -128,7 +128,7 @@ $(BUILD_DIR)/place.odb: $(STAMPS)/place
 
 cts: $(BUILD_DIR)/cts.odb
 
-$(STAMPS)/cts: $(BUILD_DIR)/place.odb $(KIT_DIR)/manifest.txt $(SDC_FILE) flow/cts.tcl flow/settings.tcl FORCE
+$(STAMPS)/cts: $(BUILD_DIR)/place.odb $(KIT_DIR)/manifest.txt $(SDC_FILE) flow/cts.tcl flow/settings.tcl flow/scan.tcl FORCE
 	$(call hash_inputs,$(PNR_VERSION))
 
 $(BUILD_DIR)/cts.odb: $(STAMPS)/cts

@@ -46,7 +46,7 @@ puts "memory clock pins off the tree: [expr {[llength $memory_clocks] / 2}]"
 
 # clock tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter
+  -sink_clustering_max_diameter $clock_cluster_diameter -max_skew $clock_tree_skew
 report_cts -out_file $report_dir/cts.rpt
 
 proc is_buffer {inst} {
@@ -164,9 +164,9 @@ dict for {inst iterms} $memory_pins {
 }
 detailed_placement
 
-# memory buffers moved to the registers' mean
-# a memory buffer's own delay depends on the wire to its input, so a memory that is off the mean arrival of the
-# register tree tries the nets nearest in time, each timed, and keeps the best
+# memory buffers moved ahead of the registers' mean
+# a memory buffer's own delay depends on the wire to its input, so a memory that is off its target tries the nets
+# nearest in time, each timed, and keeps the best
 estimate_parasitics -placement
 dict for {inst iterms} $memory_pins {
   lassign [dict get $tree_of [dict get $memory_roots $inst]] target candidates sinks
@@ -179,6 +179,7 @@ dict for {inst iterms} $memory_pins {
       }
     }
     set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set memory_target [expr {$register_mean - $memory_clock_lead}]
   }
   set pin [lindex $iterms 0]
   set buffer [[[$pin getNet] getFirstOutput] getInst]
@@ -188,17 +189,17 @@ dict for {inst iterms} $memory_pins {
     }
   }
   set arrival [get_property [pin_of $pin] arrival_max_rise]
-  if {abs($arrival - $register_mean) <= $memory_clock_tolerance} {
+  if {abs($arrival - $memory_target) <= $memory_clock_tolerance} {
     continue
   }
   set stage [expr {$arrival - [get_property [pin_of $buffer_input] arrival_max_rise]}]
   lassign [$pin getAvgXY] found x y
-  set best [list [expr {abs($arrival - $register_mean)}] [$buffer_input getNet]]
-  foreach net [lrange [nearest_in_time $candidates [expr {$register_mean - $stage}] $x $y] 0 $memory_clock_tries-1] {
+  set best [list [expr {abs($arrival - $memory_target)}] [$buffer_input getNet]]
+  foreach net [lrange [nearest_in_time $candidates [expr {$memory_target - $stage}] $x $y] 0 $memory_clock_tries-1] {
     $buffer_input disconnect
     $buffer_input connect $net
     estimate_parasitics -placement
-    set error [expr {abs([get_property [pin_of $pin] arrival_max_rise] - $register_mean)}]
+    set error [expr {abs([get_property [pin_of $pin] arrival_max_rise] - $memory_target)}]
     if {$error < [lindex $best 0]} {
       set best [list $error $net]
     }
@@ -208,9 +209,16 @@ dict for {inst iterms} $memory_pins {
 }
 estimate_parasitics -placement
 dict for {inst iterms} $memory_pins {
-  puts [format "%s: clock at %.1f ps, register mean %.1f ps" [$inst getName] \
-    [get_property [pin_of [lindex $iterms 0]] arrival_max_rise] $register_mean]
+  puts [format "%s: clock at %.1f ps, register mean %.1f ps, target %.1f ps" [$inst getName] \
+    [get_property [pin_of [lindex $iterms 0]] arrival_max_rise] $register_mean $memory_target]
 }
+
+# scan chains along the clock tree
+# chains stitched by location change clock leaf at over a third of their links, and the hold repair buffers most
+# shift paths between leaves that part high in the tree, so the chains are stitched again in the tree's order
+source flow/scan.tcl
+restitch_scan_chains $block $scan_chains $scan_chain_limit $scan_pclk_chain $sync_first_pattern \
+  $report_dir/scan_chains.rpt
 
 # port budgets against the built tree
 set ::clock_tree_built 1
@@ -218,9 +226,11 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 report_clock_latency -digits 1 > $report_dir/tree.rpt
 
-# timing repair at both corners
+# setup repair at both corners
+# hold is repaired on extracted wires in the routing stage, because the placement estimates put the port and memory
+# paths' clocks apart by other amounts than extraction does, and hold buffers placed here cost setup and came out
+# beyond their need
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 
 # electrical repair
 # timing repair also resizes and rebuffers the scan_en tree, which it does not time, so the limits are repaired

@@ -23,6 +23,7 @@ set_dont_use $dont_use_cells
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/route.spef
 }
+read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 
 # setup at the slow corner, hold at the fast one, and the electrical limits with scan_en and test_mode free, as the
@@ -42,6 +43,10 @@ proc net_pins {net} {
     lappend pins [$bterm getName]
   }
   return [lsort $pins]
+}
+
+proc pin_of {iterm} {
+  return [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
 }
 
 proc is_signal {net} {
@@ -76,8 +81,40 @@ foreach net [$block getNets] {
   }
 }
 
-# repair on extracted wires
+# hold buffers beyond their need
+# the hold repair on the first extraction pads the port and memory paths by more than the final wires need, so a
+# hold buffer comes out where the hold slack behind it, less its own delay at the fast corner, keeps the margin and
+# a little for the rerouted net
 global_route -start_incremental
+set hold_buffers_removed 0
+foreach name [lsort -dictionary [lmap inst [$block getInsts] \
+  {expr {[regexp $hold_buffer_pattern [$inst getName]] ? [$inst getName] : [continue]}}]] {
+  set inst [$block findInst $name]
+  set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set source [$input getNet]
+  set sink [$output getNet]
+  if {[llength [$sink getBTerms]] > 0 || [$sink isDoNotTouch] || [$source isDoNotTouch]} {
+    continue
+  }
+  set delay [expr {[get_property [pin_of $output] arrival_min_rise] - [get_property [pin_of $input] arrival_min_rise]}]
+  set slack [get_property [pin_of $output] slack_min]
+  if {![string is double -strict $slack] || $slack - $delay < $routed_hold_margin + $hold_removal_guard} {
+    continue
+  }
+  foreach load [$sink getITerms] {
+    if {$load ne $output} {
+      $load disconnect
+      $load connect $source
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $sink
+  incr hold_buffers_removed
+}
+puts "hold buffers removed: $hold_buffers_removed"
+
+# repair on extracted wires
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $slew_margin
 read_sdc $::env(SDC_FILE)
@@ -182,6 +219,7 @@ write_spef $build_dir/eco.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/eco.spef
 }
+read_sdc $::env(SDC_FILE)
 set figures_after [eco_figures]
 report_worst_slack -max -digits 1
 report_tns -max -digits 1

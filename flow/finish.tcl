@@ -38,7 +38,8 @@ write_verilog -remove_cells $filler_cells $build_dir/final.v
 write_sdc $build_dir/final.sdc
 
 # extraction
-# the kit has one set of extraction rules, so the slow and fast corners share one SPEF. The technology LEF gives
+# the kit has one set of extraction rules, so the slow and fast corners share one SPEF, and the constraints are read
+# again on the annotated wires, where the port budgets take their reference pins. The technology LEF gives
 # the power layers M8 and M9 no resistance, so they take the rules' values.
 set_layer_rc -layer M8 -resistance $resistance_m8
 set_layer_rc -layer M9 -resistance $resistance_m9
@@ -47,6 +48,7 @@ write_spef $build_dir/final.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/final.spef
 }
+read_sdc $::env(SDC_FILE)
 
 # timing on extracted wires
 foreach corner {ss ff} {

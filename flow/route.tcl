@@ -27,10 +27,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# timing repair on the global routes
+# setup repair on the global routes
+# hold waits for the extracted wires, because the global routes put the leaves of the longer clock branches later
+# than extraction does and hold buffers placed here came out tens of picoseconds beyond their need
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 
 # electrical repair on the global routes
 estimate_parasitics -global_routing
@@ -70,7 +71,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $slew_margin
 read_sdc $::env(SDC_FILE)
 repair_timing -setup -setup_margin $routed_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $report_dir/drc.rpt -verbose 1
@@ -79,12 +80,15 @@ check_antennas -report_file $report_dir/antenna.rpt
 write_db $build_dir/route.odb
 
 # timing on extracted wires
-# extraction drops the router's patches, so it comes after the database is written
+# extraction drops the router's patches, so it comes after the database is written. The constraints are read again
+# once the wires are annotated, because the port budgets take their reference pins from the arrivals at that moment,
+# as the sign-off does.
 extract_parasitics -ext_model_file $kit_rcx_rules
 write_spef $build_dir/route.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/route.spef
 }
+read_sdc $::env(SDC_FILE)
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1

@@ -91,8 +91,14 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_cluster_diameter 40
+# no skew on purpose, so that the tree is balanced and the timing repairs keep it, and the memories that are clocked
+# ahead of the mean after it is built stay within the skew limit
+set clock_tree_skew 0
 set clock_memory_buffer BUFx8_ASAP7_75t_L
 set memory_clock_ps_per_um 0.3
+# the memories hold their inputs for 50 ps at every corner, so they are clocked ahead of the register mean, within
+# the spread of the register tree
+set memory_clock_lead 8
 set memory_clock_tolerance 8
 set memory_clock_tries 8
 set setup_margin 0
@@ -101,6 +107,12 @@ set hold_margin 0
 # global and detailed routing
 # the repair on extracted wires keeps some slack in hand for the sign-off's own extraction
 set routed_setup_margin 10
+# hold is repaired on extracted wires only, so it keeps a little in hand for the finishing stage's and the sign-off's
+# own extraction
+set routed_hold_margin 5
+# a hold buffer that the ECO stage takes out must leave this much more than the hold margin, for the rerouted net
+set hold_buffer_pattern {^hold\d+$}
+set hold_removal_guard 5
 # longer nets get buffers before the detailed route, because a memory output of about 200 um took 330 ps on
 # extracted wires where 120 ps had been estimated
 set max_wire_length 150

@@ -5,7 +5,7 @@ PLANTED_NAMES := scan-shift-planted reset-state-planted utilization-planted chec
 	check-clock-tree-planted check-views-planted cell-report-planted
 
 SCAN_CHAINS = $(shell sed -n 's/^set scan_chains //p' flow/settings.tcl)
-SCAN_REPORT ?= $(BUILD_DIR)/reports/place/scan_chains.rpt
+SCAN_REPORT ?= $(BUILD_DIR)/reports/cts/scan_chains.rpt
 CELL_MODEL_SOURCE := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS = $(sort $(wildcard $(CHECKS_DIR)/cells/*.v))
 MACRO_MODELS := sim/fakeram7_256x256.sv sim/fakeregfile_128x64.sv
