@@ -29,9 +29,9 @@ export FLOW_THREADS
 export SDC_FILE := $(FUNC_SDC)
 export TOP
 
-.PHONY: all kit cases cases-check model-test bench synth floorplan place cts route eco finish views gds picture doc-picture \
-	check-vt check-vt-planted check-floorplan check-floorplan-planted check-clock-tree check-clock-tree-planted equiv \
-	equiv-synth early signoff-function layout-checks ci signoff clean FORCE
+.PHONY: all kit cases cases-check model-test bench synth floorplan place cts route recover eco finish power views gds \
+	picture doc-picture check-vt check-vt-planted check-floorplan check-floorplan-planted check-clock-tree \
+	check-clock-tree-planted equiv equiv-synth early signoff-function layout-checks ci signoff clean FORCE
 
 all: gds views
 
@@ -181,13 +181,28 @@ $(BUILD_DIR)/route.odb: $(STAMPS)/route
 $(BUILD_DIR)/route.spef: $(BUILD_DIR)/route.odb
 	@test -f $@ || { echo "FAIL: the routing stage wrote no $@"; exit 1; }
 
+# leakage recovery on the routed layout
+# LVT cells go back to RVT where every path through them keeps the recovery margin at the slow corner; the twins
+# keep every footprint and wire, so the routing stage's extraction still holds for the ECO stage.
+# reports/recover/changes.rpt lists every swap.
+recover: $(BUILD_DIR)/recover.odb
+	$(call slack_gate,$(BUILD_DIR)/reports/recover/slack.rpt)
+
+$(STAMPS)/recover: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef $(KIT_DIR)/manifest.txt $(SDC_FILE) flow/recover.tcl \
+	flow/settings.tcl FORCE
+	$(call hash_inputs,$(PNR_VERSION))
+
+$(BUILD_DIR)/recover.odb: $(STAMPS)/recover
+	@mkdir -p $(LOGS)
+	$(PNR) flow/recover.tcl > $(LOGS)/recover.log 2>&1 || { tail -n 30 $(LOGS)/recover.log; exit 1; }
+
 # eco on the routed layout
 # the repair on the routing stage's extracted wires; reports/eco/changes.rpt lists every change, or says there was none
 eco: $(BUILD_DIR)/eco.odb
 	$(call router_gate,$(BUILD_DIR)/reports/eco/drc.rpt)
 	$(call slack_gate,$(BUILD_DIR)/reports/eco/slack.rpt)
 
-$(STAMPS)/eco: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef $(KIT_DIR)/manifest.txt $(SDC_FILE) flow/eco.tcl flow/settings.tcl FORCE
+$(STAMPS)/eco: $(BUILD_DIR)/recover.odb $(BUILD_DIR)/route.spef $(KIT_DIR)/manifest.txt $(SDC_FILE) flow/eco.tcl flow/settings.tcl FORCE
 	$(call hash_inputs,$(PNR_VERSION))
 
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco
@@ -210,6 +225,21 @@ $(BUILD_DIR)/final.odb: $(STAMPS)/finish
 
 $(FINAL_OUTPUTS): $(BUILD_DIR)/final.odb
 	@test -f $@ || { echo "FAIL: the finishing stage wrote no $@"; exit 1; }
+
+# power of the final layout at the slow and typical corners, by group, at the timer's default activity; the
+# sign-off's power check runs the testbench's workload instead, so these figures only compare layouts
+POWER_REPORT := $(BUILD_DIR)/reports/power/summary.rpt
+
+power: $(POWER_REPORT)
+
+$(STAMPS)/power: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(KIT_DIR)/manifest.txt $(SDC_FILE) flow/power.tcl \
+	flow/settings.tcl FORCE
+	$(call hash_inputs,$(PNR_VERSION))
+
+$(POWER_REPORT): $(STAMPS)/power
+	@mkdir -p $(LOGS)
+	$(PNR) flow/power.tcl > $(LOGS)/power.log 2>&1 || { tail -n 30 $(LOGS)/power.log; exit 1; }
+	@cat $@
 
 # hand-off views
 # the abstract and the netlist come from one session, and each corner's timing model, parasitics and register clock
@@ -421,7 +451,7 @@ signoff: gds views
 # continuous integration
 # the sign-off command's function checks need only the sources, so they run beside the layout flow on their own cores
 CI_STEPS := kit cases-check model-test check-vt-planted synth floorplan place check-floorplan check-floorplan-planted early \
-	cts route eco finish check-clock-tree check-clock-tree-planted gds layout-checks check-vt equiv
+	cts route recover eco finish check-clock-tree check-clock-tree-planted gds layout-checks check-vt equiv
 
 # each stage runs once: later steps take its output as it is, or fail on its absence, and never build it again
 ci:
@@ -452,6 +482,7 @@ ci:
 			place) done_outputs="$$done_outputs -o $(BUILD_DIR)/place.odb" ;; \
 			cts) done_outputs="$$done_outputs -o $(BUILD_DIR)/cts.odb" ;; \
 			route) done_outputs="$$done_outputs -o $(BUILD_DIR)/route.odb" ;; \
+			recover) done_outputs="$$done_outputs -o $(BUILD_DIR)/recover.odb" ;; \
 			eco) done_outputs="$$done_outputs -o $(BUILD_DIR)/eco.odb" ;; \
 			gds) done_outputs="$$done_outputs -o $(BUILD_DIR)/final.gds" ;; \
 		esac; \

@@ -12,8 +12,8 @@ foreach lib [concat $kit_libs_ff $kit_macro_libs] {
   read_liberty -corner ff $lib
 }
 
-# routed design and its extracted wires
-read_db $build_dir/route.odb
+# routed design after the leakage recovery, and the routing stage's extracted wires, which the recovery kept
+read_db $build_dir/recover.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $kit_rc_script
@@ -235,7 +235,7 @@ report_checks -path_delay min -scenes ff -group_path_count 20 -sort_by_slack -di
 
 # change list
 set stream [open $report_dir/changes.rpt w]
-puts $stream "eco on $build_dir/route.odb"
+puts $stream "eco on $build_dir/recover.odb"
 puts $stream ""
 puts $stream [format "%-28s %10s %10s" "" before after]
 foreach label {"setup slack ss (ps)" "setup tns ss (ps)" "hold slack ff (ps)" "hold tns ff (ps)"} \

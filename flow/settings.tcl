@@ -105,8 +105,9 @@ set setup_margin 0
 set hold_margin 0
 
 # global and detailed routing
-# the repair on extracted wires keeps some slack in hand for the sign-off's own extraction
-set routed_setup_margin 10
+# the repair on extracted wires keeps some slack in hand for the sign-off's own extraction and for the ECO stage's
+# changes, so that the sign-off's slow corner keeps 20 ps
+set routed_setup_margin 25
 # hold is repaired on extracted wires only, so it keeps a little in hand for the finishing stage's and the sign-off's
 # own extraction
 set routed_hold_margin 5
@@ -118,6 +119,12 @@ set hold_removal_guard 5
 set max_wire_length 150
 # a global route that misses setup by more than this is not worth a detailed route
 set route_setup_floor -43.5
+
+# leakage recovery
+# every path that the recovery slows keeps the routing stage's setup margin at the slow corner
+set recovery_setup_margin 25
+# an LVT cell and its RVT twin differ only in the name's suffix and the implant layer, so they share a footprint
+set vt_swap_suffixes {_ASAP7_75t_L _ASAP7_75t_R}
 
 # finishing
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

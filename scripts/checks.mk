@@ -1,7 +1,7 @@
 CHECKS_DIR := $(BUILD)/checks
 CHECK_THREADS := 4
-CHECK_NAMES := scan-shift reset-state utilization final-vt check-clock-tree check-views cell-report
-PLANTED_NAMES := scan-shift-planted reset-state-planted utilization-planted check-vt-planted \
+CHECK_NAMES := scan-shift reset-state utilization final-vt vt-mix check-clock-tree check-views cell-report
+PLANTED_NAMES := scan-shift-planted reset-state-planted utilization-planted check-vt-planted vt-mix-planted \
 	check-clock-tree-planted check-views-planted cell-report-planted
 
 SCAN_CHAINS = $(shell sed -n 's/^set scan_chains //p' flow/settings.tcl)
@@ -185,6 +185,39 @@ final-vt:
 		awk '{ total += $$1; files++ } END { if (files == $(words $(FINAL_VT_FILES))) print "slvt_instances " total }' \
 		> $(CHECKS_DIR)/final-vt.figure; \
 	[ $$status -eq 0 ] && [ -s $(CHECKS_DIR)/final-vt.figure ]
+
+# threshold voltage mix
+# RVT and LVT cells with their LEF area after synthesis, after the clock tree and in the final layout; the tree's
+# database is written out as DEF for it
+VT_MIX_DIR = $(BUILD_DIR)/reports/vt
+vt_mix = $(PYTHON) scripts/vt_mix.py $(addprefix --lef ,$(call kit_value,KIT_CELL_LEFS) $(call kit_value,KIT_MACRO_LEFS))
+
+.PHONY: vt-mix vt-mix-planted
+
+vt-mix:
+	$(call require,$(BUILD_DIR)/synth.v $(BUILD_DIR)/cts.odb $(BUILD_DIR)/final.def $(KIT_DIR)/kit.mk)
+	@mkdir -p $(VT_MIX_DIR) $(CHECKS_DIR)
+	@DEF_SOURCE=$(BUILD_DIR)/cts.odb DEF_TARGET=$(VT_MIX_DIR)/cts.def $(CHECK_PNR) scripts/write_def.tcl \
+		> $(VT_MIX_DIR)/cts_def.log 2>&1 || { tail -n 5 $(VT_MIX_DIR)/cts_def.log; exit 1; }
+	@status=0; $(vt_mix) --label synth --label cts --label final --figures $(CHECKS_DIR)/vt-mix.figure \
+		$(BUILD_DIR)/synth.v $(VT_MIX_DIR)/cts.def $(BUILD_DIR)/final.def > $(VT_MIX_DIR)/mix.rpt 2>&1 || status=$$?; \
+	cat $(VT_MIX_DIR)/mix.rpt; \
+	[ $$status -eq 0 ] && grep -q "^PASS" $(VT_MIX_DIR)/mix.rpt
+
+# a netlist with an SLVT inverter and one with a cell that the kit lacks must each fail and be named
+vt-mix-planted:
+	@mkdir -p $(CHECKS_DIR)
+	@for planted in planted_slvt:"banned threshold voltage: 1 x INVx1_ASAP7_75t_SL" \
+		planted_unknown_cell:"unclassified: 1 x BUFx7_ASAP7_75t_L"; do \
+		name=$${planted%%:*}; expected=$${planted#*:}; \
+		status=0; $(vt_mix) tests/cases/$$name.v > $(CHECKS_DIR)/vt_mix_$$name.log 2>&1 || status=$$?; \
+		grep -E "^  (banned|unclassified)|^FAIL|^PASS" $(CHECKS_DIR)/vt_mix_$$name.log || true; \
+		if [ $$status -eq 1 ] && grep -qF "$$expected" $(CHECKS_DIR)/vt_mix_$$name.log; then \
+			echo "the Vt mix report fails on $$name, as it must"; \
+		else \
+			echo "the Vt mix report missed $$name (exit status $$status)"; exit 1; \
+		fi; \
+	done
 
 # standard cells that the layout steps added, by kind, against the synthesized netlist
 CELL_REPORT_INPUTS = $(addprefix $(BUILD_DIR)/,synth.v final.v final.def place.def) $(KIT_DIR)/kit.mk
