@@ -75,11 +75,13 @@ foreach inst [$block getInsts] {
 
 # threshold voltage swaps
 # one cell at a time from the most slack down; a swap stays only where every path through the cell keeps the margin
+# and the worst path of the block stays at or above where it started or the margin
+set floor [expr {min([lindex $figures_before 0], $recovery_setup_margin)}]
 set swapped {}
 foreach candidate [lsort -real -decreasing -index 1 $candidates] {
   lassign $candidate name slack master twin
   replace_cell [get_cells $name] $twin
-  if {[setup_slack_through $name] < $recovery_setup_margin} {
+  if {[setup_slack_through $name] < $recovery_setup_margin || [worst_slack -max] < $floor} {
     replace_cell [get_cells $name] $master
   } else {
     lappend swapped [list $name $master $twin]
@@ -88,7 +90,6 @@ foreach candidate [lsort -real -decreasing -index 1 $candidates] {
 
 # a swap also changes the load on its drivers, so swaps on the cells of a path that ended under the margin, and on
 # the other loads of its nets, are taken back
-set floor [expr {min([lindex $figures_before 0], $recovery_setup_margin)}]
 set swapped_names [dict create]
 foreach entry $swapped {
   dict set swapped_names [lindex $entry 0] [lindex $entry 1]

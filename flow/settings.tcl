@@ -89,8 +89,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 # no BUFx4 in the tree, because BUFx4 leaves that drove clock gates came out 30 to 40 ps late after routing
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_cluster_size 24
-set clock_cluster_diameter 40
+set clock_cluster_size 32
+set clock_cluster_diameter 50
 # no skew on purpose, so that the tree is balanced and the timing repairs keep it, and the memories that are clocked
 # ahead of the mean after it is built stay within the skew limit
 set clock_tree_skew 0
