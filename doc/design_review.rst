@@ -259,3 +259,61 @@ mutants check. None changed the RTL.
        3.4 ps of setup and 3.1 ps of hold, and 30 ps earlier broke the 60 ps
        skew limit.
      - ``make cell-report``; run 11
+   * - C9
+     - The first timing-driven placement iteration kept its repair at an
+       overflow of 0.3: 10,562 buffers in the placed layout, about 6,400 of
+       them timing repair for a spread that placement had not finished.
+     - minor
+     - The placer only estimates its repair; the electrical repair runs once
+       on the legal placement and setup is repaired after the clock tree.
+     - run 13 (4,133 placement buffers; setup +39.3 against +17.7 ps on the
+       1.0 flow)
+   * - C10
+     - The flow's timing sessions read the constraints before the
+       parasitics, so the port budgets' reference pin was taken on
+       unannotated arrivals, 13.5 ps early at FF on a client port against
+       the sign-off's choice. The hold repairs on placement estimates and
+       global routes then padded port and memory paths by about two buffers
+       more than the extracted wires needed.
+     - minor
+     - Constraints read again after the parasitics in every stage; hold
+       repaired on extracted wires only, with 5 ps in hand; the ECO stage
+       takes out hold buffers that the final wires do not need.
+     - run 14; ``slack`` in run 19
+   * - C11
+     - Clocking the ingress registers' gate ahead of the register mean to
+       save port hold buffers moved it by a whole tree level (30 ps on the
+       extracted layout) and broke the 60 ps skew limit (64.6 ps).
+     - minor
+     - Not adopted: the gate stays where the tree puts it, and the client
+       ports keep about 3.5 hold buffers each against the target of one.
+     - run 14; open in the README
+   * - C12
+     - Scan chains stitched by location changed clock leaf at 6,829 of
+       18,336 links, and 2,619 scan paths needed hold buffers.
+     - minor
+     - Chains stitched again along the clock tree before any repair.
+     - run 15 (986 leaf changes, 31 scan hold buffers); ``scan-shift``
+   * - C13
+     - The SRAMs' flat 50 ps input hold, with their clocks at the register
+       mean, asked for 2,326 hold buffers.
+     - minor
+     - Memories clocked 8 ps ahead of the register mean; 15 ps broke the
+       60 ps skew limit (60.9 ps).
+     - run 16; ``make check-clock-tree`` in run 19
+   * - C14
+     - The repair gave each of 1,048 tied macro pins its own tie cell and
+       splits shared ones again.
+     - none
+     - One tie cell per macro and constant, on a don't-touch net.
+     - run 17 (24 tie cells)
+   * - C15
+     - Repairs left LVT cells on paths with slack to spare, and a session
+       with both corners loaded read port paths up to 8.6 ps optimistic at
+       SS against the sign-off's one-corner sessions.
+     - minor
+     - A recovery stage on the routed layout, in a session of the slow
+       corner alone, swaps LVT cells back to RVT where every path through
+       them keeps the routing margin; clock tree cells and registers keep
+       their threshold voltage.
+     - run 18; ``slack`` and ``power`` in run 19
