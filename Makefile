@@ -387,10 +387,10 @@ check-floorplan-planted: $(BUILD_DIR)/place.odb
 		echo "the floorplan check missed the planted east pin (exit status $$status)"; exit 1; \
 	fi
 
-# clock tree targets, at both corners on the extracted layout
+# clock tree targets, at every corner on the extracted layout
 check-clock-tree: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef
 	@mkdir -p $(LOGS)
-	@for corner in ss ff; do \
+	@for corner in ss tt ff; do \
 		CHECK_CORNER=$$corner $(PNR) scripts/check_clock_tree.tcl > $(LOGS)/check_clock_tree_$$corner.log 2>&1; \
 		status=$$?; \
 		grep -E "^(clock tree|insertion|FAIL|PASS)" $(LOGS)/check_clock_tree_$$corner.log; \

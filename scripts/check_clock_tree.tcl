@@ -7,8 +7,9 @@ set clock_name clk
 # one corner per session
 switch $corner {
   ss {set libraries $kit_libs_ss}
+  tt {set libraries $kit_libs_tt}
   ff {set libraries $kit_libs_ff}
-  default {error "corner $corner is neither ss nor ff"}
+  default {error "corner $corner is not one of ss, tt and ff"}
 }
 foreach lib [concat $libraries $kit_macro_libs] {
   read_liberty $lib

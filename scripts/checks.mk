@@ -32,7 +32,7 @@ own-checks:
 			failed=$$((failed + 1)); failures="$$failures $$check"; \
 		fi; \
 	done; \
-	for corner in ss ff; do \
+	for corner in ss tt ff; do \
 		[ $(LOGS)/check_clock_tree_$$corner.log -nt $(CHECKS_DIR)/started ] && \
 		sed -n "s/^insertion \([0-9.]*\) ps.*skew \([0-9.]*\) ps.*/clock_insertion_$${corner}_ps \1\nclock_skew_$${corner}_ps \2/p" \
 			$(LOGS)/check_clock_tree_$$corner.log; \
