@@ -1,5 +1,277 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of ``fgm_packer`` is the first job on the released block. It
+keeps the RTL, the outline, the clock, the constraints and the limits of
+release 1.0 and changes the layout flow, so that the block carries fewer
+cells and less leakage, and it corrects two defects of the 1.0 hand-off.
+Release 1.0 stays buildable from its commit, 931d711.
+
+What changed
+~~~~~~~~~~~~
+
+Each change has a run record with its cause, its fix and the figures before
+and after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - why
+     - run
+   * - placement estimates its timing repair and repairs slew and
+       capacitance once on the legal placement
+     - the first timing-driven iteration kept about 6,400 buffers of setup
+       repair for a spread that placement had not finished
+     - 13
+   * - constraints read again after the parasitics; hold repaired on
+       extracted wires only; the ECO stage takes out hold buffers that the
+       final wires do not need
+     - the port budgets' reference pins were taken on unannotated arrivals,
+       and the hold repairs on estimates padded ports and memories by about
+       two buffers more than the final wires needed
+     - 14
+   * - scan chains stitched again along the clock tree
+     - chains stitched by location changed clock leaf at 6,829 links
+     - 15
+   * - memories clocked 8 ps ahead of the register mean; the tree built
+       without skew on purpose, in leaves of up to 32 registers
+     - the SRAMs' flat 50 ps hold; fewer tree buffers that switch every cycle
+     - 16, 19
+   * - one tie cell per macro and constant
+     - the repair gave each of 1,048 tied macro pins its own tie cell
+     - 17
+   * - threshold voltage recovery stage after routing
+     - LVT cells left on paths with slack to spare
+     - 18
+   * - standalone SDC with reference pins; shift-mode Liberty at SS and FF;
+       the view check loads the views alone and fails on an outside file
+     - the 1.0 SDC sourced the sign-off command's helper by an absolute path,
+       and the Liberty covered the functional mode only
+     - 19
+   * - the README's picture coloured by unit
+     - the 1.0 picture showed the macros on a grey core
+     - 
+
+1.0 against 1.1
+~~~~~~~~~~~~~~~
+
+Release 1.0 figures are from runs 11 and 12; release 1.1 figures from run 19
+(``make signoff SIGNOFF_FLAGS=--record`` on the layout of commit b313c30)
+unless a row names another source. Power and leakage are estimates, because
+the SRAM views are typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0
+     - 1.1
+   * - cells added after synthesis
+     - 24,185
+     - 14,874
+   * - hold buffers (input ports, scan, SRAM inputs, others)
+     - 8,379 (3,058, 2,619, 2,326, 376)
+     - 2,665 (1,596, 12, 1,057, 0)
+   * - repair buffers and inverters, of them from placement
+     - 11,044, 10,086
+     - 5,005, 0
+   * - slew, capacitance and wire repair buffers
+     - 243
+     - 3,607
+   * - long-wire buffers, rebuilt logic
+     - 332, 840
+     - 361, 840
+   * - clock tree buffers, memory clock buffers
+     - 1,094, 24
+     - 1,118, 24
+   * - port buffers, tie cells
+     - 1,182, 1,047
+     - 1,230, 24
+   * - placed standard cells
+     - 108,455
+     - 99,508
+   * - LVT cells and area, final layout (``make vt-mix``)
+     - 17,913, 2,093.9 um2
+     - 3,718, 704.7 um2
+   * - standard-cell leakage at SS / TT (``make power``, default activity)
+     - 363.2 / 32.4 uW
+     - 245.7 / 20.2 uW
+   * - power of the workload at TT, all / macros / standard cells and tree
+     - 302.0 / 225.6 / 76.4 mW
+     - 301.0 / 225.6 / 75.4 mW
+   * - setup at SS, func / shift
+     - +21.8 / +520.2 ps
+     - +27.4 / +493.9 ps
+   * - hold at FF
+     - +8.0 ps
+     - +4.2 ps
+   * - clock insertion / skew, own check, SS, TT, FF
+     - 320.9 / 49.3 ps at SS
+     - 337.4 / 45.2, 255.3 / 34.6, 209.8 / 31.5 ps
+   * - port-register skew (sign-off)
+     - 24.8 ps
+     - 22.8 ps
+   * - static IR drop, VDD / VSS
+     - 1.09% / 1.11%
+     - 1.09% / 1.11%
+
+The 1.0 column of the LVT and leakage rows is ``make vt-mix`` and ``make
+power`` on a build of the 1.0 flow, whose layout equals run 11's.
+
+Targets of the release
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - measured
+     - state
+   * - cells added after synthesis at most 16,000
+     - 14,874
+     - met
+   * - standard-cell and tree power of the workload at TT at most 72.5 mW
+     - 75.4 mW
+     - open after three attempts (runs 13, 18 and 19)
+   * - setup at SS at least +20 ps in func
+     - +27.4 ps
+     - met
+   * - hold not negative at FF in both modes
+     - +4.2 ps
+     - met
+   * - clock insertion at most 380 ps, skew at most 60 ps at every corner
+     - 337.4 ps, 45.2 ps at SS
+     - met
+   * - static IR drop at most 2.7% per rail
+     - 1.09% VDD, 1.11% VSS
+     - met
+   * - at most one hold buffer per client port
+     - 1,596 hold buffers after the input ports (3,058 in 1.0)
+     - open (run 14)
+   * - a whole sign-off with SIGNOFF PASS from a clean checkout
+     - SIGNOFF PASS, 29 checks passed, on the closed layout (run 19)
+     - met on the closed layout; the run from a clean checkout is still to come
+
+Release runs
+~~~~~~~~~~~~
+
+Run 19 is the whole sign-off on the layout of commit b313c30 with
+``--record``, which renewed ``runs/signoff.csv``. The release runs of 1.1
+are still to come: ``make signoff`` from a fresh clone of the release commit
+with an empty build folder, ``signoff run signoff/fgm_packer.toml --release``
+on that build, and ``signoff run --only drc --seed N`` with at least four
+further seeds, each with its own output folder. Until they have passed,
+release 1.1 is not made, and release 1.0 (commit 931d711) is the released
+block.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The small views are committed in ``views/`` and held by the sign-off's
+``rebuilt`` check. Sizes and SHA-256 of the build of run 19:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - bytes
+     - SHA-256
+   * - layout
+     - ``final.gds``
+     - 236,456,696
+     - ``76b59909b5eda3743b17edb93b0009b3a8fb0f2ea2df908e60b1683a43170528``
+   * - netlist, scan included
+     - ``views/fgm_packer.v``
+     - 14,363,316
+     - ``924ae2ee0230ffc539c43fe7656e4cc65185ba90e10dafcb93b260f9e607faf9``
+   * - parasitics, SS
+     - ``views/fgm_packer_ss.spef``
+     - 244,046,841
+     - ``5674c05a2ce8b4743504fb369afff2fe708207f6de5114e236dea4f340aa6087``
+   * - parasitics, TT
+     - ``views/fgm_packer_tt.spef``
+     - 244,046,837
+     - ``b0d4a13fe46bc45c33fed2d14bafff2b8859b97e491ac09471fc2252ab10a5fe``
+   * - parasitics, FF
+     - ``views/fgm_packer_ff.spef``
+     - 244,046,985
+     - ``541d6ab7767e0aef21959b71746bafcde8d89cd66b862d90dd811e7a4483e957``
+   * - abstract
+     - ``views/fgm_packer.lef``
+     - 200,326
+     - ``181da3712a2c45c065b684dd6cd8a7b4a689df67bda190bc8a3a7e616838370a``
+   * - timing model, func, SS
+     - ``views/fgm_packer_ss.lib``
+     - 3,122,117
+     - ``17386967828ccea7949ffb2bd0133bc6bee455c640cfa74923350ca16e99d4e5``
+   * - timing model, func, TT
+     - ``views/fgm_packer_tt.lib``
+     - 3,157,479
+     - ``9f04e14940b1198832711909560afa8abfa30dfbf7772ecfef8233a46b7a3db4``
+   * - timing model, func, FF
+     - ``views/fgm_packer_ff.lib``
+     - 3,159,930
+     - ``b7fe6c7c236b592a0d258528db4b6f0d027255d79d7838291b8ea4b4e2634a2a``
+   * - timing model, shift, SS
+     - ``views/fgm_packer_shift_ss.lib``
+     - 3,118,249
+     - ``76de1cd48e44f0993cbaacf328cb48b8a8c3f1f81ff3d8367032b754fe5b6403``
+   * - timing model, shift, FF
+     - ``views/fgm_packer_shift_ff.lib``
+     - 3,156,509
+     - ``ab033c9440a03370e7072764ba21e419549efe4cd60e4feb092a8bdf67493782``
+   * - constraints, func
+     - ``views/fgm_packer_func.sdc``
+     - 7,939
+     - ``fa89e323c4693bdd5fd3adb4fcc5f2706d5610b2e0f5dadcce50e5273a44e7f2``
+   * - constraints, shift
+     - ``views/fgm_packer_shift.sdc``
+     - 7,196
+     - ``9b4058c837eeac2084210ca1017902b1e92f7fd0534b368ddbcfbe036d777d4a``
+
+Listed misses
+~~~~~~~~~~~~~
+
+- At most one hold buffer per client port is not met: 1,596 hold buffers
+  follow the input ports, about 2.6 for each of the 606 client and
+  ``line_ready`` inputs. At the fast corner a port path needs about 28 ps
+  more than its input buffer gives, most of it the 5% derates on the
+  capture and reference clock paths, and the one step that clocked the
+  ingress registers earlier broke the 60 ps skew limit (run 14).
+- Standard-cell and tree power of the workload at TT at most 72.5 mW is
+  not met: 75.4 mW (run 19) against 76.4 mW in 1.0. Three attempts were
+  made: 9,300 fewer cells (76.3 mW with leaves of 24 registers, a
+  ``--only power`` run on the same flow), the Vt recovery (leakage at TT is
+  20 uW) and leaner clock leaves (tree power 15.2 to 14.3 mW). The registers'
+  clock pins and internal power (33.5 mW) and the tree (14.3 mW) are nearly
+  two thirds of the figure, and the removed hold and repair buffers carried
+  little of the workload's switching.
+- The four mutants that survive in 1.0 survive unchanged (design review C3,
+  C4, C6 and C7).
+
+Known weak spots
+~~~~~~~~~~~~~~~~
+
+- Hold margin at FF is 4.2 ps by the sign-off (run 19), on a client port;
+  the flow keeps 5 ps in hand on its own extraction.
+- Setup margin at SS is 27.4 ps by the sign-off; the recovery and ECO
+  stages hold the flow's worst path at 25 ps and 23.4 ps.
+- SRAM timing, power and IR drop rest on typical-only views and are
+  estimates.
+- The DRC deck samples 150 of 750 windows in each run; the release runs
+  add at least four further draws.
+- No capture mode is constrained, and the test-mode bypass of the reset
+  synchronizers is timed in no mode.
+- Synthesis at four threads gave 85,483 cells where eight gave 85,459
+  (a CI run at four threads), so builds are compared at eight threads.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``fgm_packer`` is the routed, signed-off block built from
 commit 931d711. It contains the RTL frozen at c9b995e, the testbench, the
@@ -9,7 +281,7 @@ the sign-off configuration and the hand-off views. Everything is rebuilt by
 ``make signoff`` from a clone of that commit and the installed tools.
 
 Release runs
-------------
+~~~~~~~~~~~~
 
 Two runs were made on one build, from a fresh clone of 931d711 with an empty
 build folder:
@@ -85,7 +357,7 @@ are in the two run records.
      - 11
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 The small views are committed in ``views/`` and the sign-off's ``rebuilt``
 check found them equal to the release build. The large ones are built by
@@ -147,7 +419,7 @@ release build:
 The *Integration notes* describe each view and how to read it.
 
 Listed misses
--------------
+~~~~~~~~~~~~~
 
 The pending list is empty. The sign-off command's mutants check passes with
 four survivors, which no test can catch because no port sees their effect
@@ -160,7 +432,7 @@ four survivors, which no test can catch because no port sees their effect
 - the block on map writes at a core reset removed (the reset lands first).
 
 Known weak spots
-----------------
+~~~~~~~~~~~~~~~~
 
 - Setup margin is 21.8 ps at SS, on the enable of a bank's write clock gate,
   whose clock arrives about 114 ps before the launching flops'.
@@ -177,7 +449,7 @@ Known weak spots
   flat 50 ps hold time.
 
 A later release
----------------
+~~~~~~~~~~~~~~~
 
 A later release would take SRAM views at every corner and redo power, IR drop
 and timing on them; constrain a scan capture mode; add a timing model for the

@@ -127,3 +127,66 @@ are estimates.
      - 0
      - 0
      - 59.1%
+   * - `13 placement buffers <13-placement-buffers.rst>`_
+     - 1.0 flow with the placer's repair estimated
+     - GDS
+     - +39.3 (flow)
+     - 0
+     - +7.8 (flow)
+     - 0
+     - 0
+     - 21,040 cells added
+   * - `14 hold at the client ports <14-port-hold.rst>`_
+     - trial builds of the 1.1 flow
+     - GDS
+     - +44.8 (flow, hold on extracted wires only)
+     - 0
+     - 0.0 (flow, constraints read before the parasitics)
+     - 0
+     - 0
+     - 16,025 cells added
+   * - `15 scan chains along the clock tree <15-scan-restitch.rst>`_
+     - 1.0 flow with the chains restitched
+     - GDS; sign-off slack
+     - +37.0 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - 0
+     - 0
+     - 21,652 cells added
+   * - `16 hold at the SRAM inputs <16-memory-hold.rst>`_
+     - trial builds, memory clock lead 8 and 15 ps
+     - GDS
+     - +20.0 (flow, lead 8)
+     - 0
+     - +8.9 (flow, lead 8)
+     - 0
+     - 0
+     - 16,372 cells added
+   * - `17 tie cells at the macro pins <17-tie-cells.rst>`_
+     - placement of run 13's flow
+     - placement
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 24 tie cells
+   * - `18 threshold voltage recovery <18-vt-recovery.rst>`_
+     - 1.0 layout with the recovery; run 19 layout
+     - sign-off slack and electrical (1.0 layout)
+     - +21.9 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - 0
+     - 0
+     - 3,718 LVT cells
+   * - `19 whole sign-off on the 1.1 layout <19-signoff-1.1.rst>`_
+     - layout of b313c30, ``make signoff SIGNOFF_FLAGS=--record``
+     - sign-off: SIGNOFF PASS
+     - +27.4
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 58.3%, 99,508 placed cells

@@ -13,68 +13,85 @@ macros. The design is described in the
 ![standard cells of the routed block by unit](doc/units.png)
 
 The standard cells of the routed block coloured by unit, with the SRAMs in
-grey (`make doc-units-picture`, run 11 layout). Client words enter on the
-west edge into the ingress registers (orange), which write the bank SRAMs in
-the four western columns. The banks' pointer files, read windows and
-alignment (light blue) fill the space around those columns, and the pointer
-files of banks 4, 6, 8 and 14 lie in the channel between map slices 0 and 1.
-The map SRAMs stand in a north row (copy A) and a south row (copy B), and the
-band between them holds the Benes network (dark blue) in alternate stripes
-with the map's copy select and registers (pink). The output stage (red)
-lines the east edge under the line pins. The justification logic (green)
-lies partly among the banks and partly at the east end of the band, next to
-the output stage, which writes its decisions into the cell overhead. The APB
-slave and registers (yellow) sit at the west end of the band, and the clock
-tree buffers are black. `scripts/cell_units.py` assigns registers to units
-by name and every other cell to the unit whose registers or SRAMs its
-fan-out reaches first.
+grey (`make doc-units-picture`, run 19 layout). Client words enter on the
+west edge into the ingress registers (orange) and are written into the bank
+SRAMs in the four western columns, whose pointer files, read windows and
+alignment (light blue) fill the space around them. The map SRAMs stand in a
+north row (copy A) and a south row (copy B), and the band between them holds
+the map's registers and copy select (pink) and the Benes network (dark
+blue). The output stage (red) lines the east edge under the line pins, next
+to the east end of the justification logic (green). The APB slave and
+registers are yellow and the clock tree buffers black.
+`scripts/cell_units.py` assigns registers to units by name and every other
+cell to the unit whose registers or SRAMs its fan-out reaches first.
 
 ## Targets
 
 Measured figures name the run that made them; the runs are described in
-[runs/](runs/index.rst). Run 11 is `make signoff` on a fresh clone of commit
-931d711: the whole flow from an empty build folder, the sign-off command and
-the project's own checks. Timing is at SS with 5% derates and the specified
-uncertainty unless a row says otherwise.
+[runs/](runs/index.rst). Run 19 is `make signoff SIGNOFF_FLAGS=--record` on
+the layout of commit b313c30 (the flow at eight threads, then the sign-off
+command and the project's own checks). Timing is at SS with 5% derates and
+the specified uncertainty unless a row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 870 ps, WNS >= 0 | +21.8 ps (func), +520.2 ps (shift) | 11 |
-| hold at FF | WNS >= 0 | +8.0 ps (func and shift) | 11 |
-| clock insertion delay | <= 380 ps | 320.9 ps latest sink at SS (`make check-clock-tree`); 290.2 ps mean by sign-off | 11 |
-| clock skew | <= 60 ps | 49.3 ps at SS (`make check-clock-tree`); 49.8 ps by sign-off | 11 |
-| port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions and clocks pass; port-register skew 24.8 ps | 11 |
-| slew, capacitance, fanout | kit limits | electrical passes | 11 |
-| throughput | 1,000 line words per 1,000 cycles | 1,000 (`FIGURE line_words_per_kcycle`, workload run) | 11 |
+| core clock, setup at SS | 870 ps, WNS >= 0 | +27.4 ps (func), +493.9 ps (shift) | 19 |
+| hold at FF | WNS >= 0 | +4.2 ps | 19 |
+| clock insertion delay | <= 380 ps | 337.4 ps latest sink at SS, 255.3 at TT, 209.8 at FF (`make check-clock-tree`); 308.8 ps mean by sign-off | 19 |
+| clock skew | <= 60 ps | 45.2 ps at SS, 34.6 at TT, 31.5 at FF (`make check-clock-tree`); 38.7 ps by sign-off | 19 |
+| port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions and clocks pass; port-register skew 22.8 ps | 19 |
+| slew, capacitance, fanout | kit limits | electrical passes | 19 |
+| throughput | 1,000 line words per 1,000 cycles | 1,000 (`FIGURE line_words_per_kcycle`, workload run) | 19 |
 | map read to line output | <= 10 cycles | 9 by design; the switch runs check 9 transfers to the new map | bench |
-| outline | rectangle 1.2:1, long side east-west, fixed at RTL freeze | die 297.2 x 248.4 um (73,828 um2), core 295.1 x 246.2 um | 11 |
-| utilization | 56% at the start | 56% at the floorplan, 59.1% routed | 11 |
-| pin edges | client west, line east, APB/scan/clocks south | `check_floorplan.py` passes | 11 |
-| routing layers | signals M1-M7, M8/M9 power only | routing passes, 0 router violations | 11 |
-| DRC, LVS | no class beyond a stock block's | drc and lvs pass | 11 |
-| static IR drop | <= 3% per rail | 1.09% VDD, 1.11% VSS | 11 |
-| power | | 302.0 mW (workload, TT; an estimate, since the SRAM views are typical only) | 11 |
-| SLVT instances | 0 | 0 in synthesis, final netlist, DEF and GDS | 11 |
-| size | about 85,000 placed cells, 24 macros | 85,459 synthesized cells; 108,455 placed with tree, hold, repair and port buffers | 11 |
-| scan | 17 chains, at most 1,200 flops | 17 chains, 18,353 flops, shift simulation passes | 11 |
-| coverage, mutants, gate-level simulation | as the sign-off command requires | all pass (mutants 28 of 30 and 18 of 20) | 11 |
+| outline | rectangle 1.2:1, long side east-west, fixed at RTL freeze | die 297.2 x 248.4 um (73,828 um2), core 295.1 x 246.2 um | 19 |
+| utilization | 56% at the start | 56% at the floorplan, 58.3% routed | 19 |
+| pin edges | client west, line east, APB/scan/clocks south | `check_floorplan.py` passes | CI |
+| routing layers | signals M1-M7, M8/M9 power only | routing passes, 0 router violations | 19 |
+| DRC, LVS | no class beyond a stock block's | drc and lvs pass; the DRC deck ran on 150 of 750 windows | 19 |
+| static IR drop | <= 3% per rail | 1.09% VDD, 1.11% VSS | 19 |
+| power | | 301.0 mW, 75.4 mW of it in standard cells and the tree (workload, TT; an estimate, since the SRAM views are typical only) | 19 |
+| SLVT instances | 0 | 0 in synthesis, final netlist, DEF and GDS | 19 |
+| size | about 85,000 placed cells, 24 macros | 85,459 synthesized cells; 99,508 placed with tree, hold, repair and port buffers | 19 |
+| scan | 17 chains, at most 1,200 flops | 17 chains, 18,353 flops, shift simulation passes | 19 |
+| coverage, mutants, gate-level simulation | as the sign-off command requires | all pass (mutants 28 of 30 and 18 of 20) | 19 |
+
+Release 1.1 set its own targets on the same limits and outline; the
+[release notes](doc/release.rst) compare 1.0 and 1.1.
+
+| release 1.1 target | measured | run |
+|---|---|---|
+| cells added after synthesis <= 16,000 (1.0: 24,185) | 14,874 | 19 |
+| standard-cell and tree power of the workload at TT <= 72.5 mW (1.0: 76.4) | 75.4 mW, open after three attempts (runs 13, 18 and 19) | 19 |
+| setup at SS >= +20 ps in func | +27.4 ps | 19 |
+| hold at FF not negative in both modes | +4.2 ps | 19 |
+| insertion <= 380 ps and skew <= 60 ps at every corner (own check) | met at SS, TT and FF | 19 |
+| static IR drop <= 2.7% per rail | 1.09% VDD, 1.11% VSS | 19 |
+| at most one hold buffer per client port | not met: 1,596 hold buffers after the input ports, against 3,058 in 1.0 | 14, 19 |
 
 ## Closed and open
 
-**Release 1.0 is commit 931d711** ([release notes](doc/release.rst)): the
-release run (run 12, `--release` on the build of run 11) gave SIGNOFF PASS
-with 31 checks passed and both of its planted faults caught.
+**Release 1.0 is commit 931d711** ([release notes](doc/release.rst)) and
+stays buildable from it; it is the released block until release 1.1's
+release runs have passed.
 
-**The block is signed off at commit 931d711:** run 11 gave SIGNOFF PASS
-(29 checks passed; frozen, antenna, levels, faults and record not
-applicable) and the project's own checks passed, 7 of 7. The pending list
-([signoff/pending](signoff/pending)) is empty.
+**The layout of the 1.1 flow is signed off at commit b313c30:** run 19 gave
+SIGNOFF PASS (29 checks passed; frozen, antenna, levels, faults and record
+not applicable) and the project's own checks passed, 8 of 8. The pending
+list ([signoff/pending](signoff/pending)) is empty.
 
-Open, with reasons in the [design review](doc/design_review.rst) and the
-[integration notes](doc/integration.rst): four mutants survive because no
-port can see their effect; the sign-off DRC deck samples 150 of 750 windows;
-the SRAM power and timing rest on typical-only views, so power and IR drop
-are estimates; the Liberty models cover the functional mode only.
+Open: the release runs of 1.1 (`make signoff` from a fresh clone of the
+release commit, `--release` on that build, and at least four further DRC
+seeds) have not been run. Two release 1.1 targets are missed after the
+attempts recorded in runs 13 to 19: the standard-cell and tree power of the
+workload is 75.4 mW against 72.5 mW, because most of it is the registers'
+clock pins and the tree, which the removed cells did not carry, and the
+client ports keep about 2.6 hold buffers each against one, because the fast
+corner's derates need more than the skew limit lets the tree give. Four
+mutants survive because no port can see their effect; the DRC deck samples
+150 of 750 windows in a run; the SRAM power and timing rest on typical-only
+views, so power and IR drop are estimates. Reasons are in the
+[design review](doc/design_review.rst) and the
+[integration notes](doc/integration.rst).
 
 ## Building, testing and signing off
 
@@ -82,13 +99,15 @@ The test command is `make ci`, which `.ci/run` calls on a clean checkout.
 It checks the locked limits and runs the bench, coverage and the mutants check
 through the sign-off command, the model tests and the Vt checks with a planted
 SLVT cell, then synthesizes, places, builds the clock tree, routes, runs the
-ECO stage and finishes the full-size block, proves the final netlist equal to
-the RTL, runs the early sign-off checks on the placed design and the sign-off
-command's layout checks on the routed one, and the floorplan and clock tree
-checks with their planted faults. Routing, the ECO stage and finishing fail on
-a router violation or negative slack unless signoff/pending lists it. A fresh
-clone of commit d11ecd9 ran `.ci/run` with an empty home folder in 26 min
-48 s on this machine, with 21 steps passed and none failed.
+Vt recovery and the ECO stage and finishes the full-size block, proves the
+final netlist equal to the RTL, runs the early sign-off checks on the placed
+design and the sign-off command's layout checks on the routed one, and the
+floorplan and clock tree checks with their planted faults. Routing, the
+recovery, the ECO stage and finishing fail on a router violation or negative
+slack unless signoff/pending lists it. A fresh clone of commit 2ce403f ran
+`.ci/run` with an empty home folder and `FLOW_THREADS=4` in 32 min 9 s on
+this machine, beside the sign-off run of run 19, with 22 steps passed and
+none failed.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views, runs the
 whole sign-off command and then the project's own checks (`make
@@ -100,10 +119,11 @@ own-checks`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv and
 | `make bench` | the top-level testbench (tb/fgm_tb.sv), every run |
 | `make model-test` | the reference model's tests (model/tests) |
 | `make cases` | regenerates tests/cases from the map compiler |
-| `make synth floorplan place cts route eco finish` | the layout flow, stage by stage, into build/fgm_packer |
+| `make synth floorplan place cts route recover eco finish` | the layout flow, stage by stage, into build/fgm_packer |
 | `make gds views` | the merged GDS and the hand-off views |
 | `make views-commit` | copies the small views into views/ |
 | `make cell-units`, `make doc-units-picture` | the standard cells by unit (build/fgm_packer/reports/units), and the picture above |
+| `make vt-mix`, `make power`, `make cell-report` | RVT and LVT mix, power by group at the timer's default activity, added cells by kind |
 | `make own-checks`, `make own-checks-planted` | the project's own checks, and each on its planted fault |
 | `make signoff` | the whole flow and sign-off |
 
