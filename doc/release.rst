@@ -49,7 +49,7 @@ and after it.
      - 18
    * - standalone SDC with reference pins; shift-mode Liberty at SS and FF;
        the view check loads the views alone and fails on an outside file
-     - the 1.0 SDC sourced the sign-off command's helper by an absolute path,
+     - the 1.0 SDC sourced the sign-off command's sdc.tcl by an absolute path,
        and the Liberty covered the functional mode only
      - 19
    * - the README's picture coloured by unit

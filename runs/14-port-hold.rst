@@ -20,7 +20,7 @@ Three things add up.
   pin's early arrival (5% derates on about 170 ps of tree each, 17 ps), the
   8 ps hold uncertainty and the register's hold time.
 * The flow's timing sessions read the constraints before the parasitics, so
-  the sign-off helper took its reference pin on unannotated arrivals. On the
+  the sign-off command's sdc.tcl took its reference pin on unannotated arrivals. On the
   same extracted layout the reference of ``client_tag[34]`` arrived at
   153.2 ps that way and at 166.7 ps with the constraints read after the
   parasitics, as the sign-off reads them: the flow judged port hold 13.5 ps
