@@ -267,8 +267,13 @@ Known weak spots
   add at least four further draws.
 - No capture mode is constrained, and the test-mode bypass of the reset
   synchronizers is timed in no mode.
-- Synthesis at four threads gave 85,483 cells where eight gave 85,459
-  (a CI run at four threads), so builds are compared at eight threads.
+- Layout builds are compared at eight threads, the Makefile's default, since
+  the flow repeats itself exactly only at a fixed thread count. An earlier
+  weak spot here, that synthesis gave 85,483 cells at four threads and 85,459
+  at eight, was wrong: 85,483 counts the 24 macros as well. The synthesized
+  netlists of the CI run at four threads and of run 20 print the same counts
+  (78,519 RVT, 6,940 LVT and 24 macros), and run 20's is byte-identical to the
+  netlist of the build that made the committed views.
 
 Release 1.0
 -----------
