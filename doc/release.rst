@@ -61,7 +61,9 @@ and after it.
 
 Release 1.0 figures are from runs 11 and 12; release 1.1 figures from run 19
 (``make signoff SIGNOFF_FLAGS=--record`` on the layout of commit b313c30)
-unless a row names another source. Power and leakage are estimates, because
+unless a row names another source. Run 20, the release build from a clean
+checkout of commit 78d48ba, built the same layout and gave the same
+figures. Power and leakage are estimates, because
 the SRAM views are typical only.
 
 .. list-table::
@@ -153,26 +155,51 @@ Targets of the release
      - 1,596 hold buffers after the input ports (3,058 in 1.0)
      - open (run 14)
    * - a whole sign-off with SIGNOFF PASS from a clean checkout
-     - SIGNOFF PASS, 29 checks passed, on the closed layout (run 19)
-     - met on the closed layout; the run from a clean checkout is still to come
+     - SIGNOFF PASS, 30 checks passed (run 20); release run SIGNOFF PASS,
+       31 checks passed (run 21)
+     - met
 
 Release runs
 ~~~~~~~~~~~~
 
-Run 19 is the whole sign-off on the layout of commit b313c30 with
-``--record``, which renewed ``runs/signoff.csv``. The release runs of 1.1
-are still to come: ``make signoff`` from a fresh clone of the release commit
-with an empty build folder, ``signoff run signoff/fgm_packer.toml --release``
-on that build, and ``signoff run --only drc --seed N`` with at least four
-further seeds, each with its own output folder. Until they have passed,
-release 1.1 is not made, and release 1.0 (commit 931d711) is the released
-block.
+Release 1.1 is commit 78d48ba. Its runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what ran
+     - result
+   * - 19
+     - ``make signoff SIGNOFF_FLAGS=--record`` on the layout of commit
+       b313c30, whose flow equals the release commit's; renewed
+       ``runs/signoff.csv``
+     - SIGNOFF PASS, 29 passed; own checks 8 of 8
+   * - 20
+     - ``make signoff`` on a fresh clone of commit 78d48ba with an empty
+       build folder (flow at eight threads, sign-off at four cores), 6,427 s
+     - SIGNOFF PASS, 30 passed, the record check comparing 18 figures with
+       run 19's; own checks 8 of 8
+   * - 21
+     - ``signoff run signoff/fgm_packer.toml --release`` on run 20's build
+     - SIGNOFF PASS, 31 passed: both planted faults caught, 18 recorded
+       figures equal to run 19's, 5,596 s
+   * - 22
+     - ``signoff run --only drc --seed N`` on run 20's build, seeds 1 to 4,
+       each with its own output folder
+     - each draw PASS, 0 violations judged
+
+Run 20's build is byte-identical to the one that made the committed views
+and run 19's layout, except for the dates in the GDS headers (KLayout's
+``strmcmp`` finds no difference in the layout).
 
 Hand-off views
 ~~~~~~~~~~~~~~
 
 The small views are committed in ``views/`` and held by the sign-off's
-``rebuilt`` check. Sizes and SHA-256 of the build of run 19:
+``rebuilt`` check. Sizes and SHA-256 of the release build, run 20. Every
+file but the GDS equals run 19's byte for byte; the GDS differs only in the
+dates of its headers.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +211,7 @@ The small views are committed in ``views/`` and held by the sign-off's
    * - layout
      - ``final.gds``
      - 236,456,696
-     - ``76b59909b5eda3743b17edb93b0009b3a8fb0f2ea2df908e60b1683a43170528``
+     - ``fc26abbe3e798531fc3ca76cb7e405269a6c7773341936a2d796989cbe05c803``
    * - netlist, scan included
      - ``views/fgm_packer.v``
      - 14,363,316
@@ -257,14 +284,16 @@ Listed misses
 Known weak spots
 ~~~~~~~~~~~~~~~~
 
-- Hold margin at FF is 4.2 ps by the sign-off (run 19), on a client port;
-  the flow keeps 5 ps in hand on its own extraction.
+- Hold margin at FF is 4.2 ps by the sign-off (runs 19 and 20), on a client
+  port; the flow keeps 5 ps in hand on its own extraction. No chip-level
+  flat timing with the block's netlist and parasitics has been run.
 - Setup margin at SS is 27.4 ps by the sign-off; the recovery and ECO
   stages hold the flow's worst path at 25 ps and 23.4 ps.
 - SRAM timing, power and IR drop rest on typical-only views and are
   estimates.
-- The DRC deck samples 150 of 750 windows in each run; the release runs
-  add at least four further draws.
+- The DRC deck samples 150 of 750 windows in each run. Run 22 added four
+  draws, each clean; the command names no window, so how many distinct
+  windows the five draws covered (between 150 and 750) is not known.
 - No capture mode is constrained, and the test-mode bypass of the reset
   synchronizers is timed in no mode.
 - Layout builds are compared at eight threads, the Makefile's default, since
@@ -447,7 +476,7 @@ Known weak spots
   specified 6 mW or 3 mW.
 - The DRC deck ran on 150 of 750 windows.
 - The Liberty models cover the functional mode only, and the handed SDC
-  needs the sign-off command's helper for ``at_mean_arrival``.
+  needs the sign-off command's sdc.tcl for ``at_mean_arrival``.
 - No capture mode is constrained, and the test-mode bypass of the reset
   synchronizers is timed in no mode.
 - 8,379 hold buffers, of which 2,326 at SRAM inputs, follow from the SRAMs'
@@ -458,6 +487,6 @@ A later release
 
 A later release would take SRAM views at every corner and redo power, IR drop
 and timing on them; constrain a scan capture mode; add a timing model for the
-``shift`` mode; replace the sign-off helper in the handed SDC by plain
+``shift`` mode; replace the sign-off command's sdc.tcl in the handed SDC by plain
 reference pins; and add planted faults for the scan and clock tree checks to
 the release run, which today plants only the Vt and pin-side faults.

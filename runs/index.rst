@@ -190,3 +190,30 @@ are estimates.
      - 0
      - 0
      - 58.3%, 99,508 placed cells
+   * - `20 release build of 1.1 <20-release-build.rst>`_
+     - fresh clone of 78d48ba, ``make signoff``
+     - sign-off: SIGNOFF PASS
+     - +27.4
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 58.3%, 99,508 placed cells
+   * - `21 release run of 1.1 <21-release.rst>`_
+     - build of run 20, ``--release``
+     - release: SIGNOFF PASS
+     - +27.4
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 58.3%
+   * - `22 further DRC draws <22-drc-draws.rst>`_
+     - build of run 20, ``--only drc --seed`` 1 to 4
+     - drc: PASS in each draw
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

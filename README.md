@@ -30,66 +30,70 @@ cell to the unit whose registers or SRAMs its fan-out reaches first.
 Measured figures name the run that made them; the runs are described in
 [runs/](runs/index.rst). Run 19 is `make signoff SIGNOFF_FLAGS=--record` on
 the layout of commit b313c30 (the flow at eight threads, then the sign-off
-command and the project's own checks). Timing is at SS with 5% derates and
+command and the project's own checks). Run 20 is `make signoff` on a fresh
+clone of the release commit 78d48ba with an empty build folder; its layout,
+views and figures equal run 19's, and run 21 is the release run on that
+build. Timing is at SS with 5% derates and
 the specified uncertainty unless a row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 870 ps, WNS >= 0 | +27.4 ps (func), +493.9 ps (shift) | 19 |
-| hold at FF | WNS >= 0 | +4.2 ps | 19 |
-| clock insertion delay | <= 380 ps | 337.4 ps latest sink at SS, 255.3 at TT, 209.8 at FF (`make check-clock-tree`); 308.8 ps mean by sign-off | 19 |
-| clock skew | <= 60 ps | 45.2 ps at SS, 34.6 at TT, 31.5 at FF (`make check-clock-tree`); 38.7 ps by sign-off | 19 |
-| port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions and clocks pass; port-register skew 22.8 ps | 19 |
-| slew, capacitance, fanout | kit limits | electrical passes | 19 |
-| throughput | 1,000 line words per 1,000 cycles | 1,000 (`FIGURE line_words_per_kcycle`, workload run) | 19 |
+| core clock, setup at SS | 870 ps, WNS >= 0 | +27.4 ps (func), +493.9 ps (shift) | 19, 20 |
+| hold at FF | WNS >= 0 | +4.2 ps | 19, 20 |
+| clock insertion delay | <= 380 ps | 337.4 ps latest sink at SS, 255.3 at TT, 209.8 at FF (`make check-clock-tree`); 308.8 ps mean by sign-off | 19, 20 |
+| clock skew | <= 60 ps | 45.2 ps at SS, 34.6 at TT, 31.5 at FF (`make check-clock-tree`); 38.7 ps by sign-off | 19, 20 |
+| port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions and clocks pass; port-register skew 22.8 ps | 19, 20 |
+| slew, capacitance, fanout | kit limits | electrical passes | 19, 20 |
+| throughput | 1,000 line words per 1,000 cycles | 1,000 (`FIGURE line_words_per_kcycle`, workload run) | 19, 20 |
 | map read to line output | <= 10 cycles | 9 by design; the switch runs check 9 transfers to the new map | bench |
-| outline | rectangle 1.2:1, long side east-west, fixed at RTL freeze | die 297.2 x 248.4 um (73,828 um2), core 295.1 x 246.2 um | 19 |
-| utilization | 56% at the start | 56% at the floorplan, 58.3% routed | 19 |
+| outline | rectangle 1.2:1, long side east-west, fixed at RTL freeze | die 297.2 x 248.4 um (73,828 um2), core 295.1 x 246.2 um | 19, 20 |
+| utilization | 56% at the start | 56% at the floorplan, 58.3% routed | 19, 20 |
 | pin edges | client west, line east, APB/scan/clocks south | `check_floorplan.py` passes | CI |
-| routing layers | signals M1-M7, M8/M9 power only | routing passes, 0 router violations | 19 |
-| DRC, LVS | no class beyond a stock block's | drc and lvs pass; the DRC deck ran on 150 of 750 windows | 19 |
-| static IR drop | <= 3% per rail | 1.09% VDD, 1.11% VSS | 19 |
-| power | | 301.0 mW, 75.4 mW of it in standard cells and the tree (workload, TT; an estimate, since the SRAM views are typical only) | 19 |
-| SLVT instances | 0 | 0 in synthesis, final netlist, DEF and GDS | 19 |
-| size | about 85,000 placed cells, 24 macros | 85,459 synthesized cells; 99,508 placed with tree, hold, repair and port buffers | 19 |
-| scan | 17 chains, at most 1,200 flops | 17 chains, 18,353 flops, shift simulation passes | 19 |
-| coverage, mutants, gate-level simulation | as the sign-off command requires | all pass (mutants 28 of 30 and 18 of 20) | 19 |
+| routing layers | signals M1-M7, M8/M9 power only | routing passes, 0 router violations | 19, 20 |
+| DRC, LVS | no class beyond a stock block's | drc and lvs pass; the DRC deck ran on 150 of 750 windows in each run, and on four further draws of 150 with no violation | 19, 20, 22 |
+| static IR drop | <= 3% per rail | 1.09% VDD, 1.11% VSS | 19, 20 |
+| power | | 301.0 mW, 75.4 mW of it in standard cells and the tree (workload, TT; an estimate, since the SRAM views are typical only) | 19, 20 |
+| SLVT instances | 0 | 0 in synthesis, final netlist, DEF and GDS | 19, 20 |
+| size | about 85,000 placed cells, 24 macros | 85,459 synthesized cells; 99,508 placed with tree, hold, repair and port buffers | 19, 20 |
+| scan | 17 chains, at most 1,200 flops | 17 chains, 18,353 flops, shift simulation passes | 19, 20 |
+| coverage, mutants, gate-level simulation | as the sign-off command requires | all pass (mutants 28 of 30 and 18 of 20) | 19, 20 |
 
 Release 1.1 set its own targets on the same limits and outline; the
 [release notes](doc/release.rst) compare 1.0 and 1.1.
 
 | release 1.1 target | measured | run |
 |---|---|---|
-| cells added after synthesis <= 16,000 (1.0: 24,185) | 14,874 | 19 |
-| standard-cell and tree power of the workload at TT <= 72.5 mW (1.0: 76.4) | 75.4 mW, open after three attempts (runs 13, 18 and 19) | 19 |
-| setup at SS >= +20 ps in func | +27.4 ps | 19 |
-| hold at FF not negative in both modes | +4.2 ps | 19 |
-| insertion <= 380 ps and skew <= 60 ps at every corner (own check) | met at SS, TT and FF | 19 |
-| static IR drop <= 2.7% per rail | 1.09% VDD, 1.11% VSS | 19 |
+| cells added after synthesis <= 16,000 (1.0: 24,185) | 14,874 | 19, 20 |
+| standard-cell and tree power of the workload at TT <= 72.5 mW (1.0: 76.4) | 75.4 mW, open after three attempts (runs 13, 18 and 19) | 19, 20 |
+| setup at SS >= +20 ps in func | +27.4 ps | 19, 20 |
+| hold at FF not negative in both modes | +4.2 ps | 19, 20 |
+| insertion <= 380 ps and skew <= 60 ps at every corner (own check) | met at SS, TT and FF | 19, 20 |
+| static IR drop <= 2.7% per rail | 1.09% VDD, 1.11% VSS | 19, 20 |
 | at most one hold buffer per client port | not met: 1,596 hold buffers after the input ports, against 3,058 in 1.0 | 14, 19 |
 
 ## Closed and open
 
-**Release 1.0 is commit 931d711** ([release notes](doc/release.rst)) and
-stays buildable from it; it is the released block until release 1.1's
-release runs have passed.
+**Release 1.1 is commit 78d48ba** ([release notes](doc/release.rst)).
+`make signoff` on a fresh clone of it with an empty build folder gave
+SIGNOFF PASS (run 20: 30 checks passed, the record check among them;
+frozen, antenna, levels and faults not applicable) and the project's own
+checks passed, 8 of 8. The release run on that build, `signoff run
+signoff/fgm_packer.toml --release`, gave SIGNOFF PASS with the release bars (run 21: 31 checks passed, the two planted faults caught and 18 recorded figures matched), and four
+further DRC draws found no violation (run 22). The pending list
+([signoff/pending](signoff/pending)) is empty. Release 1.0, commit 931d711,
+stays buildable from its commit.
 
-**The layout of the 1.1 flow is signed off at commit b313c30:** run 19 gave
-SIGNOFF PASS (29 checks passed; frozen, antenna, levels, faults and record
-not applicable) and the project's own checks passed, 8 of 8. The pending
-list ([signoff/pending](signoff/pending)) is empty.
-
-Open: the release runs of 1.1 (`make signoff` from a fresh clone of the
-release commit, `--release` on that build, and at least four further DRC
-seeds) have not been run. Two release 1.1 targets are missed after the
-attempts recorded in runs 13 to 19: the standard-cell and tree power of the
-workload is 75.4 mW against 72.5 mW, because most of it is the registers'
-clock pins and the tree, which the removed cells did not carry, and the
-client ports keep about 2.6 hold buffers each against one, because the fast
-corner's derates need more than the skew limit lets the tree give. Four
-mutants survive because no port can see their effect; the DRC deck samples
-150 of 750 windows in a run; the SRAM power and timing rest on typical-only
-views, so power and IR drop are estimates. Reasons are in the
+Open: two release 1.1 targets are missed after the attempts recorded in
+runs 13 to 19: the standard-cell and tree power of the workload is 75.4 mW
+against 72.5 mW, because most of it is the registers' clock pins and the
+tree, which the removed cells did not carry, and the client ports keep about
+2.6 hold buffers each against one, because the fast corner's derates need
+more than the skew limit lets the tree give. The hold margin at FF is
+4.2 ps. Four mutants survive because no port can see their effect; the DRC
+deck samples 150 of 750 windows in a run, and how far the five draws of runs
+20 and 22 overlap is not known; the equivalence check rests 4 of 60,082
+compare points on random cycles; the SRAM power and timing rest on
+typical-only views, so power and IR drop are estimates. Reasons are in the
 [design review](doc/design_review.rst) and the
 [integration notes](doc/integration.rst).
 
@@ -104,9 +108,9 @@ final netlist equal to the RTL, runs the early sign-off checks on the placed
 design and the sign-off command's layout checks on the routed one, and the
 floorplan and clock tree checks with their planted faults. Routing, the
 recovery, the ECO stage and finishing fail on a router violation or negative
-slack unless signoff/pending lists it. A fresh clone of commit 2ce403f ran
-`.ci/run` with an empty home folder and `FLOW_THREADS=4` in 32 min 9 s on
-this machine, beside the sign-off run of run 19, with 22 steps passed and
+slack unless signoff/pending lists it. A fresh clone of commit 8b5624a ran
+`.ci/run` with an empty home folder and `FLOW_THREADS=4` in 33 min 41 s on
+this machine, beside the release run of run 21, with 22 steps passed and
 none failed.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views, runs the
