@@ -153,7 +153,9 @@ Targets of the release
      - met
    * - at most one hold buffer per client port
      - 1,596 hold buffers after the input ports (3,058 in 1.0)
-     - open (run 14)
+     - open after three attempts (run 14: constraints after the
+       parasitics, hold on extracted wires with removal in the ECO stage,
+       ingress registers clocked earlier)
    * - a whole sign-off with SIGNOFF PASS from a clean checkout
      - SIGNOFF PASS, 30 checks passed (run 20); release run SIGNOFF PASS,
        31 checks passed (run 21)

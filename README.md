@@ -69,7 +69,7 @@ Release 1.1 set its own targets on the same limits and outline; the
 | hold at FF not negative in both modes | +4.2 ps | 19, 20 |
 | insertion <= 380 ps and skew <= 60 ps at every corner (own check) | met at SS, TT and FF | 19, 20 |
 | static IR drop <= 2.7% per rail | 1.09% VDD, 1.11% VSS | 19, 20 |
-| at most one hold buffer per client port | not met: 1,596 hold buffers after the input ports, against 3,058 in 1.0 | 14, 19 |
+| at most one hold buffer per client port | not met: 1,596 hold buffers after the input ports, against 3,058 in 1.0; open after three attempts (run 14: constraints read after the parasitics, hold repaired on extracted wires only with the ECO stage taking out unneeded buffers, the ingress registers clocked earlier) | 14, 19, 20 |
 
 ## Closed and open
 
