@@ -33,7 +33,13 @@ set_false_path -from [get_ports {rst_n presetn}]
 # the test-mode reset gates stay as written, so that test_mode = 0 holds their outputs constant in the layout
 set_dont_touch [get_cells -hierarchical *_test_reset]
 
+# clock gates for the enable registers
+# the gates go only where the source has no gate of its own, because a second gate behind an instantiated one gains
+# nothing and adds a gate delay to those registers' clock; the test enable is joined to scan_en after the floorplan
+set_clock_gating -cells ICGx1_ASAP7_75t_R -not_behind_gates
+
 synthesize -stages $build_dir/synth_stages
+write_hints $build_dir/synth_hints
 report_results
 report_cell_usage
 write_netlist $build_dir/synth.v

@@ -29,12 +29,12 @@ define check_equivalence
 		> $(LOGS)/equiv_reference.log 2>&1 || { tail -n 30 $(LOGS)/equiv_reference.log; exit 1; }
 	$(if $(2),$(UNSCAN_NETLIST) $(1),cat $(1)) > $(EQUIVALENCE_DIR)/in/netlist.v
 	$(if $(2),! grep -qE '^\s*output\b.*\bscan_out\b' $(EQUIVALENCE_DIR)/in/netlist.v)
-	cp -r $(BUILD_DIR)/synth_stages $(EQUIVALENCE_DIR)/in/stages
+	cp -r $(BUILD_DIR)/synth_hints $(EQUIVALENCE_DIR)/in/stages
 	printf '%s\n' "input_paths:" "  - ['in/reference.v', 'in/reference.v.boxes']" "  - ['in/netlist.v', 'in/reference.v.boxes']" \
 		"verilog_design1_top: '$(TOP)'" "verilog_design2_top: '$(TOP)'" "liberty_files: [$(EQUIVALENCE_LIST)]" \
 		"mode: replace" "golden_x: free" "coarse_cells: true" "clock: ['clk', 'pclk']" "control_rule: off" \
 		$(if $(2),"constants: {scan_en: 0}") \
-		"hints: ['in/stages']" "threads: $(FLOW_THREADS)" "budget_wall_s: 1500" "report_json: 'report.json'" \
+		"hints: ['in/stages']" "clock_gates: as_enables" "threads: $(FLOW_THREADS)" "budget_wall_s: 1500" "report_json: 'report.json'" \
 		> $(EQUIVALENCE_DIR)/job.yaml
 	cd $(EQUIVALENCE_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -n 5 eqcheck.log; exit 1; }
 	@echo "$(1): $$(grep -i "verdict" $(EQUIVALENCE_DIR)/eqcheck.log | tail -n 1)"
