@@ -21,6 +21,7 @@ set block [ord::get_db_block]
 # the swap comes before the outline is sized, so that the scan flops' larger area counts in the utilization
 source flow/scan.tcl
 swap_scan_flops $block $scan_twins [$block findNet scan_en] $report_dir/scan_swap.rpt
+connect_gate_test_enables $block [$block findNet scan_en] $report_dir/gate_test_enables.rpt
 
 # outline
 set cell_area 0.0

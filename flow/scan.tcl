@@ -49,6 +49,41 @@ proc swap_scan_flops {block twins scan_enable report} {
   puts "scan swap: [::tcl::mathop::+ 0 {*}[dict values $swapped]] flops"
 }
 
+# clock gates' test enables
+# synthesis ties the test enable of the gates that it infers low, so in shift mode their registers would get no
+# clock; every gate takes scan_en, as the instantiated ones do
+proc connect_gate_test_enables {block scan_enable report} {
+  set joined {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net ne "NULL" && [$net getName] eq [$scan_enable getName]} {
+      continue
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    lappend joined [$inst getName]
+
+    # a tie cell left without loads goes
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      set driver [[lindex [$net getITerms] 0] getInst]
+      if {[regexp {^TIE} [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  set channel [open $report w]
+  foreach name $joined {
+    puts $channel $name
+  }
+  close $channel
+  puts "clock gate test enables joined to scan_en: [llength $joined]"
+}
+
 # clock root of a sequential pin, through buffers, inverters and clock gates
 proc clock_root {iterm} {
   set net [$iterm getNet]

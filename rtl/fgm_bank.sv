@@ -366,7 +366,7 @@ module fgm_bank #(
 
   fgm_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (write_accept | dp_reset),
+    .enable      (write_valid | dp_reset),
     .test_enable (scan_en),
     .gated_clock (write_clock)
   );
@@ -389,7 +389,7 @@ module fgm_bank #(
       sram_write_address <= '0;
       sram_write_data <= '0;
     end
-    else begin
+    else if (write_accept) begin
       sram_write_address <= {write_index, write_side_pointer[1:0]};
       sram_write_data <= write_data;
     end
