@@ -20,6 +20,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
+source flow/scan.tcl
 
 # memory clock pins
 # the tree builder would give the memories a tree of their own, clocked well ahead of the registers, so their clock
@@ -106,6 +107,24 @@ proc nearest_in_time {candidates target x y} {
   return [lmap entry [lsort -real -index 0 $ranked] {lindex $entry 1}]
 }
 
+proc mean_arrival {iterms} {
+  set arrivals [lmap iterm $iterms {get_property [pin_of $iterm] arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / max(1, [llength $arrivals])}]
+}
+
+proc register_clock_pins {block} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      set clock_iterm [$inst findITerm CLK]
+      if {[$clock_iterm getNet] ne "NULL" && [clock_root $clock_iterm] eq "clk"} {
+        lappend pins $clock_iterm
+      }
+    }
+  }
+  return $pins
+}
+
 # memories onto the register tree
 # a memory clock pin loads as much as 50 register clock pins, so each memory gets a buffer of its own, which stands in
 # for a leaf buffer. It is first driven from the tree net whose arrival best matches the inputs of the register leaves.
@@ -171,14 +190,7 @@ estimate_parasitics -placement
 dict for {inst iterms} $memory_pins {
   lassign [dict get $tree_of [dict get $memory_roots $inst]] target candidates sinks
   if {![info exists register_mean]} {
-    set arrivals {}
-    foreach sink $sinks {
-      set cell [lindex [get_lib_cells -of_objects [get_cells [string map {\\ {}} [[$sink getInst] getName]]]] 0]
-      if {![get_property $cell is_clock_gate]} {
-        lappend arrivals [get_property [pin_of $sink] arrival_max_rise]
-      }
-    }
-    set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set register_mean [mean_arrival [register_clock_pins $block]]
     set memory_target [expr {$register_mean - $memory_clock_lead}]
   }
   set pin [lindex $iterms 0]
@@ -216,7 +228,6 @@ dict for {inst iterms} $memory_pins {
 # scan chains along the clock tree
 # chains stitched by location change clock leaf at over a third of their links, and the hold repair buffers most
 # shift paths between leaves that part high in the tree, so the chains are stitched again in the tree's order
-source flow/scan.tcl
 restitch_scan_chains $block $scan_chains $scan_chain_limit $scan_pclk_chain $sync_first_pattern \
   $report_dir/scan_chains.rpt
 
@@ -239,6 +250,107 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $slew_margin
 read_sdc $::env(SDC_FILE)
+
+# latest gated branches
+# the tree builder balances a branch behind a clock gate coarsely, and the latest registers sit behind a few gates
+# whose branches are deep. Such a gate tries the tree nets nearby that are driven earlier than its own, each timed,
+# and keeps the one that brings the latest register in most without moving the earliest; a net takes one moved
+# gate, so that its own loads keep their time.
+proc register_span {register_clocks} {
+  set arrivals [lmap iterm $register_clocks {list $iterm [get_property [pin_of $iterm] arrival_max_rise]}]
+  set arrivals [lsort -real -decreasing -index 1 $arrivals]
+  return [list [lindex $arrivals end 1] [lindex $arrivals 0 1] $arrivals]
+}
+
+proc gate_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[regexp {^ICG} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    if {![is_buffer $driver]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+estimate_parasitics -placement
+set register_clocks [register_clock_pins $block]
+set tree_nets {}
+foreach {net leaf} [clock_tree_nets [$block findNet clk]] {
+  if {[$net getFirstOutput] ne "NULL"} {
+    lappend tree_nets [list $net [driver_arrival $net] [[[$net getFirstOutput] getInst] getLocation]]
+  }
+}
+lassign [register_span $register_clocks] first_low first_high
+set settled {}
+set taken {}
+set moved_gates 0
+for {set round 0} {$round < $gate_clock_rounds} {incr round} {
+  lassign [register_span $register_clocks] low high arrivals
+  set gate ""
+  foreach entry $arrivals {
+    set gate [gate_of [lindex $entry 0]]
+    if {$gate eq "" || [lsearch -exact $settled $gate] < 0} {
+      break
+    }
+  }
+  if {$gate eq ""} {
+    break
+  }
+  lappend settled $gate
+  set clock_iterm [$gate findITerm CLK]
+  set net [$clock_iterm getNet]
+  if {[lsearch -exact -index 0 $tree_nets $net] < 0} {
+    continue
+  }
+  set branch {}
+  foreach entry $arrivals {
+    if {[gate_of [lindex $entry 0]] eq $gate} {
+      lappend branch [lindex $entry 0]
+    }
+  }
+  set branch_high [get_property [pin_of [lindex $branch 0]] arrival_max_rise]
+  set driven_now [driver_arrival $net]
+  lassign [$gate getLocation] x y
+  set ranked {}
+  foreach candidate $tree_nets {
+    lassign $candidate other driven location
+    lassign $location other_x other_y
+    set distance [ord::dbu_to_microns [expr {abs($other_x - $x) + abs($other_y - $y)}]]
+    if {$other eq $net || $driven >= $driven_now || $distance > $gate_clock_reach || [lsearch -exact $taken $other] >= 0} {
+      continue
+    }
+    set wanted [expr {$driven_now - ($branch_high - ($low + $high) / 2.0)}]
+    lappend ranked [list [expr {abs($driven - $wanted) + $memory_clock_ps_per_um * $distance}] $other]
+  }
+  set best [list $branch_high $net]
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 $gate_clock_tries-1] {
+    set other [lindex $candidate 1]
+    $clock_iterm disconnect
+    $clock_iterm connect $other
+    estimate_parasitics -placement
+    set new_branch_high [tcl::mathfunc::max {*}[lmap iterm $branch {get_property [pin_of $iterm] arrival_max_rise}]]
+    set new_branch_low [tcl::mathfunc::min {*}[lmap iterm $branch {get_property [pin_of $iterm] arrival_max_rise}]]
+    if {$new_branch_high < [lindex $best 0] - 1.0 && $new_branch_low >= $low} {
+      set best [list $new_branch_high $other]
+    }
+  }
+  $clock_iterm disconnect
+  $clock_iterm connect [lindex $best 1]
+  if {[lindex $best 1] ne $net} {
+    lappend taken [lindex $best 1]
+    incr moved_gates
+  }
+}
+estimate_parasitics -placement
+lassign [register_span $register_clocks] low high
+puts [format "latest gated branches: %d gates moved in %d rounds; registers %.1f to %.1f ps before, %.1f to %.1f ps after" \
+  $moved_gates $round $first_low $first_high $low $high]
+
 detailed_placement
 check_placement -verbose
 
@@ -262,5 +374,7 @@ report_tns -min -digits 1 >> $report_dir/slack.rpt
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
   > $report_dir/setup.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 > $report_dir/hold.rpt
+report_checks -path_delay max -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == ENA"] \
+  -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format end -digits 1 > $report_dir/gate_enables.rpt
 
 write_db $build_dir/cts.odb

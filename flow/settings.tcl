@@ -101,6 +101,10 @@ set memory_clock_ps_per_um 0.3
 set memory_clock_lead 8
 set memory_clock_tolerance 8
 set memory_clock_tries 8
+# the gates of the latest registers try tree nets within reach, a few each, for some rounds
+set gate_clock_reach 40
+set gate_clock_tries 6
+set gate_clock_rounds 24
 set setup_margin 0
 set hold_margin 0
 
