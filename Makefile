@@ -347,6 +347,18 @@ $(UNIT_DIR)/cells.csv: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v scripts/cell_
 	$(PYTHON) scripts/cell_units.py --def $(BUILD_DIR)/final.def --netlist $(BUILD_DIR)/final.v --lef $(UNIT_LEFS) \
 		--csv $@ --summary $(UNIT_DIR)/summary.rpt
 
+# registers by unit, group and gating state on the workload, from the sign-off power check of the same layout
+REGISTER_POWER_CHECK ?= $(SIGNOFF_OUT)/$(TOP)
+REGISTER_POWER := $(BUILD_DIR)/reports/power/registers.rpt
+
+.PHONY: register-power
+
+register-power: $(UNIT_DIR)/cells.csv scripts/register_power.py
+	$(PYTHON) scripts/register_power.py --netlist $(BUILD_DIR)/final.v --lef $(UNIT_LEFS) --units $< \
+		--power $(REGISTER_POWER_CHECK)/power/instances.tsv --activity $(REGISTER_POWER_CHECK)/activity/activity.tcl \
+		--liberty $(filter %_SEQ_RVT_TT_nldm_220123.lib %_SEQ_LVT_TT_nldm_220123.lib,$(call kit_value,KIT_LIBS_TT)) \
+		--out $(REGISTER_POWER)
+
 doc-units-picture: $(UNIT_DIR)/cells.csv flow/unit_picture.py
 	$(KLAYOUT_PYTHON) flow/unit_picture.py --csv $< --def $(BUILD_DIR)/final.def --lef $(UNIT_LEFS) --width 640 \
 		--out doc/units.png
