@@ -148,12 +148,16 @@ def assign_units(netlist, classes, clock_pins):
     units = {}
     sequential = {}
     logic = set()
+    inferred_gates = []
     for name, (master, _) in instances.items():
         master_class = classes.get(master, "")
         if master_class.startswith(PHYSICAL_CLASSES):
             units[name] = ("physical", "class")
         elif master_class == "BLOCK" or FLOP.match(master) or LATCH.match(master) or CLOCK_GATE.match(master):
             unit = named_unit(name)
+            if unit is None and CLOCK_GATE.match(master):
+                inferred_gates.append(name)
+                continue
             if unit is None:
                 raise Unreadable(f"register or memory {name} ({master}) has a name of no unit")
             sequential[name] = unit
@@ -161,6 +165,27 @@ def assign_units(netlist, classes, clock_pins):
                 units[name] = (unit, "name")
         else:
             logic.add(name)
+
+    # a gate that synthesis inferred takes the unit of the registers behind it, through buffers and inverters
+    for name in inferred_gates:
+        found = Counter()
+        pending = [unescape(instances[name][1].get("GCLK", ""))]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for load, _ in netlist.loads.get(net, []):
+                if load in sequential:
+                    found[sequential[load]] += 1
+                elif BUFFER.match(instances[load][0]) or INVERTER.match(instances[load][0]):
+                    pending += netlist.output_nets(load)
+        if not found:
+            raise Unreadable(f"clock gate {name} ({instances[name][0]}) reaches no register of a unit")
+        sequential[name] = found.most_common(1)[0][0]
+        units[name] = (sequential[name], "registers behind the gate")
+        logic.discard(name)
 
     def pins(name, direction):
         master, connections = instances[name]
