@@ -165,7 +165,7 @@ Closure findings
 ----------------
 
 Findings from the layout and the sign-off runs after RTL freeze, and from the
-mutants check. None changed the RTL.
+mutants check. Only C17, in release 1.2, changed the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -317,3 +317,37 @@ mutants check. None changed the RTL.
        them keeps the routing margin; clock tree cells and registers keep
        their threshold voltage.
      - run 18; ``slack`` and ``power`` in run 19
+   * - C16
+     - The bank pointer files, 4,608 registers that load a new value in
+       under 1% of the cycles, reloaded their own value through an enable
+       multiplexer in every cycle and were 25% of the tree's register sinks.
+       They and the decision words carried most of the free-running
+       registers' power.
+     - minor
+     - Clock gates for the enable registers, inferred at synthesis, so that
+       the RTL keeps its multiplexers and its simulation speed.
+     - run 23 (``make register-power``)
+   * - C17
+     - Synthesis kept every register whose value reaches an instantiated
+       gate's enable, and so left the pointer files ungated: the fill check
+       of each bank's write gate reads them, and the datapath reset, which
+       synthesis sees stuck high, is part of every gate enable.
+     - minor
+     - The write gate opens on ``write_valid`` and the write registers load
+       on ``write_accept``; 6,144 bits go behind 1,281 inferred gates.
+     - run 24; ``make equiv-synth``, ``bench``
+   * - C18
+     - Synthesis ties the test enable of an inferred gate low, so the
+       registers behind it would not shift.
+     - serious
+     - The floorplan stage joins every gate's test enable to ``scan_en``.
+     - run 25; ``make scan-shift``
+   * - C19
+     - With 1,405 gates the tree came to 57.7 ps of skew at SS at the tree
+       stage: the memories were clocked against the free-running registers,
+       which now arrive early, and a few deep gated branches came late.
+     - minor
+     - The memories are clocked against the mean of all registers, and the
+       gates of the latest branches move to earlier tree nets after the
+       repairs.
+     - run 26; ``make check-clock-tree``

@@ -447,10 +447,16 @@ more than 15 chains can hold, so the plan's 16 chains became 17.
 
 Clock gates (``fgm_clock_gate``, the ASAP7 ICG) serve the advance-enable
 groups: each bank's pipeline registers and window, the network sections, the
-skid register and the output register. They take ``scan_en`` on their test
-enable. The pointer-file entries use enable multiplexers instead of the
-plan's gate per entry, because 1,024 small gates cut the simulator's speed to
-a ninth and add as many leaves to the clock tree.
+skid register and the output register. Each bank's write gate opens on a
+valid write or the datapath reset, and its address and data registers load
+only when the write is accepted. The RTL writes the pointer-file entries with
+enable multiplexers, because 1,024 instantiated gates cut the simulator's
+speed to a ninth. Synthesis turns these and the other shared enables into
+gates of its own: one in front of each read-pointer entry (6 bits) and each
+write-pointer entry (3 bits), and one for every six bits of the map's slice
+data and of each bank's current decisions, 1,281 in all. The decision bits
+that are written one at a time keep their multiplexers. Every gate takes
+``scan_en`` on its test enable, so that every register shifts.
 
 Timing budgets
 --------------
