@@ -58,6 +58,9 @@ foreach corner {ss ff} {
   report_checks -path_delay min -scenes $corner -group_path_count 20 -sort_by_slack -digits 1 \
     > $report_dir/hold_$corner.rpt
   report_clock_latency -scenes $corner -digits 1 > $report_dir/latency_$corner.rpt
+  report_checks -path_delay max -scenes $corner \
+    -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == ENA"] \
+    -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format end -digits 1 > $report_dir/gate_enables_$corner.rpt
 }
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
