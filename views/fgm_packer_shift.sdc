@@ -3,20 +3,20 @@
 # shift constraints without the port drivers, each taken midway between its early and late arrival and the
 # memories left out. The port budgets count from the mean.
 # corner clock        min      mean       max registers
-# ss     clk        281.7     296.7     321.0     18259
-# ff     clk        171.0     182.5     201.8     18259
-# ss     pclk        65.5      68.2      68.9        94
-# ff     pclk        43.7      45.4      46.4        94
+# ss     clk        266.2     283.8     316.1     18259
+# ff     clk        163.5     177.5     200.5     18259
+# ss     pclk        77.7      79.5      80.2        94
+# ff     pclk        51.9      53.9      54.7        94
 #
 # the port budgets refer to one register clock pin of each clock, the same in both modes, whose arrival
 # is the mean at every corner to within the offset given here. A pin follows the corner, the parasitics and
 # the clock port's driver of whatever session reads this file, where a mean given as a number would hold only
 # for the session that measured it, so the block's netlist and parasitics are timed right at every corner.
 # corner clock    arrival    offset pin
-# ss     clk        296.7     +0.06 g_bank[12].u_bank.g_read_pointer[6].pointer[4]$_SDFFE_PP0P_/CLK
-# ff     clk        182.5     -0.07 g_bank[12].u_bank.g_read_pointer[6].pointer[4]$_SDFFE_PP0P_/CLK
-# ss     pclk        68.0     -0.11 u_apb.u_acknowledge_sync.sync_second$_DFF_P_/CLK
-# ff     pclk        45.3     -0.02 u_apb.u_acknowledge_sync.sync_second$_DFF_P_/CLK
+# ss     clk        283.7     -0.05 g_bank[5].u_bank.read_address_held[2]$_SDFF_PP0_/CLK
+# ff     clk        177.6     +0.02 g_bank[5].u_bank.read_address_held[2]$_SDFF_PP0_/CLK
+# ss     pclk        79.4     -0.08 u_apb.request_address[13]$_DFFE_PP_/CLK
+# ff     pclk        53.9     +0.03 u_apb.request_address[13]$_DFFE_PP_/CLK
 
 # units: ps and fF, as the ASAP7 Liberty
 
@@ -60,8 +60,8 @@ set_load 4 [all_outputs]
 # port budgets count from the mean clock arrival at the registers
 # the clock tree is built, so the clocks are propagated
 set_propagated_clock [all_clocks]
-set clk_reference [get_pins {g_bank\[12\].u_bank.g_read_pointer\[6\].pointer\[4\]$_SDFFE_PP0P_/CLK}]
-set pclk_reference [get_pins {u_apb.u_acknowledge_sync.sync_second$_DFF_P_/CLK}]
+set clk_reference [get_pins {g_bank\[5\].u_bank.read_address_held\[2\]$_SDFF_PP0_/CLK}]
+set pclk_reference [get_pins {u_apb.request_address\[13\]$_DFFE_PP_/CLK}]
 
 # scan ports
 # chains 0 to 15 hold the clk domain and chain 16 the pclk domain
