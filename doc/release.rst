@@ -1,6 +1,212 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of ``fgm_packer`` takes the standard-cell and tree power at its
+cause, the registers' clock pins. It keeps the outline, the clock, the
+constraints and the limits of release 1.1. Synthesis now turns shared enables
+into clock gates, and one change to the RTL lets it do so for the bank
+pointer files. Releases 1.0 (commit 931d711) and 1.1 (commit 78d48ba) stay
+buildable from their commits.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - why
+     - run
+   * - ``make register-power``: registers by unit, group and gating state,
+       their load share and their power on the workload
+     - the 1.1 notes named the registers (33.5 mW) and the tree (14.3 mW)
+       as two thirds of the figure, but not which registers
+     - 23
+   * - synthesis infers clock gates (ICGx1, none behind an instantiated
+       gate) and writes hints for the equivalence checker
+     - the pointer files, 4,608 registers, load a new value in under 1% of
+       the cycles but reloaded their own value in every one
+     - 23, 24
+   * - each bank's write gate opens on ``write_valid``, and its address and
+       data registers load on ``write_accept``
+     - synthesis kept every register that reaches an instantiated gate's
+       enable, the pointer files among them, and so gave them no gate
+     - 24
+   * - every gate's test enable joined to ``scan_en`` after the floorplan
+     - synthesis ties an inferred gate's test enable low
+     - 25
+   * - memories clocked against the mean of all registers; the gates of the
+       latest gated branches moved to earlier tree nets after the repairs
+     - with 1,405 gates the tree came to 57.7 ps of skew at SS at the tree
+       stage
+     - 26
+   * - the tree and finishing stages report the clock gate enable paths
+     - a gate's clock comes about 35 ps before its registers', so its enable
+       has that much less time
+     - 26
+
+1.1 against 1.2
+~~~~~~~~~~~~~~~
+
+Release 1.1 figures are from runs 19 to 21 and run 23; release 1.2 figures
+from the layout of commit e2266d3 (runs 27 and 28) unless a row names
+another source. Power and leakage are estimates, because the SRAM views are
+typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+     - 1.2
+   * - registers free-running, behind a gate (both clocks)
+     - 7,924, 10,429
+     - 1,780, 16,573
+   * - clock gates, instantiated and inferred
+     - 124, 0
+     - 124, 1,281
+   * - synthesized standard cells
+     - 85,459
+     - 75,655
+   * - cells added after synthesis
+     - 14,874
+     - 13,812
+   * - hold buffers (input ports, scan, SRAM inputs)
+     - 2,665 (1,596, 12, 1,057)
+     - 2,936 (1,735, 25, 1,176)
+   * - repair buffers and inverters, rebuilt logic
+     - 5,005, 840
+     - 3,946, 757
+   * - slew, capacitance, long-wire and wire buffers
+     - 3,968
+     - 3,705
+   * - clock tree buffers (below a gate), memory clock buffers
+     - 1,118 (713), 24
+     - 1,191 (841), 24
+   * - placed standard cells
+     - 99,508
+     - 88,712
+   * - LVT cells and area, final layout (``make vt-mix``)
+     - 3,718, 704.7 um2 (4.6%)
+     - 4,216, 936.0 um2 (6.4%)
+   * - standard-cell leakage at SS / TT (``make power``, default activity)
+     - 245.7 / 20.2 uW
+     - 266.0 / 22.5 uW
+   * - power of the workload at TT: sequential, combinational, clock gates,
+       tree
+     - 33.6, 27.5, 1.0, 13.4 mW
+     - 28.1, 26.6, 2.6, 13.6 mW
+   * - power of the workload at TT, all / macros / standard cells and tree
+     - 301.0 / 225.6 / 75.4 mW
+     - 296.8 / 225.9 / 70.8 mW
+   * - setup at SS, func / shift (sign-off)
+     - +27.4 / +493.9 ps
+     - +20.2 / +520.9 ps
+   * - hold at FF (sign-off)
+     - +4.2 ps
+     - +0.7 ps
+   * - worst clock gate enable at SS (finishing stage)
+     - 
+     - +24.0 ps (an ingress gate), +25.7 ps (an inferred gate)
+   * - clock insertion / skew, own check, SS, TT, FF
+     - 337.4 / 45.2, 255.3 / 34.6, 209.8 / 31.5 ps
+     - 331.0 / 47.5, 252.3 / 40.1, 207.6 / 36.1 ps
+   * - port-register skew (sign-off)
+     - 22.8 ps
+     - 24.0 ps
+   * - static IR drop, VDD / VSS
+     - 1.09% / 1.11%
+     - 1.09% / 1.11%
+   * - gate-level workload run for the power check (Verilator, one thread)
+     - 662 s
+     - 1,335 s
+
+Targets of the release
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - measured
+     - state
+   * - standard-cell and tree power of the workload at TT at most 72.5 mW
+     - 70.8 mW (run 27)
+     - met
+   * - setup at SS at least +20 ps in func
+     - +20.2 ps (run 27)
+     - met, with 0.2 ps to spare
+   * - hold not negative at FF in both modes
+     - +0.7 ps (run 27)
+     - met
+   * - clock insertion at most 380 ps, skew at most 60 ps at every corner
+       (own check)
+     - 331.0 ps, 47.5 ps at SS
+     - met
+   * - static IR drop at most 2.7% per rail
+     - 1.09% VDD, 1.11% VSS
+     - met
+   * - cells added after synthesis at most 16,000
+     - 13,812
+     - met
+   * - a whole sign-off with SIGNOFF PASS on the layout that make builds
+       from a clean checkout
+     - run 28 on the build folder of the work tree; the release build from
+       a fresh clone has not been run yet
+     - open
+
+Release runs
+~~~~~~~~~~~~
+
+Run 28 is ``make signoff SIGNOFF_FLAGS=--record`` on the layout of commit
+e2266d3, which renewed ``runs/signoff.csv``. The release build (``make
+signoff`` on a fresh clone with an empty build folder), the release run
+(``signoff run signoff/fgm_packer.toml --release`` on that build) and the DRC
+draws with further seeds have not been run for release 1.2, so release 1.1
+stays the last release.
+
+Listed misses
+~~~~~~~~~~~~~
+
+- The map's slice data (1,024 registers) loads a new value in 43% of the
+  cycles, but its enable is high in every cycle of the workload, so its 171
+  inferred gates never close and add 0.99 mW (run 27). Run 23's estimate had
+  taken the load share as the share of cycles in which a gate opens, and
+  counted 1.49 mW saved. The gates were found after the sign-off run had
+  started and are still in the layout.
+- The tree did not shrink with its sinks: run 23 expected about 2.5 mW less
+  tree power, and the tree has 73 buffers more and 0.2 mW more power,
+  because the builder balances the branches behind the gates with buffers of
+  their own.
+- At most one hold buffer per client port, a release 1.1 target, stays
+  missed: 1,735 hold buffers follow the input ports (1,596 in 1.1).
+- The four mutants that survive in 1.0 are not re-examined here; run 28's
+  mutants check gives the draw on the changed RTL.
+
+Known weak spots
+~~~~~~~~~~~~~~~~
+
+- Hold margin at FF is 0.7 ps by the sign-off, on a client port
+  (``client_tag[47]``), against 4.2 ps in 1.1. The flow repaired hold on its
+  own extraction to +3.6 ps.
+- Setup at SS is +20.2 ps by the sign-off, 0.2 ps above the release target,
+  on the enable of an ingress write gate; the flow's finishing stage gives
+  +23.8 ps on its own extraction.
+- The tree builder sizes the gates to balance their branches and picks LVT
+  for 1,090 of the 1,405 gates, up to ICGx8DC in front of six registers;
+  the Vt recovery leaves clock cells alone. Standard-cell
+  leakage rose 8%.
+- Gate-level simulation of the workload takes twice as long as in 1.1
+  (1,335 s against 662 s in the power check's run), with 1,281 more clock
+  gates in the netlist; which part of the netlist costs the time was not
+  measured.
+- SRAM timing, power and IR drop rest on typical-only views and are
+  estimates; no capture mode is constrained; the DRC deck samples 150 of 750
+  windows in a run. These stand as in release 1.1.
+
 Release 1.1
 -----------
 

@@ -217,3 +217,48 @@ are estimates.
      - 
      - 
      - 
+   * - `23 register and tree power <23-register-power.rst>`_
+     - run 21's build and its power check
+     - report
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 75.4 mW standard cells and tree
+   * - `24 inferred clock gates <24-inferred-gates.rst>`_
+     - commit d30fe2a, RTL and synthesis
+     - synthesis
+     - +1 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 38,148 um2, 75,679 cells
+   * - `25 test enables of the gates <25-gate-test-enables.rst>`_
+     - same netlist
+     - scan shift on the final netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `26 gated clock tree <26-gated-tree.rst>`_
+     - same netlist, commit 168a65e
+     - clock tree, then finish
+     - +18.6 (tree), +23.8 (finish)
+     - 0
+     - +3.6 (finish)
+     - 0
+     - 0
+     - 
+   * - `27 power with inferred gates <27-gated-power.rst>`_
+     - layout of commit e2266d3, ``--only power,ir,slack,clocks,electrical``
+     - sign-off, five checks
+     - +20.2
+     - 0
+     - +0.7
+     - 
+     - 
+     - 70.8 mW standard cells and tree; 88,712 placed cells
