@@ -262,3 +262,12 @@ are estimates.
      - 
      - 
      - 70.8 mW standard cells and tree; 88,712 placed cells
+   * - `28 sign-off of the 1.2 candidate <28-signoff-1.2.rst>`_
+     - layout of commit e2266d3, ``make signoff SIGNOFF_FLAGS=--record``
+     - sign-off: SIGNOFF PASS
+     - +20.2
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 57.4%, 88,712 placed cells
