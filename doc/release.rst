@@ -123,6 +123,13 @@ typical only.
    * - gate-level workload run for the power check (Verilator, one thread)
      - 662 s
      - 1,335 s
+   * - gate-level simulation check, 88 runs: their wall times added, and the
+       check's time at four cores
+     - 3,028 s, 3,691 s (run 21)
+     - 6,276 s, 5,792 s (run 28)
+   * - bench check on the RTL
+     - 741 s (run 21)
+     - 515 s (run 28)
 
 Targets of the release
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -154,15 +161,17 @@ Targets of the release
      - met
    * - a whole sign-off with SIGNOFF PASS on the layout that make builds
        from a clean checkout
-     - run 28 on the build folder of the work tree; the release build from
-       a fresh clone has not been run yet
-     - open
+     - SIGNOFF PASS, 29 checks passed (run 28), on the build folder of the
+       work tree; the release build from a fresh clone has not been run yet
+     - open until the release build
 
 Release runs
 ~~~~~~~~~~~~
 
 Run 28 is ``make signoff SIGNOFF_FLAGS=--record`` on the layout of commit
-e2266d3, which renewed ``runs/signoff.csv``. The release build (``make
+e2266d3, which renewed ``runs/signoff.csv``. It gave SIGNOFF PASS with 29
+checks passed (frozen, antenna, levels, faults and record not applicable),
+and the project's own checks passed, 8 of 8. The release build (``make
 signoff`` on a fresh clone with an empty build folder), the release run
 (``signoff run signoff/fgm_packer.toml --release`` on that build) and the DRC
 draws with further seeds have not been run for release 1.2, so release 1.1
@@ -183,8 +192,9 @@ Listed misses
   their own.
 - At most one hold buffer per client port, a release 1.1 target, stays
   missed: 1,735 hold buffers follow the input ports (1,596 in 1.1).
-- The four mutants that survive in 1.0 are not re-examined here; run 28's
-  mutants check gives the draw on the changed RTL.
+- The four mutants that survive in 1.0 survive unchanged (design review C3,
+  C4, C6 and C7). One mutant of run 28's draw fell on the changed write
+  stage and was caught.
 
 Known weak spots
 ~~~~~~~~~~~~~~~~

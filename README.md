@@ -13,7 +13,7 @@ macros. The design is described in the
 ![standard cells of the routed block by unit](doc/units.png)
 
 The standard cells of the routed block coloured by unit, with the SRAMs in
-grey (`make doc-units-picture`, run 19 layout). Client words enter on the
+grey (`make doc-units-picture`, run 28 layout). Client words enter on the
 west edge into the ingress registers (orange) and are written into the bank
 SRAMs in the four western columns, whose pointer files, read windows and
 alignment (light blue) fill the space around them. The map SRAMs stand in a
@@ -28,73 +28,79 @@ cell to the unit whose registers or SRAMs its fan-out reaches first.
 ## Targets
 
 Measured figures name the run that made them; the runs are described in
-[runs/](runs/index.rst). Run 19 is `make signoff SIGNOFF_FLAGS=--record` on
-the layout of commit b313c30 (the flow at eight threads, then the sign-off
-command and the project's own checks). Run 20 is `make signoff` on a fresh
-clone of the release commit 78d48ba with an empty build folder; its layout,
-views and figures equal run 19's, and run 21 is the release run on that
-build. Timing is at SS with 5% derates and
-the specified uncertainty unless a row says otherwise.
+[runs/](runs/index.rst). Run 28 is `make signoff SIGNOFF_FLAGS=--record` on
+the layout of commit e2266d3, the release 1.2 candidate (the flow at eight
+threads, then the sign-off command and the project's own checks), and run 27
+ran the slack, clock, electrical, power and IR drop checks on the same
+layout. Timing is at SS with 5% derates and the specified uncertainty unless
+a row says otherwise. The release 1.1 figures are in the
+[release notes](doc/release.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 870 ps, WNS >= 0 | +27.4 ps (func), +493.9 ps (shift) | 19, 20 |
-| hold at FF | WNS >= 0 | +4.2 ps | 19, 20 |
-| clock insertion delay | <= 380 ps | 337.4 ps latest sink at SS, 255.3 at TT, 209.8 at FF (`make check-clock-tree`); 308.8 ps mean by sign-off | 19, 20 |
-| clock skew | <= 60 ps | 45.2 ps at SS, 34.6 at TT, 31.5 at FF (`make check-clock-tree`); 38.7 ps by sign-off | 19, 20 |
-| port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions and clocks pass; port-register skew 22.8 ps | 19, 20 |
-| slew, capacitance, fanout | kit limits | electrical passes | 19, 20 |
-| throughput | 1,000 line words per 1,000 cycles | 1,000 (`FIGURE line_words_per_kcycle`, workload run) | 19, 20 |
+| core clock, setup at SS | 870 ps, WNS >= 0 | +20.2 ps (func, at a clock gate enable), +520.9 ps (shift) | 27, 28 |
+| hold at FF | WNS >= 0 | +0.7 ps | 27, 28 |
+| clock insertion delay | <= 380 ps | 331.0 ps latest sink at SS, 252.3 at TT, 207.6 at FF (`make check-clock-tree`); 292.1 ps mean by sign-off | 27, 28 |
+| clock skew | <= 60 ps | 47.5 ps at SS, 40.1 at TT, 36.1 at FF (`make check-clock-tree`); 51.6 ps by sign-off | 27, 28 |
+| port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions and clocks pass; port-register skew 24.0 ps | 27, 28 |
+| slew, capacitance, fanout | kit limits | electrical passes | 27, 28 |
+| throughput | 1,000 line words per 1,000 cycles | 1,000 (`FIGURE line_words_per_kcycle`, workload run) | 28 |
 | map read to line output | <= 10 cycles | 9 by design; the switch runs check 9 transfers to the new map | bench |
-| outline | rectangle 1.2:1, long side east-west, fixed at RTL freeze | die 297.2 x 248.4 um (73,828 um2), core 295.1 x 246.2 um | 19, 20 |
-| utilization | 56% at the start | 56% at the floorplan, 58.3% routed | 19, 20 |
+| outline | rectangle 1.2:1, long side east-west, fixed at RTL freeze | die 297.2 x 248.4 um (73,828 um2), core 295.1 x 246.2 um | 28 |
+| utilization | 56% at the start | 55% at the floorplan, 56.0% placed, 57.4% routed | 28 |
 | pin edges | client west, line east, APB/scan/clocks south | `check_floorplan.py` passes | CI |
-| routing layers | signals M1-M7, M8/M9 power only | routing passes, 0 router violations | 19, 20 |
-| DRC, LVS | no class beyond a stock block's | drc and lvs pass; the DRC deck ran on 150 of 750 windows in each run, and on four further draws of 150 with no violation | 19, 20, 22 |
-| static IR drop | <= 3% per rail | 1.09% VDD, 1.11% VSS | 19, 20 |
-| power | | 301.0 mW, 75.4 mW of it in standard cells and the tree (workload, TT; an estimate, since the SRAM views are typical only) | 19, 20 |
-| SLVT instances | 0 | 0 in synthesis, final netlist, DEF and GDS | 19, 20 |
-| size | about 85,000 placed cells, 24 macros | 85,459 synthesized cells; 99,508 placed with tree, hold, repair and port buffers | 19, 20 |
-| scan | 17 chains, at most 1,200 flops | 17 chains, 18,353 flops, shift simulation passes | 19, 20 |
-| coverage, mutants, gate-level simulation | as the sign-off command requires | all pass (mutants 28 of 30 and 18 of 20) | 19, 20 |
+| routing layers | signals M1-M7, M8/M9 power only | routing passes, 0 router violations, 0 open nets | 28 |
+| DRC, LVS | no class beyond a stock block's | drc and lvs pass; the DRC deck ran on 150 of 750 windows (151,402 markers of the stock classes, not judged); no further draws on this layout | 28 |
+| static IR drop | <= 3% per rail | 1.09% VDD, 1.11% VSS | 27, 28 |
+| power | | 296.8 mW, 70.8 mW of it in standard cells and the tree (workload, TT; an estimate, since the SRAM views are typical only) | 27, 28 |
+| SLVT instances | 0 | 0 in synthesis, final netlist, DEF and GDS | 28 |
+| size | about 85,000 placed cells, 24 macros | 75,655 synthesized standard cells; 88,712 placed with tree, hold, repair and port buffers | 28 |
+| scan | 17 chains, at most 1,200 flops | 17 chains, 18,353 flops, 1,405 clock gates on `scan_en`, shift simulation passes | 28 |
+| coverage, mutants, gate-level simulation | as the sign-off command requires | all pass (lines 98.3%, branches 97.8%; mutants 28 of 30 and 18 of 20; gate-level runs 6,276 s in all, twice 1.1's) | 28 |
 
-Release 1.1 set its own targets on the same limits and outline; the
-[release notes](doc/release.rst) compare 1.0 and 1.1.
+Release 1.2 set its own targets on the same limits and outline; the
+[release notes](doc/release.rst) compare 1.1 and 1.2.
 
-| release 1.1 target | measured | run |
+| release 1.2 target | measured | run |
 |---|---|---|
-| cells added after synthesis <= 16,000 (1.0: 24,185) | 14,874 | 19, 20 |
-| standard-cell and tree power of the workload at TT <= 72.5 mW (1.0: 76.4) | 75.4 mW, open after three attempts (runs 13, 18 and 19) | 19, 20 |
-| setup at SS >= +20 ps in func | +27.4 ps | 19, 20 |
-| hold at FF not negative in both modes | +4.2 ps | 19, 20 |
-| insertion <= 380 ps and skew <= 60 ps at every corner (own check) | met at SS, TT and FF | 19, 20 |
-| static IR drop <= 2.7% per rail | 1.09% VDD, 1.11% VSS | 19, 20 |
-| at most one hold buffer per client port | not met: 1,596 hold buffers after the input ports, against 3,058 in 1.0; open after three attempts (run 14: constraints read after the parasitics, hold repaired on extracted wires only with the ECO stage taking out unneeded buffers, the ingress registers clocked earlier) | 14, 19, 20 |
+| standard-cell and tree power of the workload at TT <= 72.5 mW (1.1: 75.4) | 70.8 mW | 27, 28 |
+| setup at SS >= +20 ps in func | +20.2 ps | 27, 28 |
+| hold at FF not negative in both modes | +0.7 ps | 27, 28 |
+| insertion <= 380 ps and skew <= 60 ps at every corner (own check) | met at SS, TT and FF | 28 |
+| static IR drop <= 2.7% per rail | 1.09% VDD, 1.11% VSS | 27, 28 |
+| cells added after synthesis <= 16,000 (1.1: 14,874) | 13,812 | 28 |
+| a whole sign-off with SIGNOFF PASS on the layout that make builds from a clean checkout | SIGNOFF PASS on the work tree's build (run 28); the release build from a fresh clone is still to be run | 28 |
 
 ## Closed and open
 
-**Release 1.1 is commit 78d48ba** ([release notes](doc/release.rst)).
-`make signoff` on a fresh clone of it with an empty build folder gave
-SIGNOFF PASS (run 20: 30 checks passed, the record check among them;
-frozen, antenna, levels and faults not applicable) and the project's own
-checks passed, 8 of 8. The release run on that build, `signoff run
-signoff/fgm_packer.toml --release`, gave SIGNOFF PASS with the release bars (run 21: 31 checks passed, the two planted faults caught and 18 recorded figures matched), and four
-further DRC draws found no violation (run 22). The pending list
-([signoff/pending](signoff/pending)) is empty. Release 1.0, commit 931d711,
-stays buildable from its commit.
+**Release 1.1, commit 78d48ba, is the last release** ([release
+notes](doc/release.rst)); releases 1.0 (931d711) and 1.1 stay buildable from
+their commits, and synthesis on a fresh checkout of each gave the released
+1.1 netlist byte for byte.
 
-Open: two release 1.1 targets are missed after the attempts recorded in
-runs 13 to 19: the standard-cell and tree power of the workload is 75.4 mW
-against 72.5 mW, because most of it is the registers' clock pins and the
-tree, which the removed cells did not carry, and the client ports keep about
-2.6 hold buffers each against one, because the fast corner's derates need
-more than the skew limit lets the tree give. The hold margin at FF is
-4.2 ps. Four mutants survive because no port can see their effect; the DRC
-deck samples 150 of 750 windows in a run, and how far the five draws of runs
-20 and 22 overlap is not known; the equivalence check rests 4 of 60,082
-compare points on random cycles; the SRAM power and timing rest on
-typical-only views, so power and IR drop are estimates. Reasons are in the
-[design review](doc/design_review.rst) and the
+The release 1.2 candidate takes the power target that 1.1 missed. Synthesis
+infers 1,281 clock gates in front of the bank pointer files, the map's slice
+data and the current decisions, after one RTL change at each bank's write
+gate. Its layout (commit e2266d3) gave SIGNOFF PASS in run 28, `make signoff
+SIGNOFF_FLAGS=--record` on the build folder of the work tree (29 checks
+passed; frozen, antenna, levels, faults and record not applicable), and the
+project's own checks passed, 8 of 8. All release 1.2 targets are met on that
+layout: 70.8 mW of standard-cell and tree power against 72.5 mW. The release
+build (`make signoff` on a fresh clone with an empty build folder), the
+release run with `--release` and further DRC draws are still to be run. The
+pending list ([signoff/pending](signoff/pending)) is empty.
+
+Open: the hold margin at FF is 0.7 ps and the setup margin at SS 20.2 ps, at
+a clock gate enable, both met but thin; the map's slice-data gates open in
+every cycle and cost about 1 mW (run 27); the tree builder sizes many gates
+to LVT and up to ICGx8DC; gate-level simulation takes twice as long as in
+1.1. The client ports keep about 2.9 hold buffers each against the 1.1
+target of one. Four mutants survive because no port can see their effect;
+the DRC deck samples 150 of 750 windows in a run; the equivalence check
+rests 4 of 60,082 compare points on random cycles; the SRAM power and
+timing rest on typical-only views, so power and IR drop are estimates.
+Reasons are in the [design review](doc/design_review.rst), the
+[release notes](doc/release.rst) and the
 [integration notes](doc/integration.rst).
 
 ## Building, testing and signing off
@@ -108,9 +114,9 @@ final netlist equal to the RTL, runs the early sign-off checks on the placed
 design and the sign-off command's layout checks on the routed one, and the
 floorplan and clock tree checks with their planted faults. Routing, the
 recovery, the ECO stage and finishing fail on a router violation or negative
-slack unless signoff/pending lists it. A fresh clone of commit 8b5624a ran
-`.ci/run` with an empty home folder and `FLOW_THREADS=4` in 33 min 41 s on
-this machine, beside the release run of run 21, with 22 steps passed and
+slack unless signoff/pending lists it. A fresh clone of commit 573de6c ran
+`.ci/run` with an empty home folder and `FLOW_THREADS=4` in 52 min 20 s on
+this machine, beside the sign-off run of run 28, with 22 steps passed and
 none failed.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views, runs the
@@ -128,6 +134,7 @@ own-checks`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv and
 | `make views-commit` | copies the small views into views/ |
 | `make cell-units`, `make doc-units-picture` | the standard cells by unit (build/fgm_packer/reports/units), and the picture above |
 | `make vt-mix`, `make power`, `make cell-report` | RVT and LVT mix, power by group at the timer's default activity, added cells by kind |
+| `make register-power` | registers by unit, group and gating state, with their load share and power on the workload, from a sign-off power check (`REGISTER_POWER_CHECK`) |
 | `make own-checks`, `make own-checks-planted` | the project's own checks, and each on its planted fault |
 | `make signoff` | the whole flow and sign-off |
 
