@@ -22,8 +22,9 @@ the map's registers and copy select (pink) and the Benes network (dark
 blue). The output stage (red) lines the east edge under the line pins, next
 to the east end of the justification logic (green). The APB slave and
 registers are yellow and the clock tree buffers black.
-`scripts/cell_units.py` assigns registers to units by name and every other
-cell to the unit whose registers or SRAMs its fan-out reaches first.
+`scripts/cell_units.py` assigns registers to units by name, a clock gate that
+synthesis inferred to the unit of its registers, and every other cell to the
+unit whose registers or SRAMs its fan-out reaches first.
 
 ## Targets
 
