@@ -12,23 +12,24 @@ Cause
 -----
 
 With clock gating turned on (ICGx1, the kit's smallest gate, which drives an
-entry's three or six registers with room to spare) the 1.1 RTL gave gates
-for the map's slice data and the decision words only:
+entry's three or six registers with room to spare) the 1.1 RTL gave 289
+gates over 1,728 bits, for the map's slice data and the decision words only,
+and synthesis reported 4,744 register bits as kept with their multiplexers
+(its log line is quoted in the tools notes, Synthesis).
 
-.. code-block:: text
-
-   Note: [SEQ-011] module fgm_packer: 289 clock gates for 1728 bits, of which 0 keep a multiplexer; no gate for 512 bits in small sets and 0 with a late or untimed enable; 4744 register bits are kept
-
-Naming the read pointers alone gave ``no enable can be taken``, with the same
-4,744 kept bits. The bank synthesized alone gated both pointer files, so the
+Naming the read pointers alone gave no gate at all, with the same 4,744 kept
+bits. The bank synthesized alone gated both pointer files, so the
 cause lay in the design around it. The word-level dumps of synthesis showed a
 keep mark on exactly the 1,083 registers whose values reach the enable pin of
 one of the instantiated gates, and a kept register keeps its enable
 multiplexer. The pointer files reach the bank's write gate through the fill
-check of ``write_accept``. The mark comes from the datapath reset, which
-synthesis sees stuck high: ``u_regs.enable`` rises only on an APB write to
-CTRL, which synthesis's own runs on random inputs do not make, so every gate
-enable of the form ``... | dp_reset`` looks constant. Settings of reset
+check of ``write_accept``. The mark follows the datapath reset, which
+``u_regs.enable`` drives: it went away in trial edits that made ``enable``
+load every cycle or reset to 1, and when the write to CTRL compared six
+address bits or fewer. The reading taken here, not proved, is that
+synthesis's own runs on random inputs never make the APB write that lowers
+the datapath reset, so every gate enable of the form ``... | dp_reset``
+looks constant to it. Settings of reset
 inputs, power-up values, keep rules, effort and an activity file with a CTRL
 write left the 4,744 bits kept.
 
@@ -40,9 +41,9 @@ The write gate of each bank opens on ``write_valid | dp_reset`` in place of
 it load on ``write_accept``. The two differ only in a cycle that overflows,
 in which the registers now keep their value through a multiplexer, and the
 memory's write enable stays low as before. The pointer files themselves are
-unchanged. Synthesis infers gates with ``-not_behind_gates``, so that no
-second gate goes behind an instantiated one, and writes hints for the
-equivalence checker, whose job takes ``clock_gates: as_enables``.
+unchanged. Synthesis puts no second gate behind an instantiated one, and
+writes hints for the equivalence checker, whose job lets a library gate
+stand for the enable of the registers behind it.
 
 .. list-table::
    :header-rows: 1
@@ -62,14 +63,13 @@ equivalence checker, whose job takes ``clock_gates: as_enables``.
    * - register bits behind inferred gates
      - 0
      - 6,144
-   * - estimated slack (FLOW-040)
+   * - estimated slack at synthesis
      - 3 ps
      - 1 ps
 
-.. code-block:: text
-
-   Note: [SEQ-011] module fgm_packer: 1281 clock gates for 6144 bits, of which 0 keep a multiplexer; no gate for 512 bits in small sets and 0 with a late or untimed enable; 56 register bits are kept
-   Note: [FLOW-046] the latest path runs from u_regs.datapath_reset$_SDFF_PP1_/QN to g_bank[13].u_bank.g_read_pointer[0].pointer[0]$_SDFFE_PP0P_/D
+Synthesis reported 56 bits kept, and its latest estimated path now runs from
+the datapath reset register to a read-pointer entry (log lines in the tools
+notes, Synthesis).
 
 The inferred gates serve the read pointers (512 gates of six bits), the write
 pointers (512 of three), the map's slice data (171) and the current decisions
