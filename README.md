@@ -118,7 +118,8 @@ recovery, the ECO stage and finishing fail on a router violation or negative
 slack unless signoff/pending lists it. A fresh clone of commit 573de6c ran
 `.ci/run` with an empty home folder and `FLOW_THREADS=4` in 52 min 20 s on
 this machine, beside the sign-off run of run 28, with 22 steps passed and
-none failed.
+none failed, and a fresh clone of commit 1eba0c4 ran it alone in 52 min
+22 s with the same result.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views, runs the
 whole sign-off command and then the project's own checks (`make
