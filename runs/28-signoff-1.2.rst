@@ -24,7 +24,7 @@ Proof and simulation
    :header-rows: 1
 
    * - check
-     - release 1.1 (run 21)
+     - release 1.1 (run 20)
      - this run
    * - bench, 11 runs on the RTL
      - pass, 741 s

@@ -271,3 +271,39 @@ are estimates.
      - 0
      - 0
      - 57.4%, 88,712 placed cells
+   * - `29 release build of 1.2 <29-release-build-1.2.rst>`_
+     - fresh clone of d449250, ``make signoff``
+     - sign-off: SIGNOFF PASS
+     - +20.2
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 57.4%, 88,712 placed cells
+   * - `30 release run of 1.2 <30-release-1.2.rst>`_
+     - build of run 29, ``--release``
+     - release: SIGNOFF PASS
+     - +20.2
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 57.4%
+   * - `31 further DRC draws on 1.2 <31-drc-draws-1.2.rst>`_
+     - build of run 29, ``--only drc --seed`` 1 to 4
+     - drc: PASS in each draw
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `32 releases 1.0 and 1.1 rebuilt <32-earlier-releases.rst>`_
+     - fresh clones of 931d711 and 78d48ba, ``make gds views``
+     - views equal to the released ones
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
