@@ -53,7 +53,7 @@ What changed
 
 Release 1.1 figures are from runs 19 to 21 and run 23; release 1.2 figures
 from the layout of commit e2266d3 (runs 27 and 28) unless a row names
-another source. Power and leakage are estimates, because the SRAM views are
+another source. The release build of run 29 gave the same figures. Power and leakage are estimates, because the SRAM views are
 typical only.
 
 .. list-table::
@@ -125,10 +125,10 @@ typical only.
      - 1,335 s
    * - gate-level simulation check, 88 runs: their wall times added, and the
        check's time at four cores
-     - 3,028 s, 3,691 s (run 21)
+     - 3,028 s, 3,691 s (run 20)
      - 6,276 s, 5,792 s (run 28)
    * - bench check on the RTL
-     - 741 s (run 21)
+     - 741 s (run 20)
      - 515 s (run 28)
 
 Targets of the release
@@ -161,21 +161,117 @@ Targets of the release
      - met
    * - a whole sign-off with SIGNOFF PASS on the layout that make builds
        from a clean checkout
-     - SIGNOFF PASS, 29 checks passed (run 28), on the build folder of the
-       work tree; the release build from a fresh clone has not been run yet
-     - open until the release build
+     - SIGNOFF PASS, 30 checks passed, on a fresh clone of commit d449250
+       with an empty build folder (run 29); SIGNOFF PASS with the release
+       bars, 31 checks passed (run 30)
+     - met
 
 Release runs
 ~~~~~~~~~~~~
 
-Run 28 is ``make signoff SIGNOFF_FLAGS=--record`` on the layout of commit
-e2266d3, which renewed ``runs/signoff.csv``. It gave SIGNOFF PASS with 29
-checks passed (frozen, antenna, levels, faults and record not applicable),
-and the project's own checks passed, 8 of 8. The release build (``make
-signoff`` on a fresh clone with an empty build folder), the release run
-(``signoff run signoff/fgm_packer.toml --release`` on that build) and the DRC
-draws with further seeds have not been run for release 1.2, so release 1.1
-stays the last release.
+Release 1.2 is commit d449250. It holds the layout of commit e2266d3, and
+the commits between them change documents only. Four runs were made:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what ran
+     - result
+   * - 28
+     - ``make signoff SIGNOFF_FLAGS=--record`` on the layout of commit
+       e2266d3 in the work tree, which renewed ``runs/signoff.csv``
+     - SIGNOFF PASS, 29 checks passed (frozen, antenna, levels, faults and
+       record not applicable); own checks 8 of 8
+   * - 29
+     - ``make signoff`` on a fresh clone of d449250 with an empty build
+       folder, 9,955 s
+     - SIGNOFF PASS, 30 checks passed, the record check finding every
+       figure equal to run 28's; own checks 8 of 8
+   * - 30
+     - ``signoff run signoff/fgm_packer.toml --release`` on run 29's build,
+       8,257 s
+     - SIGNOFF PASS, 31 checks passed, both planted faults caught
+   * - 31
+     - ``signoff run --only drc --seed N`` for seeds 1 to 4 on run 29's
+       build, each with its own output folder
+     - drc passed in every draw, 151,601 to 154,791 markers of the rules
+       that are not judged
+
+Run 29's build is byte-identical to the one that made the committed views
+and run 28's layout, except for the dates in the GDS headers (KLayout's
+``strmcmp`` finds no difference in the layout). Run 32 rebuilt releases
+1.0 and 1.1 from fresh clones of their commits: every hand-off view but the
+GDS equals the checksum in that release's section, and the rebuilt 1.1 GDS
+has no difference from run 20's by ``strmcmp``.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The small views are committed in ``views/`` and held by the sign-off's
+``rebuilt`` check. Sizes and SHA-256 of the release build, run 29. Every
+file but the GDS equals the build of run 28 byte for byte; the GDS differs
+only in the dates of its headers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - bytes
+     - SHA-256
+   * - layout
+     - ``final.gds``
+     - 230,197,510
+     - ``ee5829641c338883103c2d7eb3a0dd8ff708b42cf0b43b96b8b7d266aea840e4``
+   * - netlist, scan included
+     - ``views/fgm_packer.v``
+     - 13,135,270
+     - ``4b834e1edfdab299d501450debcab276af456c5fd162e6640ae89fa4731fc414``
+   * - parasitics, SS
+     - ``views/fgm_packer_ss.spef``
+     - 232,337,741
+     - ``3b8bf09dd6b4472be23aca6494dcd0ebc99bafca8892f556f6549e8b86274d25``
+   * - parasitics, TT
+     - ``views/fgm_packer_tt.spef``
+     - 232,337,873
+     - ``45864222e6c63b68241fcdf0d053f1c936f5bdfc98c63adeccd554e966adc8c5``
+   * - parasitics, FF
+     - ``views/fgm_packer_ff.spef``
+     - 232,338,208
+     - ``d2119c43e3aa77162f068397eba2106106e764ecbea60993c92411450265e164``
+   * - abstract
+     - ``views/fgm_packer.lef``
+     - 200,326
+     - ``181da3712a2c45c065b684dd6cd8a7b4a689df67bda190bc8a3a7e616838370a``
+   * - timing model, func, SS
+     - ``views/fgm_packer_ss.lib``
+     - 3,093,315
+     - ``d5e46fabc3ffc620abac0795265d16320268695f7b8f402409faa7d813bed86d``
+   * - timing model, func, TT
+     - ``views/fgm_packer_tt.lib``
+     - 3,136,866
+     - ``e717a509f31885612ef3955a62daa08c4c438f109522aee9e7d5805d356382f5``
+   * - timing model, func, FF
+     - ``views/fgm_packer_ff.lib``
+     - 3,129,005
+     - ``a67154257f5335f4d8d53190ff8054431501c406aac76ac0f0f72473b2803d57``
+   * - timing model, shift, SS
+     - ``views/fgm_packer_shift_ss.lib``
+     - 3,089,706
+     - ``90a123e086821519530eac83836f25cf95eae78da8c86e5b368484564fc9d7f9``
+   * - timing model, shift, FF
+     - ``views/fgm_packer_shift_ff.lib``
+     - 3,125,249
+     - ``a4b1ae770cb123e0fc314b8365a91dd7f281152a0cc350008c91e63fc8a537c0``
+   * - constraints, func
+     - ``views/fgm_packer_func.sdc``
+     - 7,859
+     - ``cb4957ad21f47cc733237f623e0674cf850b67d9f72fdc994e5331f96b534499``
+   * - constraints, shift
+     - ``views/fgm_packer_shift.sdc``
+     - 7,136
+     - ``49640b76060b80a760c892b646399b6209757c1725a4298f87c39f1c839b4a20``
 
 Listed misses
 ~~~~~~~~~~~~~
@@ -184,8 +280,8 @@ Listed misses
   cycles, but its enable is high in every cycle of the workload, so its 171
   inferred gates never close and add 0.99 mW (run 27). Run 23's estimate had
   taken the load share as the share of cycles in which a gate opens, and
-  counted 1.49 mW saved. The gates were found after the sign-off run had
-  started and are still in the layout.
+  counted 1.49 mW saved. The gates were found after run 28 had started,
+  and they are in the released layout.
 - The tree did not shrink with its sinks: run 23 expected about 2.5 mW less
   tree power, and the tree has 73 buffers more and 0.2 mW more power,
   because the builder balances the branches behind the gates with buffers of
@@ -201,7 +297,10 @@ Known weak spots
 
 - Hold margin at FF is 0.7 ps by the sign-off, on a client port
   (``client_tag[47]``), against 4.2 ps in 1.1. The flow repaired hold on its
-  own extraction to +3.6 ps.
+  own extraction to +3.6 ps. Flat chip-level timing of other ASAP7 blocks on this machine has read
+  hold inside a block 4 to 6 ps worse than the block alone, so the margin
+  may not survive at the top. No flat chip-level timing with this block's
+  netlist and parasitics has been run.
 - Setup at SS is +20.2 ps by the sign-off, 0.2 ps above the release target,
   on the enable of an ingress write gate; the flow's finishing stage gives
   +23.8 ps on its own extraction.
@@ -214,8 +313,11 @@ Known weak spots
   gates in the netlist; which part of the netlist costs the time was not
   measured.
 - SRAM timing, power and IR drop rest on typical-only views and are
-  estimates; no capture mode is constrained; the DRC deck samples 150 of 750
-  windows in a run. These stand as in release 1.1.
+  estimates, and no capture mode is constrained. These stand as in release
+  1.1.
+- The DRC deck samples 150 of 750 windows in each run. Run 31 added four
+  draws, each clean; the command names no window, so how many distinct
+  windows the five draws covered (between 150 and 750) is not known.
 
 Release 1.1
 -----------

@@ -30,10 +30,11 @@ unit whose registers or SRAMs its fan-out reaches first.
 
 Measured figures name the run that made them; the runs are described in
 [runs/](runs/index.rst). Run 28 is `make signoff SIGNOFF_FLAGS=--record` on
-the layout of commit e2266d3, the release 1.2 candidate (the flow at eight
-threads, then the sign-off command and the project's own checks), and run 27
-ran the slack, clock, electrical, power and IR drop checks on the same
-layout. Timing is at SS with 5% derates and the specified uncertainty unless
+the layout of commit e2266d3 (the flow at eight threads, then the sign-off
+command and the project's own checks), and run 27 ran the slack, clock,
+electrical, power and IR drop checks on the same layout. Runs 29 and 30 are
+the release build of 1.2 from a fresh clone of commit d449250 and its
+release run, which gave the same figures. Timing is at SS with 5% derates and the specified uncertainty unless
 a row says otherwise. The release 1.1 figures are in the
 [release notes](doc/release.rst).
 
@@ -51,7 +52,7 @@ a row says otherwise. The release 1.1 figures are in the
 | utilization | 56% at the start | 55% at the floorplan, 56.0% placed, 57.4% routed | 28 |
 | pin edges | client west, line east, APB/scan/clocks south | `check_floorplan.py` passes | CI |
 | routing layers | signals M1-M7, M8/M9 power only | routing passes, 0 router violations, 0 open nets | 28 |
-| DRC, LVS | no class beyond a stock block's | drc and lvs pass; the DRC deck ran on 150 of 750 windows (151,402 markers of the stock classes, not judged); no further draws on this layout | 28 |
+| DRC, LVS | no class beyond a stock block's | drc and lvs pass; the DRC deck ran on 150 of 750 windows (151,402 markers of the stock classes, not judged), and four further draws passed | 28, 31 |
 | static IR drop | <= 3% per rail | 1.09% VDD, 1.11% VSS | 27, 28 |
 | power | | 296.8 mW, 70.8 mW of it in standard cells and the tree (workload, TT; an estimate, since the SRAM views are typical only) | 27, 28 |
 | SLVT instances | 0 | 0 in synthesis, final netlist, DEF and GDS | 28 |
@@ -70,29 +71,29 @@ Release 1.2 set its own targets on the same limits and outline; the
 | insertion <= 380 ps and skew <= 60 ps at every corner (own check) | met at SS, TT and FF | 28 |
 | static IR drop <= 2.7% per rail | 1.09% VDD, 1.11% VSS | 27, 28 |
 | cells added after synthesis <= 16,000 (1.1: 14,874) | 13,812 | 28 |
-| a whole sign-off with SIGNOFF PASS on the layout that make builds from a clean checkout | SIGNOFF PASS on the work tree's build (run 28); the release build from a fresh clone is still to be run | 28 |
+| a whole sign-off with SIGNOFF PASS on the layout that make builds from a clean checkout | SIGNOFF PASS on a fresh clone of d449250 with an empty build folder (run 29), and with the release bars (run 30) | 29, 30 |
 
 ## Closed and open
 
-**Release 1.1, commit 78d48ba, is the last release** ([release
-notes](doc/release.rst)); releases 1.0 (931d711) and 1.1 stay buildable from
-their commits, and synthesis on a fresh checkout of each gave the released
-1.1 netlist byte for byte.
-
-The release 1.2 candidate takes the power target that 1.1 missed. Synthesis
-infers 1,281 clock gates in front of the bank pointer files, the map's slice
-data and the current decisions, after one RTL change at each bank's write
-gate. Its layout (commit e2266d3) gave SIGNOFF PASS in run 28, `make signoff
-SIGNOFF_FLAGS=--record` on the build folder of the work tree (29 checks
-passed; frozen, antenna, levels, faults and record not applicable), and the
-project's own checks passed, 8 of 8. All release 1.2 targets are met on that
-layout: 70.8 mW of standard-cell and tree power against 72.5 mW. The release
-build (`make signoff` on a fresh clone with an empty build folder), the
-release run with `--release` and further DRC draws are still to be run. The
+**Release 1.2, commit d449250, is the last release** ([release
+notes](doc/release.rst)). It takes the power target that 1.1 missed.
+Synthesis infers 1,281 clock gates in front of the bank pointer files, the
+map's slice data and the current decisions, after one RTL change at each
+bank's write gate. `make signoff` on a fresh clone of that commit with an
+empty build folder gave SIGNOFF PASS with 30 checks passed and the project's
+own checks 8 of 8 (run 29), on a build byte-identical to the run 28 layout
+of commit e2266d3 apart from the dates in the GDS headers. The release run
+on that build gave SIGNOFF PASS with 31 checks passed (run 30), and four
+further DRC draws passed (run 31). All release 1.2 targets are met: 70.8 mW
+of standard-cell and tree power against 72.5 mW. Releases 1.0 (931d711) and
+1.1 (78d48ba) stay buildable from their commits: fresh clones rebuilt every
+hand-off view but the GDS to the checksums in the release notes, and the
+rebuilt 1.1 GDS has no difference from the released one (run 32). The
 pending list ([signoff/pending](signoff/pending)) is empty.
 
 Open: the hold margin at FF is 0.7 ps and the setup margin at SS 20.2 ps, at
-a clock gate enable, both met but thin; the map's slice-data gates open in
+a clock gate enable, both met but thin, and no flat chip-level timing with
+the block has been run; the map's slice-data gates open in
 every cycle and cost about 1 mW (run 27); the tree builder sizes many gates
 to LVT and up to ICGx8DC; gate-level simulation takes twice as long as in
 1.1. The client ports keep about 2.9 hold buffers each against the 1.1
