@@ -116,11 +116,10 @@ final netlist equal to the RTL, runs the early sign-off checks on the placed
 design and the sign-off command's layout checks on the routed one, and the
 floorplan and clock tree checks with their planted faults. Routing, the
 recovery, the ECO stage and finishing fail on a router violation or negative
-slack unless signoff/pending lists it. A fresh clone of commit 573de6c ran
-`.ci/run` with an empty home folder and `FLOW_THREADS=4` in 52 min 20 s on
-this machine, beside the sign-off run of run 28, with 22 steps passed and
-none failed, and a fresh clone of commit 1eba0c4 ran it alone in 52 min
-22 s with the same result.
+slack unless signoff/pending lists it. A fresh clone of commit 25a5dde,
+which records the release 1.2 runs, ran `.ci/run` with an empty home folder
+and `FLOW_THREADS=4` in 52 min 10 s on this machine, alone, with 22 steps
+passed and none failed; the commits after it change this paragraph only.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views, runs the
 whole sign-off command and then the project's own checks (`make
