@@ -27,6 +27,7 @@ export BUILD_DIR
 export KIT_DIR
 export FLOW_THREADS
 export SDC_FILE := $(FUNC_SDC)
+export CORE_PERIOD
 export TOP
 
 .PHONY: all kit cases cases-check model-test bench synth floorplan place cts route recover eco finish power views gds \
@@ -37,10 +38,10 @@ all: gds views
 
 # stamps
 # a stamp holds the content hashes of a stage's inputs and is rewritten only when they change, so a stage reruns on
-# new content and never on a new date alone
+# new content and never on a new date alone; the core period that the constraints read is one of the inputs
 define hash_inputs
 @mkdir -p $(@D); new=$@.$$$$.new; \
-{ sha256sum $(sort $(filter-out FORCE,$^)); echo "$(1)"; } > $$new; \
+{ sha256sum $(sort $(filter-out FORCE,$^)); echo "$(1)"; echo "core period $(CORE_PERIOD)"; } > $$new; \
 if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 

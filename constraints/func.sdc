@@ -1,7 +1,10 @@
 # units: ps and fF, as the ASAP7 Liberty
 
 # core clock
-create_clock -name clk -period 870 [get_ports clk]
+# the period in ps is the speed grade's: 870 at 1.15 GHz and 800 at 1.25 GHz. Each grade's sign-off configuration
+# and the flow's make file set CORE_PERIOD, and without it these constraints do not load
+set core_period $::env(CORE_PERIOD)
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 26 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -81,15 +84,15 @@ set_output_delay {*}$apb_side -min 0 [get_ports {scan_out[16]}]
 set reset_ports [get_ports {rst_n presetn}]
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock pclk 0 [get_ports presetn]
-set_max_delay -ignore_clock_latency -from $reset_ports 870
+set_max_delay -ignore_clock_latency -from $reset_ports $core_period
 set_false_path -hold -from $reset_ports
 
 # clock domain crossing
 # every path from pclk to clk is bounded to one core period, so held data settles well before its toggle has
 # passed two synchronizer stages
-set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] 870
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $core_period
 # the same bound holds from clk to pclk, for the response and the toggles that return
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 870
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $core_period
 
 # the first synchronizer stages sample an asynchronous toggle, so hold is not checked into them
 set_false_path -hold -to [get_pins *sync_first*/D]

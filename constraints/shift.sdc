@@ -75,10 +75,13 @@ set_output_delay {*}$apb_side -max 4000 $apb_outputs
 set_output_delay {*}$apb_side -min 0 $apb_outputs
 
 # clock domain crossing
-# the domains stay asynchronous while shifting, and the data pins of the crossing keep the functional bound
-set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] 870
+# the domains stay asynchronous while shifting, and the data pins of the crossing keep the functional bound of one
+# core period, which is the speed grade's (870 ps at 1.15 GHz, 800 ps at 1.25 GHz): each grade's sign-off
+# configuration and the flow's make file set CORE_PERIOD, and without it these constraints do not load
+set core_period $::env(CORE_PERIOD)
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $core_period
 # the same bound holds from clk to pclk
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 870
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $core_period
 
 # the first synchronizer stages sample an asynchronous toggle, so hold is not checked into them
 set_false_path -hold -to [get_pins *sync_first*/D]

@@ -16,13 +16,16 @@ model = ["sim/fakeram7_256x256.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# the constraints read the core period of the grade, 870 ps here
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "870" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD = "870" }
 
 [[crossing]]
 scheme = "reset"
