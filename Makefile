@@ -242,6 +242,25 @@ $(POWER_REPORT): $(STAMPS)/power
 	$(PNR) flow/power.tcl > $(LOGS)/power.log 2>&1 || { tail -n 30 $(LOGS)/power.log; exit 1; }
 	@cat $@
 
+# setup paths at the slow corner by class, on the database of a stage: place (ideal clocks, before the timing
+# repair), cts (after the tree and the repair) or final (on the finishing stage's parasitics)
+CLASS_STAGE ?= cts
+CLASS_MARGIN ?= 16
+CLASS_WINDOW ?= 50
+CLASS_SPEF = $(if $(filter final,$(CLASS_STAGE)),$(BUILD_DIR)/final.spef,placement)
+CLASS_TREE = $(if $(filter place,$(CLASS_STAGE)),0,1)
+
+.PHONY: path-classes
+
+path-classes: scripts/path_classes.tcl $(KIT_DIR)/manifest.txt
+	@mkdir -p $(BUILD_DIR)/reports/classes $(LOGS)
+	@test -f $(BUILD_DIR)/$(CLASS_STAGE).odb || { echo "FAIL: no $(BUILD_DIR)/$(CLASS_STAGE).odb"; exit 1; }
+	CHECK_DB=$(BUILD_DIR)/$(CLASS_STAGE).odb CHECK_SPEF=$(CLASS_SPEF) CHECK_TREE=$(CLASS_TREE) CLASS_MARGIN=$(CLASS_MARGIN) \
+		CLASS_WINDOW=$(CLASS_WINDOW) CLASS_REPORT=$(BUILD_DIR)/reports/classes/$(CLASS_STAGE).rpt \
+		$(PNR) scripts/path_classes.tcl > $(LOGS)/path_classes_$(CLASS_STAGE).log 2>&1 || \
+		{ tail -n 30 $(LOGS)/path_classes_$(CLASS_STAGE).log; exit 1; }
+	@cat $(BUILD_DIR)/reports/classes/$(CLASS_STAGE).rpt
+
 # hand-off views
 # the abstract and the netlist come from one session, and each corner's timing model, parasitics and register clock
 # arrivals from a session of its own for each mode. The constraints are written last, from the arrivals of every
