@@ -262,55 +262,79 @@ path-classes: scripts/path_classes.tcl $(KIT_DIR)/manifest.txt
 	@cat $(BUILD_DIR)/reports/classes/$(CLASS_STAGE).rpt
 
 # hand-off views
-# the abstract and the netlist come from one session, and each corner's timing model, parasitics and register clock
-# arrivals from a session of its own for each mode. The constraints are written last, from the arrivals of every
-# session, and the shift sessions read the parasitics of the functional session of their corner.
+# the abstract and the netlist come from one session, and each corner's parasitics from another. Every speed grade
+# has timing models and register clock arrivals of its own, from a session for each corner and mode at the grade's
+# core period, and each mode's constraints, written last from the arrivals of all the grade's sessions.
 VIEW_DIR := $(BUILD_DIR)/views
 VIEW_CORNERS := ss tt ff
 SHIFT_CORNERS := ss ff
 VIEW_MODES := func shift
 VIEW_SESSIONS := $(VIEW_CORNERS) $(addprefix shift_,$(SHIFT_CORNERS))
-VIEW_ARRIVALS := $(foreach session,$(VIEW_SESSIONS),$(VIEW_DIR)/arrivals_$(session).txt)
-FUNC_MODELS := $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib)
-SHIFT_MODELS := $(foreach corner,$(SHIFT_CORNERS),$(TOP)_shift_$(corner).lib)
-COMMITTED_VIEWS := $(TOP).lef $(FUNC_MODELS) $(SHIFT_MODELS) $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc)
-VIEWS := $(addprefix $(VIEW_DIR)/,$(COMMITTED_VIEWS) $(TOP).v $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef))
 VIEW_SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC)
+
+# speed grades of the one layout, each with its core period in ps and the name that its views begin with; the
+# 1.15 GHz grade keeps the names of release 1.2
+VIEW_GRADES := 1g15 1g25
+GRADE_PERIOD_1g15 := 870
+GRADE_PERIOD_1g25 := 800
+GRADE_NAME_1g15 := $(TOP)
+GRADE_NAME_1g25 := $(TOP)_1g25
+
+grade_models = $(foreach corner,$(VIEW_CORNERS),$(GRADE_NAME_$(1))_$(corner).lib) \
+	$(foreach corner,$(SHIFT_CORNERS),$(GRADE_NAME_$(1))_shift_$(corner).lib)
+grade_constraints = $(foreach mode,$(VIEW_MODES),$(GRADE_NAME_$(1))_$(mode).sdc)
+grade_arrivals = $(foreach session,$(VIEW_SESSIONS),$(VIEW_DIR)/arrivals_$(GRADE_NAME_$(1))_$(session).txt)
+COMMITTED_VIEWS := $(TOP).lef $(foreach grade,$(VIEW_GRADES),$(call grade_models,$(grade)) $(call grade_constraints,$(grade)))
+VIEWS := $(addprefix $(VIEW_DIR)/,$(COMMITTED_VIEWS) $(TOP).v $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef))
 
 .PHONY: views-commit
 
 views: $(VIEWS)
 
 $(STAMPS)/views: $(BUILD_DIR)/final.odb $(KIT_DIR)/manifest.txt $(VIEW_SDC_FILES) flow/views.tcl flow/settings.tcl FORCE
-	$(call hash_inputs,$(PNR_VERSION))
+	$(call hash_inputs,$(PNR_VERSION) $(foreach grade,$(VIEW_GRADES),$(GRADE_NAME_$(grade)):$(GRADE_PERIOD_$(grade))))
 
 $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v &: $(STAMPS)/views
 	@mkdir -p $(LOGS)
 	VIEW=abstract $(PNR) flow/views.tcl > $(LOGS)/views_abstract.log 2>&1 || { tail -n 30 $(LOGS)/views_abstract.log; exit 1; }
 
-# make takes the rule with the shorter stem, so the shift files never match the functional rule
-$(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_%.spef $(VIEW_DIR)/arrivals_%.txt: $(STAMPS)/views
+$(VIEW_DIR)/$(TOP)_%.spef: $(STAMPS)/views
 	@mkdir -p $(LOGS)
-	VIEW=$* VIEW_SDC=$(FUNC_SDC) $(PNR) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -n 30 $(LOGS)/views_$*.log; exit 1; }
+	VIEW=parasitics_$* $(PNR) flow/views.tcl > $(LOGS)/views_parasitics_$*.log 2>&1 || \
+		{ tail -n 30 $(LOGS)/views_parasitics_$*.log; exit 1; }
 
-$(VIEW_DIR)/$(TOP)_shift_%.lib $(VIEW_DIR)/arrivals_shift_%.txt: $(VIEW_DIR)/$(TOP)_%.spef $(STAMPS)/views
+# timing models and constraints of the grade $(1)
+# make takes the rule with the shorter stem, so the shift files never match the functional rule, nor the 1.25 GHz
+# grade's files the 1.15 GHz grade's rules
+define grade_views
+$(VIEW_DIR)/$(GRADE_NAME_$(1))_%.lib $(VIEW_DIR)/arrivals_$(GRADE_NAME_$(1))_%.txt: $(VIEW_DIR)/$(TOP)_%.spef $(STAMPS)/views
 	@mkdir -p $(LOGS)
-	VIEW=shift_$* VIEW_SDC=$(SHIFT_SDC) $(PNR) flow/views.tcl > $(LOGS)/views_shift_$*.log 2>&1 || \
-		{ tail -n 30 $(LOGS)/views_shift_$*.log; exit 1; }
+	VIEW=$$* VIEW_NAME=$(GRADE_NAME_$(1)) VIEW_SDC=$(FUNC_SDC) CORE_PERIOD=$(GRADE_PERIOD_$(1)) $(PNR) flow/views.tcl \
+		> $(LOGS)/views_$(GRADE_NAME_$(1))_$$*.log 2>&1 || { tail -n 30 $(LOGS)/views_$(GRADE_NAME_$(1))_$$*.log; exit 1; }
 
-# each mode's constraints, with the port budgets referred to register clock pins in place of the sign-off command's
-# sdc.tcl
-$(VIEW_DIR)/$(TOP)_func.sdc: $(FUNC_SDC) $(VIEW_ARRIVALS)
+$(VIEW_DIR)/$(GRADE_NAME_$(1))_shift_%.lib $(VIEW_DIR)/arrivals_$(GRADE_NAME_$(1))_shift_%.txt: $(VIEW_DIR)/$(TOP)_%.spef \
+	$(STAMPS)/views
 	@mkdir -p $(LOGS)
-	VIEW=func_sdc VIEW_SDC=$< VIEW_SESSIONS="$(VIEW_SESSIONS)" $(PNR) flow/views.tcl > $(LOGS)/views_func_sdc.log 2>&1 || \
-		{ tail -n 30 $(LOGS)/views_func_sdc.log; exit 1; }
+	VIEW=shift_$$* VIEW_NAME=$(GRADE_NAME_$(1)) VIEW_SDC=$(SHIFT_SDC) CORE_PERIOD=$(GRADE_PERIOD_$(1)) $(PNR) flow/views.tcl \
+		> $(LOGS)/views_$(GRADE_NAME_$(1))_shift_$$*.log 2>&1 || \
+		{ tail -n 30 $(LOGS)/views_$(GRADE_NAME_$(1))_shift_$$*.log; exit 1; }
 
-$(VIEW_DIR)/$(TOP)_shift.sdc: $(SHIFT_SDC) $(VIEW_ARRIVALS)
+$(VIEW_DIR)/$(GRADE_NAME_$(1))_func.sdc: $(FUNC_SDC) $(call grade_arrivals,$(1))
 	@mkdir -p $(LOGS)
-	VIEW=shift_sdc VIEW_SDC=$< VIEW_SESSIONS="$(VIEW_SESSIONS)" $(PNR) flow/views.tcl > $(LOGS)/views_shift_sdc.log 2>&1 || \
-		{ tail -n 30 $(LOGS)/views_shift_sdc.log; exit 1; }
+	VIEW=func_sdc VIEW_NAME=$(GRADE_NAME_$(1)) VIEW_SDC=$$< CORE_PERIOD=$(GRADE_PERIOD_$(1)) VIEW_SESSIONS="$(VIEW_SESSIONS)" \
+		$(PNR) flow/views.tcl > $(LOGS)/views_$(GRADE_NAME_$(1))_func_sdc.log 2>&1 || \
+		{ tail -n 30 $(LOGS)/views_$(GRADE_NAME_$(1))_func_sdc.log; exit 1; }
 
-# the small text views are kept in views/ as built, and a rebuild must give the same files
+$(VIEW_DIR)/$(GRADE_NAME_$(1))_shift.sdc: $(SHIFT_SDC) $(call grade_arrivals,$(1))
+	@mkdir -p $(LOGS)
+	VIEW=shift_sdc VIEW_NAME=$(GRADE_NAME_$(1)) VIEW_SDC=$$< CORE_PERIOD=$(GRADE_PERIOD_$(1)) VIEW_SESSIONS="$(VIEW_SESSIONS)" \
+		$(PNR) flow/views.tcl > $(LOGS)/views_$(GRADE_NAME_$(1))_shift_sdc.log 2>&1 || \
+		{ tail -n 30 $(LOGS)/views_$(GRADE_NAME_$(1))_shift_sdc.log; exit 1; }
+endef
+
+$(foreach grade,$(VIEW_GRADES),$(eval $(call grade_views,$(grade))))
+
+# the small text views of both grades are kept in views/ as built, and a rebuild must give the same files
 views-commit: $(addprefix $(VIEW_DIR)/,$(COMMITTED_VIEWS))
 	@mkdir -p views
 	@for view in $(COMMITTED_VIEWS); do \

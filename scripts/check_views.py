@@ -41,6 +41,8 @@ INCLUDES = {
     ".v": re.compile(r"^\s*`include\b"),
     ".sdc": re.compile(r"(^\s*|\[\s*)(source|open|exec|load|read_\w+)\s"),
 }
+# text that makes a view depend on the environment of the session that loads it
+ENVIRONMENT = re.compile(r"\$(::)?env\(|\[\s*array\s+get\s+(::)?env\b")
 # constraints that the model session takes from the mode's SDC, the rest being in the model's arcs. Its setup and hold
 # arcs hold the block's derates, but its clock-to-output arcs are nominal, so the model session derates cell delays as
 # a chip's session would; the derates that name the memories' cells are left out, since the model has none.
@@ -222,6 +224,15 @@ def check_includes(failures, paths):
     print(f"includes: {len(paths)} views searched for commands that read other files")
 
 
+def check_environment(failures, paths):
+    for path in paths:
+        with open(path) as view:
+            for number, line in enumerate(view, 1):
+                if not line.lstrip().startswith("#") and ENVIRONMENT.search(line):
+                    failures.add(f"{path} line {number} reads the environment: {line.strip()}")
+    print(f"environment: {len(paths)} constraints searched for environment reads")
+
+
 def read_header(path):
     """The insertion rows and reference pin rows at the head of a handed SDC."""
     insertion = {}
@@ -279,12 +290,14 @@ def run_session(timer, script, environment, log_path):
 
 def read_session(path):
     found = {"ports": {}, "insertion": {}, "annotation": {"counts": {}, "unannotated": {}}, "outside": [],
-             "sdc_error": None, "references": {}}
+             "environment": [], "sdc_error": None, "references": {}}
     for line in Path(path).read_text().splitlines():
         if "\t" in line:
             fields = line.split("\t")
             if fields[0] == "outside" and len(fields) == 4:
                 found["outside"].append(tuple(fields[1:]))
+            elif fields[0] == "environment" and len(fields) == 3:
+                found["environment"].append(tuple(fields[1:]))
             elif fields[0] == "sdc_error" and len(fields) == 2:
                 found["sdc_error"] = fields[1]
             elif fields[0] == "reference" and len(fields) in (5, 7):
@@ -317,6 +330,9 @@ def report_outside(failures, label, found):
     for command, path, origin in found["outside"]:
         source = f"reading {origin}" if origin else "the session"
         failures.add(f"{label}: {source} calls {command} on {path}, which is not one of the views or the kit's files")
+    for name, origin in found["environment"]:
+        source = f"reading {origin}" if origin else "the session"
+        failures.add(f"{label}: {source} reads the environment variable {name}")
     if found["sdc_error"]:
         failures.add(f"{label}: the constraints did not load: {found['sdc_error']}")
 
@@ -324,6 +340,7 @@ def report_outside(failures, label, found):
 class Views:
     def __init__(self, arguments):
         self.arguments = arguments
+        self.grade = arguments.grade
         self.kit = read_kit(arguments.kit)
         self.sdc = dict(arguments.sdc)
         self.spef = dict(arguments.spef)
@@ -361,7 +378,7 @@ def read_kit(path):
 
 def check_model(failures, views, mode, corner, liberty, wrapper, wrapper_top, figures):
     arguments = views.arguments
-    label = f"{mode} {corner}"
+    label = f"{views.grade} {mode} {corner}"
     sdc = views.sdc[mode]
     spef = views.spef.get(corner)
     if spef is None:
@@ -441,7 +458,7 @@ def check_model(failures, views, mode, corner, liberty, wrapper, wrapper_top, fi
             if abs(difference) > PORT_TOLERANCE_PS:
                 failures.add(f"{label}: {figure} at {name} is {model_value:.1f} ps in the Liberty but "
                              f"{layout_value:.1f} ps on the layout ({difference:+.1f} ps)")
-    prefix = "views" if mode == "func" else f"views_{mode}"
+    prefix = f"views_{views.grade}" if mode == "func" else f"views_{views.grade}_{mode}"
     for figure, pairs in values.items():
         if not pairs:
             failures.add(f"{label}: no port has a {figure} figure")
@@ -479,7 +496,7 @@ def check_model(failures, views, mode, corner, liberty, wrapper, wrapper_top, fi
 def check_handed(failures, views, mode, corner, layout_insertion, figures):
     """The handed constraints as they stand, on the handed netlist and parasitics, with nothing else but the kit."""
     arguments = views.arguments
-    label = f"{mode} {corner}"
+    label = f"{views.grade} {mode} {corner}"
     sdc = views.sdc[mode]
     stated = {clock: values for (stated_corner, clock), values in read_header(sdc)[1].items()
               if stated_corner == corner}
@@ -515,7 +532,7 @@ def check_handed(failures, views, mode, corner, layout_insertion, figures):
         else:
             print(f"{label}: {clock} reference {pin} arrives {offset:+.2f} ps from the mean register arrival, as "
                   f"stated")
-        figures[f"views_{mode}_reference_offset_{clock}_{corner}_ps"] = abs(offset)
+        figures[f"views_{views.grade}_{mode}_reference_offset_{clock}_{corner}_ps"] = abs(offset)
         if layout_insertion and clock in layout_insertion:
             # the handed constraints keep the port drivers, which the views and the layout session leave out
             print(f"{label}: {clock} mean arrival {mean:.2f} ps with the handed port drivers, "
@@ -525,6 +542,9 @@ def check_handed(failures, views, mode, corner, layout_insertion, figures):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True)
+    parser.add_argument("--grade", required=True, help="name of the speed grade, in messages and figures")
+    parser.add_argument("--core-period", type=float, required=True,
+                        help="core clock period in ps of the grade, which the functional constraints must give clk")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--sdc", nargs=2, action="append", metavar=("MODE", "SDC"), required=True,
@@ -556,11 +576,19 @@ def main():
             if not Path(path).is_file():
                 raise FileNotFoundError(f"no view {path}")
         lef = read_lef(arguments.lef, arguments.top)
-        liberties = {f"{mode} {corner}": read_liberty(liberty, arguments.top)
+        liberties = {f"{views.grade} {mode} {corner}": read_liberty(liberty, arguments.top)
                      for mode, corner, liberty in arguments.model}
         netlist_ports, buses = read_netlist_ports(arguments.netlist, arguments.top)
         check_includes(failures, [arguments.lef, arguments.netlist] + list(views.sdc.values()) +
                        [liberty for _, _, liberty in arguments.model])
+        check_environment(failures, list(views.sdc.values()))
+        if "func" in views.sdc:
+            period = read_period(views.sdc["func"], "clk")
+            if period != arguments.core_period:
+                failures.add(f"{views.grade}: {views.sdc['func']} gives clk a period of {period:g} ps against the "
+                             f"grade's {arguments.core_period:g} ps")
+            else:
+                print(f"{views.grade}: clk period {period:g} ps, as the grade's")
         check_abstract(failures, lef)
         compare_pins(failures, lef, liberties, netlist_ports)
 

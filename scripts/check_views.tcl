@@ -1,4 +1,6 @@
 set session $::env(CHECK_SESSION)
+set report_path $::env(CHECK_REPORT)
+set sdc_path $::env(CHECK_SDC)
 
 # file reads
 # the session may read only the files named to it: any other file that a view sources, opens or reads is recorded
@@ -40,7 +42,7 @@ foreach command [concat source [info commands read_*]] {
 }
 rename ::open ::guarded::open
 proc ::open {path args} {
-  if {[file normalize $path] ne [file normalize $::env(CHECK_REPORT)] && ![allowed_read open $path]} {
+  if {[file normalize $path] ne [file normalize $::report_path] && ![allowed_read open $path]} {
     error "$path is outside the files of this session"
   }
   uplevel 1 [list ::guarded::open $path {*}$args]
@@ -65,15 +67,27 @@ link_design $::env(CHECK_TOP)
 if {$session in {layout handed}} {
   read_spef $::env(CHECK_SPEF)
 }
+
+# environment reads
+# the handed constraints must load in any session, so every environment variable that they read is recorded
+set environment {}
+proc record_environment {array name operation} {
+  lappend ::environment [list $name [lindex $::reading end]]
+}
 set sdc_error ""
-if {[catch {read_sdc $::env(CHECK_SDC)} message]} {
+trace add variable ::env read record_environment
+if {[catch {read_sdc $sdc_path} message]} {
   set sdc_error $message
 }
+trace remove variable ::env read record_environment
 set_propagated_clock [all_clocks]
 
-set report [open $::env(CHECK_REPORT) w]
+set report [open $report_path w]
 foreach entry $outside {
   puts $report [join [concat outside $entry] \t]
+}
+foreach entry [lsort -unique $environment] {
+  puts $report [join [concat environment $entry] \t]
 }
 if {$sdc_error ne ""} {
   puts $report [join [list sdc_error [string map {\n " " \t " "} $sdc_error]] \t]

@@ -259,30 +259,48 @@ cell-report-planted:
 
 # hand-off views
 # the committed views and the built netlist and parasitics load in fresh timing sessions with only the kit's files,
-# read no other file, agree on their pins, and each mode's Liberty agrees with the extracted layout at its ports, at
-# every corner of the mode. $(1) is the work folder, $(2) the folder of the Liberty files, $(3) the functional
-# constraints, and $(4) and $(5) the corners of the functional and the shift models.
+# read no other file and no environment variable, agree on their pins, and each mode's Liberty agrees with the
+# extracted layout at its ports, at every corner of the mode, for each speed grade. $(1) is the work folder, $(2) the
+# folder of the Liberty files, $(3) the functional constraints, $(4) and $(5) the corners of the functional and the
+# shift models, and $(6) the grade.
 VIEW_CHECK_DIR = $(CHECKS_DIR)/views
-check_views = $(PYTHON) scripts/check_views.py --top $(TOP) --kit $(KIT_DIR)/kit.mk --timer "$(CHECK_PNR)" --work $(1) \
-	--lef views/$(TOP).lef --netlist $(VIEW_DIR)/$(TOP).v --sdc func $(3) --sdc shift views/$(TOP)_shift.sdc \
+check_views = $(PYTHON) scripts/check_views.py --top $(TOP) --grade $(6) --core-period $(GRADE_PERIOD_$(6)) \
+	--kit $(KIT_DIR)/kit.mk --timer "$(CHECK_PNR)" --work $(1) --lef views/$(TOP).lef --netlist $(VIEW_DIR)/$(TOP).v \
+	--sdc func $(3) --sdc shift views/$(GRADE_NAME_$(6))_shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),--spef $(corner) $(VIEW_DIR)/$(TOP)_$(corner).spef) \
-	$(foreach corner,$(4),--model func $(corner) $(2)/$(TOP)_$(corner).lib) \
-	$(foreach corner,$(5),--model shift $(corner) $(2)/$(TOP)_shift_$(corner).lib)
+	$(foreach corner,$(4),--model func $(corner) $(2)/$(GRADE_NAME_$(6))_$(corner).lib) \
+	$(foreach corner,$(5),--model shift $(corner) $(2)/$(GRADE_NAME_$(6))_shift_$(corner).lib)
+VIEW_GRADE_CHECKS := $(addprefix check-views-,$(VIEW_GRADES))
 
-.PHONY: check-views check-views-planted
+.PHONY: check-views check-views-planted $(VIEW_GRADE_CHECKS)
 
+# every grade is checked before the verdict
 check-views:
+	@rm -f $(CHECKS_DIR)/check-views.figure
+	@failed=""; \
+	for check in $(VIEW_GRADE_CHECKS); do \
+		echo "-- $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	mkdir -p $(CHECKS_DIR); \
+	cat $(foreach grade,$(VIEW_GRADES),$(VIEW_CHECK_DIR)/$(grade)/check.figure) > $(CHECKS_DIR)/check-views.figure \
+		2>/dev/null || true; \
+	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
+
+$(VIEW_GRADE_CHECKS): check-views-%:
 	$(call require,$(VIEWS) $(addprefix views/,$(COMMITTED_VIEWS)) $(KIT_DIR)/kit.mk)
-	@mkdir -p $(VIEW_CHECK_DIR)
-	@status=0; $(call check_views,$(VIEW_CHECK_DIR),views,views/$(TOP)_func.sdc,$(VIEW_CORNERS),$(SHIFT_CORNERS)) \
-		--figures $(CHECKS_DIR)/check-views.figure > $(VIEW_CHECK_DIR)/check.log 2>&1 || status=$$?; \
-	grep -v "^FAIL" $(VIEW_CHECK_DIR)/check.log || true; \
-	grep -m 20 "^FAIL" $(VIEW_CHECK_DIR)/check.log || true; \
-	[ $$status -eq 0 ] && grep -q "^PASS: views agree" $(VIEW_CHECK_DIR)/check.log
+	@rm -rf $(VIEW_CHECK_DIR)/$*
+	@mkdir -p $(VIEW_CHECK_DIR)/$*
+	@status=0; $(call check_views,$(VIEW_CHECK_DIR)/$*,views,views/$(GRADE_NAME_$*)_func.sdc,$(VIEW_CORNERS),$(SHIFT_CORNERS),$*) \
+		--figures $(VIEW_CHECK_DIR)/$*/check.figure > $(VIEW_CHECK_DIR)/$*/check.log 2>&1 || status=$$?; \
+	grep -v "^FAIL" $(VIEW_CHECK_DIR)/$*/check.log || true; \
+	grep -m 20 "^FAIL" $(VIEW_CHECK_DIR)/$*/check.log || true; \
+	[ $$status -eq 0 ] && grep -q "^PASS: views agree" $(VIEW_CHECK_DIR)/$*/check.log
 
 # planted faults, each in a copy of one committed view, checked at the slow corner: the setup arc of client_data[0]
-# moved 10 ps later, client_valid turned into an output, and the functional constraints sourcing the sign-off
-# command's sdc.tcl, as the first release's did. The check must fail on each and name the fault.
+# moved 10 ps later, client_valid turned into an output, the functional constraints sourcing the sign-off command's
+# sdc.tcl, as the first release's did, or reading the core period from the environment, as the source constraints
+# do, and the 1.25 GHz grade's functional constraints with the 1.15 GHz grade's period. The check must fail on each
+# and name the fault.
 VIEW_PLANTED_DIR = $(CHECKS_DIR)/views_planted
 move_setup_arc = 'if (/^\s*pin\("(.*?)"\)/) { $$pin = $$1 } if (/timing\(\)/) { $$setup = 0 } \
 	if (/timing_type : setup_rising;/) { $$setup = 1 } \
@@ -292,13 +310,18 @@ flip_direction = 'if (/^\s*pin\("(.*?)"\)/) { $$pin = $$1 } \
 	if ($$pin eq "client_valid" && !$$flipped && s/direction : input;/direction : output;/) { $$flipped = 1 } \
 	END { exit !$$flipped }'
 source_signoff = 'if (!$$done && /^\# units/) { print "source /opt/signoff/sdc.tcl\n"; $$done = 1 } END { exit !$$done }'
+read_environment = 'if (!$$done && /^\# units/) { print "set core_period \$$::env(CORE_PERIOD)\n"; $$done = 1 } \
+	END { exit !$$done }'
+other_period = 'if (!$$done && s/^(create_clock -name clk -period )$(GRADE_PERIOD_1g25)\b/$${1}$(GRADE_PERIOD_1g15)/) { $$done = 1 } \
+	END { exit !$$done }'
 
-# $(1) is the fault, $(2) the folder of the Liberty files, $(3) the functional constraints, $(4) the expected message
+# $(1) is the fault, $(2) the grade, $(3) the folder of the Liberty files, $(4) the functional constraints, $(5) the
+# expected message
 define planted_view
-	@status=0; $(call check_views,$(VIEW_PLANTED_DIR)/$(1),$(2),$(3),ss,) > $(VIEW_PLANTED_DIR)/$(1)/check.log 2>&1 \
+	@status=0; $(call check_views,$(VIEW_PLANTED_DIR)/$(1),$(3),$(4),ss,,$(2)) > $(VIEW_PLANTED_DIR)/$(1)/check.log 2>&1 \
 		|| status=$$?; \
 	grep -m 5 -E "^(FAIL|ERROR|PASS)" $(VIEW_PLANTED_DIR)/$(1)/check.log || true; \
-	if [ $$status -eq 1 ] && grep -qE $(4) $(VIEW_PLANTED_DIR)/$(1)/check.log; then \
+	if [ $$status -eq 1 ] && grep -qE $(5) $(VIEW_PLANTED_DIR)/$(1)/check.log; then \
 		echo "the view check fails on the planted fault $(1), as it must"; \
 	else \
 		echo "the view check missed the planted fault $(1) (exit status $$status)"; exit 1; \
@@ -315,8 +338,12 @@ check-views-planted:
 	$(call require,$(VIEWS) $(addprefix views/,$(COMMITTED_VIEWS)) $(KIT_DIR)/kit.mk)
 	@rm -rf $(VIEW_PLANTED_DIR)
 	$(call plant_view,moved_arc,$(move_setup_arc),$(TOP)_ss.lib)
-	$(call planted_view,moved_arc,$(VIEW_PLANTED_DIR)/moved_arc,views/$(TOP)_func.sdc,'^FAIL: func ss: setup at client_data\[0\] is .* \(\+1[0-9]\.[0-9] ps\)')
+	$(call planted_view,moved_arc,1g15,$(VIEW_PLANTED_DIR)/moved_arc,views/$(TOP)_func.sdc,'^FAIL: 1g15 func ss: setup at client_data\[0\] is .* \(\+1[0-9]\.[0-9] ps\)')
 	$(call plant_view,flipped_pin,$(flip_direction),$(TOP)_ss.lib)
-	$(call planted_view,flipped_pin,$(VIEW_PLANTED_DIR)/flipped_pin,views/$(TOP)_func.sdc,'^FAIL: pin client_valid is an output in the Liberty func ss but an input in the netlist')
+	$(call planted_view,flipped_pin,1g15,$(VIEW_PLANTED_DIR)/flipped_pin,views/$(TOP)_func.sdc,'^FAIL: pin client_valid is an output in the Liberty 1g15 func ss but an input in the netlist')
 	$(call plant_view,outside_source,$(source_signoff),$(TOP)_func.sdc)
-	$(call planted_view,outside_source,views,$(VIEW_PLANTED_DIR)/outside_source/$(TOP)_func.sdc,'^FAIL: func ss handed session: reading \S+_func\.sdc calls source on /opt/signoff/sdc\.tcl')
+	$(call planted_view,outside_source,1g15,views,$(VIEW_PLANTED_DIR)/outside_source/$(TOP)_func.sdc,'^FAIL: 1g15 func ss handed session: reading \S+_func\.sdc calls source on /opt/signoff/sdc\.tcl')
+	$(call plant_view,environment_read,$(read_environment),$(TOP)_func.sdc)
+	$(call planted_view,environment_read,1g15,views,$(VIEW_PLANTED_DIR)/environment_read/$(TOP)_func.sdc,'^FAIL: 1g15 func ss handed session: reading \S+_func\.sdc reads the environment variable CORE_PERIOD')
+	$(call plant_view,other_period,$(other_period),$(GRADE_NAME_1g25)_func.sdc)
+	$(call planted_view,other_period,1g25,views,$(VIEW_PLANTED_DIR)/other_period/$(GRADE_NAME_1g25)_func.sdc,'^FAIL: 1g25: \S+_1g25_func\.sdc gives clk a period of $(GRADE_PERIOD_1g15) ps against the grade.s $(GRADE_PERIOD_1g25) ps')

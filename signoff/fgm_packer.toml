@@ -97,8 +97,8 @@ workload = "+test=workload +load_pclk_ns=10"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
-# the small hand-off views are kept in views/ and must equal the ones just built: the abstract, the functional
-# timing models at ss, tt and ff, the shift timing models at ss and ff, and each mode's constraints
+# the small hand-off views are kept in views/ and must equal the ones just built: the abstract, and this grade's
+# functional timing models at ss, tt and ff, shift timing models at ss and ff, and constraints of each mode
 [[rebuilt]]
 committed = "views/fgm_packer.lef"
 built = "build/fgm_packer/views/fgm_packer.lef"
@@ -124,8 +124,12 @@ committed = "views/fgm_packer_shift_ff.lib"
 built = "build/fgm_packer/views/fgm_packer_shift_ff.lib"
 
 [[rebuilt]]
-committed = "views/*.sdc"
-built = "build/fgm_packer/views/*.sdc"
+committed = "views/fgm_packer_func.sdc"
+built = "build/fgm_packer/views/fgm_packer_func.sdc"
+
+[[rebuilt]]
+committed = "views/fgm_packer_shift.sdc"
+built = "build/fgm_packer/views/fgm_packer_shift.sdc"
 
 # the project's own checks, each on its planted fault, in the release run
 [[fault]]
