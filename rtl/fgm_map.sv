@@ -52,7 +52,8 @@ module fgm_map (
     ACCESS_READ,
     ACCESS_CAPTURE,
     ACCESS_WRITE,
-    ACCESS_WAIT
+    ACCESS_WAIT,
+    ACCESS_MERGE
   } access_state_t;
 
   // word and multiframe counters
@@ -125,6 +126,7 @@ module fgm_map (
   logic port_request;
   logic port_refused;
   logic [255:0] port_data;
+  logic [255:0] port_word;
   logic [255:0] merged_data;
   logic still_standby;
 
@@ -317,6 +319,14 @@ module fgm_map (
   // A write is refused while MAP_BUSY, so no slice changes copy between this test and the write.
   assign still_standby = slice_copy[held_slice] != access_macro[0];
 
+  // the macro's slice word is registered on its capture edge, and the word select, the merge and the write-back
+  // work from that register one cycle later, so that no path runs from a macro output through both selects
+  always_ff @(posedge clk) begin
+    if (access_state == ACCESS_CAPTURE) begin
+      port_word <= port_data;
+    end
+  end
+
   // merge with constant selects, because the simulator reads the netlist form of a variable
   // part-select write as zero for every word but the first
   always_comb begin
@@ -325,7 +335,7 @@ module fgm_map (
         merged_data[32*w +: 32] = held_wdata;
       end
       else begin
-        merged_data[32*w +: 32] = port_data[32*w +: 32];
+        merged_data[32*w +: 32] = port_word[32*w +: 32];
       end
     end
   end
@@ -370,7 +380,10 @@ module fgm_map (
           access_state <= ACCESS_CAPTURE;
         end
         ACCESS_CAPTURE: begin
-          access_rdata <= port_data[32*held_word +: 32];
+          access_state <= ACCESS_MERGE;
+        end
+        ACCESS_MERGE: begin
+          access_rdata <= port_word[32*held_word +: 32];
           if (access_is_write && still_standby) begin
             access_state <= ACCESS_WRITE;
           end else begin
@@ -412,7 +425,7 @@ module fgm_map (
   always_ff @(posedge clk) begin
     if (clear_accept) begin
       write_data <= '0;
-    end else if (access_state == ACCESS_CAPTURE) begin
+    end else if (access_state == ACCESS_MERGE) begin
       write_data <= merged_data;
     end
   end
@@ -432,7 +445,11 @@ module fgm_map (
       held_address_next[port_macro] = access_entry;
       hold_next[port_macro] = 1'b1;
     end
+    // a write keeps its macro held from the capture to the write; a read lets it go once the word is captured
     if (access_state == ACCESS_CAPTURE) begin
+      hold_next[access_macro] = access_is_write && still_standby;
+    end
+    if (access_state == ACCESS_MERGE) begin
       write_enable_next[access_macro] = access_is_write && still_standby;
       hold_next[access_macro] = access_is_write && still_standby;
     end

@@ -307,3 +307,21 @@ are estimates.
      - 
      - 
      - 
+   * - `33 release 1.2 at 800 ps <33-trial-800.rst>`_
+     - d449250 RTL, flow at 800 ps
+     - global route (stopped)
+     - -48.9
+     - -169.8
+     - 
+     - 
+     - 
+     - 78,206 cells synthesized
+   * - `34 map read-back register <34-map-read-register.rst>`_
+     - map access state machine
+     - routing
+     - +26.3
+     - 0
+     - +10.1
+     - 
+     - 
+     - 78,795 cells synthesized
