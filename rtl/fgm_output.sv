@@ -22,8 +22,6 @@ module fgm_output #(
   output logic                 line_transfer
 );
 
-  localparam int GROUPS = 8;
-
   // overhead of the first word of a cell
   logic [5:0]   cell_number;
   logic [7:0]   overhead [8];
@@ -116,46 +114,26 @@ module fgm_output #(
     end
   end
 
-  // output register, enabled by line_ready through its clock gates
-  logic [GROUPS-1:0] output_clock;
-
-  for (genvar group = 0; group < GROUPS; group++) begin : g_output
-    fgm_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (output_load | dp_reset),
-      .test_enable (scan_en),
-      .gated_clock (output_clock[group])
-    );
-
-    logic [63:0] data;
-
-    always_ff @(posedge output_clock[group]) begin
-      if (dp_reset) begin
-        data <= '0;
-      end
-      else if (skid_valid) begin
-        data <= skid_data[64*group +: 64];
-      end
-      else begin
-        data <= word_data[64*group +: 64];
-      end
-    end
-
-    assign line_data[64*group +: 64] = data;
-  end
-
-  always_ff @(posedge output_clock[0]) begin
+  // output register
+  // line_ready reaches the register enables as a multiplexer select, because a clock gate would need its enable a
+  // gate setup before a clock edge that comes ahead of the registers' own, and line_ready arrives late in the cycle
+  always_ff @(posedge clk) begin
     if (dp_reset) begin
+      line_data <= '0;
       line_mf_start <= 1'b0;
       line_map_switch <= 1'b0;
     end
-    else if (skid_valid) begin
-      line_mf_start <= skid_mf_start;
-      line_map_switch <= skid_switch;
-    end
-    else begin
-      line_mf_start <= tag_word == 8'd0;
-      line_map_switch <= tag_switch;
+    else if (output_load) begin
+      if (skid_valid) begin
+        line_data <= skid_data;
+        line_mf_start <= skid_mf_start;
+        line_map_switch <= skid_switch;
+      end
+      else begin
+        line_data <= word_data;
+        line_mf_start <= tag_word == 8'd0;
+        line_map_switch <= tag_switch;
+      end
     end
   end
 
