@@ -35,8 +35,12 @@ set_dont_touch [get_cells -hierarchical *_test_reset]
 
 # clock gates for the enable registers
 # the gates go only where the source has no gate of its own, because a second gate behind an instantiated one gains
-# nothing and adds a gate delay to those registers' clock; the test enable is joined to scan_en after the floorplan
-set_clock_gating -cells ICGx1_ASAP7_75t_R -not_behind_gates
+# nothing and adds a gate delay to those registers' clock; the test enable is joined to scan_en after the floorplan.
+# The map's slice data keeps its multiplexers, because its enable is high in every cycle while the line takes words,
+# so its gates would never close on the workload. The output register keeps them too, because its enable comes from
+# line_ready late in the cycle, and a gate needs it a gate setup ahead of an early gate clock.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -not_behind_gates \
+  -except {u_map.slice_data* u_output.line_data* u_output.line_mf_start* u_output.line_map_switch*}
 
 synthesize -stages $build_dir/synth_stages
 write_hints $build_dir/synth_hints
