@@ -198,12 +198,13 @@ $(BUILD_DIR)/recover.odb: $(STAMPS)/recover
 	$(PNR) flow/recover.tcl > $(LOGS)/recover.log 2>&1 || { tail -n 30 $(LOGS)/recover.log; exit 1; }
 
 # eco on the routed layout
-# the repair on the routing stage's extracted wires; reports/eco/changes.rpt lists every change, or says there was none
+# the repair on wires extracted as the sign-off extracts them, with hold in both modes; reports/eco/changes.rpt lists
+# every change, or says there was none
 eco: $(BUILD_DIR)/eco.odb
 	$(call router_gate,$(BUILD_DIR)/reports/eco/drc.rpt)
 	$(call slack_gate,$(BUILD_DIR)/reports/eco/slack.rpt)
 
-$(STAMPS)/eco: $(BUILD_DIR)/recover.odb $(BUILD_DIR)/route.spef $(KIT_DIR)/manifest.txt $(SDC_FILE) flow/eco.tcl flow/settings.tcl FORCE
+$(STAMPS)/eco: $(BUILD_DIR)/recover.odb $(KIT_DIR)/manifest.txt $(SDC_FILE) $(SHIFT_SDC) flow/eco.tcl flow/settings.tcl FORCE
 	$(call hash_inputs,$(PNR_VERSION))
 
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco
@@ -216,7 +217,7 @@ FINAL_OUTPUTS := $(addprefix $(BUILD_DIR)/,final.def final.v final.sdc final.spe
 finish: $(BUILD_DIR)/final.odb
 	$(call slack_gate,$(BUILD_DIR)/reports/finish/slack.rpt)
 
-$(STAMPS)/finish: $(BUILD_DIR)/eco.odb $(KIT_DIR)/manifest.txt $(SDC_FILE) flow/finish.tcl flow/settings.tcl FORCE
+$(STAMPS)/finish: $(BUILD_DIR)/eco.odb $(KIT_DIR)/manifest.txt $(SDC_FILE) $(SHIFT_SDC) flow/finish.tcl flow/settings.tcl FORCE
 	$(call hash_inputs,$(PNR_VERSION))
 
 $(BUILD_DIR)/final.odb: $(STAMPS)/finish

@@ -3,37 +3,73 @@ set report_dir $build_dir/reports/eco
 file mkdir $report_dir
 set_thread_count $flow_threads
 
-# libraries at both corners
-define_corners ss ff
-foreach lib [concat $kit_libs_ss $kit_macro_libs] {
-  read_liberty -corner ss $lib
-}
-foreach lib [concat $kit_libs_ff $kit_macro_libs] {
-  read_liberty -corner ff $lib
+# libraries of both corners, which the timing scenes below take apart
+foreach lib [concat $kit_libs_ss $kit_libs_ff $kit_macro_libs] {
+  read_liberty $lib
 }
 
-# routed design after the leakage recovery, and the routing stage's extracted wires, which the recovery kept
+# routed design after the leakage recovery
 read_db $build_dir/recover.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 source $kit_rc_script
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
-foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/route.spef
-}
-read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 
-# setup at the slow corner, hold at the fast one, and the electrical limits with scan_en and test_mode free, as the
-# finishing stage counts them
+# parasitics by the sign-off's extractor
+# the router's own extraction gave 7% more capacitance than the sign-off's on the same layout, most of it on short
+# nets, and read hold at the fast corner 2 to 8 ps better on the worst ends (run 28). So the layout goes out as DEF
+# to OpenROAD's extractor with the kit's rules and via resistances, as the sign-off does.
+proc signoff_parasitics {name} {
+  global build_dir flow_threads kit_tech_lef kit_cell_lefs kit_macro_lefs kit_rc_script kit_rcx_rules
+  write_def $build_dir/$name.def
+  set stream [open $kit_rc_script]
+  set vias [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} [read $stream]]
+  close $stream
+  set script $build_dir/logs/extract_$name.tcl
+  set stream [open $script w]
+  foreach lef [concat [list $kit_tech_lef] $kit_cell_lefs $kit_macro_lefs] {
+    puts $stream [list read_lef $lef]
+  }
+  puts $stream [list read_def $build_dir/$name.def]
+  foreach {match layer resistance} $vias {
+    puts $stream "\[\[ord::get_db_tech\] findLayer $layer\] setResistance [expr {$resistance * 1000.0}]"
+  }
+  puts $stream "define_process_corner -ext_model_index 0 X"
+  puts $stream [list extract_parasitics -ext_model_file $kit_rcx_rules]
+  puts $stream [list write_spef $build_dir/$name.spef]
+  close $stream
+  exec openroad -no_init -no_splash -exit -threads $flow_threads $script > $build_dir/logs/extract_$name.log 2>@1
+  return $build_dir/$name.spef
+}
+
+# timing scenes
+# hold at the fast corner in each mode, setup and the electrical limits at the slow one. Both modes' constraints are
+# read before the slow scene exists, because a port budget takes its reference pin from the register arrivals of
+# every scene that has clocks at that moment, and the sign-off times one corner a session. A scene gets only
+# the parasitics read after it is defined.
+set_mode func
+define_scene ff -mode func -liberty [concat $kit_libs_ff $kit_macro_libs]
+set_mode shift
+define_scene ff_shift -mode shift -liberty [concat $kit_libs_ff $kit_macro_libs]
+read_spef [signoff_parasitics recover]
+read_sdc -mode func $::env(SDC_FILE)
+read_sdc -mode shift $hold_shift_sdc
+define_scene ss -mode func -liberty [concat $kit_libs_ss $kit_macro_libs]
+read_spef $build_dir/recover.spef
+set_mode func
+
+# setup at the slow corner, hold at the fast one in both modes, and the electrical limits with scan_en and test_mode
+# free, as the finishing stage counts them. The case analysis comes back by command rather than by reading the
+# constraints again, which would take the reference pins from the slow scene's arrivals too.
 proc eco_figures {} {
   set figures [list [worst_slack -max -scene ss] [total_negative_slack -max -scene ss] \
-    [worst_slack -min -scene ff] [total_negative_slack -min -scene ff]]
+    [worst_slack -min -scene ff] [total_negative_slack -min -scene ff] \
+    [worst_slack -min -scene ff_shift] [total_negative_slack -min -scene ff_shift]]
   unset_case_analysis [get_ports {scan_en test_mode}]
   lappend figures [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
-  read_sdc $::env(SDC_FILE)
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   return $figures
 }
 
@@ -81,11 +117,19 @@ foreach net [$block getNets] {
   }
 }
 
-# hold buffers beyond their need
-# the hold repair on the first extraction pads the port and memory paths by more than the final wires need, so a
-# hold buffer comes out where the hold slack behind it, less its own delay at the fast corner, keeps the margin and
-# a little for the rerouted net
+# repair on extracted wires
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin $routed_setup_margin
+
+# hold buffers beyond their need
+# the routing stage's hold repair pads some paths by more than the sign-off needs, so a hold buffer comes out where
+# the worst hold slack behind it in either mode, less its own delay at the fast corner, keeps the margin and a little
+# for the rerouted net. This comes after the setup repair, whose resizing can take hold below the margin and set off
+# a hold repair that pads far past it. A buffer stays where its driver, which takes over the loads, has less setup
+# slack than the setup repair keeps.
 set hold_buffers_removed 0
 foreach name [lsort -dictionary [lmap inst [$block getInsts] \
   {expr {[regexp $hold_buffer_pattern [$inst getName]] ? [$inst getName] : [continue]}}]] {
@@ -97,9 +141,14 @@ foreach name [lsort -dictionary [lmap inst [$block getInsts] \
   if {[llength [$sink getBTerms]] > 0 || [$sink isDoNotTouch] || [$source isDoNotTouch]} {
     continue
   }
-  set delay [expr {[get_property [pin_of $output] arrival_min_rise] - [get_property [pin_of $input] arrival_min_rise]}]
+  set delay [expr {max([get_property [pin_of $output] arrival_min_rise] - [get_property [pin_of $input] arrival_min_rise], \
+    [get_property [pin_of $output] arrival_min_fall] - [get_property [pin_of $input] arrival_min_fall])}]
   set slack [get_property [pin_of $output] slack_min]
-  if {![string is double -strict $slack] || $slack - $delay < $routed_hold_margin + $hold_removal_guard} {
+  if {![string is double -strict $slack] || $slack - $delay < $eco_hold_margin + $hold_removal_guard} {
+    continue
+  }
+  set driver [$source getFirstOutput]
+  if {$driver ne "NULL" && [get_property [pin_of $driver] slack_max] < $routed_setup_margin} {
     continue
   }
   foreach load [$sink getITerms] {
@@ -114,16 +163,11 @@ foreach name [lsort -dictionary [lmap inst [$block getInsts] \
 }
 puts "hold buffers removed: $hold_buffers_removed"
 
-# repair on extracted wires
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $slew_margin
-read_sdc $::env(SDC_FILE)
-repair_timing -setup -setup_margin $routed_setup_margin
-
-# the hold repair also pads ends that meet hold narrowly, so it runs only where an end misses, and a layout that
-# meets hold is left as it is
-if {[worst_slack -min] < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin
+# hold in both modes
+# the repair also pads ends that meet the margin narrowly, so it runs only where an end falls short of it, and a
+# layout that keeps the margin is left as it is
+if {[worst_slack -min] < $eco_hold_margin} {
+  repair_timing -hold -hold_margin $eco_hold_margin
 }
 
 # changes
@@ -213,13 +257,8 @@ foreach net [$block getNets] {
 write_db $build_dir/eco.odb
 
 # timing on extracted wires
-# extraction drops the router's patches, so it comes after the database is written
-extract_parasitics -ext_model_file $kit_rcx_rules
-write_spef $build_dir/eco.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/eco.spef
-}
-read_sdc $::env(SDC_FILE)
+# the reference pins stay those of the extraction before the repair, since the clock tree has not changed
+read_spef [signoff_parasitics eco]
 set figures_after [eco_figures]
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
@@ -232,18 +271,20 @@ report_tns -min -digits 1 >> $report_dir/slack.rpt
 report_checks -path_delay max -scenes ss -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
   > $report_dir/setup.rpt
 report_checks -path_delay min -scenes ff -group_path_count 20 -sort_by_slack -digits 1 > $report_dir/hold.rpt
+report_checks -path_delay min -scenes ff_shift -group_path_count 20 -sort_by_slack -digits 1 > $report_dir/hold_shift.rpt
 
 # change list
 set stream [open $report_dir/changes.rpt w]
 puts $stream "eco on $build_dir/recover.odb"
 puts $stream ""
 puts $stream [format "%-28s %10s %10s" "" before after]
-foreach label {"setup slack ss (ps)" "setup tns ss (ps)" "hold slack ff (ps)" "hold tns ff (ps)"} \
-    before [lrange $figures_before 0 3] after [lrange $figures_after 0 3] {
+foreach label {"setup slack ss (ps)" "setup tns ss (ps)" "hold slack ff func (ps)" "hold tns ff func (ps)" \
+    "hold slack ff shift (ps)" "hold tns ff shift (ps)"} before [lrange $figures_before 0 5] \
+    after [lrange $figures_after 0 5] {
   puts $stream [format "%-28s %10.1f %10.1f" $label $before $after]
 }
-foreach label {"slew violations" "capacitance violations"} before [lrange $figures_before 4 5] \
-    after [lrange $figures_after 4 5] {
+foreach label {"slew violations" "capacitance violations"} before [lrange $figures_before 6 7] \
+    after [lrange $figures_after 6 7] {
   puts $stream [format "%-28s %10d %10d" $label $before $after]
 }
 puts $stream ""

@@ -3,19 +3,14 @@ set report_dir $build_dir/reports/finish
 file mkdir $report_dir
 set_thread_count $flow_threads
 
-# libraries at both corners
-define_corners ss ff
-foreach lib [concat $kit_libs_ss $kit_macro_libs] {
-  read_liberty -corner ss $lib
-}
-foreach lib [concat $kit_libs_ff $kit_macro_libs] {
-  read_liberty -corner ff $lib
+# libraries of both corners, which the timing scenes below take apart
+foreach lib [concat $kit_libs_ss $kit_libs_ff $kit_macro_libs] {
+  read_liberty $lib
 }
 
-# design and constraints
+# design
 read_db $build_dir/eco.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 
 # fill
@@ -30,37 +25,64 @@ check_antennas -report_file $report_dir/antenna.rpt
 report_wire_length -summary
 report_wire_length -summary > $report_dir/wire_length.rpt
 
-# database, netlist and constraints
-# these come before extraction, which drops the router's patches
+# database and netlist
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells $filler_cells $build_dir/final.v
-write_sdc $build_dir/final.sdc
 
 # extraction
-# the kit has one set of extraction rules, so the slow and fast corners share one SPEF, and the constraints are read
-# again on the annotated wires, where the port budgets take their reference pins. The technology LEF gives
-# the power layers M8 and M9 no resistance, so they take the rules' values.
-set_layer_rc -layer M8 -resistance $resistance_m8
-set_layer_rc -layer M9 -resistance $resistance_m9
-extract_parasitics -ext_model_file $kit_rcx_rules
-write_spef $build_dir/final.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/final.spef
+# the router's own extraction gave 7% more capacitance than the sign-off's on the same layout, most of it on short
+# nets, and read hold at the fast corner 2 to 8 ps better on the worst ends (run 28). So the DEF goes to OpenROAD's
+# extractor with the kit's rules and via resistances, as the sign-off does. The kit has one set of rules, so every
+# corner takes the same SPEF.
+set stream [open $kit_rc_script]
+set vias [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} [read $stream]]
+close $stream
+set script $build_dir/logs/extract_final.tcl
+set stream [open $script w]
+foreach lef [concat [list $kit_tech_lef] $kit_cell_lefs $kit_macro_lefs] {
+  puts $stream [list read_lef $lef]
 }
-read_sdc $::env(SDC_FILE)
+puts $stream [list read_def $build_dir/final.def]
+foreach {match layer resistance} $vias {
+  puts $stream "\[\[ord::get_db_tech\] findLayer $layer\] setResistance [expr {$resistance * 1000.0}]"
+}
+puts $stream "define_process_corner -ext_model_index 0 X"
+puts $stream [list extract_parasitics -ext_model_file $kit_rcx_rules]
+puts $stream [list write_spef $build_dir/final.spef]
+close $stream
+exec openroad -no_init -no_splash -exit -threads $flow_threads $script > $build_dir/logs/extract_final.log 2>@1
+
+# timing scenes
+# hold at the fast corner in each mode, setup at the slow one. The constraints are read on the annotated wires, and
+# both modes' before the slow scene exists, because a port budget takes its reference pin from the register arrivals
+# of every scene that has clocks at that moment, and the sign-off times one corner a session. A scene gets only
+# the parasitics read after it is defined.
+set_mode func
+define_scene ff -mode func -liberty [concat $kit_libs_ff $kit_macro_libs]
+set_mode shift
+define_scene ff_shift -mode shift -liberty [concat $kit_libs_ff $kit_macro_libs]
+read_spef $build_dir/final.spef
+read_sdc -mode func $::env(SDC_FILE)
+read_sdc -mode shift $hold_shift_sdc
+define_scene ss -mode func -liberty [concat $kit_libs_ss $kit_macro_libs]
+read_spef $build_dir/final.spef
+set_mode func
+write_sdc $build_dir/final.sdc
 
 # timing on extracted wires
-foreach corner {ss ff} {
-  report_checks -path_delay min_max -scenes $corner -group_path_count 1 -format end -digits 1
-  report_checks -path_delay max -scenes $corner -group_path_count 20 -sort_by_slack -fields {slew cap fanout} \
-    -digits 1 > $report_dir/setup_$corner.rpt
-  report_checks -path_delay min -scenes $corner -group_path_count 20 -sort_by_slack -digits 1 \
-    > $report_dir/hold_$corner.rpt
-  report_clock_latency -scenes $corner -digits 1 > $report_dir/latency_$corner.rpt
-  report_checks -path_delay max -scenes $corner \
+foreach scene {ss ff ff_shift} {
+  report_checks -path_delay min_max -scenes $scene -group_path_count 1 -format end -digits 1
+  report_checks -path_delay max -scenes $scene -group_path_count 20 -sort_by_slack -fields {slew cap fanout} \
+    -digits 1 > $report_dir/setup_$scene.rpt
+  report_checks -path_delay min -scenes $scene -group_path_count 20 -sort_by_slack -digits 1 \
+    > $report_dir/hold_$scene.rpt
+}
+foreach scene {ss ff} {
+  report_clock_latency -scenes $scene -digits 1 > $report_dir/latency_$scene.rpt
+  report_checks -path_delay max -scenes $scene \
     -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == ENA"] \
-    -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format end -digits 1 > $report_dir/gate_enables_$corner.rpt
+    -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format end -digits 1 > $report_dir/gate_enables_$scene.rpt
 }
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
@@ -72,10 +94,10 @@ report_worst_slack -min -digits 1 >> $report_dir/slack.rpt
 report_tns -min -digits 1 >> $report_dir/slack.rpt
 
 # electrical limits on extracted wires
-# the case analysis on scan_en and test_mode is lifted, because a constant net is not timed and its slew would go
-# unreported; this comes last, so the timing above is as constrained
+# the case analysis on scan_en and test_mode is lifted in the functional mode, because a constant net is not timed
+# and its slew would go unreported; this comes last, so the timing above is as constrained
 unset_case_analysis [get_ports {scan_en test_mode}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
-foreach corner {ss ff} {
-  report_check_types -max_slew -max_capacitance -scenes $corner -digits 1
+foreach scene {ss ff} {
+  report_check_types -max_slew -max_capacitance -scenes $scene -digits 1
 }

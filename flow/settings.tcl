@@ -115,9 +115,15 @@ set routed_setup_margin 25
 # hold is repaired on extracted wires only, so it keeps a little in hand for the finishing stage's and the sign-off's
 # own extraction
 set routed_hold_margin 5
-# a hold buffer that the ECO stage takes out must leave this much more than the hold margin, for the rerouted net
+# the ECO stage times hold as the sign-off does, and leaves every end this much at the fast corner in both modes:
+# 6 ps for the top's flat timing, which reads hold in ASAP7 blocks 4 to 6 ps worse than alone, and 1 ps for the nets
+# that the stage routes again
+set eco_hold_margin 7
+set hold_shift_sdc constraints/shift.sdc
+# a hold buffer that the ECO stage takes out must leave this much more than its hold margin, because the merged net's
+# new route and a second removal on the same path took up to 3 ps more than foreseen (run 28's layout)
 set hold_buffer_pattern {^hold\d+$}
-set hold_removal_guard 5
+set hold_removal_guard 4
 # longer nets get buffers before the detailed route, because a memory output of about 200 um took 330 ps on
 # extracted wires where 120 ps had been estimated
 set max_wire_length 150

@@ -325,3 +325,21 @@ are estimates.
      - 
      - 
      - 78,795 cells synthesized
+   * - `35 output register and slice data on enable multiplexers <35-enable-multiplexers.rst>`_
+     - output register and synthesis gating
+     - finished; sign-off slack check
+     - +26.5 (sign-off, 800 ps)
+     - 0
+     - +4.8 (sign-off)
+     - 
+     - 
+     - 94,428 placed cells
+   * - `36 hold as the sign-off reads it <36-hold-extraction.rst>`_
+     - ECO and finishing stages
+     - finished
+     - +12.5 (flow, 800 ps)
+     - 0
+     - +7.1 (flow)
+     - 
+     - 
+     - 
