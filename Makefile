@@ -497,13 +497,24 @@ layout-checks: $(BUILD_DIR)/final.def
 # project checks
 -include scripts/checks.mk
 
-# the project's own checks run even when the sign-off command fails, and either failure fails the target
+# both grades of the one layout are signed off side by side, each configuration into its own folder, and the
+# project's own checks run even when the sign-off command fails; any failure fails the target
+SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) signoff/$(TOP)_1g25.toml
+
 signoff: gds views
 	@mkdir -p $(LOGS)
-	@rm -f $(LOGS)/signoff.failed
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP) || touch $(LOGS)/signoff.failed
+	@rm -f $(LOGS)/signoff_*.failed
+	@for config in $(SIGNOFF_CONFIGS); do \
+		name=$$(basename $$config .toml); \
+		echo "signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$name > $(LOGS)/signoff_$$name.log"; \
+		{ signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$name > $(LOGS)/signoff_$$name.log 2>&1 \
+			|| touch $(LOGS)/signoff_$$name.failed; } & \
+	done; \
+	wait; \
+	for config in $(SIGNOFF_CONFIGS); do tail -n 3 $(LOGS)/signoff_$$(basename $$config .toml).log; done
 	$(MAKE) --no-print-directory own-checks
-	@if [ -f $(LOGS)/signoff.failed ]; then echo "the sign-off command failed"; exit 1; fi
+	@failed=$$(ls $(LOGS)/signoff_*.failed 2>/dev/null | sed 's|.*/signoff_||; s|\.failed$$||'); \
+	if [ -n "$$failed" ]; then echo "the sign-off command failed for:" $$failed; exit 1; fi
 
 # continuous integration
 # the sign-off command's function checks need only the sources, so they run beside the layout flow on their own cores
