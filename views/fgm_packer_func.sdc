@@ -3,28 +3,31 @@
 # func constraints without the port drivers, each taken midway between its early and late arrival and the
 # memories left out. The port budgets count from the mean.
 # corner clock        min      mean       max registers
-# ss     clk        266.2     283.8     316.1     18259
-# tt     clk        201.0     216.2     242.3     18259
-# ff     clk        163.5     177.5     200.5     18259
-# ss     pclk        77.7      79.5      80.2        94
-# tt     pclk        61.5      63.4      64.0        94
-# ff     pclk        51.9      53.9      54.7        94
+# ss     clk        282.8     299.9     337.5     18515
+# tt     clk        210.4     225.1     250.2     18515
+# ff     clk        169.1     182.8     209.4     18515
+# ss     pclk        66.5      68.6      69.8        94
+# tt     pclk        52.6      54.0      55.3        94
+# ff     pclk        43.9      45.4      47.1        94
 #
 # the port budgets refer to one register clock pin of each clock, the same in both modes, whose arrival
 # is the mean at every corner to within the offset given here. A pin follows the corner, the parasitics and
 # the clock port's driver of whatever session reads this file, where a mean given as a number would hold only
 # for the session that measured it, so the block's netlist and parasitics are timed right at every corner.
 # corner clock    arrival    offset pin
-# ss     clk        283.7     -0.05 g_bank[5].u_bank.read_address_held[2]$_SDFF_PP0_/CLK
-# tt     clk        216.2     -0.03 g_bank[5].u_bank.read_address_held[2]$_SDFF_PP0_/CLK
-# ff     clk        177.6     +0.02 g_bank[5].u_bank.read_address_held[2]$_SDFF_PP0_/CLK
-# ss     pclk        79.4     -0.08 u_apb.request_address[13]$_DFFE_PP_/CLK
-# tt     pclk        63.4     -0.02 u_apb.request_address[13]$_DFFE_PP_/CLK
-# ff     pclk        53.9     +0.03 u_apb.request_address[13]$_DFFE_PP_/CLK
+# ss     clk        299.7     -0.13 g_bank[7].u_bank.g_read_pointer[7].pointer[4]$_SDFFE_PP0P_/CLK
+# tt     clk        225.0     -0.13 g_bank[7].u_bank.g_read_pointer[7].pointer[4]$_SDFFE_PP0P_/CLK
+# ff     clk        182.8     -0.01 g_bank[7].u_bank.g_read_pointer[7].pointer[4]$_SDFFE_PP0P_/CLK
+# ss     pclk        68.7     +0.05 u_reset_sync.request_delay$_DFF_P_/CLK
+# tt     pclk        53.9     -0.10 u_reset_sync.request_delay$_DFF_P_/CLK
+# ff     pclk        45.2     -0.23 u_reset_sync.request_delay$_DFF_P_/CLK
 
 # units: ps and fF, as the ASAP7 Liberty
 
 # core clock
+# the period in ps is the speed grade's: 870 at 1.15 GHz and 800 at 1.25 GHz. Each grade's sign-off configuration
+# and the flow's make file set CORE_PERIOD, and without it these constraints do not load
+# the core period of this grade, 870 ps, stands here as a number in place of CORE_PERIOD
 create_clock -name clk -period 870 [get_ports clk]
 set_clock_uncertainty -setup 26 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -61,8 +64,8 @@ set_load 4 [all_outputs]
 # port budgets count from the mean clock arrival at the registers
 # the clock tree is built, so the clocks are propagated
 set_propagated_clock [all_clocks]
-set clk_reference [get_pins {g_bank\[5\].u_bank.read_address_held\[2\]$_SDFF_PP0_/CLK}]
-set pclk_reference [get_pins {u_apb.request_address\[13\]$_DFFE_PP_/CLK}]
+set clk_reference [get_pins {g_bank\[7\].u_bank.g_read_pointer\[7\].pointer\[4\]$_SDFFE_PP0P_/CLK}]
+set pclk_reference [get_pins {u_reset_sync.request_delay$_DFF_P_/CLK}]
 
 # client interface
 set client_inputs [get_ports {client_valid client_data[*] client_tag[*] client_tag_valid[*]}]

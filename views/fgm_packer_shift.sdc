@@ -3,20 +3,20 @@
 # shift constraints without the port drivers, each taken midway between its early and late arrival and the
 # memories left out. The port budgets count from the mean.
 # corner clock        min      mean       max registers
-# ss     clk        266.2     283.8     316.1     18259
-# ff     clk        163.5     177.5     200.5     18259
-# ss     pclk        77.7      79.5      80.2        94
-# ff     pclk        51.9      53.9      54.7        94
+# ss     clk        282.8     299.9     337.5     18515
+# ff     clk        169.1     182.8     209.4     18515
+# ss     pclk        66.5      68.6      69.8        94
+# ff     pclk        43.9      45.4      47.1        94
 #
 # the port budgets refer to one register clock pin of each clock, the same in both modes, whose arrival
 # is the mean at every corner to within the offset given here. A pin follows the corner, the parasitics and
 # the clock port's driver of whatever session reads this file, where a mean given as a number would hold only
 # for the session that measured it, so the block's netlist and parasitics are timed right at every corner.
 # corner clock    arrival    offset pin
-# ss     clk        283.7     -0.05 g_bank[5].u_bank.read_address_held[2]$_SDFF_PP0_/CLK
-# ff     clk        177.6     +0.02 g_bank[5].u_bank.read_address_held[2]$_SDFF_PP0_/CLK
-# ss     pclk        79.4     -0.08 u_apb.request_address[13]$_DFFE_PP_/CLK
-# ff     pclk        53.9     +0.03 u_apb.request_address[13]$_DFFE_PP_/CLK
+# ss     clk        299.7     -0.13 g_bank[7].u_bank.g_read_pointer[7].pointer[4]$_SDFFE_PP0P_/CLK
+# ff     clk        182.8     -0.01 g_bank[7].u_bank.g_read_pointer[7].pointer[4]$_SDFFE_PP0P_/CLK
+# ss     pclk        68.7     +0.05 u_reset_sync.request_delay$_DFF_P_/CLK
+# ff     pclk        45.2     -0.23 u_reset_sync.request_delay$_DFF_P_/CLK
 
 # units: ps and fF, as the ASAP7 Liberty
 
@@ -60,8 +60,8 @@ set_load 4 [all_outputs]
 # port budgets count from the mean clock arrival at the registers
 # the clock tree is built, so the clocks are propagated
 set_propagated_clock [all_clocks]
-set clk_reference [get_pins {g_bank\[5\].u_bank.read_address_held\[2\]$_SDFF_PP0_/CLK}]
-set pclk_reference [get_pins {u_apb.request_address\[13\]$_DFFE_PP_/CLK}]
+set clk_reference [get_pins {g_bank\[7\].u_bank.g_read_pointer\[7\].pointer\[4\]$_SDFFE_PP0P_/CLK}]
+set pclk_reference [get_pins {u_reset_sync.request_delay$_DFF_P_/CLK}]
 
 # scan ports
 # chains 0 to 15 hold the clk domain and chain 16 the pclk domain
@@ -96,7 +96,10 @@ set_output_delay -clock pclk -reference_pin $pclk_reference -max 4000 $apb_outpu
 set_output_delay -clock pclk -reference_pin $pclk_reference -min 0 $apb_outputs
 
 # clock domain crossing
-# the domains stay asynchronous while shifting, and the data pins of the crossing keep the functional bound
+# the domains stay asynchronous while shifting, and the data pins of the crossing keep the functional bound of one
+# core period, which is the speed grade's (870 ps at 1.15 GHz, 800 ps at 1.25 GHz): each grade's sign-off
+# configuration and the flow's make file set CORE_PERIOD, and without it these constraints do not load
+# the core period of this grade, 870 ps, stands here as a number in place of CORE_PERIOD
 set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] 870
 # the same bound holds from clk to pclk
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 870
