@@ -1,8 +1,9 @@
 CHECKS_DIR := $(BUILD)/checks
 CHECK_THREADS := 4
-CHECK_NAMES := scan-shift reset-state utilization final-vt vt-mix check-clock-tree check-views cell-report
+CHECK_NAMES := scan-shift reset-state utilization final-vt vt-mix check-clock-tree check-views cell-report \
+	check-abstract
 PLANTED_NAMES := scan-shift-planted reset-state-planted utilization-planted check-vt-planted vt-mix-planted \
-	check-clock-tree-planted check-views-planted cell-report-planted
+	check-clock-tree-planted check-views-planted cell-report-planted check-abstract-planted
 
 SCAN_CHAINS = $(shell sed -n 's/^set scan_chains //p' flow/settings.tcl)
 SCAN_REPORT ?= $(BUILD_DIR)/reports/cts/scan_chains.rpt
@@ -172,6 +173,38 @@ utilization-planted:
 		echo "utilization check fails on a bound of 50%, as it must"; \
 	else \
 		echo "the utilization check did not fail on a bound of 50% (exit status $$status)"; exit 1; \
+	fi
+
+# die, pins and pin layers against the abstract of release 1.2, the grade that the block replaces in the chip, taken
+# from that release's commit
+RELEASED_ABSTRACT_COMMIT := d449250
+RELEASED_ABSTRACT = $(CHECKS_DIR)/abstract/released.lef
+
+.PHONY: check-abstract check-abstract-planted
+
+$(RELEASED_ABSTRACT):
+	@mkdir -p $(@D)
+	git show $(RELEASED_ABSTRACT_COMMIT):views/$(TOP).lef > $@.new && mv $@.new $@
+
+check-abstract: $(RELEASED_ABSTRACT)
+	$(call require,$(VIEW_DIR)/$(TOP).lef)
+	@status=0; $(PYTHON) scripts/check_abstract.py --released $(RELEASED_ABSTRACT) --abstract $(VIEW_DIR)/$(TOP).lef \
+		> $(CHECKS_DIR)/abstract/check.log 2>&1 || status=$$?; \
+	head -n 20 $(CHECKS_DIR)/abstract/check.log; \
+	[ $$status -eq 0 ] && grep -q "^PASS" $(CHECKS_DIR)/abstract/check.log
+
+# client_data[0] one track north in a copy of the abstract
+check-abstract-planted: $(RELEASED_ABSTRACT)
+	$(call require,$(VIEW_DIR)/$(TOP).lef)
+	@awk -f tests/faults/abstract_pin.awk $(VIEW_DIR)/$(TOP).lef > $(CHECKS_DIR)/abstract/moved.lef \
+		|| { echo "client_data[0] not found in $(VIEW_DIR)/$(TOP).lef"; exit 1; }
+	@status=0; $(PYTHON) scripts/check_abstract.py --released $(RELEASED_ABSTRACT) --abstract $(CHECKS_DIR)/abstract/moved.lef \
+		> $(CHECKS_DIR)/abstract/planted.log 2>&1 || status=$$?; \
+	grep -E "^(FAIL|PASS)" $(CHECKS_DIR)/abstract/planted.log || true; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL: pin client_data\[0\] moved" $(CHECKS_DIR)/abstract/planted.log; then \
+		echo "the abstract check finds the moved pin, as it must"; \
+	else \
+		echo "the abstract check missed the moved pin (exit status $$status)"; exit 1; \
 	fi
 
 # threshold voltage of every cell in the synthesized and final netlists, the final DEF and the GDS
