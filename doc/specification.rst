@@ -8,8 +8,9 @@ of 64 bytes, grouped into 64 cells of four words. A slot map, read once per line
 word, names the tributary and byte count that each of the 16 FIFO banks sends
 in that word, and sets every switch of a 128-lane byte-wide Benes network that
 puts those bytes in their line positions. The block is one flat level,
-``fgm_packer``, built on ASAP7 with RVT and LVT cells only, with a core clock of
-1.15 GHz (870 ps).
+``fgm_packer``, built on ASAP7 with RVT and LVT cells only. One layout serves
+two speed grades, with the core clock at 1.15 GHz (870 ps) or 1.25 GHz
+(800 ps).
 
 Ports, registers and the outcome of requests that meet on one resource are in
 the interface description (see *Thunderbird-FGM interface*). This document
@@ -395,7 +396,7 @@ Clocks, resets and modes
      - domain
    * - core
      - ``clk``
-     - 870 ps
+     - 870 ps (1.15 GHz grade) or 800 ps (1.25 GHz grade)
      - everything but the APB slave
    * - APB
      - ``pclk``
@@ -446,58 +447,82 @@ synthesis gave 18,108 flops, of which about 18,000 are in the ``clk`` domain,
 more than 15 chains can hold, so the plan's 16 chains became 17.
 
 Clock gates (``fgm_clock_gate``, the ASAP7 ICG) serve the advance-enable
-groups: each bank's pipeline registers and window, the network sections, the
-skid register and the output register. Each bank's write gate opens on a
-valid write or the datapath reset, and its address and data registers load
-only when the write is accepted. The RTL writes the pointer-file entries with
-enable multiplexers, because 1,024 instantiated gates cut the simulator's
-speed to a ninth. Synthesis turns these and the other shared enables into
-gates of its own: one in front of each read-pointer entry (6 bits) and each
-write-pointer entry (3 bits), and one for every six bits of the map's slice
-data and of each bank's current decisions, 1,281 in all. The decision bits
-that are written one at a time keep their multiplexers. Every gate takes
-``scan_en`` on its test enable, so that every register shifts.
+groups: each bank's pipeline registers and window, the network sections and
+the skid register. Each bank's write gate opens on a valid write or the
+datapath reset, and its address and data registers load only when the write
+is accepted. The output register takes ``line_ready`` through enable
+multiplexers instead of gates. A gate needs its enable a gate setup (about
+95 ps) before its own clock edge, which comes ahead of its registers' edge,
+and ``line_ready`` arrives 435 ps into the cycle. The RTL writes the
+pointer-file entries with enable multiplexers, because 1,024 instantiated
+gates cut the simulator's speed to a ninth. Synthesis turns these and the
+other shared enables into gates of its own: one in front of each read-pointer
+entry (6 bits) and each write-pointer entry (3 bits), one for every six bits
+of each bank's current decisions, and gates for the map's read-back word,
+1,153 in all. The map's slice data keeps its multiplexers, because its enable
+is high in every cycle in which the line takes words, so its gates would
+never close. The decision bits that are written one at a time keep their
+multiplexers too. Every gate takes ``scan_en`` on its test enable, so that
+every register shifts.
 
 Timing budgets
 --------------
 
-The core clock is 870 ps at the slow corner (SS, 0.63 V, 100 C), with 26 ps
-of setup uncertainty and 5% early and late derates on cells and nets (10% on
-the SRAM macros, whose views are typical only). That leaves about 800 ps of
+The core clock is 870 ps in the 1.15 GHz grade and 800 ps in the 1.25 GHz
+grade, at the slow corner (SS, 0.63 V, 100 C), with 26 ps of setup
+uncertainty and 5% early and late derates on cells and nets (10% on the SRAM
+macros, whose views are typical only). That leaves about 800 or 730 ps of
 logic and wire per cycle. The SRAMs give read data 218 ps after the clock
-(typical view) and want their inputs 50 ps before it.
+(typical view) and want their inputs 50 ps before it. The neighbours and
+their wiring are the same for both grades, so the port delays outside the
+block stay as specified, and the faster grade takes its 70 ps from the
+block's share of each port path.
 
 .. list-table::
    :header-rows: 1
 
    * - path
-     - budget
+     - budget at 870 ps
+     - budget at 800 ps
      - remark
    * - client inputs to the input register
      - 870 - 350 - 26 = 494 ps
+     - 800 - 350 - 26 = 424 ps
      - a flop at the port, no logic
    * - input register to ``client_ready`` output
      - 870 - 390 - 26 = 454 ps
+     - 800 - 390 - 26 = 384 ps
      - ``client_ready`` is a flop
-   * - ``line_ready`` to the output register's clock-gate enable and the
-       advance register
+   * - ``line_ready`` to the output register's enable multiplexers and the
+       advance registers
      - 870 - 435 - 26 = 409 ps
-     - one gate level before the clock gates
+     - 800 - 435 - 26 = 339 ps
+     - a buffer tree to the 514 enable multiplexers
    * - output register to line outputs
      - 870 - 390 - 26 = 454 ps
+     - 800 - 390 - 26 = 384 ps
      - flops at the port
    * - pointer loop (index register, lookups, fill check, read address, SRAM
        setup)
      - about 800 ps
+     - about 730 ps
      - the decision and need are registered with the bank field, one cycle
        ahead
    * - SRAM read, forwarding, window select, aligned register
      - about 580 ps after the SRAM's 218 ps
+     - about 510 ps after it
      - 
+   * - map SRAM read to the window access registers
+     - one cycle for the macro select into ``port_word``, one for the word
+       select and merge
+     - the same
+     - the access state machine waits a cycle for it
    * - network section of four or five stages
      - about 800 ps
+     - about 730 ps
      - mostly wire across the band
    * - APB inputs and outputs
+     - 4.0 ns at 10 ns
      - 4.0 ns at 10 ns
      - 
 
