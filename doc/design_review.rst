@@ -165,7 +165,8 @@ Closure findings
 ----------------
 
 Findings from the layout and the sign-off runs after RTL freeze, and from the
-mutants check. Only C17, in release 1.2, changed the RTL.
+mutants check. C17, in release 1.2, and C20 and C21, for the 1.25 GHz grade,
+changed the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -240,7 +241,7 @@ mutants check. Only C17, in release 1.2, changed the RTL.
      - Without the block on map writes that start while the synchronized
        core reset is seen, such a write is still never made, because the
        core reset lands two cycles later and the read-modify-write needs
-       three.
+       four (three before the 1.25 GHz grade).
      - none
      - None: allowed by "A map write in flight when the core reset starts is
        either completed or not made" (*Thunderbird-FGM interface*, Further
@@ -351,3 +352,86 @@ mutants check. Only C17, in release 1.2, changed the RTL.
        gates of the latest branches move to earlier tree nets after the
        repairs.
      - run 26; ``make check-clock-tree``
+   * - C20
+     - At 800 ps the global route missed setup by 48.9 ps on ten paths from
+       one map macro into ``u_map.access_rdata`` and ``u_map.write_data``:
+       the window access took the 8-to-1 macro select, the 8-to-1 word
+       select and the merge in the cycle after the macro's 240 ps.
+     - serious
+     - The capture edge loads the macro's slice word into ``port_word``, and
+       a new access state takes the word, the merge and the write enable
+       from it. The interface gives no access length in cycles.
+     - runs 33 and 34; ``registers``, ``switch`` and ``reset_core``
+   * - C21
+     - At 800 ps the worst clock gate enable was ``line_ready`` into an output
+       register gate (+17.2 ps after the tree), with the gate's 128.6 ps
+       setup and its clock 70 ps ahead of its registers'.
+     - serious
+     - The output register loads through enable multiplexers, and synthesis
+       keeps them.
+     - run 35; ``slack`` at 800 ps
+   * - C22
+     - The map's slice-data gates stay open in every cycle of the workload
+       and add about 1 mW; they would pay only if the line stalled in about
+       half the cycles or more.
+     - minor
+     - Synthesis leaves the slice data out of the gating.
+     - run 35 (an estimate from run 27's figures, no stall run)
+   * - C23
+     - The flow read hold at FF 2.9 ps better than the sign-off on the same
+       layout, 2.3 ps of it from the router's extraction (7% more
+       capacitance) and 0.8 ps from a reference pin picked with both corners
+       loaded, and the routed hold repair ran in func only.
+     - serious
+     - The ECO and finishing stages extract as the sign-off does, time hold
+       in each mode in scenes of their own, and keep 7 ps in both modes.
+     - run 36; ``slack`` in both modes
+
+Review of the 1.25 GHz grade
+----------------------------
+
+The grade's plan and limits were reviewed from the requirements, the plan's
+section on the grade and the release 1.2 records before the work started.
+Each finding was worked through with a case from the records, and the plan
+and the grade's limits were fixed before the layout work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Port budgets scaled with the period (322, 400 and 359 ps at 800 ps)
+       are below the specified 350, 435 and 390 ps, while the neighbours do
+       not change. Release 1.0's path from ``line_ready`` to an output gate
+       enable reads +16 ps with 400 ps outside and -19 ps with the real
+       435 ps, so the grade could pass its sign-off and fail in the chip.
+     - serious
+     - Every port budget stays absolute in the grade's limits and
+       constraints, and the block's own share of each port path is 70 ps
+       shorter. The ``line_ready`` enable became a multiplexer select (C21).
+     - run 33's port class; ``sdc`` and ``slack`` of the 1.25 GHz
+       configuration
+   * - S2
+     - A hold target of +5 ps repeats what the flow already aimed at: in 1.2
+       the flow read +3.6 ps and the sign-off +0.7 ps, the routed repair ran
+       in func only, and flat chip-level timing of ASAP7 blocks has read
+       hold 4 to 6 ps worse than the block alone.
+     - serious
+     - Hold at least +6 ps by the sign-off in both modes and both
+       configurations; the gap between the flow's extraction and the
+       sign-off's is removed at its cause (C23); the placed-cell cap of
+       96,000 leaves room for the hold buffers.
+     - run 36; ``slack`` in both configurations
+   * - S3
+     - Two power targets on one layout (80.8 mW at 1.25 GHz and 72.5 mW at
+       1.15 GHz) contradict each other, because the workload's power scales
+       with the clock: a layout at 80.0 mW passes one and fails the other.
+     - serious
+     - One energy budget: at most 72.5 mW at 1.15 GHz, which is 78.8 mW at
+       1.25 GHz.
+     - ``power`` in both configurations
