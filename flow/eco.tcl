@@ -131,6 +131,7 @@ repair_timing -setup -setup_margin $routed_setup_margin
 # a hold repair that pads far past it. A buffer stays where its driver, which takes over the loads, has less setup
 # slack than the setup repair keeps.
 set hold_buffers_removed 0
+set hold_buffers_kept_for_setup 0
 foreach name [lsort -dictionary [lmap inst [$block getInsts] \
   {expr {[regexp $hold_buffer_pattern [$inst getName]] ? [$inst getName] : [continue]}}]] {
   set inst [$block findInst $name]
@@ -151,17 +152,26 @@ foreach name [lsort -dictionary [lmap inst [$block getInsts] \
   if {$driver ne "NULL" && [get_property [pin_of $driver] slack_max] < $routed_setup_margin} {
     continue
   }
-  foreach load [$sink getITerms] {
-    if {$load ne $output} {
+  set loads [lmap load [$sink getITerms] {expr {$load ne $output ? $load : [continue]}}]
+  foreach load $loads {
+    $load disconnect
+    $load connect $source
+  }
+  # the driver takes over the buffer's loads, which slowed a path through it by 12 ps below the margin on the 800 ps
+  # layout, so the loads go back where the driver's setup slack falls under the margin with them
+  if {$driver ne "NULL" && [get_property [pin_of $driver] slack_max] < $routed_setup_margin} {
+    foreach load $loads {
       $load disconnect
-      $load connect $source
+      $load connect $sink
     }
+    incr hold_buffers_kept_for_setup
+    continue
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $sink
   incr hold_buffers_removed
 }
-puts "hold buffers removed: $hold_buffers_removed"
+puts "hold buffers removed: $hold_buffers_removed, kept for the setup of their driver: $hold_buffers_kept_for_setup"
 
 # hold in both modes
 # the repair also pads ends that meet the margin narrowly, so it runs only where an end falls short of it, and a
