@@ -3,7 +3,7 @@
 # shift constraints without the port drivers, each taken midway between its early and late arrival and the
 # memories left out. The port budgets count from the mean.
 # corner clock        min      mean       max registers
-# ss     clk        282.8     299.9     337.5     18515
+# ss     clk        282.8     299.8     337.6     18515
 # ff     clk        169.1     182.8     209.4     18515
 # ss     pclk        66.5      68.6      69.8        94
 # ff     pclk        43.9      45.4      47.1        94
@@ -13,8 +13,8 @@
 # the clock port's driver of whatever session reads this file, where a mean given as a number would hold only
 # for the session that measured it, so the block's netlist and parasitics are timed right at every corner.
 # corner clock    arrival    offset pin
-# ss     clk        299.7     -0.13 g_bank[7].u_bank.g_read_pointer[7].pointer[4]$_SDFFE_PP0P_/CLK
-# ff     clk        182.8     -0.01 g_bank[7].u_bank.g_read_pointer[7].pointer[4]$_SDFFE_PP0P_/CLK
+# ss     clk        299.8     -0.06 g_bank[7].u_bank.g_read_pointer[7].pointer[4]$_SDFFE_PP0P_/CLK
+# ff     clk        182.8     +0.03 g_bank[7].u_bank.g_read_pointer[7].pointer[4]$_SDFFE_PP0P_/CLK
 # ss     pclk        68.7     +0.05 u_reset_sync.request_delay$_DFF_P_/CLK
 # ff     pclk        45.2     -0.23 u_reset_sync.request_delay$_DFF_P_/CLK
 
