@@ -40,6 +40,9 @@ if {$::env(CHECK_SPEF) eq "placement"} {
   read_spef $::env(CHECK_SPEF)
   set parasitics $::env(CHECK_SPEF)
 }
+# a port budget takes its reference pin from the register arrivals when the constraints are read, so they are read
+# again once the wires are there, as the sign-off reads them
+read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 set period [get_property [get_clocks clk] period]
 
@@ -190,7 +193,7 @@ foreach class [lsort [dict keys $classes]] {
 puts $report [format "%-40s %7d %7d %7d" "all" $total_zero $total_margin $total_window]
 puts $report ""
 puts $report "worst path of each class, in ps: launch clock, clock to output (or a port's input delay), cells (stages), wires,"
-puts $report "setup, uncertainty, capture clock and pessimism removal"
+puts $report "setup (for an output port its external delay), uncertainty, capture clock and pessimism removal"
 foreach class [lsort [dict keys $classes]] {
   set entry [dict get $classes $class]
   set parts [path_parts [dict get $entry path]]
