@@ -343,3 +343,12 @@ are estimates.
      - 
      - 
      - 
+   * - `37 whole sign-off of both grades <37-signoff-2.0.rst>`_
+     - ECO stage's setup guard; ``signoff run --record`` under both configurations
+     - SIGNOFF PASS at 870 and 800 ps
+     - +25.9 (800 ps), +95.9 (870 ps)
+     - 0
+     - +8.2
+     - 
+     - 0
+     - 58.2%, 94,889 placed cells

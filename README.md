@@ -5,15 +5,16 @@
 FIFO banks, a double-buffered slot map names for every line word the
 tributary and byte count of each bank, and a 128-lane byte-wide Benes network
 puts the bytes in their line positions. The block is one flat level on ASAP7
-with RVT and LVT cells only, clocked at 1.15 GHz (870 ps), with 24 SRAM
-macros. The design is described in the
+with RVT and LVT cells only, with 24 SRAM macros. Release 1.2 runs at
+1.15 GHz (870 ps). The work towards release 2.0 closes one layout at 1.25 GHz
+(800 ps), which is signed off at both clocks. The design is described in the
 [specification](doc/specification.rst) and its ports and registers in the
 [interface description](doc/interface.rst).
 
 ![standard cells of the routed block by unit](doc/units.png)
 
 The standard cells of the routed block coloured by unit, with the SRAMs in
-grey (`make doc-units-picture`, run 28 layout). Client words enter on the
+grey (`make doc-units-picture`, run 37 layout, the release 2.0 candidate). Client words enter on the
 west edge into the ingress registers (orange) and are written into the bank
 SRAMs in the four western columns, whose pointer files, read windows and
 alignment (light blue) fill the space around them. The map SRAMs stand in a
@@ -28,7 +29,9 @@ unit whose registers or SRAMs its fan-out reaches first.
 
 ## Targets
 
-Measured figures name the run that made them; the runs are described in
+The main table holds the specification's targets as measured on release 1.2,
+the last release; the release 2.0 candidate's figures follow it. Measured
+figures name the run that made them; the runs are described in
 [runs/](runs/index.rst). Run 28 is `make signoff SIGNOFF_FLAGS=--record` on
 the layout of commit e2266d3 (the flow at eight threads, then the sign-off
 command and the project's own checks), and run 27 ran the slack, clock,
@@ -73,7 +76,39 @@ Release 1.2 set its own targets on the same limits and outline; the
 | cells added after synthesis <= 16,000 (1.1: 14,874) | 13,812 | 28 |
 | a whole sign-off with SIGNOFF PASS on the layout that make builds from a clean checkout | SIGNOFF PASS on a fresh clone of d449250 with an empty build folder (run 29), and with the release bars (run 30) | 29, 30 |
 
+Release 2.0 adds the 1.25 GHz grade: one layout, closed at 800 ps, signed off
+under `signoff/fgm_packer.toml` (870 ps) and `signoff/fgm_packer_1g25.toml`
+(800 ps). Run 37 is `signoff run --record` under both configurations on the
+layout of the flow at commit f375716 at eight threads, whose stages up to the
+Vt recovery ran in runs 35 and 36 from the same inputs; a rebuild from a clean
+checkout has not been run yet. The
+[integration notes](doc/integration.rst) describe the two grades' views.
+
+| release 2.0 target | measured | run |
+|---|---|---|
+| SIGNOFF PASS in both configurations on one layout | SIGNOFF PASS at 870 ps and at 800 ps, 28 checks passed each | 37 |
+| setup at SS >= +16 ps in func at 800 ps | +25.9 ps (`line_ready` into the output register); +95.9 ps at 870 ps | 37 |
+| hold at FF >= +6 ps by the sign-off in both modes and configurations | +8.2 ps in func and shift, both configurations | 37 |
+| insertion <= 380 ps and skew <= 60 ps at every corner (own check) | **missed at SS**: 360.4 / 60.7 ps; TT 275.4 / 53.7 ps, FF 226.1 / 47.8 ps | 37 |
+| standard-cell and tree power <= 72.5 mW at 1.15 GHz, <= 78.8 mW at 1.25 GHz | 71.1 mW and 77.3 mW (macros 225.5 and 236.5 mW apart) | 37 |
+| static IR drop <= 2.7% per rail | 1.15% VDD, 1.18% VSS at 800 ps | 37 |
+| placed standard cells <= 96,000 | 94,889 (88,712 in 1.2) | 37 |
+| the same die, pins and pin layers as release 1.2 | `make check-abstract` passes, and the abstract equals 1.2's byte for byte | 37 |
+| `make signoff` from a clean checkout of the release commit, release runs of both configurations, four DRC draws | not run yet | |
+
 ## Closed and open
+
+**Release 2.0 is in work.** The flow now closes the layout at 800 ps
+(runs 33 to 37). Two RTL changes took the map's read-back word and the output
+register's `line_ready` enable off their critical paths, synthesis leaves the
+map's slice data and the output register out of the clock gating, and the
+ECO and finishing stages extract the layout as the sign-off does and hold
+both modes to 7 ps at FF. Both configurations gave SIGNOFF PASS on one layout
+(run 37). Open for 2.0: the own clock check misses skew at SS by 0.7 ps
+(60.7 ps, a map macro's clock 4.7 ps after the latest register), on its
+first attempt; the release build from a clean checkout, the release runs and
+the DRC draws have not been run; the client ports carry 1,857 hold buffers,
+3.1 each.
 
 **Release 1.2, commit d449250, is the last release** ([release
 notes](doc/release.rst)). It takes the power target that 1.1 missed.
@@ -122,8 +157,8 @@ and `FLOW_THREADS=4` in 52 min 10 s on this machine, alone, with 22 steps
 passed and none failed; the commits after it change this paragraph only.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views, runs the
-whole sign-off command and then the project's own checks (`make
-own-checks`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv and
+whole sign-off command under both configurations side by side and then the
+project's own checks (`make own-checks`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv and
 `SIGNOFF_FLAGS=--release` applies the release bars. It is not part of CI.
 
 | command | what it does |
