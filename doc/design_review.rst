@@ -386,6 +386,17 @@ changed the RTL.
      - The ECO and finishing stages extract as the sign-off does, time hold
        in each mode in scenes of their own, and keep 7 ps in both modes.
      - run 36; ``slack`` in both modes
+   * - C24
+     - On the 800 ps layout the clock of map macro 3's copy A arrives
+       360.4 ps at SS, 4.7 ps after the latest register and 60.7 ps after
+       the earliest, so the own check reads 0.7 ps of skew over the
+       specification's 60 ps. Its memory clock buffer (BUFx8, 64 ps on the
+       extracted layout) hangs from a leaf net chosen on placement
+       estimates.
+     - minor
+     - Open: the buffer is to be upsized or moved to an earlier tree net in
+       a scripted step on the routed layout, followed by a whole sign-off.
+     - run 37 (``make check-clock-tree``)
 
 Review of the 1.25 GHz grade
 ----------------------------
