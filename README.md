@@ -180,11 +180,12 @@ Build outputs go to `build/`, which a developer may point at a cache folder.
 ## Tools
 
 The project needs the installed sign-off command `signoff` (configured in
-[signoff/](signoff/fgm_packer.toml)), which is the project's sign-off: only
+[signoff/](signoff/fgm_packer.toml) for each grade), which is the project's sign-off: only
 its SIGNOFF PASS signs the block off. Synthesis, layout, simulation and
 equivalence tools, their versions and which of them runs each step are listed
-in [tools/README.rst](tools/README.rst). OpenROAD draws the layout pictures,
-KLayout draws the picture by unit and merges the GDS. Python 3 with pytest
+in [tools/README.rst](tools/README.rst). OpenROAD draws the layout pictures and
+extracts the layout in the ECO and finishing stages, and KLayout draws the
+picture by unit and merges the GDS. Python 3 with pytest
 runs the model, and make drives everything.
 
 ## Layout of the repository
