@@ -445,14 +445,31 @@ check-floorplan-planted: $(BUILD_DIR)/place.odb
 	fi
 
 # clock tree targets, at every corner on the extracted layout
+# every corner is checked and printed before the verdict
 check-clock-tree: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef
 	@mkdir -p $(LOGS)
-	@for corner in ss tt ff; do \
-		CHECK_CORNER=$$corner $(PNR) scripts/check_clock_tree.tcl > $(LOGS)/check_clock_tree_$$corner.log 2>&1; \
-		status=$$?; \
-		grep -E "^(clock tree|insertion|FAIL|PASS)" $(LOGS)/check_clock_tree_$$corner.log; \
-		[ $$status -eq 0 ] && grep -q "^PASS: clock tree" $(LOGS)/check_clock_tree_$$corner.log || exit 1; \
-	done
+	@failed=""; \
+	for corner in ss tt ff; do \
+		status=0; CHECK_CORNER=$$corner $(PNR) scripts/check_clock_tree.tcl > $(LOGS)/check_clock_tree_$$corner.log 2>&1 \
+			|| status=$$?; \
+		grep -E "^(clock tree|insertion|FAIL|PASS)" $(LOGS)/check_clock_tree_$$corner.log || true; \
+		if [ $$status -ne 0 ] || ! grep -q "^PASS: clock tree" $(LOGS)/check_clock_tree_$$corner.log; then \
+			failed="$$failed $$corner"; \
+		fi; \
+	done; \
+	[ -z "$$failed" ] || { echo "FAIL: clock tree at$$failed"; exit 1; }
+
+# in CI a clock tree miss that signoff/pending lists under check-clock-tree lets the step pass, as negative slack
+# does in the layout stages; make signoff's own checks keep it a failure
+.PHONY: ci-clock-tree
+
+ci-clock-tree: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef
+	@if $(MAKE) --no-print-directory -o $(BUILD_DIR)/final.odb -o $(BUILD_DIR)/final.spef check-clock-tree; then :; \
+	elif awk '$$1 == "check-clock-tree" {found = 1} END {exit !found}' $(PENDING) 2>/dev/null; then \
+		echo "the clock tree miss is listed in $(PENDING)"; \
+	else \
+		echo "FAIL: clock tree miss not listed in $(PENDING)"; exit 1; \
+	fi
 
 # the placed database has no tree, so its clock arrives nanoseconds late and the check must fail
 check-clock-tree-planted: $(BUILD_DIR)/place.odb
@@ -519,7 +536,7 @@ signoff: gds views
 # continuous integration
 # the sign-off command's function checks need only the sources, so they run beside the layout flow on their own cores
 CI_STEPS := kit cases-check model-test check-vt-planted synth floorplan place check-floorplan check-floorplan-planted early \
-	cts route recover eco finish check-clock-tree check-clock-tree-planted gds layout-checks check-vt equiv
+	cts route recover eco finish ci-clock-tree check-clock-tree-planted gds layout-checks check-vt equiv
 
 # each stage runs once: later steps take its output as it is, or fail on its absence, and never build it again
 ci:
