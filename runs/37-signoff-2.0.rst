@@ -172,7 +172,9 @@ latest register. The tree stage places each memory's clock against the
 register mean of the placed layout, and routing moved this one late. This is
 the first attempt at the target; the fix, a memory clock buffer resized or
 moved in a scripted step on the routed layout, and a new whole sign-off were
-not run in this session. The abstract check, the view check of both grades,
+not run in this session. The miss stands in ``signoff/pending`` under
+``check-clock-tree``, and CI's clock tree step passes on that row alone; the
+check itself, as ``make signoff`` runs it, still fails. The abstract check, the view check of both grades,
 the scan shift, the reset state, the utilization (58.2%), the Vt checks and
 the cell report passed.
 
