@@ -152,11 +152,12 @@ final netlist equal to the RTL, runs the early sign-off checks on the placed
 design and the sign-off command's layout checks on the routed one, and the
 floorplan and clock tree checks with their planted faults. Routing, the
 recovery, the ECO stage and finishing fail on a router violation or negative
-slack unless signoff/pending lists it, and the clock tree check fails unless
-signoff/pending lists `check-clock-tree`. A fresh clone of commit 25a5dde,
-which records the release 1.2 runs, ran `.ci/run` with an empty home folder
-and `FLOW_THREADS=4` in 52 min 10 s on this machine, alone, with 22 steps
-passed and none failed; the commits after it change this paragraph only.
+slack unless signoff/pending lists it, and the clock tree check fails on a
+miss unless signoff/pending lists `check-clock-tree`. A fresh clone of commit
+8ea05e4 ran `.ci/run` with an empty home folder and `FLOW_THREADS=4` in
+51 min 0 s on this machine, with 22 steps passed and none failed (the
+clock tree step on its pending row); the commits after it change documents
+only.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views, runs the
 whole sign-off command under both configurations side by side and then the
