@@ -101,6 +101,149 @@ proc wire_print {net} {
   return [list [$wire length] [zlib crc32 $data]]
 }
 
+# late memory clocks
+# the tree stage hangs each memory buffer from a tree net chosen on placement estimates, which put the map memories'
+# clock pins up to 20 ps off their routed arrival (run 37), so a memory can end up as the latest sink and set the
+# skew. Such a memory's buffer moves to the tree net with a pin within reach whose arrival, with the wire to the
+# buffer and the quickest memory buffer stage, brings the memory nearest the registers' mean less the lead, and
+# inside the registers' spread. The two nets are routed again and the layout extracted before the repair.
+proc lib_cell_of {inst} {
+  return [lindex [get_lib_cells -of_objects [get_cells [string map {\\ {}} [$inst getName]]]] 0]
+}
+
+proc arrival_of {iterm} {
+  return [get_property [pin_of $iterm] arrival_max_rise]
+}
+
+proc distance_of {iterm x y} {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  return [ord::dbu_to_microns [expr {abs($pin_x - $x) + abs($pin_y - $y)}]]
+}
+
+set tree_nets {}
+set register_pins {}
+set memory_pins {}
+set pending [list [list [[$block findBTerm clk] getNet] 0]]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending entry]
+  lassign $entry net gated
+  set memory_net 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend memory_pins $iterm
+      set memory_net 1
+      continue
+    }
+    set cell [lib_cell_of $inst]
+    set gate [get_property $cell is_clock_gate]
+    if {$gate || [get_property $cell is_buffer]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [list [$output getNet] [expr {$gated || $gate}]]
+        }
+      }
+    } elseif {[get_property $cell is_sequential]} {
+      lappend register_pins $iterm
+    }
+  }
+  if {!$gated && !$memory_net && [$net getFirstOutput] ne "NULL"} {
+    lappend tree_nets $net
+  }
+}
+
+set register_arrivals [lmap iterm $register_pins {arrival_of $iterm}]
+set earliest [tcl::mathfunc::min {*}$register_arrivals]
+set latest [tcl::mathfunc::max {*}$register_arrivals]
+set memory_target [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals] - $memory_clock_lead}]
+set memory_stages {}
+foreach pin $memory_pins {
+  set buffer [[[$pin getNet] getFirstOutput] getInst]
+  lappend memory_stages [expr {[arrival_of $pin] - [arrival_of [$buffer findITerm A]]}]
+}
+set quickest_stage [tcl::mathfunc::min {*}$memory_stages]
+
+set clock_moves {}
+foreach pin $memory_pins {
+  set late [arrival_of $pin]
+  if {$late <= $latest} {
+    continue
+  }
+  set buffer [[[$pin getNet] getFirstOutput] getInst]
+  set input [$buffer findITerm A]
+  set parent [$input getNet]
+  lassign [$input getAvgXY] found x y
+  set best {}
+  foreach net $tree_nets {
+    if {$net eq $parent} {
+      continue
+    }
+    set nearest {}
+    foreach iterm [$net getITerms] {
+      set distance [distance_of $iterm $x $y]
+      if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $iterm]
+      }
+    }
+    lassign $nearest distance iterm
+    if {$distance > $memory_clock_reach} {
+      continue
+    }
+    set estimate [expr {[arrival_of $iterm] + $memory_clock_ps_per_um * $distance + $quickest_stage}]
+    if {$estimate < $earliest + $memory_clock_tolerance || $estimate > $latest - $memory_clock_tolerance} {
+      continue
+    }
+    set score [expr {abs($estimate - $memory_target) + $memory_clock_ps_per_um * $distance}]
+    if {$best eq {} || $score < [lindex $best 0]} {
+      set best [list $score $net $estimate $distance]
+    }
+  }
+  lappend clock_moves [list $pin $input $parent $late {*}[lrange $best 1 end]]
+}
+
+set stream [open $report_dir/memory_clocks.rpt w]
+puts $stream [format "register clock pins %d, %.1f to %.1f ps at the slow corner, memory target %.1f ps" \
+  [llength $register_pins] $earliest $latest $memory_target]
+set moved_nets {}
+if {[llength $clock_moves] > 0} {
+  global_route -start_incremental
+  foreach move $clock_moves {
+    lassign $move pin input parent late net estimate distance
+    if {$net eq ""} {
+      puts $stream [format "%s at %.1f ps: no tree net within reach keeps it inside the registers' spread" \
+        [[$pin getInst] getName] $late]
+      continue
+    }
+    $input disconnect
+    $input connect $net
+    lappend moved_nets $parent $net
+  }
+  foreach net $moved_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  if {[llength $moved_nets] > 0} {
+    detailed_route -output_drc $report_dir/drc_clocks.rpt -verbose 1
+    read_spef [signoff_parasitics clocks]
+  }
+  foreach move $clock_moves {
+    lassign $move pin input parent late net estimate distance
+    if {$net ne ""} {
+      puts $stream [format "%s at %.1f ps: buffer %s from %s to %s (pin %.1f um away), estimate %.1f ps, routed %.1f ps" \
+        [[$pin getInst] getName] $late [[$input getInst] getName] [$parent getName] [$net getName] $distance \
+        $estimate [arrival_of $pin]]
+    }
+  }
+} else {
+  puts $stream "no memory clock pin later than the registers"
+}
+close $stream
+
 set figures_before [eco_figures]
 
 # layout before the repair
@@ -267,7 +410,8 @@ foreach net [$block getNets] {
 write_db $build_dir/eco.odb
 
 # timing on extracted wires
-# the reference pins stay those of the extraction before the repair, since the clock tree has not changed
+# the reference pins stay those of the first extraction. Only the memory buffer moves above change the tree, and the
+# finishing stage reads the constraints again.
 read_spef [signoff_parasitics eco]
 set figures_after [eco_figures]
 report_worst_slack -max -digits 1

@@ -101,6 +101,8 @@ set memory_clock_ps_per_um 0.3
 set memory_clock_lead 8
 set memory_clock_tolerance 8
 set memory_clock_tries 8
+# a memory buffer that the ECO stage moves takes a tree net with a pin this near
+set memory_clock_reach 40
 # the gates of the latest registers try tree nets within reach, a few each, for some rounds
 set gate_clock_reach 40
 set gate_clock_tries 6
