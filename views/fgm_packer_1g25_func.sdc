@@ -15,9 +15,9 @@
 # the clock port's driver of whatever session reads this file, where a mean given as a number would hold only
 # for the session that measured it, so the block's netlist and parasitics are timed right at every corner.
 # corner clock    arrival    offset pin
-# ss     clk        299.8     -0.06 g_bank[7].u_bank.g_read_pointer[7].pointer[4]$_SDFFE_PP0P_/CLK
-# tt     clk        225.0     -0.08 g_bank[7].u_bank.g_read_pointer[7].pointer[4]$_SDFFE_PP0P_/CLK
-# ff     clk        182.8     +0.03 g_bank[7].u_bank.g_read_pointer[7].pointer[4]$_SDFFE_PP0P_/CLK
+# ss     clk        299.7     -0.10 g_bank[7].u_bank.g_read_pointer[7].pointer[4]$_SDFFE_PP0P_/CLK
+# tt     clk        225.0     -0.11 g_bank[7].u_bank.g_read_pointer[7].pointer[4]$_SDFFE_PP0P_/CLK
+# ff     clk        182.8     +0.01 g_bank[7].u_bank.g_read_pointer[7].pointer[4]$_SDFFE_PP0P_/CLK
 # ss     pclk        68.7     +0.05 u_reset_sync.request_delay$_DFF_P_/CLK
 # tt     pclk        53.9     -0.10 u_reset_sync.request_delay$_DFF_P_/CLK
 # ff     pclk        45.2     -0.23 u_reset_sync.request_delay$_DFF_P_/CLK
