@@ -394,9 +394,11 @@ changed the RTL.
        extracted layout) hangs from a leaf net chosen on placement
        estimates.
      - minor
-     - Open: the buffer is to be upsized or moved to an earlier tree net in
-       a scripted step on the routed layout, followed by a whole sign-off.
-     - run 37 (``make check-clock-tree``)
+     - The ECO stage moves the buffer of a memory whose clock arrives after
+       every register to a tree net with a pin within 40 um, and routes and
+       extracts again before its repair. The skew at SS is 56.0 ps; the
+       client ports' hold fell by 1.2 ps with the port budgets' reference.
+     - run 38 (``make check-clock-tree``)
 
 Review of the 1.25 GHz grade
 ----------------------------

@@ -352,3 +352,12 @@ are estimates.
      - 
      - 0
      - 58.2%, 94,889 placed cells
+   * - `38 late memory clock moved <38-memory-clock.rst>`_
+     - ECO stage's step for memory clocks later than every register
+     - finished at 800 ps; own clock check passes at SS, TT and FF
+     - +25.2 (flow, 800 ps)
+     - 0
+     - +6.4 (flow)
+     - 
+     - 0
+     - 94,890 placed cells

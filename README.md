@@ -80,19 +80,21 @@ Release 2.0 adds the 1.25 GHz grade: one layout, closed at 800 ps, signed off
 under `signoff/fgm_packer.toml` (870 ps) and `signoff/fgm_packer_1g25.toml`
 (800 ps). Run 37 is `signoff run --record` under both configurations on the
 layout of the flow at commit f375716 at eight threads, whose stages up to the
-Vt recovery ran in runs 35 and 36 from the same inputs; a rebuild from a clean
-checkout has not been run yet. The
+Vt recovery ran in runs 35 and 36 from the same inputs. Run 38 moved one
+memory clock in the ECO stage of that layout and ran the sign-off's timing
+and clock checks again; the other figures below are run 37's. A rebuild from
+a clean checkout has not been run yet. The
 [integration notes](doc/integration.rst) describe the two grades' views.
 
 | release 2.0 target | measured | run |
 |---|---|---|
-| SIGNOFF PASS in both configurations on one layout | SIGNOFF PASS at 870 ps and at 800 ps, 28 checks passed each | 37 |
-| setup at SS >= +16 ps in func at 800 ps | +25.9 ps (`line_ready` into the output register); +95.9 ps at 870 ps | 37 |
-| hold at FF >= +6 ps by the sign-off in both modes and configurations | +8.2 ps in func and shift, both configurations | 37 |
-| insertion <= 380 ps and skew <= 60 ps at every corner (own check) | **missed at SS**: 360.4 / 60.7 ps; TT 275.4 / 53.7 ps, FF 226.1 / 47.8 ps | 37 |
+| SIGNOFF PASS in both configurations on one layout | SIGNOFF PASS at 870 ps and at 800 ps, 28 checks passed each, on the layout before the memory clock move; slack and clocks pass on run 38's | 37, 38 |
+| setup at SS >= +16 ps in func at 800 ps | +24.9 ps; +94.9 ps at 870 ps | 38 |
+| hold at FF >= +6 ps by the sign-off in both modes and configurations | +6.5 ps in func and shift, both configurations (+8.2 ps before the memory clock move) | 38 |
+| insertion <= 380 ps and skew <= 60 ps at every corner (own check) | met: SS 355.8 / 56.0 ps, TT 267.1 / 45.4 ps, FF 223.2 / 44.9 ps (run 37 missed at SS with 60.7 ps) | 38 |
 | standard-cell and tree power <= 72.5 mW at 1.15 GHz, <= 78.8 mW at 1.25 GHz | 71.1 mW and 77.3 mW (macros 225.5 and 236.5 mW apart) | 37 |
 | static IR drop <= 2.7% per rail | 1.15% VDD, 1.18% VSS at 800 ps | 37 |
-| placed standard cells <= 96,000 | 94,889 (88,712 in 1.2) | 37 |
+| placed standard cells <= 96,000 | 94,890 (88,712 in 1.2) | 38 |
 | the same die, pins and pin layers as release 1.2 | `make check-abstract` passes, and the abstract equals 1.2's byte for byte | 37 |
 | `make signoff` from a clean checkout of the release commit, release runs of both configurations, four DRC draws | not run yet | |
 
@@ -104,12 +106,12 @@ register's `line_ready` enable off their critical paths, synthesis leaves the
 map's slice data and the output register out of the clock gating, and the
 ECO and finishing stages extract the layout as the sign-off does and hold
 both modes to 7 ps at FF. Both configurations gave SIGNOFF PASS on one layout
-(run 37). Open for 2.0: the own clock check misses skew at SS by 0.7 ps
-(60.7 ps, a map macro's clock 4.7 ps after the latest register), on its
-first attempt, and stands in the pending list
-([signoff/pending](signoff/pending)) so that CI lands with it; the release
-build from a clean checkout, the release runs and the DRC draws have not been
-run; the client ports carry 1,857 hold buffers, 3.1 each.
+(run 37). The ECO stage now moves a memory clock that routing left later
+than every register, which took the own check's skew at SS from 60.7 to
+56.0 ps and the sign-off's hold from +8.2 to +6.5 ps (run 38); the pending
+list is empty again. Open for 2.0: the release build from a clean checkout,
+the release runs and the DRC draws have not been run; the client ports carry
+1,857 hold buffers, 3.1 each.
 
 **Release 1.2, commit d449250, is the last release** ([release
 notes](doc/release.rst)). It takes the power target that 1.1 missed.
