@@ -361,3 +361,12 @@ are estimates.
      - 
      - 0
      - 94,890 placed cells
+   * - `40 releases 1.0 to 1.2 rebuilt <40-earlier-releases-2.0.rst>`_
+     - fresh clones of 931d711, 78d48ba and d449250, ``make gds views``
+     - every hand-off view but the GDS equals its release's checksum
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
