@@ -292,17 +292,19 @@ VIEWS := $(addprefix $(VIEW_DIR)/,$(COMMITTED_VIEWS) $(TOP).v $(foreach corner,$
 
 views: $(VIEWS)
 
-$(STAMPS)/views: $(BUILD_DIR)/final.odb $(KIT_DIR)/manifest.txt $(VIEW_SDC_FILES) flow/views.tcl flow/settings.tcl FORCE
+$(STAMPS)/views: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(KIT_DIR)/manifest.txt $(VIEW_SDC_FILES) flow/views.tcl flow/settings.tcl FORCE
 	$(call hash_inputs,$(PNR_VERSION) $(foreach grade,$(VIEW_GRADES),$(GRADE_NAME_$(grade)):$(GRADE_PERIOD_$(grade))))
 
 $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v &: $(STAMPS)/views
 	@mkdir -p $(LOGS)
 	VIEW=abstract $(PNR) flow/views.tcl > $(LOGS)/views_abstract.log 2>&1 || { tail -n 30 $(LOGS)/views_abstract.log; exit 1; }
 
-$(VIEW_DIR)/$(TOP)_%.spef: $(STAMPS)/views
-	@mkdir -p $(LOGS)
-	VIEW=parasitics_$* $(PNR) flow/views.tcl > $(LOGS)/views_parasitics_$*.log 2>&1 || \
-		{ tail -n 30 $(LOGS)/views_parasitics_$*.log; exit 1; }
+# each corner's parasitics are the finishing stage's, from the sign-off's extractor, because the router's own
+# extraction gave 7% more capacitance (run 36). The kit has one set of rules, so the three files are the same. The
+# date line is cleared, so that a rebuild gives the same file.
+$(VIEW_DIR)/$(TOP)_%.spef: $(BUILD_DIR)/final.spef $(STAMPS)/views
+	@mkdir -p $(@D)
+	sed '1,10s/^\*DATE .*/*DATE ""/' $< > $@
 
 # timing models and constraints of the grade $(1)
 # make takes the rule with the shorter stem, so the shift files never match the functional rule, nor the 1.25 GHz

@@ -140,5 +140,3 @@ set vt_swap_suffixes {_ASAP7_75t_L _ASAP7_75t_R}
 
 # finishing
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-set resistance_m8 8.4e-3
-set resistance_m9 8.9e-3

@@ -268,38 +268,24 @@ if {$view in {func_sdc shift_sdc}} {
 # one corner and mode per session, so that no other corner's delays leak into the view
 set mode func
 set corner $view
-if {[regexp {^parasitics_(\w+)$} $view -> corner]} {
-  set mode parasitics
+set grade_name $::env(VIEW_NAME)
+if {[regexp {^(shift)_(\w+)$} $view -> mode corner]} {
+  set name ${grade_name}_${mode}_$corner
 } else {
-  set grade_name $::env(VIEW_NAME)
-  if {[regexp {^(shift)_(\w+)$} $view -> mode corner]} {
-    set name ${grade_name}_${mode}_$corner
-  } else {
-    set name ${grade_name}_$corner
-  }
+  set name ${grade_name}_$corner
 }
 switch $corner {
   ss {set libraries $kit_libs_ss}
   tt {set libraries $kit_libs_tt}
   ff {set libraries $kit_libs_ff}
-  default {error "view $view is none of abstract, func_sdc, shift_sdc, parasitics_CORNER, CORNER and shift_CORNER"}
+  default {error "view $view is none of abstract, func_sdc, shift_sdc, CORNER and shift_CORNER"}
 }
 foreach lib [concat $libraries $kit_macro_libs] {
   read_liberty $lib
 }
 read_db $build_dir/final.odb
 
-# parasitics
-# the kit has one set of extraction rules, so the SPEF of every corner comes from the same rules, extracted afresh in
-# a session of its own with the corner's libraries: it stands for maximum RC at ss, nominal at tt and minimum at ff.
-# Every grade and mode of the corner reads that file.
-if {$mode eq "parasitics"} {
-  set_layer_rc -layer M8 -resistance $resistance_m8
-  set_layer_rc -layer M9 -resistance $resistance_m9
-  extract_parasitics -ext_model_file $kit_rcx_rules
-  write_spef $view_dir/${top}_$corner.spef
-  exit
-}
+# parasitics of the finishing stage, as the sign-off extracts them
 read_spef $view_dir/${top}_$corner.spef
 
 # constraints without the port drivers

@@ -130,7 +130,11 @@ if {$session eq "layout"} {
     if {[regexp {^Found (\d+) (partially unannotated|unannotated) drivers} $name -> count kind]} {
       puts $report "annotation [string map {" " _} $kind] $count"
     } elseif {$name ne ""} {
+      # a driver is a cell's output pin or an input port
       set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {[llength $pin] != 1} {
+        set pin [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
+      }
       if {[llength $pin] != 1} {
         puts $report "unannotated $name unknown"
         continue
