@@ -3,20 +3,20 @@
 # shift constraints without the port drivers, each taken midway between its early and late arrival and the
 # memories left out. The port budgets count from the mean.
 # corner clock        min      mean       max registers
-# ss     clk        282.8     299.8     337.6     18515
-# ff     clk        169.1     182.8     209.4     18515
-# ss     pclk        66.5      68.6      69.8        94
-# ff     pclk        43.9      45.4      47.1        94
+# ss     clk        282.7     301.2     338.2     18515
+# ff     clk        170.1     184.7     215.5     18515
+# ss     pclk        69.0      70.3      71.5        94
+# ff     pclk        45.6      47.2      48.9        94
 #
 # the port budgets refer to one register clock pin of each clock, the same in both modes, whose arrival
 # is the mean at every corner to within the offset given here. A pin follows the corner, the parasitics and
 # the clock port's driver of whatever session reads this file, where a mean given as a number would hold only
 # for the session that measured it, so the block's netlist and parasitics are timed right at every corner.
 # corner clock    arrival    offset pin
-# ss     clk        299.7     -0.10 g_bank[7].u_bank.g_read_pointer[7].pointer[4]$_SDFFE_PP0P_/CLK
-# ff     clk        182.8     +0.01 g_bank[7].u_bank.g_read_pointer[7].pointer[4]$_SDFFE_PP0P_/CLK
-# ss     pclk        68.7     +0.05 u_reset_sync.request_delay$_DFF_P_/CLK
-# ff     pclk        45.2     -0.23 u_reset_sync.request_delay$_DFF_P_/CLK
+# ss     clk        301.3     +0.14 g_bank[6].u_bank.field_need[2]$_SDFF_PP0_/CLK
+# ff     clk        184.7     -0.01 g_bank[6].u_bank.field_need[2]$_SDFF_PP0_/CLK
+# ss     pclk        70.4     +0.05 u_reset_sync.request_delay$_DFF_P_/CLK
+# ff     pclk        46.9     -0.26 u_reset_sync.request_delay$_DFF_P_/CLK
 
 # units: ps and fF, as the ASAP7 Liberty
 
@@ -60,7 +60,7 @@ set_load 4 [all_outputs]
 # port budgets count from the mean clock arrival at the registers
 # the clock tree is built, so the clocks are propagated
 set_propagated_clock [all_clocks]
-set clk_reference [get_pins {g_bank\[7\].u_bank.g_read_pointer\[7\].pointer\[4\]$_SDFFE_PP0P_/CLK}]
+set clk_reference [get_pins {g_bank\[6\].u_bank.field_need\[2\]$_SDFF_PP0_/CLK}]
 set pclk_reference [get_pins {u_reset_sync.request_delay$_DFF_P_/CLK}]
 
 # scan ports
