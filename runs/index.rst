@@ -370,3 +370,12 @@ are estimates.
      - 
      - 
      - 
+   * - `41 hand-off parasitics <41-view-parasitics.rst>`_
+     - views take the finishing stage's SPEF; view check looks up input ports
+     - views of run 38's layout; view check passes for both grades
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
