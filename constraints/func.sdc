@@ -1,8 +1,9 @@
 # units: ps and fF, as the ASAP7 Liberty
 
 # core clock
-# the period in ps is the speed grade's: 870 at 1.15 GHz and 800 at 1.25 GHz. Each grade's sign-off configuration
-# and the flow's make file set CORE_PERIOD, and without it these constraints do not load
+# the period in ps is the speed grade's, 870 at 1.15 GHz and 800 at 1.25 GHz
+# CORE_PERIOD is set by each grade's sign-off configuration and by the flow's make file, and without it these
+# constraints do not load
 set core_period $::env(CORE_PERIOD)
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 26 [get_clocks clk]

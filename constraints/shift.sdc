@@ -76,8 +76,9 @@ set_output_delay {*}$apb_side -min 0 $apb_outputs
 
 # clock domain crossing
 # the domains stay asynchronous while shifting, and the data pins of the crossing keep the functional bound of one
-# core period, which is the speed grade's (870 ps at 1.15 GHz, 800 ps at 1.25 GHz): each grade's sign-off
-# configuration and the flow's make file set CORE_PERIOD, and without it these constraints do not load
+# core period, which is the speed grade's (870 ps at 1.15 GHz, 800 ps at 1.25 GHz)
+# CORE_PERIOD is set by each grade's sign-off configuration and by the flow's make file, and without it these
+# constraints do not load
 set core_period $::env(CORE_PERIOD)
 set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $core_period
 # the same bound holds from clk to pclk

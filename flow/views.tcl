@@ -216,8 +216,17 @@ if {$view in {func_sdc shift_sdc}} {
     if {[regexp $signoff_procedures $line]} {
       continue
     }
+    # the source's note on the environment variable goes with it
     if {[regexp {^\s*set\s+core_period\s+\$::env\(CORE_PERIOD\)\s*$} $line]} {
-      lappend body "# the core period of this grade, $period ps, stands here as a number in place of CORE_PERIOD"
+      set first [llength $body]
+      while {$first > 0 && [string match "#*" [lindex $body $first-1]]} {
+        incr first -1
+      }
+      set note [lsearch -glob [lrange $body $first end] "*CORE_PERIOD*"]
+      if {$note >= 0} {
+        set body [lrange $body 0 [expr {$first + $note - 1}]]
+      }
+      lappend body "# the core period of this grade stands here as a number, $period ps"
       continue
     }
     set line [string map [list {$::env(CORE_PERIOD)} $period] $line]
@@ -239,7 +248,7 @@ if {$view in {func_sdc shift_sdc}} {
     lappend body $line
   }
   set text [join $body \n]
-  foreach pattern {{(^|\n)\s*source\s} {at_mean_arrival} {\{\*\}\$} {::env\(} {\$\{?core_period}} {
+  foreach pattern {{(^|\n)\s*source\s} {at_mean_arrival} {\{\*\}\$} {::env\(} {\$\{?core_period} {CORE_PERIOD}} {
     if {[regexp $pattern $text]} {
       error "the $mode constraints still match $pattern after the rewrite"
     }
