@@ -25,9 +25,8 @@
 # units: ps and fF, as the ASAP7 Liberty
 
 # core clock
-# the period in ps is the speed grade's: 870 at 1.15 GHz and 800 at 1.25 GHz. Each grade's sign-off configuration
-# and the flow's make file set CORE_PERIOD, and without it these constraints do not load
-# the core period of this grade, 800 ps, stands here as a number in place of CORE_PERIOD
+# the period in ps is the speed grade's, 870 at 1.15 GHz and 800 at 1.25 GHz
+# the core period of this grade stands here as a number, 800 ps
 create_clock -name clk -period 800 [get_ports clk]
 set_clock_uncertainty -setup 26 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

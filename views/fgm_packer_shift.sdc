@@ -97,9 +97,8 @@ set_output_delay -clock pclk -reference_pin $pclk_reference -min 0 $apb_outputs
 
 # clock domain crossing
 # the domains stay asynchronous while shifting, and the data pins of the crossing keep the functional bound of one
-# core period, which is the speed grade's (870 ps at 1.15 GHz, 800 ps at 1.25 GHz): each grade's sign-off
-# configuration and the flow's make file set CORE_PERIOD, and without it these constraints do not load
-# the core period of this grade, 870 ps, stands here as a number in place of CORE_PERIOD
+# core period, which is the speed grade's (870 ps at 1.15 GHz, 800 ps at 1.25 GHz)
+# the core period of this grade stands here as a number, 870 ps
 set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] 870
 # the same bound holds from clk to pclk
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 870
