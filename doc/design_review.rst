@@ -399,6 +399,24 @@ changed the RTL.
        extracts again before its repair. The skew at SS is 56.0 ps; the
        client ports' hold fell by 1.2 ps with the port budgets' reference.
      - run 38 (``make check-clock-tree``)
+   * - C25
+     - The hand-off views extracted their SPEF with the router's extractor,
+       which gives 7% more capacitance than the sign-off's (320.7 against
+       298.9 pF), and the timing models were written from it, so the models
+       of both grades timed the ports on other parasitics than the signed-off
+       ones, by -16.7 to +15.0 ps at SS. Releases 1.0 to 1.2 handed the same.
+     - serious
+     - The views hand on the finishing stage's SPEF, extracted as the
+       sign-off extracts, and the models are written from it.
+     - run 41; ``make check-views``
+   * - C26
+     - The handed constraints kept the source's note that they need
+       ``CORE_PERIOD`` and do not load without it, below the line that
+       gives the period as a number.
+     - minor
+     - The view step drops the note with the variable, and fails if a
+       handed file still names ``CORE_PERIOD``.
+     - commit a0ce1ca; ``make check-views-planted``
 
 Review of the 1.25 GHz grade
 ----------------------------

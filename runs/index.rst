@@ -361,6 +361,15 @@ are estimates.
      - 
      - 0
      - 94,890 placed cells
+   * - `39 release build of cb11f0d, stopped <39-release-build-stopped.rst>`_
+     - fresh clone of cb11f0d, ``make signoff SIGNOFF_FLAGS=--record``
+     - flow byte-identical to run 38's; stopped in the sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - `40 releases 1.0 to 1.2 rebuilt <40-earlier-releases-2.0.rst>`_
      - fresh clones of 931d711, 78d48ba and d449250, ``make gds views``
      - every hand-off view but the GDS equals its release's checksum
