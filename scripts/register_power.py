@@ -197,7 +197,9 @@ def main():
 
     # what gating each free-running group with an enable would save
     # a gated register keeps only the share of its clock-pin power in which its gate opens, taken here as its load
-    # share, which is a lower bound. The tree's power is split into the pin part, which follows the clock pin
+    # share. An enable can be high in cycles that bring no new value, so the open share is at least that, and each
+    # saving is an upper bound. The
+    # tree's power is split into the pin part, which follows the clock pin
     # capacitance, and the rest (wires and buffers), which is spread evenly over its register and memory sinks; a
     # group behind gates trades its sinks for one gate each. Each gate costs the least internal power of a gate in
     # this layout, the write-side gates that open in about half of the cycles.
@@ -206,7 +208,8 @@ def main():
     pin_part = sum(capacitance[master] for master in registers.values()) * energy
     sinks = len(registers) + memories
     per_sink = (totals["clock"] - pin_part) / sinks
-    lines += ["", "estimate of gating the free-running groups that have an enable in the RTL",
+    lines += ["", "estimate of gating the free-running groups that have an enable in the RTL, each saving an upper "
+              "bound: a gate is taken to open only in the cycles in which its registers load",
               f"gate {arguments.gate_cell}: {gate_cost * 1e6:.2f} uW each, clock pin {gate_pin:.3f} fF; "
               f"{arguments.voltage} V; tree {totals['clock'] * 1e3:.2f} mW, of which {pin_part * 1e3:.2f} mW in "
               f"register clock pins and {per_sink * 1e6:.3f} uW for each of {sinks:,} sinks in wires and buffers",
@@ -226,7 +229,7 @@ def main():
         saving_total += max(saving, 0.0)
         lines.append(f"{name[:57]:<58}{group['bits']:>6}{count:>7}{registers_saved * 1e3:>14.2f}{tree_saved * 1e3:>9.2f}"
                      f"{-gates_cost * 1e3:>10.2f}{saving * 1e3:>11.2f}")
-    lines.append(f"{'total of the groups that gain':<58}{'':>6}{'':>7}{'':>14}{'':>9}{'':>10}{saving_total * 1e3:>11.2f}")
+    lines.append(f"{'total of the groups that gain, at most':<58}{'':>6}{'':>7}{'':>14}{'':>9}{'':>10}{saving_total * 1e3:>11.2f}")
     report = "\n".join(lines) + "\n"
     arguments.out.parent.mkdir(parents=True, exist_ok=True)
     arguments.out.write_text(report)
