@@ -388,3 +388,21 @@ are estimates.
      - 
      - 
      - 
+   * - `42 release build of 2.0 <42-release-build-2.0.rst>`_
+     - fresh clone of 14d0905, ``make signoff SIGNOFF_FLAGS=--record``
+     - SIGNOFF PASS at 800 ps; 870 ps run again alone
+     - +24.9 (800 ps)
+     - 0
+     - +6.5
+     - 
+     - 0
+     - 58.2%, 94,890 placed cells
+   * - `43 DRC draws on the 2.0 release build <43-drc-draws-2.0.rst>`_
+     - ``signoff run --only drc --seed N``, seeds 1 to 4
+     - drc passes in every draw
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
