@@ -3,35 +3,51 @@ Integration notes
 
 ``fgm_packer`` is handed to chip integration as a routed hard block. It is one
 flat level on ASAP7 with RVT and LVT cells only, on a die of 297.216 x 248.4 um
-that holds 24 SRAM macros, with the APB clock ``pclk`` at 10 ns. Release 1.2
-runs the core clock ``clk`` at 870 ps (1.15 GHz). The work towards release 2.0
-builds one layout for two speed grades, with ``clk`` at 870 ps or at 800 ps
-(1.25 GHz); it is described under Speed grades and is not released yet. The function is described in the *Thunderbird-FGM
-slot packer specification* and the ports and registers in the
-*Thunderbird-FGM interface*.
+that holds 24 SRAM macros, with the APB clock ``pclk`` at 10 ns. One layout
+serves two speed grades, with the core clock ``clk`` at 870 ps (1.15 GHz) or
+at 800 ps (1.25 GHz). The function is described in the *Thunderbird-FGM slot
+packer specification* and the ports and registers in the *Thunderbird-FGM
+interface*.
 
-Release 1.0 was signed off in run 11, where ``make signoff`` on a fresh clone
-of commit 931d711 gave SIGNOFF PASS and the project's own checks passed.
-Release 1.1 (commit 78d48ba) was signed off in runs 20 and 21 in the same way.
+These notes describe release 2.0, the layout that the flow builds at commit
+14d0905. The layout is closed at 800 ps, and each grade has its own sign-off
+configuration (see Hand-off views). ``make signoff`` on a fresh clone of that
+commit with an empty build folder (run 42) gave SIGNOFF PASS under the
+1.25 GHz configuration with 29 checks passed, and the project's own checks
+passed, 9 of 9. The 1.15 GHz sign-off of the same call was killed by the
+kernel for memory, and run again alone on the same build it gave
+SIGNOFF PASS with 29 checks passed. The release runs with the release bars have not been run
+yet. The sign-off's worst slacks (run 42):
 
-These notes describe release 1.2, commit d449250, which holds the layout that
-the flow builds at eight threads from commit e2266d3 (the run 28 layout).
-Synthesis now infers 1,281 clock gates in front of the bank pointer-file
-entries, the map's slice data and the current decisions, and the bank write
-gate opens on ``write_valid`` (runs 23 to 27, and the *Thunderbird-FGM slot
-packer specification*, Clocks, resets and modes). ``make signoff`` on a fresh
-clone of commit d449250 gave SIGNOFF PASS with 30 checks passed and the
-project's own checks 8 of 8 (run 29), and the release run on that build gave
-SIGNOFF PASS with the release bars (run 30). The release build is
-byte-identical to run 28's apart from the dates in the GDS headers, and the
-*Releases* notes list the SHA-256 of every view.
+.. list-table::
+   :header-rows: 1
 
-The sign-off command's figures come from run 27, which ran its slack, clock,
-electrical, power and IR drop checks on the same layout. Its worst slack was
-+20.2 ps for setup at SS and +0.7 ps for hold at FF in the functional mode,
-and +520.9 ps for setup at SS in the shift mode. Unless a figure names
-another source, it comes from the run 28 layout or from the views that
-``make views`` built from it.
+   * - check
+     - 1.15 GHz (870 ps)
+     - 1.25 GHz (800 ps)
+     - worst path
+   * - setup at SS, ``func``
+     - +94.9 ps
+     - +24.9 ps
+     - ``line_ready`` to ``u_output.line_data[158]``
+   * - setup at SS, ``shift``
+     - +495.4 ps
+     - +425.4 ps
+     - ``u_apb.request_wdata[0]`` to ``u_regs.register_wdata[0]``, a
+       crossing bounded to one core period
+   * - hold at FF, ``func`` and ``shift``
+     - +6.5 ps
+     - +6.5 ps
+     - ``client_tag_valid[0]`` to ``u_ingress.beat_tag_valid[0]``
+
+Release 1.2 (commit d449250) stays buildable from its commit, as releases 1.0
+(931d711) and 1.1 (78d48ba) do. Run 40 rebuilt all three from fresh clones.
+Every rebuilt hand-off view but the GDS equals the checksum in the *Releases*
+notes, and each rebuilt GDS differs from the released one only in the dates
+of its headers. Run 42's build is byte for byte the layout of run 38 and the views of run 41,
+made earlier in a work tree, so figures of those runs hold for the release.
+The committed views equal those of run 42's build. Figures in these
+notes that name no run are read from them or from the flow's settings.
 
 Hand-off views
 --------------
@@ -43,46 +59,75 @@ the flow up to ``make finish``, and ``make signoff`` builds both before it
 runs the sign-off command. The build folder can be moved with
 ``make BUILD=path``. The logs are in ``build/fgm_packer/logs``.
 
+The two grades share the layout, the abstract, the netlist and the
+parasitics. Each grade has its own constraints and timing models, written
+from the same layout under the grade's period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk``
+     - sign-off configuration
+     - constraints
+   * - 1.15 GHz
+     - 870 ps
+     - ``signoff/fgm_packer.toml``
+     - ``views/fgm_packer_func.sdc``, ``views/fgm_packer_shift.sdc``
+   * - 1.25 GHz
+     - 800 ps
+     - ``signoff/fgm_packer_1g25.toml``
+     - ``views/fgm_packer_1g25_func.sdc``,
+       ``views/fgm_packer_1g25_shift.sdc``
+
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
+     - grades
      - target
      - made from
    * - layout
      - ``final.gds``
+     - shared
      - ``make gds``
      - the routed DEF and the kit's cell GDS, with the memories as named black
        boxes
    * - abstract
      - ``views/fgm_packer.lef``
+     - shared
      - ``make views``
      - the finished database, one session
    * - netlist
      - ``views/fgm_packer.v``
+     - shared
      - ``make views``
      - the same session as the abstract
+   * - parasitics
+     - ``views/fgm_packer_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - shared
+     - ``make views``
+     - the finishing stage's ``final.spef`` with its date line cleared, one
+       identical copy per corner
    * - timing models, ``func``
      - ``views/fgm_packer_ss.lib``, ``_tt.lib``, ``_ff.lib``; for the
        1.25 GHz grade ``views/fgm_packer_1g25_ss.lib``, ``_tt.lib``,
        ``_ff.lib``
+     - one set per grade
      - ``make views``
-     - the extracted layout under the functional constraints, one session per
-       grade and corner
+     - the extracted layout under the grade's functional constraints, one
+       session per grade and corner
    * - timing models, ``shift``
      - ``views/fgm_packer_shift_ss.lib``, ``_shift_ff.lib``; for the 1.25 GHz
        grade ``views/fgm_packer_1g25_shift_ss.lib``, ``_shift_ff.lib``
+     - one set per grade
      - ``make views``
-     - the extracted layout under the shift constraints, one session per
-       grade and corner
-   * - parasitics
-     - ``views/fgm_packer_ss.spef``, ``_tt.spef``, ``_ff.spef``
-     - ``make views``
-     - extraction in a session of each corner's own, for both grades
+     - the extracted layout under the grade's shift constraints, one session
+       per grade and corner
    * - constraints
-     - ``views/fgm_packer_func.sdc``, ``_shift.sdc``; for the 1.25 GHz grade
-       ``views/fgm_packer_1g25_func.sdc``, ``_shift.sdc``
+     - as in the table above
+     - one pair per grade
      - ``make views``
      - each mode's constraints at the grade's period, with the port delays
        referred to register clock pins, behind a header of measured clock
@@ -104,13 +149,13 @@ KLayout. Its top cell is ``fgm_packer``, with the origin at the lower left
 corner of the die and a database unit of 0.00025 um. The two memory masters
 are referenced by name and have no layout, and the merge fails on any other
 master without one. Merging the memories is described under Memories.
-The run 28 GDS holds no SLVT instance (``scripts/check_slvt.py``), and the
-sign-off command's DRC and LVS gave a pass on it, with the limit given under
-Known limits.
+The GDS holds no SLVT instance (``scripts/check_slvt.py``), and the sign-off
+command's DRC and LVS gave a pass on it (run 42), with the limit given under
+Known limits. Four further DRC draws passed (run 43).
 
 .. figure:: layout.png
 
-   The routed block without its wires (``make doc-picture``, run 28 layout).
+   The routed block without its wires (``make doc-picture``, run 38 layout).
    The bank SRAMs stand in four columns in the west, and the map SRAMs in a
    north row (copy A) and a south row (copy B) with the Benes network in the
    band between them.
@@ -139,6 +184,11 @@ whole die. On M8 they are the 24 horizontal straps of the block's grid, each
 1.6 um wide, and M8 is free between them. M9 has no obstruction, because one
 over the supply pins would keep the chip's grid off them.
 
+The abstract is the same file as release 1.2's, byte for byte, and ``make
+check-abstract`` compares its die, pins and pin layers with release 1.2's
+(run 37). A release 2.0 block of either grade therefore replaces a release
+1.2 block without a change to the chip's floorplan or wiring.
+
 Timing models
 ~~~~~~~~~~~~~
 
@@ -146,20 +196,24 @@ Each Liberty file is written from the extracted layout at one corner and in
 one mode, in a timing session of its own, with the block's clock tree
 propagated and the mode's constraints applied without their port drivers (see
 Port drivers). The library in each file has the file's name, and its cell is
-``fgm_packer``. A chip timer reads the model of the mode and corner that it
-times.
+``fgm_packer``. A chip timer reads the model of the grade, mode and corner
+that it times.
 
 .. list-table::
    :header-rows: 1
 
    * - chip mode
-     - models
+     - models, 1.15 GHz
+     - models, 1.25 GHz
      - held in the model
    * - functional
      - ``fgm_packer_ss``, ``fgm_packer_tt``, ``fgm_packer_ff``
+     - ``fgm_packer_1g25_ss``, ``fgm_packer_1g25_tt``,
+       ``fgm_packer_1g25_ff``
      - ``scan_en`` and ``test_mode`` low
    * - scan shift at 100 MHz
      - ``fgm_packer_shift_ss``, ``fgm_packer_shift_ff``
+     - ``fgm_packer_1g25_shift_ss``, ``fgm_packer_1g25_shift_ff``
      - ``scan_en``, ``test_mode``, ``rst_n`` and ``presetn`` high, both clocks
        at 10 ns
 
@@ -183,7 +237,12 @@ and FF 0.77 V and 0 C. A chip timer reads them as follows.
 * ``clk`` and ``pclk`` carry minimum and maximum clock tree path arcs, which
   give the block's insertion delay against the slew at the clock pin.
 
-The figures at the ports are given under Port budgets.
+The models of the two grades differ only in their library names and in the
+``clk`` minimum period of the functional SS and FF models, by less than
+0.0001 ps. The ``clk`` minimum period of the functional models is 776.4 ps
+at SS, 576.3 ps at TT and 530.7 ps at FF (run 41). Each grade is still
+written in sessions of its own, because the model writer takes the period
+from the constraints. The figures at the ports are given under Port budgets.
 
 Netlist
 ~~~~~~~
@@ -193,31 +252,44 @@ Netlist
 stitched into their chains, the clock tree with its clock gates, the repair,
 hold and port buffers, one tie cell beside each memory's tied pins, the 24
 memory instances by master name, and the tap and end cap cells, which have no
-pins. Fillers are left out. Of the 1,405 clock gates, 124 are instantiated in
-the RTL, with names that end in ``u_icg``, and 1,281 were inferred by
-synthesis and are named ``clockgate$_N``. The run 28 layout has 88,712
-standard cells besides 1,947 taps, 9,066 end caps and the 24 macros. The
-layout steps removed 755 of the 75,655 synthesized cells and added 13,812,
-which ``make cell-report`` lists by kind. After the leakage recovery (see ECO
-stage) 4,216 of the standard cells are LVT, with 6.4% of their area (``make
-vt-mix``).
+pins. Fillers are left out. Of the 1,269 clock gates, 116 are instantiated in
+the RTL, with names that end in ``u_icg``, and 1,153 were inferred by
+synthesis and are named ``clockgate$_N``. The layout has 94,890 standard
+cells besides 1,947 taps, 9,066 end caps and the 24 macros, and synthesis
+gave 79,826. The layout steps removed 1,252 of the synthesized cells and
+added 16,316, which ``make cell-report`` lists by kind. After the leakage
+recovery (see ECO stage) 6,224 of the standard cells are LVT, with 8.0% of
+their area (``make vt-mix``, run 42).
 
 ``make equiv`` proves the final netlist equal to the RTL, with ``scan_en``
 held low, ``scan_out`` taken off both sides and each clock gate standing for
-the enable of the registers behind it. On the run 28 layout it gave
-EQUIVALENT, and the sign-off command's equivalence checks gave a pass (6 of
-6 items against the synthesized netlist, 7 of 7 against the RTL) in run 28. The simulation models of the two memories and of the clock gate
-cell are in the repository's ``sim`` folder.
+the enable of the registers behind it. It gave EQUIVALENT on the release 1.2
+layout (run 28). The sign-off command's equivalence checks passed on the release build
+(run 42), 6 of 6 items against the synthesized netlist and 7 of 7 against
+the RTL, where 4 of 60,850 compare points rest on random cycles. The
+simulation models of the two memories and of the clock gate cell are in the
+repository's ``sim`` folder.
 
 Parasitics
 ~~~~~~~~~~
 
-The kit has one set of extraction rules. The SPEF of each corner is extracted
-afresh in that corner's session and stands for maximum RC at SS, nominal at TT
-and minimum at FF, but the three files hold the same values and differ only
-in their node numbering. M8 and M9 take their resistance from the flow's
-settings, because the technology LEF gives them none. The SPEF header names
-the extraction tool and its version as written.
+The SPEF of each corner is the finishing stage's ``final.spef``, copied with
+its date line cleared so that a rebuild gives the same file. The finishing
+stage extracts the final layout with OpenROAD's extractor, with the kit's
+rules and via resistances, which gives the sign-off's parasitics (see ECO
+stage). The kit has one set of extraction rules, so the three corner files
+have the same content, and both grades read them. They hold 298.9 pF of net
+capacitance (run 41). OpenROAD writes no net for an input port without a
+load, so ``apb_addr[0]`` and ``apb_addr[1]``, which the block ignores, have
+none in the SPEF. The timing models and the arrivals in the handed SDC
+headers are written from this SPEF.
+
+The views up to run 38 were written from the router's own extraction, made
+afresh in a session of each corner, which gave 7% more capacitance (320.7 pF
+in the views of the run 37 layout against 298.9 pF, run 41). On release
+1.2's layout it also read hold at FF 2.0 to 8.2 ps better on the 40 worst
+hold ends (run 36). Releases 1.0 to 1.2 handed SPEF and timing models from
+that extraction, and their views stay as released.
 
 Constraints
 ~~~~~~~~~~~
@@ -233,6 +305,16 @@ early and late derates on cells and nets and 10% on the memories, a
 handed files set both clocks propagated. They read no other file, and load
 with the block's netlist and SPEF and the kit's cell and memory views alone.
 
+The project's constraints read the core period from the environment variable
+``CORE_PERIOD`` and do not load without it. Each handed file carries its
+grade's period as a number instead, under the comment ``the core period of
+this grade stands here as a number, 870 ps`` (800 ps in the 1.25 GHz files),
+and does not name the variable. ``make views`` fails if a handed file still
+names it. The files of the two grades differ only in that number, which
+stands in the comment and sets the period of ``clk`` in the functional mode,
+the bound on the reset pins and the bounds on the crossings between ``clk``
+and ``pclk``. Their headers are the same.
+
 The port delays count from the mean clock arrival at the block's registers.
 Each delay names its clock and a reference pin, and the timer counts a
 maximum delay from the pin's late arrival and a minimum delay from its early
@@ -240,7 +322,7 @@ arrival, as the sign-off command does:
 
 .. code-block:: tcl
 
-   set clk_reference [get_pins {g_bank\[5\].u_bank.read_address_held\[2\]$_SDFF_PP0_/CLK}]
+   set clk_reference [get_pins {g_bank\[6\].u_bank.field_need\[2\]$_SDFF_PP0_/CLK}]
    set_input_delay -clock clk -reference_pin $clk_reference -max 350 $client_inputs
 
 The reference pin of each clock is the register clock pin whose arrival,
@@ -250,10 +332,9 @@ files. A pin was preferred to the mean given as a number for each corner,
 because its arrival is computed in the session that reads the file and so
 follows that session's corner, parasitics and clock port driver. A number
 holds only for the session that measured it. The handed constraints keep the
-port drivers, for example, and these move the mean by 4.4 ps to 36.2 ps (see
-Port drivers), which the reference pin follows and a number would not. The
-offsets below are the arrival minus the mean, in ps, from the view sessions
-of the run 28 layout.
+port drivers, for example, and these move the mean (see Port drivers), which
+the reference pin follows and a number would not. The offsets below are the
+arrival minus the mean, in ps, from the view sessions (run 41).
 
 .. list-table::
    :header-rows: 1
@@ -264,15 +345,15 @@ of the run 28 layout.
      - TT
      - FF
    * - ``clk``
-     - ``g_bank[5].u_bank.read_address_held[2]$_SDFF_PP0_/CLK``
-     - -0.05
-     - -0.03
-     - +0.02
+     - ``g_bank[6].u_bank.field_need[2]$_SDFF_PP0_/CLK``
+     - +0.14
+     - -0.15
+     - -0.01
    * - ``pclk``
-     - ``u_apb.request_address[13]$_DFFE_PP_/CLK``
-     - -0.08
-     - -0.02
-     - +0.03
+     - ``u_reset_sync.request_delay$_DFF_P_/CLK``
+     - +0.05
+     - -0.11
+     - -0.26
 
 Port drivers
 ~~~~~~~~~~~~
@@ -283,8 +364,8 @@ arrivals, because a timing model writer can count the driver of the clock
 port into every arc. The chip's timer applies its own drivers. The handed SDC
 files keep the drivers, so that the block's netlist and SPEF are timed as the
 sign-off command timed them. The mean register arrival, without and with the
-drivers, is given here in ps (``make check-views`` on the views of the run 28
-layout):
+drivers, is given here in ps (``make check-views``, run 41, the same in both
+grades):
 
 .. list-table::
    :header-rows: 1
@@ -296,34 +377,34 @@ layout):
      - difference
    * - ``clk``
      - SS
-     - 283.77
-     - 293.40
-     - +9.63
+     - 301.20
+     - 312.88
+     - +11.68
    * - ``clk``
      - TT
-     - 216.24
-     - 222.48
-     - +6.24
+     - 226.87
+     - 234.32
+     - +7.45
    * - ``clk``
      - FF
-     - 177.55
-     - 181.97
-     - +4.42
+     - 184.72
+     - 189.95
+     - +5.22
    * - ``pclk``
      - SS
-     - 79.50
-     - 115.70
-     - +36.20
+     - 70.35
+     - 102.62
+     - +32.27
    * - ``pclk``
      - TT
-     - 63.41
-     - 83.84
-     - +20.44
+     - 55.80
+     - 74.63
+     - +18.83
    * - ``pclk``
      - FF
-     - 53.91
-     - 66.68
-     - +12.77
+     - 47.17
+     - 58.84
+     - +11.66
 
 The functional models of release 1.0 were already written without the
 drivers. In a one-off comparison at FF on the run 11 layout, the model
@@ -341,10 +422,10 @@ The framer and the client side must clock their port registers at the same
 arrival as the block's registers, which is the arrival at the block's ``clk``
 pin plus the block's mean insertion delay. The port budgets assume this, so
 that the 512-bit buses close register to register. The handed SDC header
-gives these figures (views of the run 28 layout, in ps, over 18,259 ``clk``
+gives these figures (run 41, in ps, over 18,515 ``clk``
 and 94 ``pclk`` registers, those behind clock gates included, memories left
-out, without the port drivers). The shift sessions measured the same
-arrivals at SS and FF to within 0.001 ps.
+out, without the port drivers). The headers of both grades give the same
+figures, and the shift sessions measured the same arrivals at SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -357,26 +438,26 @@ arrivals at SS and FF to within 0.001 ps.
      - ``pclk`` mean
      - ``pclk`` max
    * - SS
-     - 266.2
-     - 283.8
-     - 316.1
-     - 77.7
-     - 79.5
-     - 80.2
+     - 282.7
+     - 301.2
+     - 338.2
+     - 69.0
+     - 70.3
+     - 71.5
    * - TT
-     - 201.0
-     - 216.2
-     - 242.3
-     - 61.5
-     - 63.4
-     - 64.0
+     - 210.5
+     - 226.9
+     - 256.4
+     - 54.6
+     - 55.8
+     - 57.2
    * - FF
-     - 163.5
-     - 177.5
-     - 200.5
-     - 51.9
-     - 53.9
-     - 54.7
+     - 170.1
+     - 184.7
+     - 215.5
+     - 45.6
+     - 47.2
+     - 48.9
 
 Three measurements of the tree are kept, and they differ by definition:
 
@@ -390,44 +471,47 @@ Three measurements of the tree are kept, and they differ by definition:
    * - handed SDC header
      - each register's arrival taken midway between its early and late
        (derated) arrival, over registers only, without the port drivers
-     - mean 283.8 ps, max 316.1 ps
-     - ``make views``, run 28 layout
+     - mean 301.2 ps, max 338.2 ps
+     - ``make views``, run 41
    * - the project's clock tree check (``make check-clock-tree``)
-     - latest arrival without derates over every clock sink (18,259
-       registers, 1,405 clock gates, 40 SRAM clock pins), and skew over the
+     - latest arrival without derates over every clock sink (18,515
+       registers, 1,269 clock gates, 40 SRAM clock pins), and skew over the
        registers and SRAM pins
-     - insertion 331.0 ps, skew 47.5 ps (TT: 252.3 ps and 40.1 ps, FF:
-       207.6 ps and 36.1 ps)
-     - run 28 layout
+     - insertion 355.8 ps, skew 56.0 ps (TT: 267.1 ps and 45.4 ps, FF:
+       223.2 ps and 44.9 ps)
+     - run 38 layout
    * - the sign-off command
      - mean clock arrival from the command's own timing session
-     - 292.1 ps, skew 51.6 ps
-     - run 27
+     - 312.8 ps, skew 55.5 ps
+     - run 38
 
 The specification's limits (380 ps of insertion and 60 ps of skew at the slow
 corner) are held by the clock tree check, which also applies them at TT and
 FF. The clock tree script aims the SRAM clock pins 8 ps ahead of the mean of
 all registers, those behind clock gates included, on purpose (see Known
-limits), and the check's skew counts them. At SS they arrive at 285.3 to
-321.4 ps and the registers at 283.5 to 331.0 ps. The mean that the
+limits), and the check's skew counts them. The ECO stage moves the clock of a
+memory that routing left later than every register (see ECO stage). At SS
+the SRAM clock pins arrive at 319.7 to 346.9 ps and the registers at 299.8 to
+355.8 ps, so the registers alone set the skew (run 38). The mean that the
 neighbours are built to is the one in the handed SDC header.
 
-The ``clk`` tree ends on 1,405 clock gates as well as on the free-running
-registers and the SRAM clock pins. Besides the 124 gates of the RTL,
-synthesis infers 1,281 in front of the bank pointer-file entries, the map's
-slice data and the current decisions, and these clock 6,144 registers. The
-gates' own clock pins arrive at 154.6 to 290.7 ps at SS and count for
-insertion only. After its repairs, the clock tree stage moves the gates of
-the latest gated branches to earlier tree nets (run 26). Every gate takes
-``scan_en`` on its test enable (``SE``), the inferred ones included (see
-Scan).
+The ``clk`` tree ends on 1,269 clock gates as well as on the free-running
+registers and the SRAM clock pins. Besides the 116 gates of the RTL,
+synthesis infers 1,153 in front of the bank pointer-file entries, each bank's
+current decisions and the map's read-back word. The gates' own clock pins
+arrive at 173.8 to 316.0 ps at SS and count for insertion only (run 38).
+After its repairs, the clock tree stage moves the gates of the latest gated
+branches to earlier tree nets (run 26). Every gate takes ``scan_en`` on its
+test enable (``SE``), the inferred ones included (see Scan).
 
 Port budgets
 ------------
 
 The budgets are those of the *Thunderbird-FGM slot packer specification*
-(Timing budgets), as the functional constraints set them. Every delay counts
-from the mean clock arrival at the block's registers.
+(Timing budgets), as the functional constraints set them. The delays outside
+the block are the same in both grades, so the neighbours need no change, and
+the block's own share of each port path is 70 ps shorter at 800 ps. Every
+delay counts from the mean clock arrival at the block's registers.
 
 .. list-table::
    :header-rows: 1
@@ -436,28 +520,33 @@ from the mean clock arrival at the block's registers.
      - ports
      - clock
      - outside the block (max / min)
-     - inside the block at SS
+     - inside the block at SS, 870 ps
+     - inside the block at SS, 800 ps
    * - client bus
      - ``client_valid``, ``client_data``, ``client_tag``, ``client_tag_valid``
      - ``clk``
      - input 350 / 0 ps
      - 494 ps to the input register, which is the first flop
+     - 424 ps
    * - ``client_ready``
      - ``client_ready``
      - ``clk``
      - output 390 / 0 ps
      - 454 ps from its own flop
+     - 384 ps
    * - line bus
      - ``line_valid``, ``line_data``, ``line_mf_start``, ``line_map_switch``
      - ``clk``
      - output 390 / 0 ps
      - 454 ps from the output register
+     - 384 ps
    * - ``line_ready``
      - ``line_ready``
      - ``clk``
      - input 435 / 0 ps
-     - 409 ps to the output register's clock-gate enable and the advance
-       register
+     - 409 ps to the output register's enable multiplexers and the advance
+       registers
+     - 339 ps
    * - APB
      - inputs ``apb_addr``, ``apb_sel``, ``apb_enable``, ``apb_write``,
        ``apb_wdata``, outputs ``apb_rdata``, ``apb_ready``, ``apb_slverr``,
@@ -465,37 +554,41 @@ from the mean clock arrival at the block's registers.
      - ``pclk``
      - input and output 4,000 / 0 ps
      - 
+     - 
    * - scan, ``func``
      - ``scan_in``, ``scan_out``
      - ``clk`` for chains 0 to 15, ``pclk`` for chain 16
      - input and output 100 / 0 ps
+     - 
      - 
    * - scan, ``shift``
      - the same
      - ``clk`` and ``pclk`` at 10 ns
      - input and output 2,000 / 0 ps
      - 
+     - 
 
 In the ``shift`` mode the functional ports keep their functional delays. The
-reset pins are asynchronous: ``rst_n`` and ``presetn`` are bounded to 870 ps
-without a hold check, and paths between ``clk`` and ``pclk`` are bounded to
-870 ps in both directions. The sign-off command measured 24.0 ps of
-skew between the registers on port paths (run 27).
+reset pins are asynchronous. In the functional mode ``rst_n`` and
+``presetn`` are bounded to one core period (870 or 800 ps) without a hold
+check, and in both modes the paths between ``clk`` and ``pclk`` are bounded
+to one core period in both directions. The sign-off command measured 14.4 ps
+of skew between the 1,146 registers on ``clk`` port paths, in both grades
+(run 38).
 
 Every data and control port has a port buffer in the layout, except
 ``scan_en``, which drives a slew repair buffer, ``test_mode``, which drives an
-inverter from synthesis and a repair buffer, and ``apb_addr[1:0]``, which the
-block ignores. The client inputs also carry hold buffers (1,735 of them in
-the run 28 layout), because the inputs' minimum delay of 0 ps counts from the
-mean arrival.
+inverter from synthesis, and ``apb_addr[1:0]``, which the block ignores. The
+client inputs also carry hold buffers (see Known limits), because the inputs'
+minimum delay of 0 ps counts from the mean arrival.
 
 The functional models give these figures at the client and line ports
-(``make check-views`` on the views of the run 28 layout, in ps). They are
-taken with 0 ps port delays from the ideal clock edge at the block's ``clk``
-pin, no driver, a 4 fF load and the 5% cell derate applied to the
-clock-to-output arcs. A negative setup time means that the data may reach the
-pin after that edge, because the registers see the edge one insertion delay
-later.
+(``make check-views``, run 41, in ps). The models of both grades give the
+same figures. They are taken with 0 ps port delays from the ideal clock
+edge at the block's ``clk`` pin, no driver, a 4 fF load and the 5% cell
+derate applied to the clock-to-output arcs. A negative setup time means that
+the data may reach the pin after that edge, because the registers see the
+edge one insertion delay later.
 
 .. list-table::
    :header-rows: 1
@@ -506,24 +599,24 @@ later.
      - late clock to output, 515 line outputs
      - early clock to output, line outputs
    * - SS
-     - -146.1 to -76.8
-     - 166.3 to 220.0
-     - 490.8 to 663.7
-     - 423.6 to 558.8
+     - -154.7 to -87.4
+     - 185.6 to 235.4
+     - 474.2 to 644.4
+     - 405.6 to 548.3
    * - TT
-     - -127.5 to -85.8
-     - 143.7 to 181.2
-     - 362.1 to 462.6
-     - 310.4 to 397.5
+     - -128.2 to -86.8
+     - 151.9 to 186.2
+     - 346.2 to 456.1
+     - 297.8 to 395.0
    * - FF
-     - -112.7 to -80.7
-     - 126.2 to 154.9
-     - 280.5 to 350.0
-     - 243.3 to 304.6
+     - -111.1 to -81.9
+     - 130.9 to 157.4
+     - 272.5 to 353.5
+     - 235.6 to 308.2
 
 The shift models give these figures at the 17 ``scan_in`` and 17
 ``scan_out`` ports, taken in the same way from the edge of each chain's clock
-(``clk`` for chains 0 to 15, ``pclk`` for chain 16):
+(``clk`` for chains 0 to 15, ``pclk`` for chain 16), on the same views:
 
 .. list-table::
    :header-rows: 1
@@ -534,27 +627,29 @@ The shift models give these figures at the 17 ``scan_in`` and 17
      - late clock to output
      - early clock to output
    * - SS
-     - -119.6 to 149.3
-     - 4.0 to 213.7
-     - 368.6 to 786.8
-     - 317.2 to 670.2
+     - -133.2 to 32.5
+     - 10.5 to 229.2
+     - 342.6 to 810.9
+     - 298.9 to 711.5
    * - FF
-     - -96.9 to 48.6
-     - 18.0 to 147.1
-     - 198.2 to 432.2
-     - 171.4 to 374.7
+     - -102.2 to 1.5
+     - 22.0 to 152.2
+     - 179.5 to 443.9
+     - 156.8 to 387.6
 
 View check
 ----------
 
-``make check-views`` checks the committed LEF, Liberty and SDC files with the
-built netlist and SPEF. Every timing session that it starts is given the
-files that it may read: the kit's technology, cell and memory LEF and
-Liberty, and the views. Any other file that a view sources, opens or reads
-with a tool command, and any command that it runs, is left unread and fails
-the check with the view and the file named. The check also fails on a
-Liberty ``include_file``, a Verilog ``include`` or an SDC line that would
-read a file. For every model, at its mode and corner, it does the following.
+``make check-views`` checks the committed LEF, Liberty and SDC files of both
+grades with the built netlist and SPEF. Every timing session that it starts
+is given the files that it may read: the kit's technology, cell and memory
+LEF and Liberty, and the views. Any other file that a view sources, opens or
+reads with a tool command, and any command that it runs, is left unread and
+fails the check with the view and the file named. The check also fails on a
+Liberty ``include_file``, a Verilog ``include``, an SDC line that would read
+a file or the environment, and a functional SDC whose ``clk`` period is not
+the grade's. For every model of each grade, at its mode and corner, it does
+the following.
 
 #. It reads the technology LEF, the abstract and the model, with a wrapper
    that instantiates the block, and times the model's ports with 0 ps
@@ -571,18 +666,28 @@ read a file. For every model, at its mode and corner, it does the following.
 
 It also checks that the netlist, the LEF and every Liberty file agree on the
 pins, and checks the abstract's pin layers and obstructions. On the views of
-the run 28 layout the check passed. The largest port differences were
-0.54 ps at SS, 0.27 ps at TT and 0.37 ps at FF in the functional models, and
-0.52 ps at SS and 0.29 ps at FF in the shift models. The reference pins were
-within 0.08 ps of the mean at every corner. The arcs of ``line_ready``,
-``client_ready``, the APB, reset and scan ports are not compared in the
-functional models, nor the functional ports in the shift models.
+run 41 the check passed for both grades. The largest port differences were
++0.64 ps at SS, +0.43 ps at TT and +0.38 ps at FF in the functional models,
+and +0.55 ps at SS and +0.34 ps at FF in the shift models, the same in both
+grades. Every reference pin arrived within 0.26 ps of the mean, at the
+offset that its header states. With the net of ``apb_addr[10]`` cut from a
+copy of the SS SPEF, the check failed and named the port (run 41). The arcs
+of ``line_ready``, ``client_ready``, the APB, reset and scan ports are not
+compared in the functional models, nor the functional ports in the shift
+models.
 
-``make check-views-planted`` plants three faults, each in a copy of one
-committed view, and the check must fail on each with the fault named: the
-setup arc of ``client_data[0]`` moved 10 ps later, ``client_valid`` turned
-into an output, and a ``source`` of the sign-off command's ``sdc.tcl`` added to
-the functional SDC, as the release 1.0 files had it.
+``make check-views-planted`` plants five faults, each in a copy of one
+committed view, and the check must fail on each with the fault named:
+
+* the setup arc of ``client_data[0]`` moved 10 ps later,
+* ``client_valid`` turned into an output,
+* a ``source`` of the sign-off command's ``sdc.tcl`` added to the functional
+  SDC, as the release 1.0 files had it,
+* a read of ``CORE_PERIOD`` from the environment added to the functional SDC,
+  as the source constraints have it,
+* the 1.15 GHz period in the 1.25 GHz grade's functional SDC.
+
+The check failed on all five on the views of run 41.
 
 Memories
 --------
@@ -665,31 +770,47 @@ The static IR drop is at most 3% per rail. The block's figure is measured
 with the supply held ideal at its M9 pins, so the chip grid's own drop to
 those pins adds to it. The limits add 6 mW for each map SRAM and 3 mW for each
 bank SRAM to the power that the macros' own Liberty gives, so the analysis
-of run 27 takes about 9.3 mW for each bank SRAM and 225.9 mW for the 24
-macros, on top of the cells' power from the workload run.
+takes 225.5 mW for the 24 macros at 1.15 GHz and 236.5 mW at 1.25 GHz, on
+top of the cells' power from the workload run (run 42).
 
 .. list-table::
    :header-rows: 1
 
    * - rail
+     - grade
      - static IR drop (limit 3%)
      - worst point
-     - current
+     - largest current in one segment
      - run
    * - VDD
-     - 1.09% (7.6 mV)
+     - 1.15 GHz
+     - 1.09% (7.61 mV)
      - bank 14 SRAM, (76.36, 153.02) um
-     - 424 mA in all, at most 3.74 mA in one segment
-     - 27
+     - 3.74 mA
+     - 42
    * - VSS
-     - 1.11% (7.8 mV)
+     - 1.15 GHz
+     - 1.11% (7.79 mV)
      - bank 9 SRAM, (51.70, 92.16) um
-     - at most 3.52 mA in one segment
-     - 27
+     - 3.51 mA
+     - 42
+   * - VDD
+     - 1.25 GHz
+     - 1.15% (8.05 mV)
+     - bank 14 SRAM, (76.36, 153.02) um
+     - 3.95 mA
+     - 42
+   * - VSS
+     - 1.25 GHz
+     - 1.18% (8.24 mV)
+     - bank 9 SRAM, (51.70, 92.16) um
+     - 3.71 mA
+     - 42
 
-The power of the workload at TT is 296.8 mW (run 27), of which the macros
-take 225.9 mW and the standard cells and the clock tree 70.8 mW. It is an
-estimate, because the SRAM models are typical only.
+The power of the workload at TT is 296.5 mW at 1.15 GHz and 313.8 mW at
+1.25 GHz (run 42). The macros take 225.5 and 236.5 mW of it, and the
+standard cells and the clock tree 71.1 and 77.3 mW. These figures are
+estimates, because the SRAM models are typical only.
 
 Scan
 ----
@@ -704,7 +825,7 @@ in the tree. The clock tree stage's report
 ``build/fgm_packer/reports/cts/scan_chains.rpt`` gives each chain's length,
 domain and first and last flop, and the netlist follows it. The placement
 stage's report of the same name in ``reports/place`` holds the first
-stitching by location, which the final layout no longer has. The run 28
+stitching by location, which the final layout no longer has. The run 38
 layout has these lengths:
 
 .. list-table::
@@ -716,24 +837,24 @@ layout has these lengths:
      - output after ``length`` shifts
    * - 0 to 2
      - ``clk``
-     - 1,142
+     - 1,158
      - the input
    * - 3 to 15
      - ``clk``
-     - 1,141
+     - 1,157
      - the input inverted
    * - 16
      - ``pclk``
      - 94
      - the input
 
-That is 18,353 flops, with none off a chain. The ASAP7 scan flops have only an
+That is 18,609 flops, with none off a chain. The ASAP7 scan flops have only an
 inverted output, so a chain whose count of flops and inverters is odd returns
-its pattern inverted. Every chain of the run 28 layout has an even number of
-inverters, so chains 3 to 15 invert because of their odd length.
-``make scan-shift`` traces every chain through the final netlist, compares it
-with the clock tree stage's report and shifts a random pattern through all of
-them, and it gave a pass (17 chains) on the run 28 layout.
+its pattern inverted. Every chain has an even number of inverters, so chains
+3 to 15 invert because of their odd length. ``make scan-shift`` traces every
+chain through the final netlist, compares it with the clock tree stage's
+report and shifts a random pattern through all of them, and it gave a pass
+(17 chains) on the release build (run 42).
 
 To shift:
 
@@ -745,9 +866,9 @@ To shift:
 #. Run ``clk`` and ``pclk`` at 100 MHz for as many cycles as the longest
    chain has flops. The scan shift simulation runs both on the same edges.
 
-The 1,281 clock gates that synthesis inferred take ``scan_en`` on ``SE``
-like the 124 gates of the RTL, so the 6,144 registers behind them shift with
-the rest. Synthesis ties their test enable low, and the floorplan stage joins
+The 1,153 clock gates that synthesis inferred take ``scan_en`` on ``SE``
+like the 116 gates of the RTL, so the registers behind them shift with the
+rest. Synthesis ties their test enable low, and the floorplan stage joins
 it to ``scan_en`` (run 25).
 
 The block defines no capture mode of its own (see Known limits). No test
@@ -798,99 +919,82 @@ keeps the routing stage's 25 ps setup margin. Clock tree cells, the clock
 gates among them, and registers keep their threshold voltage. The twins
 share footprint and pins, so no wire changes and the routing stage's
 extraction still holds.
-``reports/recover/changes.rpt`` lists every swap. On the run 28 layout it
-swapped 8,641 of 10,008 candidates, the worst setup slack at SS went from
-+38.9 to +25.0 ps, and the standard cells' leakage at SS fell from 340.0 to
-267.7 uW.
+``reports/recover/changes.rpt`` lists every swap. On the run 38 layout it
+swapped 15,101 of 17,993 candidates, and the standard cells' leakage at SS
+fell from 419.3 to 294.6 uW. The stage's own session read the worst setup
+slack at SS as +8.8 ps both before and after the swaps.
 
 The ECO stage runs between the recovery and finishing in every build, and
 ``make eco`` runs it on the recovered database alone. It reads
-``build/fgm_packer/recover.odb``, the routing stage's ``route.spef``, the kit,
-the functional constraints, its script and the flow's settings, and runs
-again when any of them changes. Its steps are these:
+``build/fgm_packer/recover.odb``, the kit, the functional and shift
+constraints, its script and the flow's settings, and runs again when any of
+them changes. Like every stage of the flow it times the layout at 800 ps,
+and it does so on the sign-off's extraction. The layout is written as DEF and
+extracted with OpenROAD, with the kit's rules and via resistances, which
+gives the sign-off's parasitics in every net (run 36).
+Hold is timed at FF in both modes, and setup and the electrical limits at
+SS. Both modes' constraints are read before the slow corner is set up, so
+that the port budgets take their reference pins from the fast corner's
+arrivals alone, as in the sign-off's sessions of one corner each. Its steps
+are these:
 
-#. Setup at SS and hold at FF, with the slew and capacitance violations, are
-   recorded on the routing stage's extracted wires.
-#. A hold buffer is taken out where the hold slack behind it, less its own
-   delay at the fast corner, still keeps the routing stage's 5 ps hold
-   margin and 5 ps more for the net that is routed again. Buffers that drive
-   a port or touch a don't-touch net stay.
-#. Slew and capacitance are repaired with a 10% margin, setup with a 25 ps
-   margin, and hold only where an endpoint misses.
+#. A memory whose clock pin arrives at SS later than every register has its
+   clock buffer moved (run 38). The buffer goes to the ungated tree net with
+   a pin within 40 um whose arrival there, with 0.3 ps/um of wire to the
+   buffer and the quickest memory buffer stage of the tree, lands nearest
+   the register mean less the 8 ps memory lead, and at least 8 ps inside the
+   spread of the register clock pins. The old and the new parent net are
+   routed again and the layout is extracted again.
+#. Setup at SS, hold at FF in both modes, and the slew and capacitance
+   violations are recorded.
+#. Slew and capacitance are repaired with a 10% margin, and setup with a
+   25 ps margin.
+#. A hold buffer is taken out where the worst hold slack behind it in either
+   mode, less its own delay at the fast corner, keeps the 7 ps hold margin
+   and a guard of 4 ps. Its loads move to its driver first, and go back to
+   the buffer where the driver's setup slack then falls under the 25 ps
+   margin (run 37). Buffers that drive a port or touch a don't-touch net
+   stay.
+#. Hold is repaired in both modes only where an end falls under 7 ps. The
+   margin keeps 6 ps for a chip's flat timing and 1 ps for the nets that are
+   routed again (run 36).
 #. Every cell that the repair left alone is locked, and the new and resized
    cells are legalized. Every net that touches a changed cell, or whose pins
    changed, loses its wires and is routed again.
 #. Antennas are checked, the layout is extracted afresh and the same figures
    are recorded.
 
-It writes ``eco.odb`` and ``eco.spef`` and, in ``reports/eco``, the change
-list ``changes.rpt``, the router's ``drc.rpt``, ``antenna.rpt``,
-``slack.rpt``, ``setup.rpt`` and ``hold.rpt``, and the legalization's
-``placement.rpt``, which the build of the run 28 layout did not write. The
-log is ``logs/eco.log``. ``changes.rpt`` has a table of the figures before
-and after, and lists the inserted cells with their locations, the resized
-cells with their old and new masters, the removed and moved cells, the
-rerouted nets and the nets whose wires the router moved to make way. When
-every list is empty it says ``no changes``. Like the routing stage, the
-target fails on a router violation or a negative slack that the pending list
-does not name. ``make finish`` reads ``eco.odb``.
+It writes ``eco.odb`` and ``eco.spef`` and, in ``reports/eco``, the memory
+clock report ``memory_clocks.rpt``, the change list ``changes.rpt``, the
+router's ``drc_clocks.rpt`` for the memory clock nets and ``drc.rpt`` for the
+repair, ``antenna.rpt``, ``slack.rpt``, ``setup.rpt``, ``hold.rpt`` and
+``hold_shift.rpt``, and the legalization's ``placement.rpt``, which the
+build of the run 38 layout did not write. The log is ``logs/eco.log``.
+``memory_clocks.rpt`` gives the register clock pins' spread and the memory
+target, and each move with its old and new parent net. ``changes.rpt`` has a
+table of the figures before and after, and lists the inserted cells with
+their locations, the resized cells with their old and new masters, the
+removed and moved cells, the rerouted nets and the nets whose wires the
+router moved to make way. When every list is empty it says ``no changes``.
+Like the routing stage, the target fails on a router violation or a negative
+slack that the pending list does not name. ``make finish`` reads
+``eco.odb``, extracts the final layout in the same way and reads the
+constraints again on it.
 
-On the run 28 layout the stage removed 1,374 of the 4,310 hold buffers,
-resized 11 cells (seven inverters, three AO32 cells and one long wire
-buffer, each to LVT), inserted four slew buffers, moved none, routed 2,487
-nets again and moved the wires of 919 others. Setup at SS went from +23.5 to
-+23.8 ps and hold at FF from +9.9 to +3.6 ps in the stage's own sessions. No
-slew or capacitance violation was counted before or after, and ten of the
-resized cells and the four buffers come from the slew repair's 10% margin.
-The stage makes no logic change, so a functional change still needs the RTL
-and a rebuild.
-
-Speed grades
-------------
-
-The work towards release 2.0 closes one layout at 800 ps, and the same
-netlist, routed database and GDS are signed off twice:
-``signoff/fgm_packer.toml`` for the 1.15 GHz grade (870 ps, the
-specification's limits) and ``signoff/fgm_packer_1g25.toml`` for the 1.25 GHz
-grade (800 ps). The die, the pins and their layers are those of release 1.2
-(``make check-abstract`` compares the abstract with release 1.2's, pin by
-pin), so the 1.25 GHz block replaces the 1.15 GHz one without a change to the
-chip's floorplan or wiring.
-
-The port budgets outside the block stay as specified in both grades (client
-inputs 350 ps, ``line_ready`` 435 ps, outputs 390 ps, APB 4.0 ns), so the
-neighbours need no change, and the block's own share of each port path is
-70 ps shorter at 800 ps. The source constraints read the period from the
-environment variable ``CORE_PERIOD``; the handed constraints of each grade
-carry it as a number.
-
-.. list-table::
-   :header-rows: 1
-
-   * - grade
-     - ``clk``
-     - sign-off configuration
-     - constraints
-     - timing models
-   * - 1.15 GHz
-     - 870 ps
-     - ``signoff/fgm_packer.toml``
-     - ``fgm_packer_func.sdc``, ``fgm_packer_shift.sdc``
-     - ``fgm_packer_ss.lib`` and the rest, as in release 1.2
-   * - 1.25 GHz
-     - 800 ps
-     - ``signoff/fgm_packer_1g25.toml``
-     - ``fgm_packer_1g25_func.sdc``, ``fgm_packer_1g25_shift.sdc``
-     - ``fgm_packer_1g25_ss.lib`` and the rest
-
-The abstract, netlist, parasitics and GDS are the same for both grades. The
-constraints differ in the period and in the bound of the crossings and reset
-pins, which is one core period. On the 800 ps layout the timing models of
-the two grades differ only in their library name and in the last digit of
-the clock's minimum period (799.66 ps at SS). They are built separately
-because the model writer takes the constraints' period: on release 1.2's
-layout, which misses 800 ps, the slow model at 800 ps came out with a clock
-slew limit of 32 ps in place of 319 ps and every clock-slew table rebuilt.
+On the run 38 layout the stage moved one memory clock buffer, that of map
+slice 3, copy A (``u_map.g_slice[3].g_copy[0].u_sram.u_macro``), from
+``clknet_leaf_103_clk`` to ``clknet_3_6__f_clk``, whose nearest pin is
+13.3 um away. With the constraints' derates, that clock pin went from
+378.4 to 364.0 ps at SS, against register clock pins at 314.7 to 373.5 ps
+and a memory target of 328.5 ps. The stage then removed 1,222 hold buffers
+and kept one for the setup of its driver. It resized 11 cells, each to LVT
+(three AO32 cells, seven buffers and one output register flop), nine of them
+for the slew repair's 10% margin and two for setup. It inserted none, moved
+none, routed 1,231 nets again and moved the wires of 968 others. Setup at SS
+went from +7.7 to +25.2 ps, and hold at FF from +8.2 to +6.4 ps in both
+modes, in the stage's own sessions. No slew or capacitance violation was
+counted before or after. The stage makes no logic change, so a functional
+change still needs the RTL and a rebuild.
 
 Known limits
 ------------
@@ -905,20 +1009,22 @@ the pending list holds none of them. These limits remain.
      - limit
    * - sign-off
      - The DRC deck runs on 150 of 750 windows in one run, and markers in
-       the rules that stock blocks also break are not judged. Run 28 made
-       the only draw on this layout (151,402 such markers, no violation). The further draws with other seeds that
-       release 1.1 had (run 22) have not been made for it.
+       the rules that stock blocks also break are not judged. Run 37 made
+       the only draws, one under each configuration on the layout before the
+       memory clock move (146,563 such markers each, no violation). The
+       further draws with other seeds that releases 1.1 and 1.2 had (runs 22
+       and 31) have not been made for release 2.0.
    * - memories
      - The SRAM views are typical only. Their timing carries twice the
        derate, and power, IR drop and timing that rest on them are
        estimates. Their flat 50 ps hold time is met in part by clocking the
        SRAMs 8 ps ahead of the mean of all registers and in part by hold
-       buffers for the fast corner: 1,176 of the 2,936 hold buffers end at
-       SRAM inputs (run 28 layout).
+       buffers for the fast corner. 1,809 of the 3,716 hold buffers end at
+       SRAM inputs (run 38).
    * - memories
      - The hold buffers are sorted by endpoint class by structure only.
-       602 of the 1,176 counted at SRAM inputs also feed register inputs
-       (run 28 layout).
+       868 of the 1,809 counted at SRAM inputs also feed register inputs
+       (run 42).
    * - timing models
      - The Liberty models cover the functional and shift modes. No capture
        mode is modelled, and no model has arcs on ``scan_en`` or
@@ -942,61 +1048,78 @@ the pending list holds none of them. These limits remain.
        TT. The shift sessions measured the same arrivals as the functional
        ones at SS and FF.
    * - parasitics
-     - The three SPEF files come from one set of extraction rules and hold
-       the same values. Their headers name the extraction tool.
+     - The three SPEF files are copies of one extraction with the kit's one
+       set of rules, so the parasitics do not change with the corner. Their
+       headers name the extraction tool
+       (``*VENDOR "The OpenROAD Project"``, ``*PROGRAM "OpenROAD"``,
+       ``*VERSION "26Q2"``) and give an empty date.
    * - scan
      - No capture mode is constrained. The functional mode times the capture
        paths with ``test_mode`` low, and the test-mode bypass of the reset
        synchronizers is timed in no mode.
    * - ECO stage
      - The router may move wires of nets that the repair did not touch. The
-       stage is therefore not a metal-only or frozen-net ECO. Once the hold repair
-       runs, it also pads endpoints that only just meet hold.
+       stage is therefore not a metal-only or frozen-net ECO. Once the hold
+       repair runs, it also pads endpoints that only just meet hold.
    * - ECO stage
-     - The figures before the repair use the routing stage's SPEF, so
-       changed nets are estimated inside the session. The figures after it
-       come from a fresh extraction.
+     - Nets that the repair changes are estimated inside the session until
+       the extraction after routing. The port budgets keep the reference
+       pins taken before the memory clock move, so the stage does not see
+       what the move does to the ports. On the run 38 layout the move took
+       the client ports' hold 1.1 to 1.2 ps lower. The stage read them above
+       its 7 ps margin, so its hold repair did not run, and the finishing
+       stage, which reads the constraints on the final layout, gave +6.4 ps.
+   * - ECO stage
+     - The memory clock step moves only the buffer of a memory that arrives
+       after every register, and only to an ungated tree net within 40 um. A
+       memory that no such net brings inside the register spread is reported
+       and left as it is. The step has acted once (run 38).
    * - ECO stage
      - Slew and capacitance violations are counted by pin, while the
        repair's messages count nets. Moved wires are found by a CRC32 of the
        wire data, and the first line of ``changes.rpt`` holds the build
        path.
    * - ECO stage
-     - The list of moved cells has never held an entry. The stage was seen
-       to repeat itself exactly at 4 threads only, and the repository holds
-       no planted test of it.
+     - The list of moved cells has never held an entry. The stage repeated
+       itself byte for byte at eight threads (runs 38 and 42), and the
+       repository holds no planted test of it.
    * - timing
-     - The hold margin at FF is 0.7 ps by the sign-off command (run 27),
-       from ``client_tag[47]`` to ``u_ingress.beat_tag[47]``, which is thin.
-       The flow's own extraction gave +3.6 ps. No top-level timing with the
-       block's netlist and parasitics has been run here, so how that margin
-       reads in a chip's flat timing is not known. Flat timing of other
-       ASAP7 blocks on this machine has read hold inside a block 4 to 6 ps
-       worse than the block alone, more than this margin. A chip that times
-       the block flat should keep hold margin of its own at the client
-       ports.
+     - The hold margin at FF is +6.5 ps by the sign-off command in both
+       modes and both grades (run 42), from ``client_tag_valid[0]`` to
+       ``u_ingress.beat_tag_valid[0]``. The finishing stage gave +6.4 ps on
+       its own extraction (run 42). No top-level timing with the block's
+       netlist and parasitics has been run here, so how that margin reads in
+       a chip's flat timing is not known. Flat timing of other ASAP7 blocks
+       on this machine has read hold inside a block 4 to 6 ps worse than the
+       block alone, about as much as this margin. A chip that times the
+       block flat should keep hold margin of its own at the client ports.
    * - timing
-     - Setup at SS is +20.2 ps by the sign-off command (run 27), at the
-       release 1.2 target of +20 ps with 0.2 ps to spare. The worst path ends
-       at the enable of an ingress write gate
-       (``u_ingress.g_write[11].u_gate.u_icg``). A gate's clock pin is
-       reached some 35 ps before its registers' (run 26), so the enable paths
-       into the clock gates have that much less time than register data and
-       are among the worst setup paths. The finishing stage reports the
-       worst of them at SS, +24.0 ps for an ingress gate and +25.7 ps for an
-       inferred gate on its own extraction.
+     - Setup at SS in the functional mode is +24.9 ps at 800 ps and
+       +94.9 ps at 870 ps by the sign-off command (run 42), from ``line_ready`` into
+       the output register's enable multiplexers. The clock gate enables
+       come next. A gate's clock pin is reached some 35 ps before its
+       registers' (run 26), so the enable paths into the clock gates have
+       that much less time than register data. The finishing stage reports
+       the worst of them at SS and 800 ps, +27.6 ps for an ingress write
+       gate (``u_ingress.g_write[6].u_gate.u_icg``) and +30.9 ps for an
+       inferred gate on its own extraction (run 38).
+   * - ports
+     - The client inputs carry about 3.1 hold buffers each, 1,856 on the 593
+       inputs (run 42).
    * - clock gates
-     - The 171 gates that synthesis inferred for the map's slice data open
-       in every cycle of the workload, because the slice data's enable is
-       high in every cycle there, although the data loads a new value in
-       only 43% of them. They save no power and add 0.99 mW (run 27).
+     - The map's slice data (1,024 registers) has no clock gates, because
+       its enable is high in every cycle in which the line takes words.
+       Gates would save power only where the line stalls in more than about
+       half of the cycles, by an estimate from run 27's figures (run 35). No
+       workload with line stalls has been measured.
    * - threshold voltage
      - The cell list that the repairs may use does not bar SLVT cells. They
        are kept out because the technology set-up derives RVT and LVT
        libraries only. ``make vt-mix`` finds only RVT and LVT cells in the
        synthesized netlist, the clock tree stage's DEF and the final DEF of
-       the run 28 layout. The Vt check of the final netlist, DEF and GDS is
-       part of run 28.
+       the release build, and so does the Vt check of the final netlist, DEF
+       and GDS (run 42).
    * - floorplan
      - The floorplan log counts 5,706 end caps where the DEF holds 9,066
-       (runs 09, 11 and 19, and the run 28 layout). The cause is not known.
+       (runs 09, 11 and 19, and the run 28 and run 38 layouts). The cause is
+       not known.

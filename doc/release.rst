@@ -1,6 +1,467 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 of ``fgm_packer`` adds the 1.25 GHz grade. One layout is closed
+at 800 ps and signed off twice: under ``signoff/fgm_packer.toml`` at 870 ps,
+the 1.15 GHz grade with the limits of release 1.2, and under
+``signoff/fgm_packer_1g25.toml`` at 800 ps. The function, the outline, the
+pins and their layers, the macros, the modes, the clock uncertainty and the
+electrical limits are those of release 1.2, so the block replaces a 1.2
+block in the chip without a change to the floorplan or the neighbours. The port budgets
+outside the block stay as specified in absolute terms, and the block's own
+share of each port path is 70 ps shorter at 800 ps. Releases 1.0
+(931d711), 1.1 (78d48ba) and 1.2 (d449250) stay buildable from their
+commits (run 40).
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - why
+     - run
+   * - both modes' constraints read the core period from ``CORE_PERIOD``
+       (870 or 800 ps), which the make file sets to 800 and writes into
+       every stage's stamp; a second sign-off configuration with the
+       grade's locked limits
+     - one layout for both grades, with the port budgets kept absolute
+     - 33
+   * - ``make path-classes``: setup endpoints at SS by class, with where
+       the worst path of each class spends its time
+     - the trial at 800 ps had to be read class by class
+     - 33
+   * - the map's window access registers the selected macro's 256-bit
+       slice word (``port_word``) and selects, merges and writes back a
+       cycle later (``ACCESS_MERGE``)
+     - the global route stopped at -48.9 ps on map macro outputs into
+       ``access_rdata``, an 8-to-1 macro select and an 8-to-1 word select
+       behind 240 ps of macro output delay
+     - 34
+   * - the output register takes ``line_ready`` through enable
+       multiplexers instead of clock gates
+     - ``line_ready`` into an ICGx8DC enable had 128.6 ps of setup and a
+       clock 70 ps early; the register must load on the transfer's edge, so
+       the enable cannot be registered a cycle ahead
+     - 35
+   * - synthesis leaves the map's slice data and the output register out of
+       the clock gating
+     - the slice-data gates were open in every workload cycle (0.99 mW in
+       run 27); by run 27's per-register figures they would pay only with
+       the line stalled in about half of the cycles
+     - 35
+   * - the ECO and finishing stages extract the layout as the sign-off
+       does, time hold at FF in func and in shift, repair setup before they
+       take out hold buffers, and keep 7 ps of hold in both modes
+     - the flow read hold 2.9 ps better than the sign-off (1.2: +3.6
+       against +0.7 ps), 2.3 ps of it from the router's extraction
+     - 36
+   * - a hold buffer's loads go back to it where its driver's setup would
+       fall under the margin
+     - one removal had taken a bank path to +12.5 ps
+     - 37
+   * - the ECO stage moves the buffer of a memory whose clock arrives after
+       every register to a tree net within 40 um, and routes and extracts
+       again before its repair
+     - a map memory's buffer hung from a leaf 116 um away, and the own
+       check read 60.7 ps of skew at SS
+     - 38
+   * - hand-off views for both grades, a view check of both, and
+       ``make check-abstract``, which compares the abstract with release
+       1.2's pin by pin
+     - the grades share the netlist, parasitics, abstract and GDS, and
+       differ in timing models and constraints
+     - 37
+
+Path classes
+~~~~~~~~~~~~
+
+Setup endpoints at SS at 800 ps by class, from ``make path-classes``. Each
+column counts the endpoints whose worst path keeps less than 0, 16 and
+50 ps. Before: the RTL of release 1.2 placed with the flow's constraints at
+800 ps, ideal clocks, before repair (run 33). After: the RTL of release 2.0,
+the same stage (placement) and the finished layout on the finishing stage's
+extraction (run 38's build).
+
+.. code-block:: text
+
+   before, release 1.2 RTL, placement     < 0    < 16    < 50     worst
+   clock-gate enables                      46     161     220     -41.9
+   memory inputs (g_bank)                  75      87      91    -180.0
+   memory inputs (u_map)                    8       8      20     -15.0
+   register to register, g_bank          4087    4746    5942    -355.2
+   register to register, u_benes           77     178     485     -48.8
+   register to register, u_ingress         25      64     173    -100.8
+   register to register, u_justify_ctl      1       1       4      -3.2
+   register to register, u_map            297     358     426    -145.6
+   register to register, u_output          37      56      61     -38.5
+   register to register, u_regs           161     177     184     -92.4
+   all                                   4814    5836    7606
+
+   after, release 2.0 RTL, placement      < 0    < 16    < 50     worst
+   clock-gate enables                     102     143     336    -111.2
+   input ports                            512     512     512    -159.3
+   memory inputs (g_bank)                  24      28      32    -322.7
+   memory inputs (u_map)                   19      24      70     -41.9
+   register to register, g_bank          4306    5140    6644    -292.3
+   register to register, u_benes           49     157     486     -35.9
+   register to register, u_ingress         11      20      55    -117.1
+   register to register, u_justify_ctl      5       7      14     -97.1
+   register to register, u_map            135     167     273    -289.8
+   register to register, u_output          15      16      16    -158.1
+   register to register, u_regs           174     183     202    -107.2
+   all                                   5352    6397    8640
+
+   after, release 2.0, finished           < 0    < 16    < 50     worst
+   clock-gate enables                       0       0     383      27.6
+   input ports                              0       0     509      27.6
+   memory inputs (g_bank)                   0       0      31      30.5
+   memory inputs (u_map)                    0       0      21      36.6
+   output ports                             0       0      14      29.3
+   register to register, g_bank             0       0    2575      27.9
+   register to register, u_benes            0       0      31      37.3
+   register to register, u_ingress          0       0      83      27.2
+   register to register, u_justify_ctl      0       0       2      35.1
+   register to register, u_map              0       0     115      30.0
+   register to register, u_regs             0       0      28      32.3
+   all                                      0       0    3792
+
+At placement the counts are ideal-clock figures before any repair, and the
+classes move with the netlist: the 2.0 RTL counts its 512 input ports in a
+class of their own, which the run 33 table did not list at that stage. The
+class that failed at the global route in run 33, the map macros' outputs
+into ``access_rdata``, falls under ``register to register, u_map`` and is
+at +30.0 ps in the finished layout. The worst finished path of the input
+ports is ``line_ready`` into the output register (+27.6 ps in the flow).
+The sign-off's worst setup path at 800 ps is the same, ``line_ready`` into
+``u_output.line_data[158]``, at +24.9 ps (run 42).
+
+1.2 against 2.0
+~~~~~~~~~~~~~~~
+
+Release 1.2 figures are from runs 27 to 29; release 2.0 figures from the
+release build of run 42 unless a row names another source. One layout serves
+both clocks, so the figures of the layout itself stand once. Power, IR drop
+and leakage are estimates, because the SRAM views are typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.2 at 870 ps
+     - 2.0 at 870 ps
+     - 2.0 at 800 ps
+   * - setup at SS, func / shift (sign-off)
+     - +20.2 / +520.9 ps
+     - +94.9 / +495.4 ps
+     - +24.9 / +425.4 ps
+   * - hold at FF, func / shift (sign-off)
+     - +0.7 / +0.7 ps
+     - +6.5 / +6.5 ps
+     - +6.5 / +6.5 ps
+   * - clock latency mean at SS, skew, port-register skew (sign-off)
+     - 292.1, 51.6, 24.0 ps
+     - 312.8, 55.5, 14.4 ps
+     - 312.8, 55.5, 14.4 ps
+   * - clock insertion / skew, own check, SS, TT, FF
+     - 331.0 / 47.5, 252.3 / 40.1, 207.6 / 36.1 ps
+     - 355.8 / 56.0, 267.1 / 45.4, 223.2 / 44.9 ps
+     - the same layout
+   * - LVT cells and area, final layout (``make vt-mix``)
+     - 4,216, 936.0 um2 (6.4%)
+     - 6,224, 1,203.9 um2 (8.0%)
+     - the same layout
+   * - standard-cell leakage at SS / TT (``make power``, default activity)
+     - 266.0 / 22.5 uW
+     - 293.3 / 25.2 uW (run 38)
+     - the same layout
+   * - power of the workload at TT, all / macros / standard cells and tree
+     - 296.8 / 225.9 / 70.8 mW
+     - 296.5 / 225.5 / 71.1 mW
+     - 313.8 / 236.5 / 77.3 mW
+   * - standard cells and tree: sequential, combinational, clock gates,
+       tree (``make register-power``)
+     - 28.1, 26.6, 2.6, 13.6 mW
+     - 27.9, 28.4, 1.3, 13.5 mW
+     - 30.3, 30.9, 1.4, 14.7 mW
+   * - static IR drop, VDD / VSS
+     - 1.09% / 1.11%
+     - 1.09% / 1.11%
+     - 1.15% / 1.18%
+   * - synthesized standard cells
+     - 75,655
+     - 79,826
+     - the same netlist
+   * - cells added after synthesis
+     - 13,812
+     - 16,316
+     - the same layout
+   * - hold buffers (input ports, scan, SRAM inputs, register data)
+     - 2,936 (1,735, 25, 1,176, 0)
+     - 3,716 (1,856, 45, 1,809, 6)
+     - the same layout
+   * - repair buffers and inverters, rebuilt logic
+     - 3,946, 757
+     - 4,999, 1,281
+     - the same layout
+   * - slew, capacitance, long-wire and wire buffers
+     - 3,705
+     - 3,914
+     - the same layout
+   * - clock gates, instantiated and inferred
+     - 124, 1,281
+     - 116, 1,153
+     - the same layout
+   * - clock tree buffers (below a gate), memory clock buffers
+     - 1,191 (841), 24
+     - 1,129 (800), 24
+     - the same layout
+   * - placed standard cells
+     - 88,712
+     - 94,890
+     - the same layout
+   * - routed utilization
+     - 57.4%
+     - 58.2%
+     - the same layout
+   * - gate-level simulation check, its time in the sign-off run
+     - 5,792 s at four cores (run 28)
+     - 1,448 s at ten cores, alone
+     - 4,128 s at four cores, beside the other configuration
+
+At 870 ps the 2.0 layout gives the 1.15 GHz product 74.7 ps more
+setup and 5.8 ps more hold than release 1.2, for 0.3 mW more
+standard-cell and tree power, 27.3 uW more leakage at SS, 6,178 more placed
+cells and 2,008 more LVT cells. Both grades' sign-offs read the same hold,
+clock and layout figures, since the hold corner and the tree do not depend
+on the period.
+
+Targets of the release
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - measured
+     - state
+   * - SIGNOFF PASS in both configurations on one layout built by make from
+       a clean checkout
+     - SIGNOFF PASS at 800 ps with 29 checks passed in ``make signoff`` on a
+       fresh clone of 14d0905; at 870 ps SIGNOFF PASS with 29 checks passed, run again alone on the same build after the kernel had killed the first run for memory (run 42)
+     - met
+   * - setup at SS at least +16 ps in func at 800 ps
+     - +24.9 ps, ``line_ready`` into the output register (run 42)
+     - met
+   * - hold at FF at least +6 ps by the sign-off, both modes and both
+       configurations
+     - +6.5 ps in func and shift under both (run 42)
+     - met, with 0.5 ps to spare
+   * - clock insertion at most 380 ps and skew at most 60 ps at every corner
+       (own check)
+     - 355.8 / 56.0 ps at SS, 267.1 / 45.4 ps at TT, 223.2 / 44.9 ps at FF
+       (run 42; run 37 missed at SS with 60.7 ps)
+     - met
+   * - standard-cell and tree power of the workload at TT at most 72.5 mW at
+       1.15 GHz and 78.8 mW at 1.25 GHz, macros apart
+     - 71.1 mW and 77.3 mW (run 42)
+     - met
+   * - static IR drop at most 2.7% per rail
+     - 1.15% VDD, 1.18% VSS at 1.25 GHz (run 42)
+     - met
+   * - at most 96,000 placed standard cells
+     - 94,890 (run 42)
+     - met
+   * - the die, pins and pin layers of release 1.2, compared by a check of
+       the project's own that was seen to fail on a moved pin
+     - ``make check-abstract`` passes; the abstract equals 1.2's byte for
+       byte (run 42); it failed on ``client_data[0]`` moved one track
+       (run 37)
+     - met
+
+Release runs
+~~~~~~~~~~~~
+
+Release 2.0 is to be commit 14d0905; the commits after it change documents
+and records only. The release runs of both configurations with the release bars have not been run yet, so release 1.2 is still the last release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what ran
+     - result
+   * - 37
+     - ``signoff run --record`` under both configurations on the layout
+       before the memory clock move
+     - SIGNOFF PASS under both, 28 checks passed each; the own clock check
+       missed skew at SS (60.7 ps)
+   * - 38
+     - the memory clock move in the ECO stage; the sign-off's slack and
+       clocks checks under both configurations
+     - both checks passed under both; skew at SS 56.0 ps
+   * - 39
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of cb11f0d
+     - stopped in the sign-off when the views changed
+   * - 40
+     - releases 1.0, 1.1 and 1.2 rebuilt from fresh clones of their commits
+     - every hand-off view but the GDS equals its release's checksum
+   * - 41
+     - the views hand on the sign-off's parasitics
+     - the view check passes for both grades
+   * - 42
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of 14d0905
+       with an empty build folder; the 1.15 GHz sign-off again alone after
+       the kernel killed it
+     - SIGNOFF PASS at 800 ps (29 checks) and SIGNOFF PASS (29 checks) at 870 ps;
+       own checks 9 of 9
+   * - 43
+     - ``signoff run --only drc --seed N`` for seeds 1 to 4 on run 42's
+       build, each with its own output folder
+     - drc passed in every draw, 146,989 to 150,131 markers of the rules that are not judged
+
+Run 42's build is byte-identical to the work-tree build of runs 38 and 41
+in every database, netlist and view; the GDS was not compared, because no
+GDS of that layout had been written before.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The small views are committed in ``views/`` and held by the sign-off's
+``rebuilt`` check. Sizes and SHA-256 of the release build, run 42. The GDS
+carries the dates of its merge in its headers, so its checksum changes from
+build to build. The three SPEF files are one extraction, with the date line
+cleared. The two grades share the GDS, the netlist, the SPEF and the
+abstract, and the abstract equals release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - bytes
+     - SHA-256
+   * - layout
+     - ``final.gds``
+     - 235,767,686
+     - ``e18877bdfc3f7585ad18a07e03fc4e90cf8cda44ff5a29ed29032e0a49f90312``
+   * - netlist, scan included
+     - ``views/fgm_packer.v``
+     - 13,760,541
+     - ``b41fe4359490c7f85dfd9d4fb0715f552e73f5464e4a6758679d413c51cab0f0``
+   * - parasitics, SS
+     - ``views/fgm_packer_ss.spef``
+     - 274,943,714
+     - ``b09b22ad641b9a3c88155de7e2cdc733edf05c2fb74bd86a07d3313ad4a30207``
+   * - parasitics, TT
+     - ``views/fgm_packer_tt.spef``
+     - 274,943,714
+     - ``b09b22ad641b9a3c88155de7e2cdc733edf05c2fb74bd86a07d3313ad4a30207``
+   * - parasitics, FF
+     - ``views/fgm_packer_ff.spef``
+     - 274,943,714
+     - ``b09b22ad641b9a3c88155de7e2cdc733edf05c2fb74bd86a07d3313ad4a30207``
+   * - abstract
+     - ``views/fgm_packer.lef``
+     - 200,326
+     - ``181da3712a2c45c065b684dd6cd8a7b4a689df67bda190bc8a3a7e616838370a``
+   * - timing model, 1.15 GHz, func, SS
+     - ``views/fgm_packer_ss.lib``
+     - 3,190,742
+     - ``4720171c7587c5f2d540042914aba3284350e47db083288e7c3b2b58b279b244``
+   * - timing model, 1.15 GHz, func, TT
+     - ``views/fgm_packer_tt.lib``
+     - 3,202,859
+     - ``be9d7f676f095f26a3b569d0638f1f0c32d63141d5276e923cda7433527d6ac5``
+   * - timing model, 1.15 GHz, func, FF
+     - ``views/fgm_packer_ff.lib``
+     - 3,204,112
+     - ``6c13b3ec4d014ec3eb23487a2ac99017943ec66c6081fc82696bf3f41c0d7ffa``
+   * - timing model, 1.15 GHz, shift, SS
+     - ``views/fgm_packer_shift_ss.lib``
+     - 3,187,350
+     - ``9e6101db15a7846fc93983adf4fea05cf172d63f286ef0ff0e2d88c578e87832``
+   * - timing model, 1.15 GHz, shift, FF
+     - ``views/fgm_packer_shift_ff.lib``
+     - 3,200,448
+     - ``f872f348b615776a3361a66ea6b3abae6979d1c7a87cb496d5b5377b1c381f26``
+   * - constraints, 1.15 GHz, func
+     - ``views/fgm_packer_func.sdc``
+     - 7,966
+     - ``21ca90f1dd48729713d892045a30a1d2f45b996c55745364b8918970756c7d39``
+   * - constraints, 1.15 GHz, shift
+     - ``views/fgm_packer_shift.sdc``
+     - 7,264
+     - ``1a5458e99d0977a55f3a7e54958a340db9426ca581ed7b7652ebe6f207bfe3d4``
+   * - timing model, 1.25 GHz, func, SS
+     - ``views/fgm_packer_1g25_ss.lib``
+     - 3,190,747
+     - ``eed811ee2f597fedab44eb1b020b3e74da0703516c1560ee773eb01da99329e6``
+   * - timing model, 1.25 GHz, func, TT
+     - ``views/fgm_packer_1g25_tt.lib``
+     - 3,202,864
+     - ``f59ca23ae5bb9dcbc776ea84e76b54a3b02a65e1d487ece4b83721eb29cc84f4``
+   * - timing model, 1.25 GHz, func, FF
+     - ``views/fgm_packer_1g25_ff.lib``
+     - 3,204,117
+     - ``ed7c360909c99acb3d5ad4671622ab5d589265e02e60f8f05fa0f41875aa3134``
+   * - timing model, 1.25 GHz, shift, SS
+     - ``views/fgm_packer_1g25_shift_ss.lib``
+     - 3,187,355
+     - ``c3ca9ce477840c04ed65bb793844c9c184a6ae497198913b52cb701df0c5a1e5``
+   * - timing model, 1.25 GHz, shift, FF
+     - ``views/fgm_packer_1g25_shift_ff.lib``
+     - 3,200,453
+     - ``cf72f3fa033c2dad309dae466e453a739d4f717bfb3b495c96f5ac30df4d7d79``
+   * - constraints, 1.25 GHz, func
+     - ``views/fgm_packer_1g25_func.sdc``
+     - 7,966
+     - ``7d29f94db1f69fd94961eb2d0868999b40de835e76b23d23ab64088ac1c3ca65``
+   * - constraints, 1.25 GHz, shift
+     - ``views/fgm_packer_1g25_shift.sdc``
+     - 7,264
+     - ``9bd42129c4a10d1cc9a7ece852116b66b10cc5201ea1145947da67db861c0913``
+
+Listed misses
+~~~~~~~~~~~~~
+
+- At most one hold buffer per client port, a release 1.1 target, stays
+  missed: 1,856 hold buffers follow the input ports, about 3.1 per client
+  port (1,735 in 1.2).
+- The four mutants that survive since 1.0 survive unchanged (design review
+  C3, C4, C6 and C7).
+
+Known weak spots
+~~~~~~~~~~~~~~~~
+
+- Hold at FF is +6.5 ps by the sign-off in both modes and both
+  configurations, 0.5 ps over the grade's target, on the client port
+  ``client_tag_valid[0]``. Flat chip-level timing of other ASAP7 blocks on
+  this machine has read hold inside a block 4 to 6 ps worse than the block
+  alone, and no flat chip-level timing with this block's netlist and
+  parasitics has been run.
+- The memory clock move of the ECO stage cost the client ports 1.1 to
+  1.2 ps of hold: the port budgets count from a reference pin near the mean
+  register arrival, whose arrival moved with the tree. The ECO stage picks
+  its reference pins when it reads the constraints, before the move, so its
+  hold repair saw the ports above its 7 ps margin and did not run (run 38).
+- The routing stage still repairs on the router's own extraction, and its
+  hold repair pads paths that the ECO stage then takes out again (1,222
+  hold buffers removed).
+- The map's slice-data gates were left out on an estimate from run 27's
+  per-register figures; no run with line stalls was measured.
+- The DRC deck samples 150 of 750 windows in each run. Run 43 added four
+  draws; the command names no window, so how many distinct windows the five
+  draws covered is not known.
+- The equivalence check rests 4 compare points on random cycles rather than
+  a proof.
+- SRAM timing, power and IR drop rest on typical-only views and are
+  estimates, and no capture mode is constrained.
+
 Release 1.2
 -----------
 

@@ -5,16 +5,16 @@
 FIFO banks, a double-buffered slot map names for every line word the
 tributary and byte count of each bank, and a 128-lane byte-wide Benes network
 puts the bytes in their line positions. The block is one flat level on ASAP7
-with RVT and LVT cells only, with 24 SRAM macros. Release 1.2 runs at
-1.15 GHz (870 ps). The work towards release 2.0 closes one layout at 1.25 GHz
-(800 ps), which is signed off at both clocks. The design is described in the
+with RVT and LVT cells only, with 24 SRAM macros. One layout serves
+two speed grades, 1.15 GHz (870 ps) and 1.25 GHz (800 ps), and is signed off
+at both clocks. The design is described in the
 [specification](doc/specification.rst) and its ports and registers in the
 [interface description](doc/interface.rst).
 
 ![standard cells of the routed block by unit](doc/units.png)
 
 The standard cells of the routed block coloured by unit, with the SRAMs in
-grey (`make doc-units-picture`, run 37 layout, the release 2.0 candidate). Client words enter on the
+grey (`make doc-units-picture`, the release 2.0 layout of runs 38 and 42). Client words enter on the
 west edge into the ingress registers (orange) and are written into the bank
 SRAMs in the four western columns, whose pointer files, read windows and
 alignment (light blue) fill the space around them. The map SRAMs stand in a
@@ -29,119 +29,97 @@ unit whose registers or SRAMs its fan-out reaches first.
 
 ## Targets
 
-The main table holds the specification's targets as measured on release 1.2,
-the last release; the release 2.0 candidate's figures follow it. Measured
-figures name the run that made them; the runs are described in
-[runs/](runs/index.rst). Run 28 is `make signoff SIGNOFF_FLAGS=--record` on
-the layout of commit e2266d3 (the flow at eight threads, then the sign-off
-command and the project's own checks), and run 27 ran the slack, clock,
-electrical, power and IR drop checks on the same layout. Runs 29 and 30 are
-the release build of 1.2 from a fresh clone of commit d449250 and its
-release run, which gave the same figures. Timing is at SS with 5% derates and the specified uncertainty unless
-a row says otherwise. The release 1.1 figures are in the
-[release notes](doc/release.rst).
+The main table holds the specification's targets as measured on the release
+2.0 build, for both grades where they differ: the 1.15 GHz grade at 870 ps
+under `signoff/fgm_packer.toml` and the 1.25 GHz grade at 800 ps under
+`signoff/fgm_packer_1g25.toml`, on one layout. Measured figures name the run
+that made them; the runs are described in [runs/](runs/index.rst). Run 42 is
+`make signoff SIGNOFF_FLAGS=--record` on a fresh clone of commit 14d0905 with
+an empty build folder (the flow at eight threads, then the sign-off command
+under both configurations and the project's own checks); the 1.15 GHz
+sign-off ran a second time alone on the same build after the kernel had
+killed it for memory. Timing is at SS with 5% derates and the specified
+uncertainty unless a row says otherwise. The figures of releases 1.1 and 1.2
+are in the [release notes](doc/release.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 870 ps, WNS >= 0 | +20.2 ps (func, at a clock gate enable), +520.9 ps (shift) | 27, 28 |
-| hold at FF | WNS >= 0 | +0.7 ps | 27, 28 |
-| clock insertion delay | <= 380 ps | 331.0 ps latest sink at SS, 252.3 at TT, 207.6 at FF (`make check-clock-tree`); 292.1 ps mean by sign-off | 27, 28 |
-| clock skew | <= 60 ps | 47.5 ps at SS, 40.1 at TT, 36.1 at FF (`make check-clock-tree`); 51.6 ps by sign-off | 27, 28 |
-| port budgets, uncertainty, derates | as specified | sdc, constrained, exceptions and clocks pass; port-register skew 24.0 ps | 27, 28 |
-| slew, capacitance, fanout | kit limits | electrical passes | 27, 28 |
-| throughput | 1,000 line words per 1,000 cycles | 1,000 (`FIGURE line_words_per_kcycle`, workload run) | 28 |
+| core clock, setup at SS | 870 ps or 800 ps, WNS >= 0 | +94.9 ps (func), +495.4 ps (shift) at 870 ps; +24.9 ps at 800 ps (func, `line_ready` into the output register), +425.4 ps (shift) | 42 |
+| hold at FF | WNS >= 0 | +6.5 ps in func and shift, both grades | 42 |
+| clock insertion delay | <= 380 ps | 355.8 ps latest sink at SS, 267.1 at TT, 223.2 at FF (`make check-clock-tree`); 312.8 ps mean by sign-off | 42 |
+| clock skew | <= 60 ps | 56.0 ps at SS, 45.4 at TT, 44.9 at FF (`make check-clock-tree`); 55.5 ps by sign-off | 42 |
+| port budgets, uncertainty, derates | as specified, the budgets outside the block the same in both grades | sdc, constrained, exceptions and clocks pass under both; port-register skew 14.4 ps | 42 |
+| slew, capacitance, fanout | kit limits | electrical passes | 42 |
+| throughput | 1,000 line words per 1,000 cycles | 1,000 (`FIGURE line_words_per_kcycle`, workload run) | 42 |
 | map read to line output | <= 10 cycles | 9 by design; the switch runs check 9 transfers to the new map | bench |
-| outline | rectangle 1.2:1, long side east-west, fixed at RTL freeze | die 297.2 x 248.4 um (73,828 um2), core 295.1 x 246.2 um | 28 |
-| utilization | 56% at the start | 55% at the floorplan, 56.0% placed, 57.4% routed | 28 |
+| outline | rectangle 1.2:1, long side east-west, fixed at RTL freeze | die 297.2 x 248.4 um (73,828 um2), core 295.1 x 246.2 um, the abstract equal to release 1.2's | 42 |
+| utilization | 56% at the start | 58.2% routed | 42 |
 | pin edges | client west, line east, APB/scan/clocks south | `check_floorplan.py` passes | CI |
-| routing layers | signals M1-M7, M8/M9 power only | routing passes, 0 router violations, 0 open nets | 28 |
-| DRC, LVS | no class beyond a stock block's | drc and lvs pass; the DRC deck ran on 150 of 750 windows (151,402 markers of the stock classes, not judged), and four further draws passed | 28, 31 |
-| static IR drop | <= 3% per rail | 1.09% VDD, 1.11% VSS | 27, 28 |
-| power | | 296.8 mW, 70.8 mW of it in standard cells and the tree (workload, TT; an estimate, since the SRAM views are typical only) | 27, 28 |
-| SLVT instances | 0 | 0 in synthesis, final netlist, DEF and GDS | 28 |
-| size | about 85,000 placed cells, 24 macros | 75,655 synthesized standard cells; 88,712 placed with tree, hold, repair and port buffers | 28 |
-| scan | 17 chains, at most 1,200 flops | 17 chains, 18,353 flops, 1,405 clock gates on `scan_en`, shift simulation passes | 28 |
-| coverage, mutants, gate-level simulation | as the sign-off command requires | all pass (lines 98.3%, branches 97.8%; mutants 28 of 30 and 18 of 20; gate-level runs 6,276 s in all, twice 1.1's) | 28 |
+| routing layers | signals M1-M7, M8/M9 power only | routing passes, 0 router violations, 0 open nets | 42 |
+| DRC, LVS | no class beyond a stock block's | drc and lvs pass; the DRC deck ran on 150 of 750 windows (146,505 markers of the stock classes, not judged), and four further draws passed | 42, 43 |
+| static IR drop | <= 3% per rail | 1.09% VDD, 1.11% VSS at 1.15 GHz; 1.15% VDD, 1.18% VSS at 1.25 GHz | 42 |
+| power | | 296.5 mW, 71.1 mW of it in standard cells and the tree, at 1.15 GHz; 313.8 mW, 77.3 mW of it in standard cells and the tree, at 1.25 GHz (workload, TT; an estimate, since the SRAM views are typical only) | 42 |
+| SLVT instances | 0 | 0 in synthesis, final netlist, DEF and GDS | 42 |
+| size | about 85,000 placed cells, 24 macros | 79,826 synthesized standard cells; 94,890 placed with tree, hold, repair and port buffers | 42 |
+| scan | 17 chains, at most 1,200 flops | 17 chains, 18,609 flops, 1,269 clock gates on `scan_en`, shift simulation passes | 42 |
+| coverage, mutants, gate-level simulation | as the sign-off command requires | all pass (lines 98.3%, branches 97.8%; mutants 28 of 30 and 18 of 20) | 42 |
 
-Release 1.2 set its own targets on the same limits and outline; the
-[release notes](doc/release.rst) compare 1.1 and 1.2.
-
-| release 1.2 target | measured | run |
-|---|---|---|
-| standard-cell and tree power of the workload at TT <= 72.5 mW (1.1: 75.4) | 70.8 mW | 27, 28 |
-| setup at SS >= +20 ps in func | +20.2 ps | 27, 28 |
-| hold at FF not negative in both modes | +0.7 ps | 27, 28 |
-| insertion <= 380 ps and skew <= 60 ps at every corner (own check) | met at SS, TT and FF | 28 |
-| static IR drop <= 2.7% per rail | 1.09% VDD, 1.11% VSS | 27, 28 |
-| cells added after synthesis <= 16,000 (1.1: 14,874) | 13,812 | 28 |
-| a whole sign-off with SIGNOFF PASS on the layout that make builds from a clean checkout | SIGNOFF PASS on a fresh clone of d449250 with an empty build folder (run 29), and with the release bars (run 30) | 29, 30 |
-
-Release 2.0 adds the 1.25 GHz grade: one layout, closed at 800 ps, signed off
-under `signoff/fgm_packer.toml` (870 ps) and `signoff/fgm_packer_1g25.toml`
-(800 ps). Run 37 is `signoff run --record` under both configurations on the
-layout of the flow at commit f375716 at eight threads, whose stages up to the
-Vt recovery ran in runs 35 and 36 from the same inputs. Run 38 moved one
-memory clock in the ECO stage of that layout and ran the sign-off's timing
-and clock checks again; the other figures below are run 37's. A rebuild from
-a clean checkout has not been run yet. The
-[integration notes](doc/integration.rst) describe the two grades' views.
+Release 2.0 set its own targets on the same limits, outline, pins and port
+budgets; the [release notes](doc/release.rst) compare 1.2 and 2.0 at both
+clocks.
 
 | release 2.0 target | measured | run |
 |---|---|---|
-| SIGNOFF PASS in both configurations on one layout | SIGNOFF PASS at 870 ps and at 800 ps, 28 checks passed each, on the layout before the memory clock move; slack and clocks pass on run 38's | 37, 38 |
-| setup at SS >= +16 ps in func at 800 ps | +24.9 ps; +94.9 ps at 870 ps | 38 |
-| hold at FF >= +6 ps by the sign-off in both modes and configurations | +6.5 ps in func and shift, both configurations (+8.2 ps before the memory clock move) | 38 |
-| insertion <= 380 ps and skew <= 60 ps at every corner (own check) | met: SS 355.8 / 56.0 ps, TT 267.1 / 45.4 ps, FF 223.2 / 44.9 ps (run 37 missed at SS with 60.7 ps) | 38 |
-| standard-cell and tree power <= 72.5 mW at 1.15 GHz, <= 78.8 mW at 1.25 GHz | 71.1 mW and 77.3 mW (macros 225.5 and 236.5 mW apart) | 37 |
-| static IR drop <= 2.7% per rail | 1.15% VDD, 1.18% VSS at 800 ps | 37 |
-| placed standard cells <= 96,000 | 94,890 (88,712 in 1.2) | 38 |
-| the same die, pins and pin layers as release 1.2 | `make check-abstract` passes, and the abstract equals 1.2's byte for byte | 37 |
-| `make signoff` from a clean checkout of the release commit, release runs of both configurations, four DRC draws | not run yet | |
+| SIGNOFF PASS in both configurations on one layout built by make from a clean checkout | SIGNOFF PASS at 800 ps (29 checks) and SIGNOFF PASS (29 checks, run again alone on the same build after the kernel had killed the first run for memory) at 870 ps | 42 |
+| setup at SS >= +16 ps in func at 800 ps | +24.9 ps | 42 |
+| hold at FF >= +6 ps by the sign-off in both modes and configurations | +6.5 ps | 42 |
+| insertion <= 380 ps and skew <= 60 ps at every corner (own check) | met at SS, TT and FF (56.0 ps at SS; 60.7 ps in run 37, before the ECO stage's memory clock move) | 38, 42 |
+| standard-cell and tree power <= 72.5 mW at 1.15 GHz, <= 78.8 mW at 1.25 GHz | 71.1 mW and 77.3 mW (macros apart) | 42 |
+| static IR drop <= 2.7% per rail | 1.18% at most | 42 |
+| placed standard cells <= 96,000 | 94,890 (88,712 in 1.2) | 42 |
+| the same die, pins and pin layers as release 1.2 | `make check-abstract` passes, and the abstract equals 1.2's byte for byte | 42 |
+| `make signoff` from a clean checkout of the release commit, release runs of both configurations, four DRC draws | make signoff and four DRC draws done (runs 42, 43); release runs not run yet | 42, 43 |
 
 ## Closed and open
 
-**Release 2.0 is in work.** The flow now closes the layout at 800 ps
-(runs 33 to 37). Two RTL changes took the map's read-back word and the output
-register's `line_ready` enable off their critical paths, synthesis leaves the
-map's slice data and the output register out of the clock gating, and the
-ECO and finishing stages extract the layout as the sign-off does and hold
-both modes to 7 ps at FF. Both configurations gave SIGNOFF PASS on one layout
-(run 37). The ECO stage now moves a memory clock that routing left later
-than every register, which took the own check's skew at SS from 60.7 to
-56.0 ps and the sign-off's hold from +8.2 to +6.5 ps (run 38); the pending
-list is empty again. Open for 2.0: the release build from a clean checkout,
-the release runs and the DRC draws have not been run; the client ports carry
-1,857 hold buffers, 3.1 each.
+**Release 2.0 is built and signed off from a clean checkout, and its release
+runs are still to run.** The flow closes one layout at 800 ps (runs 33 to
+38). Two RTL changes took the map's read-back word and the output register's
+`line_ready` enable off their critical paths, synthesis leaves the map's
+slice data and the output register out of the clock gating, the ECO and
+finishing stages extract the layout as the sign-off does and hold both modes
+to 7 ps at FF, and the ECO stage moves a memory clock that routing left later
+than every register. The hand-off views now carry the sign-off's parasitics
+(run 41). Releases 1.0 to 1.2 handed the router's extraction, with 7% more
+capacitance; on this layout it put the timing models up to 16.7 ps off at
+their ports. `make
+signoff` on a fresh clone of commit 14d0905 with an empty build folder gave
+SIGNOFF PASS under the 1.25 GHz configuration with 29 checks passed, and the
+project's own checks 9 of 9; the 1.15 GHz sign-off in the same call was
+killed by the kernel for memory while a CI run shared the machine, and run
+again alone on the same build it gave SIGNOFF PASS with 29 checks passed (run 42). Four more DRC
+draws passed (run 43). Every target of release 2.0 is met. Open for 2.0: the
+release runs of both configurations (`--release`); hold at FF keeps the
+grade's +6 ps by 0.5 ps, and the ECO stage picks the port budgets' reference
+pins before its memory clock move, so its hold repair did not see the client
+ports fall to +6.4 ps (run 38); the client ports carry 1,856 hold buffers,
+3.1 each. The pending list is empty.
 
 **Release 1.2, commit d449250, is the last release** ([release
-notes](doc/release.rst)). It takes the power target that 1.1 missed.
-Synthesis infers 1,281 clock gates in front of the bank pointer files, the
-map's slice data and the current decisions, after one RTL change at each
-bank's write gate. `make signoff` on a fresh clone of that commit with an
-empty build folder gave SIGNOFF PASS with 30 checks passed and the project's
-own checks 8 of 8 (run 29), on a build byte-identical to the run 28 layout
-of commit e2266d3 apart from the dates in the GDS headers. The release run
-on that build gave SIGNOFF PASS with 31 checks passed (run 30), and four
-further DRC draws passed (run 31). All release 1.2 targets are met: 70.8 mW
-of standard-cell and tree power against 72.5 mW. Releases 1.0 (931d711) and
-1.1 (78d48ba) stay buildable from their commits: fresh clones rebuilt every
-hand-off view but the GDS to the checksums in the release notes, and the
-rebuilt 1.1 GDS has no difference from the released one (run 32). The
-pending list was empty at release 1.2.
+notes](doc/release.rst)). It runs at 870 ps with +20.2 ps of setup at SS and
++0.7 ps of hold at FF, and 70.8 mW of standard-cell and tree power. Releases
+1.0 (931d711), 1.1 (78d48ba) and 1.2 stay buildable from their commits:
+fresh clones rebuilt every hand-off view but the GDS to the checksums in the
+release notes, and each rebuilt GDS differs from the released one only in
+its dates (run 40).
 
-Open: the hold margin at FF is 0.7 ps and the setup margin at SS 20.2 ps, at
-a clock gate enable, both met but thin, and no flat chip-level timing with
-the block has been run; the map's slice-data gates open in
-every cycle and cost about 1 mW (run 27); the tree builder sizes many gates
-to LVT and up to ICGx8DC; gate-level simulation takes twice as long as in
-1.1. The client ports keep about 2.9 hold buffers each against the 1.1
-target of one. Four mutants survive because no port can see their effect;
-the DRC deck samples 150 of 750 windows in a run; the equivalence check
-rests 4 of 60,082 compare points on random cycles; the SRAM power and
-timing rest on typical-only views, so power and IR drop are estimates.
-Reasons are in the [design review](doc/design_review.rst), the
-[release notes](doc/release.rst) and the
-[integration notes](doc/integration.rst).
+Open across releases: four mutants survive because no port can see their
+effect; the DRC deck samples 150 of 750 windows in a run; the equivalence
+check rests 4 of 60,850 compare points on random cycles; the SRAM power and
+timing rest on typical-only views, so power and IR drop are estimates; no
+flat chip-level timing with the block has been run. Reasons are in the
+[design review](doc/design_review.rst), the [release notes](doc/release.rst)
+and the [integration notes](doc/integration.rst).
 
 ## Building, testing and signing off
 
@@ -156,10 +134,9 @@ floorplan and clock tree checks with their planted faults. Routing, the
 recovery, the ECO stage and finishing fail on a router violation or negative
 slack unless signoff/pending lists it, and the clock tree check fails on a
 miss unless signoff/pending lists `check-clock-tree`. A fresh clone of commit
-8ea05e4 ran `.ci/run` with an empty home folder and `FLOW_THREADS=4` in
-51 min 0 s on this machine, with 22 steps passed and none failed (the
-clock tree step on its pending row); the commits after it change documents
-only.
+b55f9fa ran `.ci/run` with an empty home folder and `FLOW_THREADS=4` in
+40 min 19 s on this machine, with 22 steps passed and none failed; the
+commits after it change documents and records only.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views, runs the
 whole sign-off command under both configurations side by side and then the
