@@ -16,8 +16,8 @@ commit with an empty build folder (run 42) gave SIGNOFF PASS under the
 1.25 GHz configuration with 29 checks passed, and the project's own checks
 passed, 9 of 9. The 1.15 GHz sign-off of the same call was killed by the
 kernel for memory, and run again alone on the same build it gave
-SIGNOFF PASS with 29 checks passed. The release runs with the release bars have not been run
-yet. The sign-off's worst slacks (run 42):
+SIGNOFF PASS with 29 checks passed. The release run with the release bars passed under the 1.25 GHz configuration
+(run 44); that of the 1.15 GHz configuration has not been run yet. The sign-off's worst slacks (run 42):
 
 .. list-table::
    :header-rows: 1

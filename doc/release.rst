@@ -287,7 +287,9 @@ Release runs
 ~~~~~~~~~~~~
 
 Release 2.0 is to be commit 14d0905; the commits after it change documents
-and records only. The release runs of both configurations with the release bars have not been run yet, so release 1.2 is still the last release.
+and records only. The release run of the 1.25 GHz configuration passed (run 44); that of the
+1.15 GHz configuration has not been run yet, so release 1.2 is still the last
+release.
 
 .. list-table::
    :header-rows: 1
@@ -323,6 +325,11 @@ and records only. The release runs of both configurations with the release bars 
      - ``signoff run --only drc --seed N`` for seeds 1 to 4 on run 42's
        build, each with its own output folder
      - drc passed in every draw, 146,989 to 150,131 markers of the rules that are not judged
+   * - 44
+     - ``signoff run signoff/fgm_packer_1g25.toml --release`` on run 42's
+       build
+     - SIGNOFF PASS, 31 checks passed, both planted faults caught, the
+       record check equal to run 42's figures
 
 Run 42's build is byte-identical to the work-tree build of runs 38 and 41
 in every database, netlist and view; the GDS was not compared, because no

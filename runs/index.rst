@@ -406,3 +406,12 @@ are estimates.
      - 
      - 
      - 
+   * - `44 release run of 2.0 at 1.25 GHz <44-release-2.0-1g25.rst>`_
+     - ``signoff run signoff/fgm_packer_1g25.toml --release`` on run 42's build
+     - SIGNOFF PASS, 31 checks, both release faults caught
+     - +24.9 (800 ps)
+     - 0
+     - +6.5
+     - 
+     - 0
+     - 

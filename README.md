@@ -78,12 +78,12 @@ clocks.
 | static IR drop <= 2.7% per rail | 1.18% at most | 42 |
 | placed standard cells <= 96,000 | 94,890 (88,712 in 1.2) | 42 |
 | the same die, pins and pin layers as release 1.2 | `make check-abstract` passes, and the abstract equals 1.2's byte for byte | 42 |
-| `make signoff` from a clean checkout of the release commit, release runs of both configurations, four DRC draws | make signoff and four DRC draws done (runs 42, 43); release runs not run yet | 42, 43 |
+| `make signoff` from a clean checkout of the release commit, release runs of both configurations, four DRC draws | make signoff and four DRC draws done (runs 42, 43); the release run at 800 ps gave SIGNOFF PASS with 31 checks (run 44); the release run at 870 ps not run yet | 42, 43, 44 |
 
 ## Closed and open
 
-**Release 2.0 is built and signed off from a clean checkout, and its release
-runs are still to run.** The flow closes one layout at 800 ps (runs 33 to
+**Release 2.0 is built and signed off from a clean checkout, and one of its
+two release runs is still to run.** The flow closes one layout at 800 ps (runs 33 to
 38). Two RTL changes took the map's read-back word and the output register's
 `line_ready` enable off their critical paths, synthesis leaves the map's
 slice data and the output register out of the clock gating, the ECO and
@@ -98,8 +98,9 @@ SIGNOFF PASS under the 1.25 GHz configuration with 29 checks passed, and the
 project's own checks 9 of 9; the 1.15 GHz sign-off in the same call was
 killed by the kernel for memory while a CI run shared the machine, and run
 again alone on the same build it gave SIGNOFF PASS with 29 checks passed (run 42). Four more DRC
-draws passed (run 43). Every target of release 2.0 is met. Open for 2.0: the
-release runs of both configurations (`--release`); hold at FF keeps the
+draws passed (run 43), and the release run of the 1.25 GHz configuration
+gave SIGNOFF PASS with 31 checks passed (run 44). Every target of release 2.0
+is met. Open for 2.0: the release run of the 1.15 GHz configuration; hold at FF keeps the
 grade's +6 ps by 0.5 ps, and the ECO stage picks the port budgets' reference
 pins before its memory clock move, so its hold repair did not see the client
 ports fall to +6.4 ps (run 38); the client ports carry 1,856 hold buffers,
