@@ -2,7 +2,7 @@ import random
 from dataclasses import dataclass, field as dataclass_field
 
 from model.fgm_model import (
-    Field, SlotMap, LANES, MAX_RUN, MAX_SLOT, NUM_BANKS, OVERHEAD_BYTES,
+    Field, SlotMap, HALF_WORD_BYTES, LANES, MAX_RUN, MAX_SLOT, NUM_BANKS, OVERHEAD_BYTES,
     WORD_BYTES, WORDS, bank_of, capacity, index_of,
     network_destinations, payload_positions, route_permutation, tributary,
 )
@@ -13,6 +13,17 @@ class MapRuleError(Exception):
 
 
 CLIENT_OFFSET = 100e-6
+
+# the last data slot before a tributary's evaluation word sits half a client word (4 bytes) before it, within
+# one byte either way, for every tributary of at least this many bytes
+PLACED_ALLOCATION = 5
+TRAILING_LOW = 3
+TRAILING_HIGH = 5
+
+# bytes a tributary's reads may run behind or ahead of its allocation, counted from its evaluation word
+PROFILE_LOW = -5
+PROFILE_HIGH = 12.5
+PROFILE_FALL = 16.5
 
 
 def allocation(nominal):
@@ -53,16 +64,29 @@ class Run:
         return 1 + self.data_slots
 
 
-def split_runs(trib, allocated, offset):
+def trailing_distance(allocated):
+    """Words from a tributary's last data slot to its evaluation word: half a client word at its rate."""
+    return round(HALF_WORD_BYTES * WORDS / (allocated - 0.5))
+
+
+def split_runs(trib, allocated, last_end=None):
+    """Runs of one tributary, spaced evenly backwards from the one that ends before its evaluation word."""
     if allocated < 2:
         raise MapRuleError(f"tributary {trib}: {allocated} bytes leave no room for a justification slot of two bytes")
     number = -(-allocated // MAX_RUN)
     base, extra = divmod(allocated, number)
+    evaluation = 4 * index_of(trib)
+    if last_end is None:
+        distance = trailing_distance(allocated) if allocated >= PLACED_ALLOCATION else WORDS // 2
+        # banks are staggered by a word so that the runs of one index do not all aim at the same words
+        last_end = evaluation - distance + bank_of(trib) % 4 - 2
     runs = []
     for k in range(number):
         size = base + (1 if k < extra else 0)
-        target = (offset + (k + 0.5) * WORDS / number) % WORDS
-        runs.append(Run(trib, size, k == number - 1, target))
+        run = Run(trib, size, k == 0, 0.0)
+        end = last_end - round(k * WORDS / number)
+        run.target = float((end - run.data_slots) % WORDS)
+        runs.append(run)
     return runs
 
 
@@ -77,14 +101,13 @@ def slot_range(run):
 def schedule(rates, offsets=None, lookahead=2):
     """Places every run as a preload followed by its data slots in consecutive words.
 
-    A run is aimed at its target word, which puts the tributary's justification
-    evaluation (word 4 * index) half way between two of its runs, so the fill level
-    sampled by the engine is the mean of its swing."""
+    A run is aimed at its target word. The last run before a tributary's
+    evaluation word ends half a client word before it, and offsets can name
+    another end word for that run."""
     offsets = offsets or {}
     queues = [[] for _ in range(NUM_BANKS)]
     for trib, allocated in sorted(rates.items()):
-        offset = offsets.get(trib, 4 * index_of(trib) + bank_of(trib) % 4)
-        queues[bank_of(trib)].extend(split_runs(trib, allocated, offset))
+        queues[bank_of(trib)].extend(split_runs(trib, allocated, offsets.get(trib)))
     for queue in queues:
         queue.sort(key=lambda run: (min(run.target, WORDS - 1 - run.words), run.trib))
 
@@ -268,8 +291,60 @@ def check_map(slot_map, rates=None, active=None, strict=True):
             if trib in rates and justifications.get(trib, 0) != 1:
                 errors.append(f"tributary {trib}: {justifications.get(trib, 0)} justification slots")
 
+        errors.extend(placement_errors(slot_map, rates))
+
     if errors:
         raise MapRuleError("\n".join(errors))
+
+
+def trailing_slot(slot_map, trib):
+    """Words from the tributary's last data slot to its evaluation word, or None without a data slot."""
+    bank, index = bank_of(trib), index_of(trib)
+    evaluation = 4 * index
+    for distance in range(1, WORDS + 1):
+        bank_field = slot_map.entries[(evaluation - distance) % WORDS].fields[bank]
+        if bank_field.data and bank_field.index == index:
+            return distance
+    return None
+
+
+def read_profile(slot_map, trib, allocated):
+    """Lowest and highest allocation minus bytes read over the multiframe from the evaluation word, and the
+    largest fall of that difference."""
+    bank, index = bank_of(trib), index_of(trib)
+    evaluation = 4 * index
+    read = 0
+    lowest = highest = 0.0
+    fall = 0.0
+    for step in range(WORDS):
+        bank_field = slot_map.entries[(evaluation + step) % WORDS].fields[bank]
+        allowed = allocated * step / WORDS
+        highest = max(highest, allowed - read)
+        if bank_field.data and bank_field.index == index:
+            read += bank_field.count
+        lowest = min(lowest, allowed - read)
+        fall = max(fall, highest - (allowed - read))
+    return lowest, highest, fall
+
+
+def placement_errors(slot_map, rates):
+    errors = []
+    for trib, allocated in sorted(rates.items()):
+        lowest, highest, fall = read_profile(slot_map, trib, allocated)
+        if lowest < PROFILE_LOW or highest > PROFILE_HIGH:
+            errors.append(f"tributary {trib}: reads run {-lowest:.2f} bytes ahead of and {highest:.2f} bytes behind "
+                          f"its allocation from the evaluation word")
+        if fall > PROFILE_FALL:
+            errors.append(f"tributary {trib}: reads run {fall:.2f} bytes ahead of its allocation within the multiframe")
+        if allocated < PLACED_ALLOCATION:
+            continue
+        distance = trailing_slot(slot_map, trib)
+        if distance is None:
+            continue
+        if not TRAILING_LOW * WORDS <= allocated * distance <= TRAILING_HIGH * WORDS:
+            errors.append(f"tributary {trib}: last data slot {distance} words before the evaluation word, "
+                          f"{allocated * distance / WORDS:.2f} bytes of its client")
+    return errors
 
 
 def compile_map(rates, active=None, seed=0, offsets=None, straight=False):

@@ -12,7 +12,11 @@ CELLS = WORDS // 4
 FIFO_WORDS = 4
 FIFO_BYTES = 8 * FIFO_WORDS
 FULL_LEVEL = 24
-JUSTIFY_LEVEL = 16
+JUSTIFY_LEVEL = 15
+TRAILING_LEVEL = 11
+HALF_WORD_BYTES = 4
+# client words may be sent this fraction of a word time before or after they are due
+TIMING_ALLOWANCE = 0.1
 OVERHEAD_BYTES = 8
 MAX_SLOT = 8
 MAX_RUN = 16
@@ -248,6 +252,7 @@ class Bank:
         self.window = bytes(8)
         self.current = [False] * TRIBS_PER_BANK
         self.pending = [False] * TRIBS_PER_BANK
+        self.trailing = [False] * TRIBS_PER_BANK
         self.forwards = 0
 
     def fill(self, index):
@@ -285,9 +290,12 @@ class Bank:
             return [0] * count, "map_rule"
         stuff = bank_field.justification and not self.current[index]
         need = count - 1 if stuff else count
-        if self.fill(index) < need:
+        fill = self.fill(index)
+        if fill < need:
+            self.trailing[index] = fill >= TRAILING_LEVEL
             self.window = self.read(self.address(index), write)
             return [0] * count, "underflow"
+        self.trailing[index] = fill - need >= TRAILING_LEVEL
         if need == 0:
             self.window = self.read(self.address(index), write)
             return [0], None
@@ -313,7 +321,7 @@ class Bank:
         self.wp[index] = (self.wp[index] + 1) % (2 * FIFO_WORDS)
 
     def evaluate(self, index):
-        self.pending[index] = self.fill(index) >= JUSTIFY_LEVEL
+        self.pending[index] = self.fill(index) >= JUSTIFY_LEVEL or self.trailing[index]
 
     def apply_decisions(self):
         self.current = list(self.pending)

@@ -54,9 +54,9 @@ def test_switch_pair_in_both_directions():
 
 def small_slots():
     return [
-        Slot(10, 3, 1, preload=True),
-        Slot(11, 3, 1, 8),
-        Slot(12, 3, 1, 6, justification=True),
+        Slot(190, 3, 1, preload=True),
+        Slot(191, 3, 1, 8),
+        Slot(192, 3, 1, 6, justification=True),
     ]
 
 
@@ -64,32 +64,32 @@ def test_small_map_passes():
     check_map(build(small_slots()), {19: 14})
 
 
-@pytest.mark.parametrize("fault", [
-    "data without preload",
-    "idle then other tributary",
-    "run above 16 bytes",
-    "word over capacity",
-    "justification twice",
-    "data at word 0",
-    "preload with count",
-    "count above 8",
-    "justification of one byte",
+@pytest.mark.parametrize("fault, message", [
+    ("data without preload", "without preload"),
+    ("idle then other tributary", "index 2 without preload"),
+    ("run above 16 bytes", "run of 22 bytes"),
+    ("word over capacity", "above capacity"),
+    ("justification twice", "2 justification slots"),
+    ("data at word 0", "data slot, so the map cannot follow"),
+    ("preload with count", "preload with count 2"),
+    ("count above 8", "count 9 above 8"),
+    ("justification of one byte", "justification slot of one byte"),
 ])
-def test_checker_rejects(fault):
+def test_checker_rejects(fault, message):
     slots = small_slots()
     rates = {19: 14}
     if fault == "data without preload":
         slots = slots[1:]
     elif fault == "idle then other tributary":
-        slots.append(Slot(14, 3, 2, 4))
+        slots.append(Slot(194, 3, 2, 4))
         rates[35] = 4
     elif fault == "run above 16 bytes":
-        slots.append(Slot(13, 3, 1, 8))
+        slots.append(Slot(193, 3, 1, 8))
         rates[19] = 22
     elif fault == "word over capacity":
         for bank in range(8):
-            slots.append(Slot(19, bank + 4, 0, preload=True))
-            slots.append(Slot(20, bank + 4, 0, 8, justification=True))
+            slots.append(Slot(127, bank + 4, 0, preload=True))
+            slots.append(Slot(128, bank + 4, 0, 8, justification=True))
             rates[bank + 4] = 8
     elif fault == "justification twice":
         slots[1].justification = True
@@ -105,23 +105,23 @@ def test_checker_rejects(fault):
         slots[2].count = 1
         rates[19] = 9
     slot_map = build(slots) if fault != "word over capacity" else build_over_capacity(slots)
-    with pytest.raises(MapRuleError):
+    with pytest.raises(MapRuleError, match=message):
         check_map(slot_map, rates)
 
 
 def build_over_capacity(slots):
-    # word 20 has 64 bytes, above the 56 of an overhead word; route lanes by hand
-    slot_map = build([slot for slot in slots if slot.word != 20])
+    # word 128 has 64 bytes, above the 56 of an overhead word; route lanes by hand
+    slot_map = build([slot for slot in slots if slot.word != 128])
     for slot in slots:
-        if slot.word == 20:
-            field = slot_map.entries[20].fields[slot.bank]
+        if slot.word == 128:
+            field = slot_map.entries[128].fields[slot.bank]
             field.index, field.count, field.justification = slot.index, slot.count, slot.justification
     return slot_map
 
 
 def test_line_position_in_overhead_is_rejected():
     slot_map = build(small_slots())
-    entry = slot_map.entries[12]
+    entry = slot_map.entries[192]
     destination = network_destinations(entry.settings)
     lane = 8 * 3
     other = destination.index(0)
@@ -132,16 +132,17 @@ def test_line_position_in_overhead_is_rejected():
 
 
 def test_switch_boundary_rule():
-    active = build([Slot(250, 3, 1, preload=True), Slot(251, 3, 1, 8), Slot(252, 3, 1, 4, justification=True)])
-    own_run = [Slot(100, 3, 1, preload=True), Slot(101, 3, 1, 8), Slot(102, 3, 1, 4, justification=True)]
-    continuing = build([Slot(0, 3, 1, 4)] + own_run)
-    check_map(continuing, {19: 16}, active=active, strict=False)
+    # index 16 is evaluated at word 64, so a slot at word 0 is its last before the evaluation word
+    active = build([Slot(250, 3, 16, preload=True), Slot(251, 3, 16, 8), Slot(252, 3, 16, 4, justification=True)])
+    own_run = [Slot(186, 3, 16, preload=True), Slot(187, 3, 16, 8), Slot(188, 3, 16, 4, justification=True)]
+    continuing = build([Slot(0, 3, 16, 4)] + own_run)
+    check_map(continuing, {259: 16}, active=active, strict=False)
     with pytest.raises(MapRuleError, match="word 0 bank 3: data slot"):
-        check_map(continuing, {19: 16}, active=active, strict=True)
-    other = build([Slot(0, 3, 2, 4)] + [Slot(s.word, s.bank, 2, s.count, s.preload, s.justification) for s in own_run])
-    check_map(other, {35: 16}, strict=False)
+        check_map(continuing, {259: 16}, active=active, strict=True)
+    other = build([Slot(0, 3, 17, 4)] + [Slot(s.word, s.bank, 17, s.count, s.preload, s.justification) for s in own_run])
+    check_map(other, {275: 16}, strict=False)
     with pytest.raises(MapRuleError, match="switch: word 0 bank 3"):
-        check_map(other, {35: 16}, active=active, strict=False)
+        check_map(other, {275: 16}, active=active, strict=False)
 
 
 def test_maprule_case_is_rejected():

@@ -1,8 +1,11 @@
+import math
+import random
+
 import pytest
 
-from model.cases import case_justify
+from model.cases import case_justify, case_steady
 from model.compiler import Slot, build, compile_map
-from model.fgm_model import WORDS, Bank, ClientSource, Demapper, LineModel
+from model.fgm_model import WORDS, Bank, ClientSource, Demapper, LineModel, TIMING_ALLOWANCE, bank_of, stream_byte
 
 MULTIFRAMES = 80
 SETTLED = 8
@@ -63,3 +66,114 @@ def test_run_after_evaluation_word_underflows():
         late[name] = [alarm for alarm in line.alarms.underflow if alarm[0] >= SETTLED * WORDS]
     assert late["early"]
     assert late["centred"] == []
+
+
+SETTLED_MULTIFRAMES = 8
+# clients that deliver early or late words take longer to settle from an empty fifo
+JITTER_SETTLED_MULTIFRAMES = 30
+
+
+class JitteredClients(ClientSource):
+    """Clients whose every word is sent up to a fraction of a word time before or after it is due."""
+
+    def __init__(self, nominal, spread, seed):
+        super().__init__(nominal)
+        generator = random.Random(seed)
+        self.due = {}
+        for trib, rate in self.rates.items():
+            word_time = 8 * 256 * WORDS / rate
+            phase = generator.random() * word_time
+            times = []
+            for k in range(4096):
+                due = (k + 1) * word_time - phase + generator.uniform(-spread, spread) * word_time
+                times.append(max(0, math.ceil(due)))
+            self.due[trib] = sorted(times)
+        self.cycle = 0
+
+    def beat(self):
+        for trib, times in self.due.items():
+            while times and times[0] <= self.cycle:
+                times.pop(0)
+                self.queue.append(trib)
+        self.cycle += 1
+        words = []
+        banks = set()
+        for trib in list(self.queue):
+            if len(words) == 8:
+                break
+            if bank_of(trib) in banks:
+                continue
+            banks.add(bank_of(trib))
+            self.queue.remove(trib)
+            start = self.sent[trib]
+            words.append((trib, bytes(stream_byte(trib, start + k) for k in range(8))))
+            self.sent[trib] += 8
+        return words
+
+
+def settled_alarms(line, multiframes=SETTLED_MULTIFRAMES):
+    start = multiframes * WORDS
+    return ([alarm for alarm in line.alarms.overflow if alarm[0] >= start],
+            [alarm for alarm in line.alarms.underflow if alarm[0] >= start])
+
+
+@pytest.mark.parametrize("name", ["steady_a", "steady_b"])
+@pytest.mark.parametrize("phase", [0, 1, 2, 3])
+def test_steady_client_is_held(name, phase):
+    _, slot_map, allocated, nominal = {case[0]: case for case in case_steady()}[name]
+    line = LineModel(slot_map)
+    demapper = Demapper(slot_map)
+    threshold = 8 * 256 * WORDS * 1000000
+    clients = ClientSource(nominal, phase={trib: phase * threshold // 4 for trib in nominal})
+    for _ in range(100 * WORDS):
+        demapper.take(line.step(clients.beat()))
+    assert settled_alarms(line) == ([], [])
+    assert demapper.errors == []
+    for trib, stream in demapper.streams.items():
+        assert bytes(stream) == clients.expected(trib, len(stream))
+
+
+@pytest.mark.parametrize("name", ["steady_a", "steady_b"])
+@pytest.mark.parametrize("seed", [1, 2, 3])
+def test_steady_client_within_timing_allowance_is_held(name, seed):
+    _, slot_map, allocated, nominal = {case[0]: case for case in case_steady()}[name]
+    line = LineModel(slot_map)
+    clients = JitteredClients(nominal, TIMING_ALLOWANCE, seed)
+    for _ in range(100 * WORDS):
+        line.step(clients.beat())
+    assert settled_alarms(line, JITTER_SETTLED_MULTIFRAMES) == ([], [])
+
+
+@pytest.mark.parametrize("seed", [1, 2])
+def test_clients_within_timing_allowance_are_held(seed):
+    # six tributaries of each size in one map, clients 3/256 of a byte inside either end of the range
+    allocated = {}
+    nominal = {}
+    for size_number, size in enumerate((10, 16, 20, 24, 30, 40)):
+        for k in range(6):
+            trib = 14 * (6 * size_number + k)
+            allocated[trib] = size
+            nominal[trib] = 256 * size - 3 if k % 2 else 256 * (size - 1) + 3
+    slot_map = compile_map(allocated, seed=seed, straight=True)
+    line = LineModel(slot_map)
+    demapper = Demapper(slot_map)
+    clients = JitteredClients(nominal, TIMING_ALLOWANCE, seed)
+    for _ in range(120 * WORDS):
+        demapper.take(line.step(clients.beat()))
+    assert settled_alarms(line, JITTER_SETTLED_MULTIFRAMES) == ([], [])
+    assert demapper.errors == []
+    for trib, stream in demapper.streams.items():
+        assert bytes(stream) == clients.expected(trib, len(stream))
+
+
+def test_clients_beyond_timing_allowance_are_not_held():
+    # the same clients a whole word time early or late lose words, as the fill budget says
+    allocated = {3: 16, 35: 30, 68: 40}
+    slot_map = compile_map(allocated, straight=True)
+    nominal = {trib: 256 * size - 128 for trib, size in allocated.items()}
+    line = LineModel(slot_map)
+    clients = JitteredClients(nominal, 1.0, 5)
+    for _ in range(60 * WORDS):
+        line.step(clients.beat())
+    overflow, underflow = settled_alarms(line, JITTER_SETTLED_MULTIFRAMES)
+    assert overflow or underflow

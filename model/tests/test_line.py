@@ -7,7 +7,7 @@ from model.fgm_model import (
     WORDS, Bank, ClientSource, Demapper, LineModel, bank_of, index_of, stream_byte,
 )
 
-SETTLED = 6 * WORDS
+SETTLED = 8 * WORDS
 
 
 def run(slot_maps, nominal, multiframes, clients=None):
@@ -145,7 +145,7 @@ def scripted_run():
     _, slot_map, _, _ = case_run()[0]
     line = LineModel(slot_map)
     demapper = Demapper(slot_map)
-    clients = ScriptedClient(341, [20, 22, 148, 150])
+    clients = ScriptedClient(341, [50, 52, 178, 180])
     for _ in range(8 * WORDS):
         demapper.take(line.step(clients.beat()))
     return line, demapper, clients
