@@ -882,8 +882,12 @@ two-flop synchronizers inside the block, so both edges are synchronous and
 either pin may be driven from any domain. Each reset must be held low for at
 least 16 ``clk`` cycles and 4 ``pclk`` cycles, with both clocks running,
 whether it is applied alone or with the other. ``client_ready`` falls at the
-third ``clk`` edge after ``rst_n`` falls, two cycles before the rest of the
-core is reset. Beats taken at the first three edges are cleared with the
+third ``clk`` edge after ``rst_n`` falls. The core registers are reset at the
+fifth edge and the datapath (FIFOs, pointers, pipeline, output and skid
+registers) at the sixth, because the datapath reset is a register loaded from
+the core reset. With ``line_ready`` high, the line can therefore still transfer
+a word at the sixth edge. That word is whole and correct, and no counter or
+alarm records it. Beats taken at the first three edges are cleared with the
 FIFOs. An APB access that is in flight, or starts while the APB side sees
 the core in reset, ends with ``apb_slverr``. What each reset alone does is
 given in the *Thunderbird-FGM slot packer specification* (Clocks, resets and

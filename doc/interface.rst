@@ -160,9 +160,11 @@ Ports
 Client and line ports follow the valid/ready rule: a transfer happens on an
 edge at which both ``valid`` and ``ready`` are high. ``line_valid``,
 ``line_data``, ``line_mf_start`` and ``line_map_switch`` hold their values
-while ``line_valid`` is high and ``line_ready`` is low. Every client input and
-every line output meets a flop with no logic between. ``line_ready`` drives the
-enable of the output register directly, inside its input budget of 435 ps.
+while ``line_valid`` is high and ``line_ready`` is low. A core reset or the
+clearing of ``CTRL.ENABLE`` lowers ``line_valid`` and discards an offered
+word. Every client input and every line output meets a flop with no logic
+between. ``line_ready`` drives the enable of the output register directly,
+inside its input budget of 435 ps.
 
 APB follows AMBA 3 APB: a setup phase with ``apb_sel`` high and
 ``apb_enable`` low, then an access phase that lasts until ``apb_ready`` is
@@ -191,13 +193,16 @@ Address map
      - ``STATUS``
      - RO
      - bit 0 ``ACTIVE_COPY`` (0 A, 1 B, as read by slice 0); bit 1
-       ``MAP_BUSY``; bit 2 ``SWITCH_PENDING``; bits 15:8 multiframe number and
-       bits 23:16 word number of the last slice 0 read
+       ``MAP_BUSY``; bit 2 ``SWITCH_PENDING``, 1 from the acceptance of a
+       switch command until slice 0 reads word 0 of multiframe ``T`` (a switch
+       while disabled never sets it); bits 15:8 multiframe number and bits
+       23:16 word number of the last slice 0 read, both 0 while the packer is
+       disabled (enabling starts the line at word 0 of multiframe 0)
    * - 0x8008
      - ``COMMAND``
      - WO
      - bits 1:0 operation (0 none, 1 clear standby, 2 copy active to standby,
-       3 switch); bits 15:8 target multiframe of a switch
+       3 switch); bits 15:8 target multiframe of a switch; reads return 0
    * - 0x800C
      - ``SWITCH_TARGET``
      - RO
@@ -240,8 +245,9 @@ Address map
    * - 0x8040 + 4b
      - ``OVERFLOW_FIRST[b]``
      - RO
-     - bits 8:0 the tributary of the first word dropped in bank ``b`` since
-       its ``OVERFLOW_BANKS`` bit was last cleared
+     - bits 8:0 the tributary of the first word dropped for a full FIFO in
+       bank ``b`` while its ``OVERFLOW_BANKS`` bit was clear or being cleared;
+       tributary ``b`` after a core reset
    * - any other address from 0x8000
      - 
      - 
@@ -269,12 +275,13 @@ Where requests meet
    * - APB read of the standby copy
      - read through the standby port
    * - APB read of the active copy, packer enabled
-     - the word is captured from the line's own read of that entry; if that
-       read has not come within 1,024 core cycles, ``apb_slverr``
+     - captured when the line's read of that entry is registered, on an
+       advancing edge; if that does not happen within 1,024 core cycles of the
+       request reaching the core, ``apb_slverr``
    * - APB read of the active copy, packer disabled
      - read through the active port, which is then idle
    * - command while ``MAP_BUSY``
-     - ``apb_slverr``, ignored
+     - ``apb_slverr``, ignored; operation 0 is no command and ends OKAY
    * - switch, ``(T - M) mod 256`` of 0, or of 1 after slice 0 has read word
        247
      - ``apb_slverr``, ignored
@@ -319,9 +326,10 @@ Further rules
 * A map window read that needs a macro port (the standby copy, or the active
   copy while the packer is disabled) ends with ``apb_slverr`` while
   ``MAP_BUSY`` is set.
-* An active-copy read is captured only from a read made on an advancing edge.
-* When ``ENABLE`` falls, a pending or started switch completes at once and a
-  copy in progress is abandoned; ``MAP_BUSY`` then falls.
+* When ``ENABLE`` falls, a pending or started switch completes at once, a
+  copy in progress is abandoned after the entries read up to that edge, and a
+  clear in progress completes. ``MAP_BUSY`` falls when neither a copy nor a
+  clear is left.
 * ``SWITCH_TARGET`` holds ``T`` of the last accepted switch command, also of
   one accepted while the packer is disabled.
 * Writes to read-only registers are ignored and end OKAY.
@@ -333,11 +341,17 @@ Further rules
 * Clearing ``CTRL.ENABLE`` holds the datapath in reset: FIFOs, pointers,
   pipeline and justification decisions are cleared, the map and the
   registers keep their contents.
+* The drop of a word taken within one ``clk`` edge of the one at which
+  ``ENABLE`` is cleared may be missing from ``DROP_COUNT`` and from the alarm
+  registers.
 * A client word counts in its FIFO's fill at most 8 ``clk`` cycles after its
   transfer.
 * ``client_ready`` falls at the third ``clk`` edge after ``rst_n`` falls (two
   synchronizer stages and its own register), so beats may still be accepted
-  at the first three edges; their words are cleared with the FIFOs.
+  at the first three edges; their words are cleared with the FIFOs. The core
+  registers are reset at the fifth ``clk`` edge after ``rst_n`` falls and the
+  datapath at the sixth, which is the last edge at which a line word can be
+  transferred.
 * The APB side sees a core reset, and its end, within 5 ``pclk`` cycles. A map
   write in flight when the core reset starts is either completed or not made;
   no other word changes.

@@ -213,8 +213,7 @@ Limits of the model
 
 The model has no latency, stalls, skid register, APB, map switch command or
 reset, and it writes client words in the cycle they are given. Where the
-specification leaves a choice, the model takes these readings: a data slot
-whose ``need`` is 0 reads the next word and does not reload its window; a
-field with a count above 8 sends 0x00 on the bank's eight lanes; the window
-tributary resets to index 0; the fill level for the ingress full test and for
-the justification evaluation is taken before the word's own pointer updates.
+specification leaves a choice, the model takes these readings: a field with a
+count above 8 sends 0x00 on the bank's eight lanes; the fill level for the
+ingress full test and for the justification evaluation is taken before the
+word's own pointer updates.

@@ -70,9 +70,10 @@ built and signed off at 16 banks.
 Line format
 -----------
 
-A multiframe is 256 line words, numbered 0 to 255 in the order of transfer. A
-cell is four consecutive words, so word ``w`` lies in cell ``w div 4``. Line
-byte ``n`` is ``line_data[8n+7:8n]``.
+A multiframe is 256 line words, numbered 0 to 255 in the order of transfer.
+Enabling the packer starts the line at word 0 of multiframe 0. A cell is four
+consecutive words, so word ``w`` lies in cell ``w div 4``. Line byte ``n`` is
+``line_data[8n+7:8n]``.
 
 Bytes 0 to 7 of the first word of every cell (``w mod 4 = 0``) are the cell
 overhead, written by the output stage over whatever the network delivers
@@ -236,11 +237,12 @@ cycle, the bank forwards the write data, because the SRAM returns the old
 contents.
 
 A preload with a count other than 0 raises the map-rule alarm and acts as a
-preload. A data slot with a count above 8, or a justification bit with count
-0, raises the map-rule alarm, sends stuff on all eight lanes and consumes no
-data. Stuff is 0x00 on every lane of the slot. After a reset the window holds
-no tributary, so every data slot raises the map-rule alarm until the bank's
-first preload.
+preload. A preload with the justification bit set acts as a preload, and the
+bit raises no alarm. A data slot with a count above 8, or a justification bit
+with count 0, raises the map-rule alarm, sends stuff on all eight lanes and
+consumes no data. Stuff is 0x00 on every lane of the slot. After a reset the
+window holds no tributary, so every data slot raises the map-rule alarm until
+the bank's first preload.
 
 The map compiler must keep the rule: the first data slot of a run of one
 tributary in one bank follows a preload of that tributary in an earlier word of
@@ -412,10 +414,14 @@ Every flop has a synchronous reset or none, because the ASAP7 scan flops have
 no asynchronous reset. ``rst_n`` and ``presetn`` pass through two-flop
 synchronizers, so both edges of each internal reset are synchronous and no
 flop sees a reset edge inside its setup window. In the core, the synchronized
-reset first clears ``client_ready`` and blocks the start of a map write, and
-two cycles later resets the rest of the core. While the core is in reset,
-every clock gate is open. In ``test_mode`` the synchronizers are bypassed and
-the reset pins act directly.
+reset first clears ``client_ready`` and blocks the start of a map write. The
+core registers are reset at the fifth ``clk`` edge after ``rst_n`` falls and
+the datapath (FIFOs, pointers, pipeline, output and skid registers) at the
+sixth, because the datapath reset is a register loaded from the core reset.
+With ``line_ready`` high, a line word can therefore still be transferred at
+the sixth edge. It is a whole and correct word, and no counter or alarm
+records it. While the core is in reset, every clock gate is open. In
+``test_mode`` the synchronizers are bypassed and the reset pins act directly.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -435,9 +441,9 @@ the reset pins act directly.
 
 A reset must be held low for at least 16 ``clk`` cycles and at least 4
 ``pclk`` cycles, with both clocks running. This covers the two synchronizer
-stages of each domain, the two-cycle lead of ``client_ready``, the crossing in
-both directions, every pipeline stage and the clock gates, which are opened by
-the reset itself.
+stages of each domain, the three-cycle lead of ``client_ready`` over the
+datapath reset, the crossing in both directions, every pipeline stage and the
+clock gates, which are opened by the reset itself.
 
 The block has two modes. In ``func`` both clocks run at their periods. In
 ``shift`` ``scan_en`` and ``test_mode`` are high and ``clk`` and ``pclk`` run at
