@@ -108,6 +108,7 @@ set_false_path -hold -from $request_fields -to $core_request
 # core response to the apb side
 set response_fields [get_cells {u_regs.response_rdata* u_regs.response_error*}]
 set apb_response [get_cells {u_apb.apb_rdata* u_apb.apb_slverr*}]
-# the response stands still from the acknowledge toggle until the next request, and the apb side loads it only
-# after the acknowledge has passed its synchronizer, so hold is not checked on it
+# the response fields change only on the edge at which the acknowledge toggles, a link reset included, and stand
+# still while that toggle crosses. the apb side loads them only after the acknowledge has passed its synchronizer,
+# so hold is not checked on them
 set_false_path -hold -from $response_fields -to $apb_response

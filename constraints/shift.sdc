@@ -97,5 +97,6 @@ set_false_path -hold -from $request_fields -to $core_request
 # core response to the apb side
 set response_fields [get_cells {u_regs.response_rdata* u_regs.response_error*}]
 set apb_response [get_cells {u_apb.apb_rdata* u_apb.apb_slverr*}]
-# the response is qualified by the synchronized acknowledge, as in the functional mode, so hold is not checked on it
+# as in the functional mode, the response fields change only on the edge at which the acknowledge toggles and stand
+# still while that toggle crosses, so hold is not checked on them
 set_false_path -hold -from $response_fields -to $apb_response

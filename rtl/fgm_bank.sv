@@ -114,6 +114,8 @@ module fgm_bank #(
   logic [2:0] slot_write_pointer;
   logic [5:0] slot_fill;
   logic       slot_enough;
+  logic       slot_checked;
+  logic       slot_trailing_high;
   logic       slot_send;
   logic       slot_consume;
   logic       slot_short;
@@ -132,10 +134,12 @@ module fgm_bank #(
   assign slot_write_pointer = write_pointer[field_index];
   assign slot_fill = {slot_write_pointer, 3'b000} - window_pointer;
   assign slot_enough = slot_fill >= {2'b00, slot_need};
+  assign slot_trailing_high = slot_fill >= {2'b00, slot_need} + 6'd11;
 
-  assign slot_send = slot_data & !slot_malformed & slot_window_hit & slot_enough;
+  assign slot_checked = slot_data & !slot_malformed & slot_window_hit;
+  assign slot_send = slot_checked & slot_enough;
   assign slot_consume = slot_send & (slot_need != 4'd0);
-  assign slot_short = slot_data & !slot_malformed & slot_window_hit & !slot_enough;
+  assign slot_short = slot_checked & !slot_enough;
   assign slot_rule = (slot_preload & (field_count != 4'd0)) | (slot_data & (slot_malformed | !slot_window_hit));
 
   assign slot_read_pointer = read_pointer[field_index];
@@ -218,11 +222,24 @@ module fgm_bank #(
     assign read_pointer[entry] = pointer;
   end
 
+  // fill left by the latest data slot
+  logic [TRIBUTARIES-1:0] trailing_high;
+
+  always_ff @(posedge clk) begin
+    if (dp_reset) begin
+      trailing_high <= '0;
+    end
+    else if (adv & slot_checked) begin
+      trailing_high[field_index] <= slot_trailing_high;
+    end
+  end
+
   // justification, fill looked up in the pointer stage and compared one cycle later
   logic                  evaluated;
   logic [INDEX_BITS-1:0] evaluated_index;
   logic [2:0]            evaluated_write_pointer;
   logic [5:0]            evaluated_read_pointer;
+  logic                  evaluated_trailing;
   logic [5:0]            evaluate_fill;
   logic                  evaluate_decision;
 
@@ -232,17 +249,21 @@ module fgm_bank #(
       evaluated_index <= '0;
       evaluated_write_pointer <= '0;
       evaluated_read_pointer <= '0;
+      evaluated_trailing <= 1'b0;
     end
     else begin
       evaluated <= justify_evaluate;
       evaluated_index <= justify_index;
       evaluated_write_pointer <= write_pointer[justify_index];
       evaluated_read_pointer <= read_pointer[justify_index];
+      evaluated_trailing <= trailing_high[justify_index];
     end
   end
 
+  // the map places the latest data slot about half a client word (4 bytes) ahead of the evaluation word, so the
+  // fill it left plus 4 bytes is a second lower bound of the fill there, and the decision takes the larger bound
   assign evaluate_fill = {evaluated_write_pointer, 3'b000} - evaluated_read_pointer;
-  assign evaluate_decision = evaluate_fill >= 6'd16;
+  assign evaluate_decision = (evaluate_fill >= 6'd15) | evaluated_trailing;
 
   always_ff @(posedge clk) begin
     if (dp_reset) begin

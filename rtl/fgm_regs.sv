@@ -104,13 +104,16 @@ module fgm_regs #(
   assign access_abort = link_reset_core;
 
   // While the link is in reset the acknowledge follows the request, with an error, so a reset of
-  // either side never leaves a request behind to be executed later.
+  // either side never leaves a request behind to be executed later. The error is loaded only with a
+  // toggle, because the apb side may still be taking the response of an earlier one.
   always_ff @(posedge clk) begin
     if (link_reset_core) begin
       state <= IDLE;
       acknowledge_toggle <= request_seen;
-      response_rdata <= '0;
-      response_error <= 1'b1;
+      if (request_seen != acknowledge_toggle) begin
+        response_rdata <= '0;
+        response_error <= 1'b1;
+      end
       access_start <= 1'b0;
       command_start <= 1'b0;
     end else begin
@@ -307,5 +310,8 @@ module fgm_regs #(
       end
     end
   end
+
+  // the response moves only with the acknowledge, so the apb side never samples it while it changes
+  assert property (@(posedge clk) $stable(acknowledge_toggle) |-> ($stable(response_rdata) && $stable(response_error)));
 
 endmodule
