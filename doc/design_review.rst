@@ -417,6 +417,30 @@ changed the RTL.
      - The view step drops the note with the variable, and fails if a
        handed file still names ``CORE_PERIOD``.
      - commit a0ce1ca; ``make check-views-planted``
+   * - C27
+     - The justification engine sampled the fill once a multiframe at a
+       phase of the client's word arrivals that drifts freely, so the sample
+       could read up to a word low or high. Tributary 3 (16 bytes, client
+       at 4,095 per 256 multiframes) dropped words, and tributary 35 (47
+       bytes, client at 11,779) underflowed slots, with exactly paced clients.
+       The budget of 16 bytes of run swing, 7 of write granularity and one
+       word of client timing needs 40 of the 32 bytes.
+     - serious
+     - A second fill bound from the tributary's latest data slot, placed by
+       new map rules half a client word before the evaluation word; the
+       decision takes the larger bound, against 15 bytes. The client timing
+       allowance is 0.1 of a word time, not a word.
+     - ``+test=steady``; model tests ``test_justify``
+   * - C28
+     - A core reset rewrote the APB response on every edge of the link
+       reset, also while the acknowledge stood still, so the APB side could
+       take a response that changed under it, against the hold exception
+       and the crossing's scheme.
+     - serious
+     - The link reset loads the error response only together with a toggle
+       of the acknowledge; an RTL assertion holds the response while the
+       acknowledge stands still.
+     - ``+test=reset_core``
 
 Review of the 1.25 GHz grade
 ----------------------------

@@ -888,8 +888,10 @@ registers) at the sixth, because the datapath reset is a register loaded from
 the core reset. With ``line_ready`` high, the line can therefore still transfer
 a word at the sixth edge. That word is whole and correct, and no counter or
 alarm records it. Beats taken at the first three edges are cleared with the
-FIFOs. An APB access that is in flight, or starts while the APB side sees
-the core in reset, ends with ``apb_slverr``. What each reset alone does is
+FIFOs. An APB access that the core acknowledged before its reset ends OKAY
+with its data if the APB side takes that acknowledge before it sees the core
+reset. Every other access in flight, and one that starts while the APB side
+sees the core in reset, ends with ``apb_slverr``. What each reset alone does is
 given in the *Thunderbird-FGM slot packer specification* (Clocks, resets and
 modes) and the *Thunderbird-FGM interface* (Where requests meet).
 

@@ -37,12 +37,15 @@ this order:
    or more words drops them all (protocol error). A word for a FIFO that
    holds more than 24 bytes is dropped (overflow).
 #. At word 0 every bank takes its pending justification decisions. At the
-   first word of cell ``c`` below 32, index ``c`` of every bank is evaluated
-   from its fill level, ``(8 * wp - rp) mod 64``, against 16 bytes.
+   first word of cell ``c`` below 32, index ``c`` of every bank is evaluated:
+   data when its fill level, ``(8 * wp - rp) mod 64``, is at least 15 bytes or
+   its trailing flag is set.
 #. Each bank applies its field as the table "Slot actions" of the
    specification's "Gather rule" section gives, with the pointers as they
    were before the word. The SRAM read returns the same cycle's write data
-   when the addresses are equal.
+   when the addresses are equal. A data slot of the window tributary with a
+   count of 1 to 8 sets that tributary's trailing flag to whether the fill it
+   leaves is at least 11 bytes.
 #. Accepted client words are written and their write pointers advance.
 #. The lanes pass the network, and the cell overhead replaces bytes 0 to 7 of
    the first word of every cell.
@@ -69,17 +72,16 @@ tributary. For a client of ``r`` bytes per multiframe, ``allocation`` gives
 bytes, since the tributary carries ``N - 1`` or ``N`` bytes.
 
 Each tributary is split into ``ceil(N / 16)`` runs of nearly equal size, and
-the last run ends in the justification byte. A run of up to 8 bytes has one
+the run before its evaluation word ends in the justification byte. A run of up to 8 bytes has one
 data slot and a longer run has two, placed in the two words after a preload
 of the same tributary in the same bank. A justification slot always has at
 least two bytes.
 
-Runs are placed word by word. Each run has a target word chosen so that the
-tributary's evaluation word (``4 * index``) lies half way between two of its
-runs. The fill level sampled by the justification engine is then the middle of
-its swing, and the engine holds that middle near 16 bytes. A tributary whose
-run directly follows its own evaluation word sees a periodic underflow with a
-client at its nominal rate, as one of the tests shows for a 16-byte run. At every
+Runs are placed word by word. The run before the tributary's evaluation word
+(``4 * index``) is aimed to end ``round(1024 / (N - 0.5))`` words before it,
+half a client word, moved by ``bank mod 4 - 2`` words so that the banks do not
+all aim at the same words, and the other runs are aimed evenly spaced before
+it. A caller can name another end word for that run. At every
 word the compiler starts the runs of free banks whose target has come, or that
 must start to finish the bank's runs by word 255, as long as their smallest
 byte counts fit into the next two words. The first data slots are then filled
@@ -114,6 +116,11 @@ The checker raises ``MapRuleError`` with every violation found:
        opened in that bank with only idle words between, and no run exceeds
        16 bytes; the map is walked twice, once after its own word 255 and
        once after word 255 of a given active map
+   * - placement
+     - the placement rules of the specification's "FIFO fill budget": the last
+       data slot before the evaluation word 3 to 5 bytes of the client before
+       it (``N`` of 5 or more), and the allocation less the bytes read within
+       -5 and +12.5 bytes from the evaluation word, falling by at most 16.5
    * - word 0
      - idle or a preload in every bank
    * - allocation
@@ -141,37 +148,45 @@ that name the generator.
      - built as
    * - ``basic``
      - 0 (8), 1 (16), 17 (24), 33 (40), 100 (30), 255 (12), 300 (3), 511 (64)
-     - 575
+     - 558
      - compiled, clients at ``N - 0.5``
    * - ``justify``
      - 5 (20), 22 (20)
-     - 114
+     - 115
      - compiled; client 5 at 19.10 and client 22 at 19.90 bytes per
        multiframe, so one mostly stuffs and the other mostly sends data
+   * - ``steady_a``, ``steady_b``
+     - 3 (16); 35 (47)
+     - 42, 112
+     - compiled alone; clients at 4,095 and 11,779 bytes per 256 multiframes,
+       close to ``N`` and to ``N - 1``
    * - ``switch_a``, ``switch_b``
-     - 18 (20), 40 (10), 258 (24), 263 (32), 284 (18), 498 (16)
-     - 335, 313
-     - compiled with the same tributaries. Map A starts runs of 284 and 498
-       with a preload at word 0, map B those of 258 and 263, and the other
-       runs move. Each map is checked against the other as the active map.
+     - 18 (20), 40 (10), 135 (32), 178 (24), 274 (16), 284 (18)
+     - 286, 320
+     - compiled with the same tributaries. Map A starts runs of 274 and 284
+       with a preload at word 0, map B those of 135 and 178, and the runs of
+       18, 40, 274 and 284 end earlier in map B, 3.4 bytes of their clients
+       before the evaluation word. Map A keeps 135 and 178 early too, so that
+       no run crosses the multiframe boundary between the maps. Each map is
+       checked against the other as the active map.
    * - ``maprule``
      - 3 (16), 19 (16), 35 (10)
-     - 129
+     - 123
      - compiled, then a data slot of tributary 35 (count 4) is added in word
-       136 of bank 3 without a preload, while the window holds tributary 19.
-       Its bytes go to line bytes 38, 19, 51 and 39. The generator stops
+       194 of bank 3 without a preload, while the window holds tributary 19.
+       Its bytes go to line bytes 1, 51, 19 and 4. The generator stops
        unless the checker rejects the map.
    * - ``run``
      - 341 (32), 501 (16), 502 (16), 359 (11)
-     - 179
-     - slots placed by hand: bank 5 sends 341 in words 21 and 22 and 501 in
-       words 24 and 25, after preloads in words 20 and 23, bank 6 sends 502
-       in words 22 and 23, and bank 7 sends a lone slot of 3 bytes of 359 in
-       word 31, for same-cycle write and read of one FIFO word, stale window
+     - 178
+     - slots placed by hand: bank 5 sends 341 in words 51 and 52 and 501 in
+       words 54 and 55, after preloads in words 50 and 53, bank 6 sends 502
+       in words 52 and 53, and bank 7 sends a lone slot of 3 bytes of 359 in
+       word 11, for same-cycle write and read of one FIFO word, stale window
        and underflow
    * - ``full``
      - all 512 (30 each)
-     - 8,186
+     - 8,191
      - compiled, 15,360 of the 15,872 payload bytes, runs of 15 bytes;
        clients at random rates from 29.10 to 29.90 bytes per multiframe
 
@@ -189,7 +204,7 @@ package. They cover the following:
 * the checker rejects a map for each of nine faults, a line position in the
   overhead, and a switch that breaks the boundary rule;
 * the line model with all 512 tributaries demaps to the client streams over
-  8 multiframes, with no overflow and no underflow after multiframe 5;
+  12 multiframes, with no overflow and no underflow from multiframe 8 on;
 * the small maps, a switch from map A to B and back, and the ``maprule``
   case demap correctly, the last with one map-rule alarm and one stuff slot
   per multiframe;
@@ -202,11 +217,18 @@ package. They cover the following:
 * a run placed right after its tributary's evaluation word underflows
   periodically after start-up, and the compiler's placement of the same
   tributary does not;
+* the ``steady_a`` and ``steady_b`` clients, exactly paced at four phases
+  and at the timing allowance with three seeds, lose no word and underflow
+  no slot after start-up (multiframe 8, or 30 with the allowance), and a map
+  of 36 tributaries of 10 to 40 bytes with clients 3/256 of a byte inside
+  either end of their range, at the allowance, is held from multiframe 30;
+  clients a whole word time early or late are seen to lose words or
+  underflow;
 * the files in ``tests/cases`` are equal to a fresh generation.
 
 With clients at their nominal rates that start together with the line, the
 FIFOs start empty, so underflow alarms are raised in the first multiframes
-(up to multiframe 5 in these cases) and none after.
+(up to multiframe 7 in these cases) and none after.
 
 Limits of the model
 -------------------

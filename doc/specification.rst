@@ -255,26 +255,58 @@ FIFO fill budget
 
 The ingress writes whole 8-byte words, so a FIFO accepts a word only while it
 holds at most 24 bytes. The fill level is ``8 * wp - rp`` modulo 64, with
-``wp`` the write pointer in words. With a tributary of ``r`` bytes per
-multiframe served in runs of at most 16 bytes spread over the multiframe, the
-fill swings by at most 16 bytes between runs, plus 7 bytes of write
-granularity, plus one byte of justification. The justification engine holds
-the mean near 16 bytes, so the fill stays within 0 to 32 bytes if the client
-delivers no more than one 8-byte word early or late. The map compiler
-therefore limits each run to 16 bytes (two full data slots). It also places a
-tributary's runs so that its evaluation word (``4 * index``, see
-Justification) lies about half way between two of its runs. A run placed right
-after the evaluation word lets the fill swing off centre, and the model then
-shows a periodic underflow at a nominal rate of ``N - 0.5``. The compiler
-never emits a justification slot of count 1.
+``wp`` the write pointer in words. Count a tributary's balance as the bytes its
+client has produced, at its own rate, less the bytes read. The fill lags the
+balance by the part of the client's next word that is not yet written, 0 to 8
+bytes. A run of ``R`` bytes therefore finds its bytes whatever that part is
+when the balance before it is at least ``R + 7``, and no word is refused while
+the balance at the top of the swing is at most 32. For runs of 16 bytes this
+leaves a window of 9 bytes, in which the justification engine must hold the
+balance although no single fill sample tells it better than to 8 bytes
+(see Justification).
+
+The map compiler and its checker keep these placement rules, as rules of the
+design, for a tributary of ``N`` allocated bytes, evaluated at word
+``4 * index``:
+
+* a run carries at most 16 bytes (two full data slots);
+* for ``N`` of 5 or more, the last data slot before the evaluation word lies
+  between ``3 * 256 / N`` and ``5 * 256 / N`` words before it, that is 3 to 5
+  bytes of the client, about half a client word;
+* counted from the evaluation word, ``N * k / 256`` less the bytes read in the
+  ``k`` words from it stays between -5 and +12.5 bytes for every ``k``, and
+  falls by at most 16.5 bytes from any word to a later one.
+
+The compiler places the run that ends before the evaluation word first, then
+the others evenly spaced before it, and staggers the banks by a word so that
+the runs of one index do not aim at the same words. It never emits a
+justification slot of count 1.
+
+With these rules, and the engine's estimate within 4 bytes below the balance,
+the balance stays inside the window with about 2 bytes to spare on each side,
+which is spent on the client's timing. A client word may be sent up to 0.1 of
+a word time (0.8 bytes of the client) before or after it is due. A whole word
+early or late cannot be held: with 16-byte runs and 8-byte writes the window
+above has 9 bytes, and such a client needs 16 of them whatever the
+justification rule.
 
 Justification
 -------------
 
 Each tributary has exactly one justification slot per multiframe. Its engine
-compares the tributary's fill level with 16 bytes: at 16 bytes or more the
-justification byte of the next multiframe carries data, otherwise stuff. A
-tributary of ``N`` allocated bytes per multiframe therefore carries ``N`` or
+decides data for the next multiframe when the tributary's fill at its
+evaluation word is at least 15 bytes, or when the fill that its latest data
+slot left is at least 11 bytes; otherwise stuff. The second bound adds half a
+client word (4 bytes) to the fill left by that slot, because the placement
+rules put it about half a client word before the evaluation word. The part of
+the client's next word that is missing at the slot and the part missing at the
+evaluation word differ by about 4 bytes, so one of the two bounds is within 4
+bytes of the balance, and the engine takes the larger. Each bank keeps the
+second bound as one flag per tributary, written at every data slot of the
+window tributary with a count of 1 to 8 (sent or underflowed), from the fill
+before the slot less the bytes it consumed. A reset clears the flags.
+
+A tributary of ``N`` allocated bytes per multiframe carries ``N`` or
 ``N - 1`` bytes, and tracks any client rate between the two. The map compiler
 gives a tributary of nominal rate ``r`` bytes per multiframe
 ``N = floor(r) + 1`` bytes, and refuses a rate within 100 ppm of a whole
@@ -283,9 +315,19 @@ inside the range.
 
 Bank ``b`` evaluates index ``c`` when the first word of cell ``c``
 (``c`` = 0 to 31) passes its pointer stage, and keeps the result for the next
-multiframe. The fill is taken from the pointers before that edge, as the
-gather's own fill check does. The decisions take effect together when word 0
-of the next multiframe reaches the pointer stage.
+multiframe. The fill and the flag are taken as they stand before that edge, as
+the gather's own fill check takes the pointers. The decisions take effect
+together when word 0 of the next multiframe reaches the pointer stage.
+
+After enabling, every decision is stuff and every FIFO is empty, so the data
+slots of a tributary underflow until its client has filled the FIFO past what
+they need. For a client that starts with an empty FIFO when the packer is
+enabled and sends each word at the first beat after it is due, underflows
+stop within the first 8 multiframes; a client that sends words up to the
+allowance early or late can take longer, and the reference model's tests give
+it 30 multiframes. Once a tributary has started in this sense, no word of a
+client inside the rate range and the timing allowance is dropped and no data
+slot underflows.
 
 Pipeline
 --------
@@ -407,8 +449,9 @@ Clocks, resets and modes
 
 The clocks are asynchronous. The only crossings are the APB request and
 acknowledge (toggles through two-flop synchronizers, with address, data and
-response held stable while a toggle crosses), the alarm interrupt into
-``pclk``, and each reset into the other domain.
+response held stable while a toggle crosses; the core changes the response
+only on the edge at which it toggles the acknowledge, at a core reset too),
+the alarm interrupt into ``pclk``, and each reset into the other domain.
 
 Every flop has a synchronous reset or none, because the ASAP7 scan flops have
 no asynchronous reset. ``rst_n`` and ``presetn`` pass through two-flop
@@ -431,8 +474,11 @@ records it. While the core is in reset, every clock gate is open. In
    * - ``rst_n``
      - FIFOs, pointers, pipeline and every core register are cleared: packer
        disabled, copy A active, no switch pending, alarms and counters zero.
-       The map contents survive. An APB access in flight, or one that starts
-       while the APB side sees the core in reset, ends with ``apb_slverr``.
+       The map contents survive. An APB access that the core acknowledged
+       before its reset ends OKAY with its data if the APB side takes that
+       acknowledge before it sees the core reset. Every other access in
+       flight, and one that starts while the APB side sees the core in reset,
+       ends with ``apb_slverr``.
    * - ``presetn``
      - the APB slave and both halves of the crossing return to idle;
        ``apb_ready`` is low while the slave is in reset. The core keeps its

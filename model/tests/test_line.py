@@ -29,14 +29,14 @@ def assert_streams(demapper, clients, minimum):
 
 def test_full_map_demaps_to_client_streams():
     _, slot_map, allocated, nominal = case_full()[0]
-    line, demapper, clients = run(slot_map, nominal, 8)
-    assert_streams(demapper, clients, lambda trib: 4 * (allocated[trib] - 1))
+    line, demapper, clients = run(slot_map, nominal, 12)
+    assert_streams(demapper, clients, lambda trib: 8 * (allocated[trib] - 1))
     assert line.alarms.overflow == []
     assert line.alarms.protocol == []
     assert line.alarms.map_rule == []
     assert [alarm for alarm in line.alarms.underflow if alarm[0] >= SETTLED] == []
     settled = [entry for entry in demapper.justifications if entry[0] >= 4]
-    assert sorted(trib for _, trib, _ in settled) == sorted(4 * list(allocated))
+    assert sorted(trib for _, trib, _ in settled) == sorted(8 * list(allocated))
 
 
 @pytest.mark.parametrize("case", ["basic", "run"])
