@@ -63,7 +63,8 @@
       "+test=reset_core +load_pclk_ns=1.27",
       "+test=reset_apb +load_pclk_ns=1.27",
       "+test=reset_start +load_pclk_ns=1.27 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=switch +seed=8 +load_pclk_ns=1.27"
+      "+test=switch +seed=8 +load_pclk_ns=1.27",
+      "+test=steady +pclk_ns=1.27"
     ]
   },
   "spec": "doc/specification.rst",

@@ -311,7 +311,8 @@ module fgm_regs #(
     end
   end
 
-  // the response moves only with the acknowledge, so the apb side never samples it while it changes
-  assert property (@(posedge clk) $stable(acknowledge_toggle) |-> ($stable(response_rdata) && $stable(response_error)));
+  // the response moves only with the acknowledge, checked from the second edge because the first has no past sample
+  assert property (@(posedge clk)
+    1'b1 |=> ($changed(acknowledge_toggle) || ($stable(response_rdata) && $stable(response_error))));
 
 endmodule

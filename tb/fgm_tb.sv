@@ -144,6 +144,8 @@ module fgm_tb;
   int justified_stuff [TRIBS];
   int window [BANKS];
   int pos [TRIBS];
+  int trailing_low [TRIBS];
+  int trailing_high [TRIBS];
   int hidden_reports;
   int mismatch_reports;
   int slots_checked;
@@ -200,6 +202,12 @@ module fgm_tb;
   int apb_end_pclk_cycle;
   bit apb_quiet;
   bit apb_release;
+  real apb_launch_time;
+  real apb_ready_time;
+  real pclk_rise_time;
+
+  // steady run
+  int steady_multiframes;
 
   // reporting
   function automatic void fail(string message);
@@ -395,6 +403,8 @@ module fgm_tb;
     logic [7:0] slot_bytes [BANKS][8];
     bit seen [BANKS][8];
     int consumed_before [BANKS];
+    int trailing_low_before [BANKS];
+    int trailing_high_before [BANKS];
     logic [7:0] head;
     logic [7:0] parity;
     logic [11:0] field;
@@ -516,6 +526,8 @@ module fgm_tb;
       count = int'(field[8:5]);
       tributary = 16 * index + b;
       consumed_before[b] = pos[16 * (cell_number % 32) + b];
+      trailing_low_before[b] = trailing_low[16 * (cell_number % 32) + b];
+      trailing_high_before[b] = trailing_high[16 * (cell_number % 32) + b];
       if (field[9]) begin
         if (count != 0)
           add_event(EV_MAP_RULE, b, transfer);
@@ -566,6 +578,8 @@ module fgm_tb;
                      $realtime, word, multiframe, transfer, tributary, count, need, pos[tributary], accepted[tributary], accepted_low(tributary, transfer), slot_bytes[b][0]);
           if (match) begin
             pos[tributary] += need;
+            trailing_low[tributary] = accepted_low(tributary, transfer) - pos[tributary];
+            trailing_high[tributary] = accepted[tributary] - pos[tributary];
             if (field[10]) begin
               if (decision_now[tributary])
                 justified_data[tributary]++;
@@ -578,6 +592,10 @@ module fgm_tb;
             if (low >= need)
               fail_data($sformatf("word %0d multiframe %0d: tributary %0d sent stuff although its fifo held at least %0d of %0d bytes", word, multiframe, tributary, low, need));
             add_event(EV_UNDERFLOW, b, transfer);
+            trailing_low[tributary] = low;
+            trailing_high[tributary] = accepted[tributary] - pos[tributary];
+            if (trailing_high[tributary] > need - 1)
+              trailing_high[tributary] = need - 1;
           end else begin
             mismatch_reports++;
             fail_data($sformatf("word %0d multiframe %0d: tributary %0d slot byte %0d is 0x%02h, expected 0x%02h (stream byte %0d, count %0d, need %0d)",
@@ -585,12 +603,14 @@ module fgm_tb;
                            (first_bad < need) ? stream_byte(tributary, pos[tributary] + first_bad) : 8'h00,
                            pos[tributary] + first_bad, count, need));
             pos[tributary] += need;
+            trailing_low[tributary] = accepted_low(tributary, transfer) - pos[tributary];
+            trailing_high[tributary] = accepted[tributary] - pos[tributary];
           end
         end
       end
     end
 
-    // justification decision against the fill bounds
+    // justification decision against the fill bounds and the fill left by the latest data slot
     if (word % 4 == 0 && cell_number < 32) begin
       for (int b = 0; b < BANKS; b++) begin
         tributary = 16 * cell_number + b;
@@ -598,12 +618,15 @@ module fgm_tb;
         low = accepted_low(tributary, transfer) - pos[tributary];
         high = accepted[tributary] - consumed_before[b];
         if (tributary == trace_tributary)
-          $display("%0.1f ns: multiframe %0d tributary %0d decision %0b, fill between %0d and %0d", $realtime, multiframe, tributary, decision, low, high);
+          $display("%0.1f ns: multiframe %0d tributary %0d decision %0b, fill between %0d and %0d, trailing fill between %0d and %0d",
+                   $realtime, multiframe, tributary, decision, low, high, trailing_low_before[b], trailing_high_before[b]);
         checks++;
-        if (low >= 16 && !decision)
-          fail_data($sformatf("multiframe %0d: tributary %0d decided stuff with at least %0d bytes held", multiframe, tributary, low));
-        if (high < 16 && decision)
-          fail_data($sformatf("multiframe %0d: tributary %0d decided data with at most %0d bytes held", multiframe, tributary, high));
+        if (!decision && (low >= 15 || trailing_low_before[b] >= 11))
+          fail_data($sformatf("multiframe %0d: tributary %0d decided stuff with at least %0d bytes held and at least %0d left by its last data slot",
+                              multiframe, tributary, low, trailing_low_before[b]));
+        if (decision && high < 15 && trailing_high_before[b] < 11)
+          fail_data($sformatf("multiframe %0d: tributary %0d decided data with at most %0d bytes held and at most %0d left by its last data slot",
+                              multiframe, tributary, high, trailing_high_before[b]));
       end
     end
 
@@ -640,8 +663,10 @@ module fgm_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
-  always @(posedge pclk)
+  always @(posedge pclk) begin
     pclk_cycle <= pclk_cycle + 1;
+    pclk_rise_time = $realtime;
+  end
 
   // line sink, checker and client driver
   always @(negedge clk) begin
@@ -855,6 +880,7 @@ module fgm_tb;
     apb_enable = 0;
     apb_start_cycle = cycle;
     @(posedge pclk);
+    apb_launch_time = $realtime;
     @(negedge pclk);
     apb_enable = 1;
     waited = 0;
@@ -874,6 +900,7 @@ module fgm_tb;
       waited++;
     end
     if (!aborted) begin
+      apb_ready_time = pclk_rise_time;
       read_data = apb_rdata;
       error = apb_slverr;
       @(posedge pclk);
@@ -1099,6 +1126,8 @@ module fgm_tb;
     idle_cycles = 0;
     for (int t = 0; t < TRIBS; t++) begin
       pos[t] = accepted[t];
+      trailing_low[t] = -1;
+      trailing_high[t] = -1;
       accepted_floor[t] = accepted[t];
       rate[t] = 0;
       credit[t] = 0;
@@ -2316,6 +2345,243 @@ module fgm_tb;
     wait_multiframes(1);
   endtask
 
+  // one tributary at a near-whole rate, exactly paced, with line_ready high throughout
+  task automatic run_steady(input string name);
+    int tributary;
+    int bank;
+    int found;
+    int start_count;
+    int settle_count;
+    int multiframes;
+    int late_underflows;
+    int first_underflow;
+    int data_count;
+    int stuff_count;
+    int fraction;
+    logic [31:0] overflow_start;
+    logic [31:0] drops_start;
+    logic [31:0] underflow;
+    logic [31:0] overflow;
+    logic [31:0] drops;
+    load_case(name);
+    tributary = -1;
+    found = 0;
+    for (int t = 0; t < TRIBS; t++) begin
+      if (copy_rate[expected_copy][t] > 0) begin
+        tributary = t;
+        found++;
+      end
+    end
+    checks++;
+    if (found != 1) begin
+      fail($sformatf("case %s has %0d tributaries, expected one", name, found));
+      return;
+    end
+    bank = tributary % BANKS;
+
+    // a word for a full fifo must be dropped, and seen missing, rather than held back by the client
+    forced[tributary] = 1;
+    sink_mode = SINK_HIGH;
+    enable_packer(1);
+    start_count = line_start_count;
+
+    // start-up of 16 multiframes
+    wait_transfers(start_count + 16 * 256 - line_count, 16 * 256 + 2000);
+    settle_count = line_count;
+    reg_read(OVERFLOW_BANKS, overflow_start);
+    reg_read(DROP_COUNT, drops_start);
+    clear_lo[bank] = line_count;
+    reg_write(UNDERFLOW_BANKS, 32'(1 << bank));
+    clear_hi[bank] = line_count + 12;
+    justified_data[tributary] = 0;
+    justified_stuff[tributary] = 0;
+    $display("%0.1f ns: %s start-up over at multiframe %0d, tributary %0d rate %0d/256 bytes per multiframe",
+             $realtime, name, (settle_count - start_count) / 256, tributary, rate[tributary]);
+
+    // steady state to the end of the run
+    wait_transfers(start_count + steady_multiframes * 256 - line_count, steady_multiframes * 256 + 2000);
+    reg_read(UNDERFLOW_BANKS, underflow);
+    reg_read(OVERFLOW_BANKS, overflow);
+    reg_read(DROP_COUNT, drops);
+    $display("%0.1f ns: %s at multiframe %0d: UNDERFLOW_BANKS 0x%04h, OVERFLOW_BANKS 0x%04h (0x%04h after the start-up), DROP_COUNT %0d (%0d after the start-up)",
+             $realtime, name, (line_count - start_count) / 256, underflow[15:0], overflow[15:0], overflow_start[15:0], drops, drops_start);
+    expect_equal(overflow, overflow_start, "OVERFLOW_BANKS over the steady state");
+    expect_equal(drops, drops_start, "DROP_COUNT over the steady state");
+    checks++;
+    if (underflow[bank])
+      fail($sformatf("UNDERFLOW_BANKS bit %0d set after the start-up", bank));
+    late_underflows = 0;
+    first_underflow = -1;
+    foreach (events[EV_UNDERFLOW][bank][i]) begin
+      if (events[EV_UNDERFLOW][bank][i] >= settle_count) begin
+        late_underflows++;
+        if (first_underflow < 0)
+          first_underflow = events[EV_UNDERFLOW][bank][i];
+      end
+    end
+    checks++;
+    if (late_underflows > 0)
+      fail($sformatf("%0d data slots of tributary %0d sent stuff after the start-up, the first in word %0d of multiframe %0d",
+                     late_underflows, tributary, (first_underflow - start_count) % 256, (first_underflow - start_count) / 256));
+
+    // justification in the direction that the rate needs
+    multiframes = (line_count - settle_count) / 256;
+    data_count = justified_data[tributary];
+    stuff_count = justified_stuff[tributary];
+    fraction = rate[tributary] % 256;
+    $display("tributary %0d rate %0d/256 per multiframe: %0d data and %0d stuff justification bytes in %0d multiframes after the start-up",
+             tributary, rate[tributary], data_count, stuff_count, multiframes);
+    checks++;
+    if (data_count + stuff_count < multiframes - 1)
+      fail($sformatf("tributary %0d passed only %0d justification slots in %0d multiframes", tributary, data_count + stuff_count, multiframes));
+    checks++;
+    if ((fraction >= 128 && stuff_count > data_count) || (fraction < 128 && data_count > stuff_count))
+      fail($sformatf("tributary %0d at %0d/256 bytes above a whole byte count justified %0d data and %0d stuff", tributary, fraction, data_count, stuff_count));
+  endtask
+
+  // both steady cases, with a core reset between them so that the second starts from empty fifos
+  task automatic run_steady_cases();
+    logic [31:0] data;
+    int first_errors;
+    run_steady("steady_a");
+    first_errors = errors;
+    $display("steady_a: %0d errors", first_errors);
+    hold_reset(1, 0, 16, 4);
+    for (int t = 0; t < TRIBS; t++)
+      forced[t] = 0;
+    retry_read(CTRL, data);
+    expect_equal(data[1:0], 0, "CTRL after a core reset");
+    run_steady("steady_b");
+    $display("steady_b: %0d errors", errors - first_errors);
+  endtask
+
+  task automatic response_access(input int kind, input logic [15:0] address, output logic [31:0] data, output bit error);
+    bit aborted;
+    apb_access(0, (kind == 0) ? STATUS : address, 0, data, error, aborted);
+    checks++;
+    if (aborted)
+      fail("read aborted without an APB reset");
+  endtask
+
+  // core reset with rst_n falling offset clk cycles after the pclk edge that launches a read
+  // Only the bench's own times are used. An rst_n that falls two clk cycles ahead of the launch edge puts the link
+  // reset into the core before the request gets through its synchronizer, and reaches the APB side first. The
+  // acknowledge enters the APB side's synchronizer two pclk edges ahead of apb_ready, and the core's latency moves by
+  // less than one pclk cycle from read to read, so an rst_n that falls after launch edge ready_cycles - 1 is sampled
+  // after the acknowledge. Between the two bounds either outcome is allowed.
+  task automatic reset_in_read(input int kind, input int offset, input logic [15:0] address, input logic [31:0] want,
+                               input int ready_cycles, inout int refused, inout int completed, inout int either_okay,
+                               inout int either_error);
+    logic [31:0] data;
+    bit error;
+    real fall;
+    real after_launch;
+    string what;
+    what = (kind == 0) ? "STATUS read" : "map window read";
+    fork
+      response_access(kind, address, data, error);
+      begin
+        @(negedge pclk);
+        if (pclk_period / 2 + offset * clk_period > 0)
+          #(pclk_period / 2 + offset * clk_period);
+        @(negedge clk);
+        #0.2;
+        // keep rst_n off the pclk edge, where its sample is a race
+        while ($realtime - pclk_rise_time < 0.05 || pclk_rise_time + pclk_period - $realtime < 0.05)
+          #0.1;
+        fall = $realtime;
+        hold_reset(1, 0, 16, 4);
+      end
+    join
+    after_launch = fall - apb_launch_time;
+
+    // outcome by class
+    checks++;
+    if (after_launch < -2 * clk_period) begin
+      refused++;
+      if (!error)
+        fail($sformatf("%s ended OKAY with rst_n low %0.2f ns ahead of its launch edge", what, -after_launch));
+    end else if (after_launch > (ready_cycles - 1) * pclk_period) begin
+      completed++;
+      if (error || data != want)
+        fail($sformatf("%s with rst_n low %0.2f ns after its launch edge ended with apb_slverr %0b and data 0x%08h, expected OKAY and 0x%08h",
+                       what, after_launch, error, data, want));
+    end else if (error) begin
+      either_error++;
+    end else begin
+      either_okay++;
+      if (data != want)
+        fail($sformatf("%s with rst_n low %0.2f ns after its launch edge ended OKAY with data 0x%08h, expected 0x%08h",
+                       what, after_launch, data, want));
+    end
+
+    // back from the reset, with STATUS nonzero again
+    retry_read(CTRL, data);
+    expect_equal(data[1:0], 0, "CTRL after a core reset");
+    reg_expect(STATUS, 0, 32'h7, "STATUS after a core reset");
+    command_ok(OP_SWITCH, 0);
+    reg_expect(STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS after a switch while disabled");
+  endtask
+
+  // core reset in every clk cycle of a register read and of a map read, with the outcome judged at the ports
+  task automatic run_reset_reads();
+    logic [15:0] address;
+    logic [31:0] value;
+    logic [31:0] want;
+    logic [31:0] data;
+    bit error;
+    int ready_cycles;
+    int last_offset;
+    string what;
+    int refused;
+    int completed;
+    int either_okay;
+    int either_error;
+
+    // line stopped, copy B active and a nonzero word in copy A, so that a core reset changes both reads
+    hold_reset(1, 0, 16, 4);
+    retry_read(CTRL, data);
+    address = map_address(201, 2, 5);
+    value = 32'hC35A_0F96;
+    command_ok(OP_SWITCH, 0);
+    map_write(address, value, error);
+    checks++;
+    if (error)
+      fail("map write to the standby copy refused");
+    reg_expect(STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS with copy B active");
+    map_expect(address, 0, "standby word before the resets");
+
+    for (int kind = 0; kind < 2; kind++) begin
+      what = (kind == 0) ? "STATUS read" : "map window read";
+      want = (kind == 0) ? 32'h1 : value;
+
+      // pclk cycles from the launch edge to apb_ready, without a reset
+      response_access(kind, address, data, error);
+      ready_cycles = int'((apb_ready_time - apb_launch_time) / pclk_period);
+      checks++;
+      if (error || data != want || ready_cycles < 2)
+        fail($sformatf("%s without a reset: apb_slverr %0b, data 0x%08h, apb_ready %0d pclk cycles after the launch edge",
+                       what, error, data, ready_cycles));
+      last_offset = int'(ready_cycles * pclk_period / clk_period) + 2;
+      $display("%0.1f ns: %s has apb_ready %0d pclk cycles after its launch edge, rst_n swept over clk cycles -5 to %0d",
+               $realtime, what, ready_cycles, last_offset);
+
+      refused = 0;
+      completed = 0;
+      either_okay = 0;
+      either_error = 0;
+      for (int offset = -5; offset <= last_offset; offset++) begin
+        reset_in_read(kind, offset, address, want, ready_cycles, refused, completed, either_okay, either_error);
+        wait_clk(20);
+      end
+      $display("%s: %0d refused ahead of the core, %0d completed ahead of the reset, %0d OKAY and %0d apb_slverr in between",
+               what, refused, completed, either_okay, either_error);
+      checks++;
+      if (refused == 0 || completed == 0)
+        fail($sformatf("%s: the reset offsets gave %0d sure refusals and %0d sure completions", what, refused, completed));
+    end
+  endtask
+
   // finish the run
   task automatic finish_run();
     if (line_on)
@@ -2409,6 +2675,9 @@ module fgm_tb;
     apb_end_pclk_cycle = 0;
     apb_quiet = 0;
     apb_release = 0;
+    apb_launch_time = 0;
+    apb_ready_time = 0;
+    pclk_rise_time = 0;
     for (int i = 0; i < 16; i++)
       transfer_edge[i] = 0;
     for (int b = 0; b < BANKS; b++) begin
@@ -2424,6 +2693,8 @@ module fgm_tb;
       justified_data[t] = 0;
       justified_stuff[t] = 0;
       pos[t] = 0;
+      trailing_low[t] = -1;
+      trailing_high[t] = -1;
       rate[t] = 0;
       credit[t] = 0;
       next_word[t] = 0;
@@ -2447,8 +2718,12 @@ module fgm_tb;
       end
     end
     // the power run loads the full map at the signed-off APB period, which takes about 600 us
+    if (!$value$plusargs("multiframes=%d", steady_multiframes))
+      steady_multiframes = 120;
     if (test_name == "workload")
       limit_us = (load_pclk_period > 2.0) ? 1500 : 300;
+    else if (test_name == "steady")
+      limit_us = 60 + steady_multiframes;
     else
       limit_us = 150;
     $display("run %s: clk %0.3f ns, pclk %0.3f ns (%0.3f ns while loading maps), seed %0d", test_name, clk_period, pclk_period, load_pclk_period, seed);
@@ -2470,9 +2745,13 @@ module fgm_tb;
       "window": run_window();
       "registers": run_registers();
       "line_hold": run_line_hold();
-      "reset_core": run_reset(1);
+      "reset_core": begin
+        run_reset(1);
+        run_reset_reads();
+      end
       "reset_apb": run_reset(0);
       "reset_start": run_reset_start();
+      "steady": run_steady_cases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
