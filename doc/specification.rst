@@ -323,11 +323,13 @@ After enabling, every decision is stuff and every FIFO is empty, so the data
 slots of a tributary underflow until its client has filled the FIFO past what
 they need. For a client that starts with an empty FIFO when the packer is
 enabled and sends each word at the first beat after it is due, underflows
-stop within the first 8 multiframes; a client that sends words up to the
-allowance early or late can take longer, and the reference model's tests give
-it 30 multiframes. Once a tributary has started in this sense, no word of a
-client inside the rate range and the timing allowance is dropped and no data
-slot underflows.
+stop within the first 8 multiframes. A client that sends words up to the
+allowance early or late can take much longer, because the engine then raises
+the fill from the bottom of the window only by its own stuff decisions: over
+3,000 random maps that keep the placement rules the last underflow came in
+multiframe 185, and none after (run 45). Once a tributary has started in this
+sense, no word of a client inside the rate range and the timing allowance is
+dropped and no data slot underflows.
 
 Pipeline
 --------

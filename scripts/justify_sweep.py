@@ -1,0 +1,148 @@
+"""Sweeps the justification over random single-tributary maps that keep the placement rules."""
+
+import argparse
+import math
+import random
+import sys
+from multiprocessing import Pool
+
+from model.compiler import Slot, placement_errors
+from model.fgm_model import MAX_RUN, MAX_SLOT, TRIBUTARIES, WORDS, Bank, Field, SlotMap, bank_of, index_of
+
+
+def draw_slots(generator, trib, allocated):
+    """Runs of nearly any size up to 16 bytes at random words, or None when they do not fit."""
+    runs = -(-allocated // MAX_RUN) + generator.choice([0, 0, 1])
+    if 2 * runs > allocated:
+        runs = -(-allocated // MAX_RUN)
+    sizes = []
+    left = allocated
+    for k in range(runs):
+        low = max(2, left - MAX_RUN * (runs - k - 1))
+        high = min(MAX_RUN, left - 2 * (runs - k - 1))
+        if low > high:
+            return None
+        size = left if k == runs - 1 else generator.randint(low, high)
+        sizes.append(size)
+        left -= size
+    bank, index = bank_of(trib), index_of(trib)
+    taken = set()
+    slots = []
+    for size in sizes:
+        counts = [size] if size <= MAX_SLOT else [MAX_SLOT, size - MAX_SLOT]
+        start = generator.randrange(1, WORDS - len(counts))
+        words = list(range(start, start + len(counts) + 1))
+        if taken & set(words):
+            return None
+        taken |= set(words)
+        slots.append(Slot(words[0], bank, index, preload=True))
+        for word, count in zip(words[1:], counts):
+            slots.append(Slot(word, bank, index, count))
+    data = [slot for slot in slots if slot.count >= 2]
+    generator.choice(data).justification = True
+    return slots
+
+
+def fields_only(slots):
+    """A map with the slots' fields and no network settings, which the bank alone does not need."""
+    slot_map = SlotMap()
+    for slot in slots:
+        slot_map.entries[slot.word].fields[slot.bank] = Field(slot.index, slot.count, slot.preload, slot.justification)
+    return slot_map
+
+
+def client_times(generator, rate, spread, multiframes):
+    """Cycles at which each word is sent: due at the client's rate, moved by up to spread word times."""
+    word_time = 8 * WORDS / rate
+    phase = generator.random() * word_time
+    times = []
+    k = 0
+    while True:
+        due = (k + 1) * word_time - phase
+        if due >= multiframes * WORDS:
+            break
+        moved = due + generator.uniform(-spread, spread) * word_time
+        times.append(max(0, math.ceil(moved)))
+        k += 1
+    return sorted(times)
+
+
+def run_case(case):
+    slots, trib, rate, spread, multiframes, settle, seed = case
+    generator = random.Random(seed)
+    slot_map = fields_only(slots)
+    bank = Bank(bank_of(trib))
+    index = index_of(trib)
+    times = client_times(generator, rate, spread, multiframes)
+    drops = underflows = 0
+    last_underflow = -1
+    sent = 0
+    byte = 0
+    for cycle in range(multiframes * WORDS):
+        word = cycle % WORDS
+        multiframe = cycle // WORDS
+        write = None
+        while sent < len(times) and times[sent] <= cycle:
+            sent += 1
+            if write is not None or not bank.accepts(index):
+                drops += multiframe >= settle
+                continue
+            data = bytes((byte + k) % 255 + 1 for k in range(8))
+            byte += 8
+            write = (4 * index + bank.wp[index] % 4, data)
+        if word == 0:
+            bank.apply_decisions()
+        if word == 4 * index:
+            bank.evaluate(index)
+        _, alarm = bank.gather(slot_map.entries[word].fields[bank_of(trib)], write)
+        if alarm == "underflow":
+            last_underflow = multiframe
+            underflows += multiframe >= settle
+        if write is not None:
+            bank.write(index, write[1])
+    return drops, underflows, last_underflow
+
+
+def draw_cases(count, spread, multiframes, settle, seed):
+    generator = random.Random(seed)
+    sizes = list(range(2, 41)) + [47, 48, 56, 63, 64]
+    cases = []
+    while len(cases) < count:
+        trib = generator.randrange(TRIBUTARIES)
+        allocated = generator.choice(sizes)
+        slots = draw_slots(generator, trib, allocated)
+        if slots is None:
+            continue
+        if placement_errors(fields_only(slots), {trib: allocated}):
+            continue
+        fraction = generator.choice([generator.uniform(0.0002, 0.01), generator.uniform(0.99, 0.9998),
+                                     generator.random()])
+        cases.append((slots, trib, allocated - 1 + fraction, spread, multiframes, settle, generator.randrange(10**6)))
+    return cases
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Single-tributary sweep of the justification over legal maps.")
+    parser.add_argument("--cases", type=int, default=1000)
+    parser.add_argument("--spread", type=float, default=0.0, help="early or late, in word times")
+    parser.add_argument("--multiframes", type=int, default=300)
+    parser.add_argument("--settle", type=int, default=30)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--jobs", type=int, default=4)
+    arguments = parser.parse_args()
+    cases = draw_cases(arguments.cases, arguments.spread, arguments.multiframes, arguments.settle, arguments.seed)
+    with Pool(arguments.jobs) as pool:
+        results = pool.map(run_case, cases)
+    failing = [(case[1], len(case[0]), round(case[2], 4), result) for case, result in zip(cases, results)
+               if result[0] or result[1]]
+    last = max(result[2] for result in results)
+    print(f"{len(cases)} maps, spread {arguments.spread} word times, {arguments.multiframes} multiframes, "
+          f"settle {arguments.settle}: {len(failing)} with drops or underflows after settling; "
+          f"last underflow in multiframe {last}")
+    for trib, slots, rate, result in failing[:10]:
+        print(f"  tributary {trib} at {rate} bytes per multiframe: {result[0]} drops, {result[1]} underflows")
+    return 1 if failing else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
