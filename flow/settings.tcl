@@ -123,9 +123,10 @@ set routed_hold_margin 5
 set eco_hold_margin 7
 set hold_shift_sdc constraints/shift.sdc
 # a hold buffer that the ECO stage takes out must leave this much more than its hold margin, because the merged net's
-# new route and a second removal on the same path took up to 3 ps more than foreseen (run 28's layout)
+# new route and a second removal on the same path took up to 3 ps more than foreseen on run 28's layout, and with
+# 4 ps of guard the stage ended at 5.0 ps against its margin of 7 on run 45's
 set hold_buffer_pattern {^hold\d+$}
-set hold_removal_guard 4
+set hold_removal_guard 8
 # longer nets get buffers before the detailed route, because a memory output of about 200 um took 330 ps on
 # extracted wires where 120 ps had been estimated
 set max_wire_length 150
