@@ -3,24 +3,24 @@
 # func constraints without the port drivers, each taken midway between its early and late arrival and the
 # memories left out. The port budgets count from the mean.
 # corner clock        min      mean       max registers
-# ss     clk        282.7     301.2     338.2     18515
-# tt     clk        210.5     226.9     256.4     18515
-# ff     clk        170.1     184.7     215.5     18515
-# ss     pclk        69.0      70.3      71.5        94
-# tt     pclk        54.6      55.8      57.2        94
-# ff     pclk        45.6      47.2      48.9        94
+# ss     clk        270.5     287.9     318.1     19043
+# tt     clk        203.5     219.1     242.0     19043
+# ff     clk        163.4     179.6     200.8     19043
+# ss     pclk        76.8      79.0      80.6        94
+# tt     pclk        60.0      62.1      63.8        94
+# ff     pclk        50.3      52.3      54.1        94
 #
 # the port budgets refer to one register clock pin of each clock, the same in both modes, whose arrival
 # is the mean at every corner to within the offset given here. A pin follows the corner, the parasitics and
 # the clock port's driver of whatever session reads this file, where a mean given as a number would hold only
 # for the session that measured it, so the block's netlist and parasitics are timed right at every corner.
 # corner clock    arrival    offset pin
-# ss     clk        301.3     +0.14 g_bank[6].u_bank.field_need[2]$_SDFF_PP0_/CLK
-# tt     clk        226.7     -0.15 g_bank[6].u_bank.field_need[2]$_SDFF_PP0_/CLK
-# ff     clk        184.7     -0.01 g_bank[6].u_bank.field_need[2]$_SDFF_PP0_/CLK
-# ss     pclk        70.4     +0.05 u_reset_sync.request_delay$_DFF_P_/CLK
-# tt     pclk        55.7     -0.11 u_reset_sync.request_delay$_DFF_P_/CLK
-# ff     pclk        46.9     -0.26 u_reset_sync.request_delay$_DFF_P_/CLK
+# ss     clk        288.0     +0.12 u_benes.stage0_delay[2][62]$_DFF_P_/CLK
+# tt     clk        219.1     +0.03 u_benes.stage0_delay[2][62]$_DFF_P_/CLK
+# ff     clk        179.6     +0.01 u_benes.stage0_delay[2][62]$_DFF_P_/CLK
+# ss     pclk        79.0     +0.01 u_reset_sync.u_core_apb_sync.sync_second$_DFF_P_/CLK
+# tt     pclk        62.0     -0.09 u_reset_sync.u_core_apb_sync.sync_second$_DFF_P_/CLK
+# ff     pclk        52.2     -0.11 u_reset_sync.u_core_apb_sync.sync_second$_DFF_P_/CLK
 
 # units: ps and fF, as the ASAP7 Liberty
 
@@ -63,8 +63,8 @@ set_load 4 [all_outputs]
 # port budgets count from the mean clock arrival at the registers
 # the clock tree is built, so the clocks are propagated
 set_propagated_clock [all_clocks]
-set clk_reference [get_pins {g_bank\[6\].u_bank.field_need\[2\]$_SDFF_PP0_/CLK}]
-set pclk_reference [get_pins {u_reset_sync.request_delay$_DFF_P_/CLK}]
+set clk_reference [get_pins {u_benes.stage0_delay\[2\]\[62\]$_DFF_P_/CLK}]
+set pclk_reference [get_pins {u_reset_sync.u_core_apb_sync.sync_second$_DFF_P_/CLK}]
 
 # client interface
 set client_inputs [get_ports {client_valid client_data[*] client_tag[*] client_tag_valid[*]}]
@@ -131,6 +131,7 @@ set_false_path -hold -from $request_fields -to $core_request
 # core response to the apb side
 set response_fields [get_cells {u_regs.response_rdata* u_regs.response_error*}]
 set apb_response [get_cells {u_apb.apb_rdata* u_apb.apb_slverr*}]
-# the response stands still from the acknowledge toggle until the next request, and the apb side loads it only
-# after the acknowledge has passed its synchronizer, so hold is not checked on it
+# the response fields change only on the edge at which the acknowledge toggles, a link reset included, and stand
+# still while that toggle crosses. the apb side loads them only after the acknowledge has passed its synchronizer,
+# so hold is not checked on them
 set_false_path -hold -from $response_fields -to $apb_response
