@@ -415,3 +415,12 @@ are estimates.
      - 
      - 0
      - 
+   * - `45 justification mend, first layout <45-justification-mend.rst>`_
+     - commit 6c5fe47, empty build folder; the sweep of the map rules
+     - finish; sign-off stopped at 23 min
+     - +22.8 (800 ps)
+     - 0
+     - +3.5
+     - 
+     - 0
+     - 83,450 cells synthesized
