@@ -517,7 +517,8 @@ layout-checks: $(BUILD_DIR)/final.def
 -include scripts/checks.mk
 
 # both grades of the one layout are signed off side by side, each configuration into its own folder, and the
-# project's own checks run even when the sign-off command fails; any failure fails the target
+# project's own checks run even when the sign-off command fails; any failure fails the target. With no failure the
+# listing of failure marks finds nothing and exits 2, which the shell's pipefail would take for the target's own
 SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) signoff/$(TOP)_1g25.toml
 
 signoff: gds views
@@ -532,7 +533,7 @@ signoff: gds views
 	wait; \
 	for config in $(SIGNOFF_CONFIGS); do tail -n 3 $(LOGS)/signoff_$$(basename $$config .toml).log; done
 	$(MAKE) --no-print-directory own-checks
-	@failed=$$(ls $(LOGS)/signoff_*.failed 2>/dev/null | sed 's|.*/signoff_||; s|\.failed$$||'); \
+	@failed=$$(ls $(LOGS)/signoff_*.failed 2>/dev/null | sed 's|.*/signoff_||; s|\.failed$$||' || true); \
 	if [ -n "$$failed" ]; then echo "the sign-off command failed for:" $$failed; exit 1; fi
 
 # continuous integration
