@@ -424,3 +424,12 @@ are estimates.
      - 
      - 0
      - 83,450 cells synthesized
+   * - `46 layout and sign-off of the mended RTL <46-justification-layout.rst>`_
+     - commit 4a37cff; sign-off at ed05715
+     - SIGNOFF PASS under both configurations, 29 checks each; own checks 9 of 9
+     - +24.9 (800 ps), +94.9 (870 ps)
+     - 0
+     - +8.0
+     - 
+     - 0
+     - 98,973 placed cells, 58.8%
