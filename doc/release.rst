@@ -286,10 +286,12 @@ Targets of the release
 Release runs
 ~~~~~~~~~~~~
 
-Release 2.0 is to be commit 14d0905; the commits after it change documents
-and records only. The release run of the 1.25 GHz configuration passed (run 44); that of the
-1.15 GHz configuration has not been run yet, so release 1.2 is still the last
-release.
+Release 2.0 was to be commit 14d0905. The release run of the 1.25 GHz
+configuration passed (run 44); that of the 1.15 GHz configuration was not
+run, so release 2.0 was not released and release 1.2 is still the last
+release. The RTL has since changed (the justification mend and the APB
+response at a core reset, runs 45 and 46), so a next release starts from the
+later layout, not from 14d0905.
 
 .. list-table::
    :header-rows: 1

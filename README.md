@@ -14,7 +14,7 @@ at both clocks. The design is described in the
 ![standard cells of the routed block by unit](doc/units.png)
 
 The standard cells of the routed block coloured by unit, with the SRAMs in
-grey (`make doc-units-picture`, the release 2.0 layout of runs 38 and 42). Client words enter on the
+grey (`make doc-units-picture`, the layout of run 46). Client words enter on the
 west edge into the ingress registers (orange) and are written into the bank
 SRAMs in the four western columns, whose pointer files, read windows and
 alignment (light blue) fill the space around them. The map SRAMs stand in a
@@ -29,82 +29,92 @@ unit whose registers or SRAMs its fan-out reaches first.
 
 ## Targets
 
-The main table holds the specification's targets as measured on the release
-2.0 build, for both grades where they differ: the 1.15 GHz grade at 870 ps
-under `signoff/fgm_packer.toml` and the 1.25 GHz grade at 800 ps under
+The main table holds the specification's targets as measured on the layout
+at this commit, for both grades where they differ: the 1.15 GHz grade at
+870 ps under `signoff/fgm_packer.toml` and the 1.25 GHz grade at 800 ps under
 `signoff/fgm_packer_1g25.toml`, on one layout. Measured figures name the run
-that made them; the runs are described in [runs/](runs/index.rst). Run 42 is
-`make signoff SIGNOFF_FLAGS=--record` on a fresh clone of commit 14d0905 with
-an empty build folder (the flow at eight threads, then the sign-off command
-under both configurations and the project's own checks); the 1.15 GHz
-sign-off ran a second time alone on the same build after the kernel had
-killed it for memory. Timing is at SS with 5% derates and the specified
-uncertainty unless a row says otherwise. The figures of releases 1.1 and 1.2
-are in the [release notes](doc/release.rst).
+that made them; the runs are described in [runs/](runs/index.rst). Run 46 is
+the flow from an empty build folder at eight threads on commit 4a37cff, then
+`make signoff SIGNOFF_FLAGS=--record` at commit ed05715 (the sign-off command
+under both configurations and the project's own checks); the commits after
+4a37cff change views, documents, records and the signoff target's exit
+status only. Timing is at SS with 5% derates and the specified uncertainty
+unless a row says otherwise. The figures of releases 1.1 and 1.2 and of the
+2.0 candidate are in the [release notes](doc/release.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 870 ps or 800 ps, WNS >= 0 | +94.9 ps (func), +495.4 ps (shift) at 870 ps; +24.9 ps at 800 ps (func, `line_ready` into the output register), +425.4 ps (shift) | 42 |
-| hold at FF | WNS >= 0 | +6.5 ps in func and shift, both grades | 42 |
-| clock insertion delay | <= 380 ps | 355.8 ps latest sink at SS, 267.1 at TT, 223.2 at FF (`make check-clock-tree`); 312.8 ps mean by sign-off | 42 |
-| clock skew | <= 60 ps | 56.0 ps at SS, 45.4 at TT, 44.9 at FF (`make check-clock-tree`); 55.5 ps by sign-off | 42 |
-| port budgets, uncertainty, derates | as specified, the budgets outside the block the same in both grades | sdc, constrained, exceptions and clocks pass under both; port-register skew 14.4 ps | 42 |
-| slew, capacitance, fanout | kit limits | electrical passes | 42 |
-| throughput | 1,000 line words per 1,000 cycles | 1,000 (`FIGURE line_words_per_kcycle`, workload run) | 42 |
+| core clock, setup at SS | 870 ps or 800 ps, WNS >= 0 | +94.9 ps (func), +564.2 ps (shift) at 870 ps; +24.9 ps (func), +494.2 ps (shift) at 800 ps | 46 |
+| hold at FF | WNS >= 0 | +8.0 ps in func, +9.2 ps in shift, both grades | 46 |
+| clock insertion delay | <= 380 ps | 333.8 ps latest sink at SS, 253.0 at TT, 209.4 at FF (`make check-clock-tree`); 297.7 ps mean by sign-off | 46 |
+| clock skew | <= 60 ps | 45.6 ps at SS, 39.4 at TT, 39.0 at FF (`make check-clock-tree`); 47.7 ps by sign-off | 46 |
+| port budgets, uncertainty, derates | as specified, the budgets outside the block the same in both grades | sdc, constrained, exceptions and clocks pass under both; port-register skew 17.1 ps | 46 |
+| slew, capacitance, fanout | kit limits | electrical passes | 46 |
+| throughput | 1,000 line words per 1,000 cycles | 1,000 (`FIGURE line_words_per_kcycle`, workload run) | 46 |
+| client words early or late | one 8-byte word (the fill budget before the justification mend) | **miss**: 0.1 of a word time; a whole word cannot be held by a 32-byte FIFO with 16-byte runs and 8-byte writes, and the specification now states the 0.1 | 45 |
+| drops and underflows after start-up | none for clients inside the rate range and the timing allowance | none after multiframe 8 for 3,000 exactly paced single-tributary maps, none after multiframe 400 at 0.1 word time (`scripts/justify_sweep.py`); the bench's steady run and the model's tests | 45, bench |
 | map read to line output | <= 10 cycles | 9 by design; the switch runs check 9 transfers to the new map | bench |
-| outline | rectangle 1.2:1, long side east-west, fixed at RTL freeze | die 297.2 x 248.4 um (73,828 um2), core 295.1 x 246.2 um, the abstract equal to release 1.2's | 42 |
-| utilization | 56% at the start | 58.2% routed | 42 |
+| outline | rectangle 1.2:1, long side east-west, fixed at RTL freeze | die 297.2 x 248.4 um (73,828 um2), core 295.1 x 246.2 um, the abstract equal to release 1.2's | 46 |
+| utilization | 56% at the start | 58.8% routed | 46 |
 | pin edges | client west, line east, APB/scan/clocks south | `check_floorplan.py` passes | CI |
-| routing layers | signals M1-M7, M8/M9 power only | routing passes, 0 router violations, 0 open nets | 42 |
-| DRC, LVS | no class beyond a stock block's | drc and lvs pass; the DRC deck ran on 150 of 750 windows (146,505 markers of the stock classes, not judged), and four further draws passed | 42, 43 |
-| static IR drop | <= 3% per rail | 1.09% VDD, 1.11% VSS at 1.15 GHz; 1.15% VDD, 1.18% VSS at 1.25 GHz | 42 |
-| power | | 296.5 mW, 71.1 mW of it in standard cells and the tree, at 1.15 GHz; 313.8 mW, 77.3 mW of it in standard cells and the tree, at 1.25 GHz (workload, TT; an estimate, since the SRAM views are typical only) | 42 |
-| SLVT instances | 0 | 0 in synthesis, final netlist, DEF and GDS | 42 |
-| size | about 85,000 placed cells, 24 macros | 79,826 synthesized standard cells; 94,890 placed with tree, hold, repair and port buffers | 42 |
-| scan | 17 chains, at most 1,200 flops | 17 chains, 18,609 flops, 1,269 clock gates on `scan_en`, shift simulation passes | 42 |
-| coverage, mutants, gate-level simulation | as the sign-off command requires | all pass (lines 98.3%, branches 97.8%; mutants 28 of 30 and 18 of 20) | 42 |
+| routing layers | signals M1-M7, M8/M9 power only | routing passes, 0 router violations, 0 open nets | 46 |
+| DRC, LVS | no class beyond a stock block's | drc and lvs pass; the DRC deck ran on 150 of 750 windows (142,126 markers of the stock classes, not judged); no further draws on this layout | 46 |
+| static IR drop | <= 3% per rail | 1.11% at 1.15 GHz and 1.18% at 1.25 GHz, the worse rail | 46 |
+| power | | 298.0 mW, 72.2 mW of it in standard cells and the tree, at 1.15 GHz; 315.3 mW, 78.5 mW of it in standard cells and the tree, at 1.25 GHz (workload, TT; an estimate, since the SRAM views are typical only) | 46 |
+| SLVT instances | 0 | 0 in synthesis, final netlist, DEF and GDS | 46 |
+| size | about 85,000 placed cells, 24 macros | 83,426 synthesized standard cells; 98,973 placed with tree, hold, repair and port buffers | 46 |
+| scan | 17 chains, at most 1,200 flops | 16 chains of 1,190 or 1,191 flops and one of 94, shift simulation passes | 46 |
+| coverage, mutants, gate-level simulation | as the sign-off command requires | all pass (lines 98.3%, branches 97.9%; mutants 28 of 30 and 18 of 20) | 46 |
 
 Release 2.0 set its own targets on the same limits, outline, pins and port
-budgets; the [release notes](doc/release.rst) compare 1.2 and 2.0 at both
+budgets. The layout at this commit is measured against them below; the
+[release notes](doc/release.rst) compare 1.2 and the 2.0 candidate at both
 clocks.
 
 | release 2.0 target | measured | run |
 |---|---|---|
-| SIGNOFF PASS in both configurations on one layout built by make from a clean checkout | SIGNOFF PASS at 800 ps (29 checks) and SIGNOFF PASS (29 checks, run again alone on the same build after the kernel had killed the first run for memory) at 870 ps | 42 |
-| setup at SS >= +16 ps in func at 800 ps | +24.9 ps | 42 |
-| hold at FF >= +6 ps by the sign-off in both modes and configurations | +6.5 ps | 42 |
-| insertion <= 380 ps and skew <= 60 ps at every corner (own check) | met at SS, TT and FF (56.0 ps at SS; 60.7 ps in run 37, before the ECO stage's memory clock move) | 38, 42 |
-| standard-cell and tree power <= 72.5 mW at 1.15 GHz, <= 78.8 mW at 1.25 GHz | 71.1 mW and 77.3 mW (macros apart) | 42 |
-| static IR drop <= 2.7% per rail | 1.18% at most | 42 |
-| placed standard cells <= 96,000 | 94,890 (88,712 in 1.2) | 42 |
-| the same die, pins and pin layers as release 1.2 | `make check-abstract` passes, and the abstract equals 1.2's byte for byte | 42 |
-| `make signoff` from a clean checkout of the release commit, release runs of both configurations, four DRC draws | make signoff and four DRC draws done (runs 42, 43); the release run at 800 ps gave SIGNOFF PASS with 31 checks (run 44); the release run at 870 ps not run yet | 42, 43, 44 |
+| SIGNOFF PASS in both configurations on one layout built by make | SIGNOFF PASS at 870 ps and at 800 ps, 29 checks each | 46 |
+| setup at SS >= +16 ps in func at 800 ps | +24.9 ps | 46 |
+| hold at FF >= +6 ps by the sign-off in both modes and configurations | +8.0 ps | 46 |
+| insertion <= 380 ps and skew <= 60 ps at every corner (own check) | met at SS, TT and FF (45.6 ps of skew at SS) | 46 |
+| standard-cell and tree power <= 72.5 mW at 1.15 GHz, <= 78.8 mW at 1.25 GHz | 72.2 mW and 78.5 mW (macros apart) | 46 |
+| static IR drop <= 2.7% per rail | 1.18% at most | 46 |
+| placed standard cells <= 96,000 | **miss**: 98,973 (94,890 on the 2.0 candidate; 3,600 more come with synthesis, the trailing flags and their decode) | 46 |
+| the same die, pins and pin layers as release 1.2 | `make check-abstract` passes | 46 |
+| release runs of both configurations, DRC seed draws | not run on this layout | |
 
 ## Closed and open
 
-**Release 2.0 is built and signed off from a clean checkout, and one of its
-two release runs is still to run.** The flow closes one layout at 800 ps (runs 33 to
-38). Two RTL changes took the map's read-back word and the output register's
-`line_ready` enable off their critical paths, synthesis leaves the map's
-slice data and the output register out of the clock gating, the ECO and
-finishing stages extract the layout as the sign-off does and hold both modes
-to 7 ps at FF, and the ECO stage moves a memory clock that routing left later
-than every register. The hand-off views now carry the sign-off's parasitics
-(run 41). Releases 1.0 to 1.2 handed the router's extraction, with 7% more
-capacitance; on this layout it put the timing models up to 16.7 ps off at
-their ports. `make
-signoff` on a fresh clone of commit 14d0905 with an empty build folder gave
-SIGNOFF PASS under the 1.25 GHz configuration with 29 checks passed, and the
-project's own checks 9 of 9; the 1.15 GHz sign-off in the same call was
-killed by the kernel for memory while a CI run shared the machine, and run
-again alone on the same build it gave SIGNOFF PASS with 29 checks passed (run 42). Four more DRC
-draws passed (run 43), and the release run of the 1.25 GHz configuration
-gave SIGNOFF PASS with 31 checks passed (run 44). Every target of release 2.0
-is met. Open for 2.0: the release run of the 1.15 GHz configuration; hold at FF keeps the
-grade's +6 ps by 0.5 ps, and the ECO stage picks the port budgets' reference
-pins before its memory clock move, so its hold repair did not see the client
-ports fall to +6.4 ps (run 38); the client ports carry 1,856 hold buffers,
-3.1 each. The pending list is empty.
+**The justification loop and the APB response at a core reset are mended,
+and the block is laid out and signed off again (run 46).** The engine's fill
+sample at the evaluation word sat at a free phase of the client's 8-byte
+words, so clients exactly paced near either end of their range lost words or
+sent unmarked stuff. Each bank now also keeps, per tributary, whether the fill
+left by its latest data slot reaches 11 bytes, the map rules place that slot
+half a client word before the evaluation word, and the decision takes the
+larger of the two bounds against 15 bytes; the map compiler, the checker, the
+reference model and the specification follow (*Thunderbird-FGM slot packer
+specification*, FIFO fill budget and Justification). A client may send its
+words 0.1 of a word time early or late, not one word as the fill budget
+stated before; that is listed as a miss above. A core reset no longer
+rewrites the APB response without a toggle of the acknowledge, and an RTL
+assertion holds the response while the acknowledge stands still. The bench's
+steady run and the reset sweep of its `reset_core` run fail on the RTL
+before these changes and pass after; so do the model's tests of the same
+cases and of clients at the allowance. The ECO stage now takes a hold buffer
+out only with 8 ps beyond its margin (run 45 ended at +3.5 ps with 4 ps).
+Under both configurations `make signoff` gave SIGNOFF PASS with 29 checks,
+and the project's own checks passed 9 of 9. No ECO script or metal patch
+was made for the 2.0 candidate's layout outside the flow's own ECO stage, so
+none is left over; that layout builds from commit 14d0905.
+
+Open: release 2.0 was not released, because its release run at 870 ps was
+not run before the mend; the layout at this commit has had no release run
+and no DRC seed draws. It misses the 2.0 target of 96,000 placed cells by
+2,973. Clients that send words up to the allowance early or late can
+underflow for longer after enabling than exactly paced ones (multiframe 185
+at the latest in run 45's sweep). The client ports carry 1,879 hold buffers,
+3.1 per input port. The pending list is empty.
 
 **Release 1.2, commit d449250, is the last release** ([release
 notes](doc/release.rst)). It runs at 870 ps with +20.2 ps of setup at SS and
@@ -116,7 +126,7 @@ its dates (run 40).
 
 Open across releases: four mutants survive because no port can see their
 effect; the DRC deck samples 150 of 750 windows in a run; the equivalence
-check rests 4 of 60,850 compare points on random cycles; the SRAM power and
+check rests 4 of 62,434 compare points on random cycles (run 46); the SRAM power and
 timing rest on typical-only views, so power and IR drop are estimates; no
 flat chip-level timing with the block has been run. Reasons are in the
 [design review](doc/design_review.rst), the [release notes](doc/release.rst)
