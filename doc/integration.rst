@@ -9,15 +9,17 @@ at 800 ps (1.25 GHz). The function is described in the *Thunderbird-FGM slot
 packer specification* and the ports and registers in the *Thunderbird-FGM
 interface*.
 
-These notes describe release 2.0, the layout that the flow builds at commit
-14d0905. The layout is closed at 800 ps, and each grade has its own sign-off
-configuration (see Hand-off views). ``make signoff`` on a fresh clone of that
-commit with an empty build folder (run 42) gave SIGNOFF PASS under the
-1.25 GHz configuration with 29 checks passed, and the project's own checks
-passed, 9 of 9. The 1.15 GHz sign-off of the same call was killed by the
-kernel for memory, and run again alone on the same build it gave
-SIGNOFF PASS with 29 checks passed. The release run with the release bars passed under the 1.25 GHz configuration
-(run 44); that of the 1.15 GHz configuration has not been run yet. The sign-off's worst slacks (run 42):
+These notes describe the layout that the flow builds at commit 4a37cff
+(run 46). The layout is closed at 800 ps, and each grade has its own
+sign-off configuration (see Hand-off views). ``make signoff`` on that layout
+at commit ed05715, which differs from 4a37cff in views, pictures and
+documents only, gave SIGNOFF PASS under both configurations with 29 checks
+passed each, and the project's own checks passed, 9 of 9 (run 46). No
+release run with the release bars has been made on this layout.
+Release 2.0 was not released, because the release run of its 1.15 GHz
+configuration was never made, and its candidate layout (commit 14d0905,
+runs 38 to 44) is replaced by run 46's. The sign-off's worst slacks
+(run 46):
 
 .. list-table::
    :header-rows: 1
@@ -29,25 +31,33 @@ SIGNOFF PASS with 29 checks passed. The release run with the release bars passed
    * - setup at SS, ``func``
      - +94.9 ps
      - +24.9 ps
-     - ``line_ready`` to ``u_output.line_data[158]``
+     - ``line_ready`` to ``u_output.line_data[52]``
    * - setup at SS, ``shift``
-     - +495.4 ps
-     - +425.4 ps
-     - ``u_apb.request_wdata[0]`` to ``u_regs.register_wdata[0]``, a
-       crossing bounded to one core period
-   * - hold at FF, ``func`` and ``shift``
-     - +6.5 ps
-     - +6.5 ps
-     - ``client_tag_valid[0]`` to ``u_ingress.beat_tag_valid[0]``
+     - +564.2 ps
+     - +494.2 ps
+     - ``u_apb.request_write`` to ``u_regs.register_write``, a crossing
+       bounded to one core period
+   * - hold at FF, ``func``
+     - +8.0 ps
+     - +8.0 ps
+     - ``scan_in[16]`` to the scan input of
+       ``u_reset_sync.u_apb_sync.sync_first``
+   * - hold at FF, ``shift``
+     - +9.2 ps
+     - +9.2 ps
+     - ``u_map.slice_entry[3][6]`` to the scan input of
+       ``u_map.clear_entry[7]``
 
-Release 1.2 (commit d449250) stays buildable from its commit, as releases 1.0
-(931d711) and 1.1 (78d48ba) do. Run 40 rebuilt all three from fresh clones.
-Every rebuilt hand-off view but the GDS equals the checksum in the *Releases*
-notes, and each rebuilt GDS differs from the released one only in the dates
-of its headers. Run 42's build is byte for byte the layout of run 38 and the views of run 41,
-made earlier in a work tree, so figures of those runs hold for the release.
-The committed views equal those of run 42's build. Figures in these
-notes that name no run are read from them or from the flow's settings.
+Release 1.2 (commit d449250) is the last release. It stays buildable from its
+commit, as releases 1.0 (931d711) and 1.1 (78d48ba) do. Run 40 rebuilt all
+three from fresh clones. Every rebuilt hand-off view but the GDS equals the
+checksum in the *Releases* notes, and each rebuilt GDS differs from the
+released one only in the dates of its headers. The committed views are those
+that ``make views`` wrote on run 46's build, and the sign-off's check of
+rebuilt views found them equal under both configurations. Figures in these
+notes that name no run are read from them or from the flow's settings. A
+figure that names an earlier run was measured on an earlier layout, the 2.0
+candidate's or one before it, and was not measured again on run 46's.
 
 Hand-off views
 --------------
@@ -150,12 +160,13 @@ corner of the die and a database unit of 0.00025 um. The two memory masters
 are referenced by name and have no layout, and the merge fails on any other
 master without one. Merging the memories is described under Memories.
 The GDS holds no SLVT instance (``scripts/check_slvt.py``), and the sign-off
-command's DRC and LVS gave a pass on it (run 42), with the limit given under
-Known limits. Four further DRC draws passed (run 43).
+command's DRC and LVS gave a pass on it under both configurations (run 46),
+with the limit given under Known limits. No further DRC draw has been made
+on this GDS.
 
 .. figure:: layout.png
 
-   The routed block without its wires (``make doc-picture``, run 38 layout).
+   The routed block without its wires (``make doc-picture``, run 46 layout).
    The bank SRAMs stand in four columns in the west, and the map SRAMs in a
    north row (copy A) and a south row (copy B) with the Benes network in the
    band between them.
@@ -186,8 +197,8 @@ over the supply pins would keep the chip's grid off them.
 
 The abstract is the same file as release 1.2's, byte for byte, and ``make
 check-abstract`` compares its die, pins and pin layers with release 1.2's
-(run 37). A release 2.0 block of either grade therefore replaces a release
-1.2 block without a change to the chip's floorplan or wiring.
+(run 46). The block of either grade therefore replaces a release 1.2 block
+without a change to the chip's floorplan or wiring.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -237,12 +248,11 @@ and FF 0.77 V and 0 C. A chip timer reads them as follows.
 * ``clk`` and ``pclk`` carry minimum and maximum clock tree path arcs, which
   give the block's insertion delay against the slew at the clock pin.
 
-The models of the two grades differ only in their library names and in the
-``clk`` minimum period of the functional SS and FF models, by less than
-0.0001 ps. The ``clk`` minimum period of the functional models is 776.4 ps
-at SS, 576.3 ps at TT and 530.7 ps at FF (run 41). Each grade is still
-written in sessions of its own, because the model writer takes the period
-from the constraints. The figures at the ports are given under Port budgets.
+The models of the two grades differ only in their library names. The ``clk``
+minimum period of the functional models is 780.9 ps at SS, 567.5 ps at TT
+and 516.5 ps at FF (run 46). Each grade is still written in sessions of its
+own, because the model writer takes the period from the constraints. The
+figures at the ports are given under Port budgets.
 
 Netlist
 ~~~~~~~
@@ -254,21 +264,21 @@ hold and port buffers, one tie cell beside each memory's tied pins, the 24
 memory instances by master name, and the tap and end cap cells, which have no
 pins. Fillers are left out. Of the 1,269 clock gates, 116 are instantiated in
 the RTL, with names that end in ``u_icg``, and 1,153 were inferred by
-synthesis and are named ``clockgate$_N``. The layout has 94,890 standard
+synthesis and are named ``clockgate$_N``. The layout has 98,973 standard
 cells besides 1,947 taps, 9,066 end caps and the 24 macros, and synthesis
-gave 79,826. The layout steps removed 1,252 of the synthesized cells and
-added 16,316, which ``make cell-report`` lists by kind. After the leakage
-recovery (see ECO stage) 6,224 of the standard cells are LVT, with 8.0% of
-their area (``make vt-mix``, run 42).
+gave 83,426. The layout steps removed 1,209 of the synthesized cells and
+added 16,756, which ``make cell-report`` lists by kind (run 46). After the
+leakage recovery (see ECO stage) 7,037 of the standard cells are LVT, with
+8.6% of their area (``make vt-mix``, run 46).
 
 ``make equiv`` proves the final netlist equal to the RTL, with ``scan_en``
 held low, ``scan_out`` taken off both sides and each clock gate standing for
 the enable of the registers behind it. It gave EQUIVALENT on the release 1.2
-layout (run 28). The sign-off command's equivalence checks passed on the release build
-(run 42), 6 of 6 items against the synthesized netlist and 7 of 7 against
-the RTL, where 4 of 60,850 compare points rest on random cycles. The
-simulation models of the two memories and of the clock gate cell are in the
-repository's ``sim`` folder.
+layout (run 28) and was not part of run 46. The sign-off command's
+equivalence checks passed on run 46's layout, 6 of 6 items against the
+synthesized netlist and 7 of 7 against the RTL, where 4 of 62,434 compare
+points rest on random cycles. The simulation models of the two memories and
+of the clock gate cell are in the repository's ``sim`` folder.
 
 Parasitics
 ~~~~~~~~~~
@@ -278,8 +288,8 @@ its date line cleared so that a rebuild gives the same file. The finishing
 stage extracts the final layout with OpenROAD's extractor, with the kit's
 rules and via resistances, which gives the sign-off's parasitics (see ECO
 stage). The kit has one set of extraction rules, so the three corner files
-have the same content, and both grades read them. They hold 298.9 pF of net
-capacitance (run 41). OpenROAD writes no net for an input port without a
+have the same content, and both grades read them. They hold 296.9 pF of net
+capacitance (run 46). OpenROAD writes no net for an input port without a
 load, so ``apb_addr[0]`` and ``apb_addr[1]``, which the block ignores, have
 none in the SPEF. The timing models and the arrivals in the handed SDC
 headers are written from this SPEF.
@@ -322,7 +332,7 @@ arrival, as the sign-off command does:
 
 .. code-block:: tcl
 
-   set clk_reference [get_pins {g_bank\[6\].u_bank.field_need\[2\]$_SDFF_PP0_/CLK}]
+   set clk_reference [get_pins {u_benes.stage0_delay\[2\]\[62\]$_DFF_P_/CLK}]
    set_input_delay -clock clk -reference_pin $clk_reference -max 350 $client_inputs
 
 The reference pin of each clock is the register clock pin whose arrival,
@@ -334,7 +344,7 @@ follows that session's corner, parasitics and clock port driver. A number
 holds only for the session that measured it. The handed constraints keep the
 port drivers, for example, and these move the mean (see Port drivers), which
 the reference pin follows and a number would not. The offsets below are the
-arrival minus the mean, in ps, from the view sessions (run 41).
+arrival minus the mean, in ps, from the view sessions (run 46).
 
 .. list-table::
    :header-rows: 1
@@ -345,15 +355,15 @@ arrival minus the mean, in ps, from the view sessions (run 41).
      - TT
      - FF
    * - ``clk``
-     - ``g_bank[6].u_bank.field_need[2]$_SDFF_PP0_/CLK``
-     - +0.14
-     - -0.15
-     - -0.01
+     - ``u_benes.stage0_delay[2][62]$_DFF_P_/CLK``
+     - +0.12
+     - +0.03
+     - +0.01
    * - ``pclk``
-     - ``u_reset_sync.request_delay$_DFF_P_/CLK``
-     - +0.05
+     - ``u_reset_sync.u_core_apb_sync.sync_second$_DFF_P_/CLK``
+     - +0.01
+     - -0.09
      - -0.11
-     - -0.26
 
 Port drivers
 ~~~~~~~~~~~~
@@ -364,7 +374,7 @@ arrivals, because a timing model writer can count the driver of the clock
 port into every arc. The chip's timer applies its own drivers. The handed SDC
 files keep the drivers, so that the block's netlist and SPEF are timed as the
 sign-off command timed them. The mean register arrival, without and with the
-drivers, is given here in ps (``make check-views``, run 41, the same in both
+drivers, is given here in ps (``make check-views``, run 46, the same in both
 grades):
 
 .. list-table::
@@ -377,34 +387,34 @@ grades):
      - difference
    * - ``clk``
      - SS
-     - 301.20
-     - 312.88
-     - +11.68
+     - 287.87
+     - 297.71
+     - +9.83
    * - ``clk``
      - TT
-     - 226.87
-     - 234.32
-     - +7.45
+     - 219.12
+     - 225.47
+     - +6.35
    * - ``clk``
      - FF
-     - 184.72
-     - 189.95
-     - +5.22
+     - 179.59
+     - 184.08
+     - +4.49
    * - ``pclk``
      - SS
-     - 70.35
-     - 102.62
-     - +32.27
+     - 78.99
+     - 110.61
+     - +31.62
    * - ``pclk``
      - TT
-     - 55.80
-     - 74.63
-     - +18.83
+     - 62.07
+     - 80.65
+     - +18.58
    * - ``pclk``
      - FF
-     - 47.17
-     - 58.84
-     - +11.66
+     - 52.32
+     - 63.86
+     - +11.53
 
 The functional models of release 1.0 were already written without the
 drivers. In a one-off comparison at FF on the run 11 layout, the model
@@ -422,9 +432,9 @@ The framer and the client side must clock their port registers at the same
 arrival as the block's registers, which is the arrival at the block's ``clk``
 pin plus the block's mean insertion delay. The port budgets assume this, so
 that the 512-bit buses close register to register. The handed SDC header
-gives these figures (run 41, in ps, over 18,515 ``clk``
-and 94 ``pclk`` registers, those behind clock gates included, memories left
-out, without the port drivers). The headers of both grades give the same
+gives these figures (run 46, in ps, over 19,043 ``clk`` and 94 ``pclk``
+registers, those behind clock gates included, memories left out, without the
+port drivers). The headers of both grades give the same
 figures, and the shift sessions measured the same arrivals at SS and FF.
 
 .. list-table::
@@ -438,26 +448,26 @@ figures, and the shift sessions measured the same arrivals at SS and FF.
      - ``pclk`` mean
      - ``pclk`` max
    * - SS
-     - 282.7
-     - 301.2
-     - 338.2
-     - 69.0
-     - 70.3
-     - 71.5
+     - 270.5
+     - 287.9
+     - 318.1
+     - 76.8
+     - 79.0
+     - 80.6
    * - TT
-     - 210.5
-     - 226.9
-     - 256.4
-     - 54.6
-     - 55.8
-     - 57.2
+     - 203.5
+     - 219.1
+     - 242.0
+     - 60.0
+     - 62.1
+     - 63.8
    * - FF
-     - 170.1
-     - 184.7
-     - 215.5
-     - 45.6
-     - 47.2
-     - 48.9
+     - 163.4
+     - 179.6
+     - 200.8
+     - 50.3
+     - 52.3
+     - 54.1
 
 Three measurements of the tree are kept, and they differ by definition:
 
@@ -471,19 +481,19 @@ Three measurements of the tree are kept, and they differ by definition:
    * - handed SDC header
      - each register's arrival taken midway between its early and late
        (derated) arrival, over registers only, without the port drivers
-     - mean 301.2 ps, max 338.2 ps
-     - ``make views``, run 41
+     - mean 287.9 ps, max 318.1 ps
+     - ``make views``, run 46
    * - the project's clock tree check (``make check-clock-tree``)
-     - latest arrival without derates over every clock sink (18,515
+     - latest arrival without derates over every clock sink (19,043
        registers, 1,269 clock gates, 40 SRAM clock pins), and skew over the
        registers and SRAM pins
-     - insertion 355.8 ps, skew 56.0 ps (TT: 267.1 ps and 45.4 ps, FF:
-       223.2 ps and 44.9 ps)
-     - run 38 layout
+     - insertion 333.8 ps, skew 45.6 ps (TT: 253.0 ps and 39.4 ps, FF:
+       209.4 ps and 39.0 ps)
+     - run 46
    * - the sign-off command
      - mean clock arrival from the command's own timing session
-     - 312.8 ps, skew 55.5 ps
-     - run 38
+     - 297.7 ps, skew 47.7 ps
+     - run 46
 
 The specification's limits (380 ps of insertion and 60 ps of skew at the slow
 corner) are held by the clock tree check, which also applies them at TT and
@@ -491,15 +501,15 @@ FF. The clock tree script aims the SRAM clock pins 8 ps ahead of the mean of
 all registers, those behind clock gates included, on purpose (see Known
 limits), and the check's skew counts them. The ECO stage moves the clock of a
 memory that routing left later than every register (see ECO stage). At SS
-the SRAM clock pins arrive at 319.7 to 346.9 ps and the registers at 299.8 to
-355.8 ps, so the registers alone set the skew (run 38). The mean that the
+the SRAM clock pins arrive at 295.6 to 328.4 ps and the registers at 288.2 to
+333.8 ps, so the registers alone set the skew (run 46). The mean that the
 neighbours are built to is the one in the handed SDC header.
 
 The ``clk`` tree ends on 1,269 clock gates as well as on the free-running
 registers and the SRAM clock pins. Besides the 116 gates of the RTL,
 synthesis infers 1,153 in front of the bank pointer-file entries, each bank's
 current decisions and the map's read-back word. The gates' own clock pins
-arrive at 173.8 to 316.0 ps at SS and count for insertion only (run 38).
+arrive at 156.6 to 300.0 ps at SS and count for insertion only (run 46).
 After its repairs, the clock tree stage moves the gates of the latest gated
 branches to earlier tree nets (run 26). Every gate takes ``scan_en`` on its
 test enable (``SE``), the inferred ones included (see Scan).
@@ -572,18 +582,19 @@ In the ``shift`` mode the functional ports keep their functional delays. The
 reset pins are asynchronous. In the functional mode ``rst_n`` and
 ``presetn`` are bounded to one core period (870 or 800 ps) without a hold
 check, and in both modes the paths between ``clk`` and ``pclk`` are bounded
-to one core period in both directions. The sign-off command measured 14.4 ps
-of skew between the 1,146 registers on ``clk`` port paths, in both grades
-(run 38).
+to one core period in both directions. The sign-off command measured 17.1 ps
+of skew between the 1,145 registers on ``clk`` port paths, in both grades
+(run 46).
 
 Every data and control port has a port buffer in the layout, except
 ``scan_en``, which drives a slew repair buffer, ``test_mode``, which drives an
 inverter from synthesis, and ``apb_addr[1:0]``, which the block ignores. The
 client inputs also carry hold buffers (see Known limits), because the inputs'
-minimum delay of 0 ps counts from the mean arrival.
+minimum delay of 0 ps counts from the mean arrival. On run 46's layout 16
+client inputs reach their port buffer through one to three hold buffers.
 
 The functional models give these figures at the client and line ports
-(``make check-views``, run 41, in ps). The models of both grades give the
+(``make check-views``, run 46, in ps). The models of both grades give the
 same figures. They are taken with 0 ps port delays from the ideal clock
 edge at the block's ``clk`` pin, no driver, a 4 fF load and the 5% cell
 derate applied to the clock-to-output arcs. A negative setup time means that
@@ -599,20 +610,20 @@ edge one insertion delay later.
      - late clock to output, 515 line outputs
      - early clock to output, line outputs
    * - SS
-     - -154.7 to -87.4
-     - 185.6 to 235.4
-     - 474.2 to 644.4
-     - 405.6 to 548.3
+     - -124.6 to -51.8
+     - 160.1 to 210.1
+     - 497.1 to 625.5
+     - 418.2 to 533.8
    * - TT
-     - -128.2 to -86.8
-     - 151.9 to 186.2
-     - 346.2 to 456.1
-     - 297.8 to 395.0
+     - -110.1 to -67.6
+     - 136.6 to 169.4
+     - 359.9 to 444.8
+     - 306.1 to 385.3
    * - FF
-     - -111.1 to -81.9
-     - 130.9 to 157.4
-     - 272.5 to 353.5
-     - 235.6 to 308.2
+     - -102.3 to -70.6
+     - 122.1 to 149.3
+     - 282.6 to 343.2
+     - 242.3 to 298.6
 
 The shift models give these figures at the 17 ``scan_in`` and 17
 ``scan_out`` ports, taken in the same way from the edge of each chain's clock
@@ -627,15 +638,15 @@ The shift models give these figures at the 17 ``scan_in`` and 17
      - late clock to output
      - early clock to output
    * - SS
-     - -133.2 to 32.5
-     - 10.5 to 229.2
-     - 342.6 to 810.9
-     - 298.9 to 711.5
+     - -104.3 to 127.0
+     - 8.5 to 208.1
+     - 372.0 to 858.0
+     - 319.8 to 750.2
    * - FF
-     - -102.2 to 1.5
-     - 22.0 to 152.2
-     - 179.5 to 443.9
-     - 156.8 to 387.6
+     - -84.3 to 30.3
+     - 32.6 to 136.3
+     - 189.0 to 473.5
+     - 166.2 to 407.8
 
 View check
 ----------
@@ -666,12 +677,13 @@ the following.
 
 It also checks that the netlist, the LEF and every Liberty file agree on the
 pins, and checks the abstract's pin layers and obstructions. On the views of
-run 41 the check passed for both grades. The largest port differences were
-+0.64 ps at SS, +0.43 ps at TT and +0.38 ps at FF in the functional models,
-and +0.55 ps at SS and +0.34 ps at FF in the shift models, the same in both
-grades. Every reference pin arrived within 0.26 ps of the mean, at the
+run 46 the check passed for both grades. The largest port differences were
++0.59 ps at SS, +0.44 ps at TT and +0.37 ps at FF in the functional models,
+and +0.52 ps at SS and +0.34 ps at FF in the shift models, the same in both
+grades. Every reference pin arrived within 0.12 ps of the mean, at the
 offset that its header states. With the net of ``apb_addr[10]`` cut from a
-copy of the SS SPEF, the check failed and named the port (run 41). The arcs
+copy of the SS SPEF, the check failed and named the port (run 41, on the
+views of the 2.0 candidate, not repeated on run 46's). The arcs
 of ``line_ready``, ``client_ready``, the APB, reset and scan ports are not
 compared in the functional models, nor the functional ports in the shift
 models.
@@ -687,7 +699,8 @@ committed view, and the check must fail on each with the fault named:
   as the source constraints have it,
 * the 1.15 GHz period in the 1.25 GHz grade's functional SDC.
 
-The check failed on all five on the views of run 41.
+The check failed on all five on the views of run 41. The planted faults were
+not run again on run 46's views.
 
 Memories
 --------
@@ -770,8 +783,8 @@ The static IR drop is at most 3% per rail. The block's figure is measured
 with the supply held ideal at its M9 pins, so the chip grid's own drop to
 those pins adds to it. The limits add 6 mW for each map SRAM and 3 mW for each
 bank SRAM to the power that the macros' own Liberty gives, so the analysis
-takes 225.5 mW for the 24 macros at 1.15 GHz and 236.5 mW at 1.25 GHz, on
-top of the cells' power from the workload run (run 42).
+takes 225.7 mW for the 24 macros at 1.15 GHz and 236.8 mW at 1.25 GHz, on
+top of the cells' power from the workload run (run 46).
 
 .. list-table::
    :header-rows: 1
@@ -787,29 +800,29 @@ top of the cells' power from the workload run (run 42).
      - 1.09% (7.61 mV)
      - bank 14 SRAM, (76.36, 153.02) um
      - 3.74 mA
-     - 42
+     - 46
    * - VSS
      - 1.15 GHz
      - 1.11% (7.79 mV)
-     - bank 9 SRAM, (51.70, 92.16) um
+     - bank 10 SRAM, (51.70, 152.64) um
      - 3.51 mA
-     - 42
+     - 46
    * - VDD
      - 1.25 GHz
      - 1.15% (8.05 mV)
      - bank 14 SRAM, (76.36, 153.02) um
-     - 3.95 mA
-     - 42
+     - 3.96 mA
+     - 46
    * - VSS
      - 1.25 GHz
      - 1.18% (8.24 mV)
-     - bank 9 SRAM, (51.70, 92.16) um
-     - 3.71 mA
-     - 42
+     - bank 10 SRAM, (51.70, 152.64) um
+     - 3.72 mA
+     - 46
 
-The power of the workload at TT is 296.5 mW at 1.15 GHz and 313.8 mW at
-1.25 GHz (run 42). The macros take 225.5 and 236.5 mW of it, and the
-standard cells and the clock tree 71.1 and 77.3 mW. These figures are
+The power of the workload at TT is 298.0 mW at 1.15 GHz and 315.3 mW at
+1.25 GHz (run 46). The macros take 225.7 and 236.8 mW of it, and the
+standard cells and the clock tree 72.2 and 78.5 mW. These figures are
 estimates, because the SRAM models are typical only.
 
 Scan
@@ -825,7 +838,7 @@ in the tree. The clock tree stage's report
 ``build/fgm_packer/reports/cts/scan_chains.rpt`` gives each chain's length,
 domain and first and last flop, and the netlist follows it. The placement
 stage's report of the same name in ``reports/place`` holds the first
-stitching by location, which the final layout no longer has. The run 38
+stitching by location, which the final layout no longer has. The run 46
 layout has these lengths:
 
 .. list-table::
@@ -837,24 +850,24 @@ layout has these lengths:
      - output after ``length`` shifts
    * - 0 to 2
      - ``clk``
-     - 1,158
-     - the input
+     - 1,191
+     - the input inverted
    * - 3 to 15
      - ``clk``
-     - 1,157
-     - the input inverted
+     - 1,190
+     - the input
    * - 16
      - ``pclk``
      - 94
      - the input
 
-That is 18,609 flops, with none off a chain. The ASAP7 scan flops have only an
+That is 19,137 flops, with none off a chain. The ASAP7 scan flops have only an
 inverted output, so a chain whose count of flops and inverters is odd returns
 its pattern inverted. Every chain has an even number of inverters, so chains
-3 to 15 invert because of their odd length. ``make scan-shift`` traces every
+0 to 2 invert because of their odd length. ``make scan-shift`` traces every
 chain through the final netlist, compares it with the clock tree stage's
 report and shifts a random pattern through all of them, and it gave a pass
-(17 chains) on the release build (run 42).
+(17 chains) on run 46's layout.
 
 To shift:
 
@@ -925,10 +938,10 @@ keeps the routing stage's 25 ps setup margin. Clock tree cells, the clock
 gates among them, and registers keep their threshold voltage. The twins
 share footprint and pins, so no wire changes and the routing stage's
 extraction still holds.
-``reports/recover/changes.rpt`` lists every swap. On the run 38 layout it
-swapped 15,101 of 17,993 candidates, and the standard cells' leakage at SS
-fell from 419.3 to 294.6 uW. The stage's own session read the worst setup
-slack at SS as +8.8 ps both before and after the swaps.
+``reports/recover/changes.rpt`` lists every swap. On the run 46 layout it
+swapped 16,585 of 20,324 candidates, and the standard cells' leakage at SS
+fell from 442.9 to 311.6 uW. The stage's own session read the worst setup
+slack at SS as +20.8 ps before and +21.0 ps after the swaps.
 
 The ECO stage runs between the recovery and finishing in every build, and
 ``make eco`` runs it on the recovered database alone. It reads
@@ -957,7 +970,7 @@ are these:
    25 ps margin.
 #. A hold buffer is taken out where the worst hold slack behind it in either
    mode, less its own delay at the fast corner, keeps the 7 ps hold margin
-   and a guard of 4 ps. Its loads move to its driver first, and go back to
+   and a guard of 8 ps. Its loads move to its driver first, and go back to
    the buffer where the driver's setup slack then falls under the 25 ps
    margin (run 37). Buffers that drive a port or touch a don't-touch net
    stay.
@@ -972,10 +985,11 @@ are these:
 
 It writes ``eco.odb`` and ``eco.spef`` and, in ``reports/eco``, the memory
 clock report ``memory_clocks.rpt``, the change list ``changes.rpt``, the
-router's ``drc_clocks.rpt`` for the memory clock nets and ``drc.rpt`` for the
-repair, ``antenna.rpt``, ``slack.rpt``, ``setup.rpt``, ``hold.rpt`` and
-``hold_shift.rpt``, and the legalization's ``placement.rpt``, which the
-build of the run 38 layout did not write. The log is ``logs/eco.log``.
+router's ``drc_clocks.rpt`` for the memory clock nets, written only when a
+memory clock buffer moves, and ``drc.rpt`` for the repair, ``antenna.rpt``,
+``slack.rpt``, ``setup.rpt``, ``hold.rpt`` and ``hold_shift.rpt``, and the
+legalization's ``placement.rpt``, which the build of the run 46 layout did
+not write. The log is ``logs/eco.log``.
 ``memory_clocks.rpt`` gives the register clock pins' spread and the memory
 target, and each move with its old and new parent net. ``changes.rpt`` has a
 table of the figures before and after, and lists the inserted cells with
@@ -987,19 +1001,16 @@ slack that the pending list does not name. ``make finish`` reads
 ``eco.odb``, extracts the final layout in the same way and reads the
 constraints again on it.
 
-On the run 38 layout the stage moved one memory clock buffer, that of map
-slice 3, copy A (``u_map.g_slice[3].g_copy[0].u_sram.u_macro``), from
-``clknet_leaf_103_clk`` to ``clknet_3_6__f_clk``, whose nearest pin is
-13.3 um away. With the constraints' derates, that clock pin went from
-378.4 to 364.0 ps at SS, against register clock pins at 314.7 to 373.5 ps
-and a memory target of 328.5 ps. The stage then removed 1,222 hold buffers
-and kept one for the setup of its driver. It resized 11 cells, each to LVT
-(three AO32 cells, seven buffers and one output register flop), nine of them
-for the slew repair's 10% margin and two for setup. It inserted none, moved
-none, routed 1,231 nets again and moved the wires of 968 others. Setup at SS
-went from +7.7 to +25.2 ps, and hold at FF from +8.2 to +6.4 ps in both
-modes, in the stage's own sessions. No slew or capacitance violation was
-counted before or after. The stage makes no logic change, so a functional
+On the run 46 layout no memory clock pin arrived later than the registers,
+whose clock pins spread from 302.1 to 350.5 ps at SS with the constraints'
+derates, against a memory target of 312.4 ps, so the stage moved no memory
+clock buffer. It removed 674 hold buffers and kept one for the setup of its
+driver. It resized 4 buffers from RVT to LVT, all for the slew repair's 10%
+margin, and the setup repair changed nothing. It inserted none, moved none,
+routed 1,870 nets again and moved the wires of 499 others. Setup at SS went
+from +24.9 to +24.5 ps, and hold at FF stayed at +7.9 ps in the functional
+mode and +9.2 ps in the shift mode, in the stage's own sessions. No slew or
+capacitance violation was counted before or after. The stage makes no logic change, so a functional
 change still needs the RTL and a rebuild.
 
 Known limits
@@ -1015,22 +1026,22 @@ the pending list holds none of them. These limits remain.
      - limit
    * - sign-off
      - The DRC deck runs on 150 of 750 windows in one run, and markers in
-       the rules that stock blocks also break are not judged. Run 37 made
-       the only draws, one under each configuration on the layout before the
-       memory clock move (146,563 such markers each, no violation). The
-       further draws with other seeds that releases 1.1 and 1.2 had (runs 22
-       and 31) have not been made for release 2.0.
+       the rules that stock blocks also break are not judged. On run 46's
+       GDS the deck ran once under each configuration (142,126 such markers
+       in 15 rules each, no violation). No draw with another seed has been
+       made on this GDS. The 2.0 candidate had four further draws (run 43),
+       and releases 1.1 and 1.2 had theirs (runs 22 and 31).
    * - memories
      - The SRAM views are typical only. Their timing carries twice the
        derate, and power, IR drop and timing that rest on them are
        estimates. Their flat 50 ps hold time is met in part by clocking the
        SRAMs 8 ps ahead of the mean of all registers and in part by hold
-       buffers for the fast corner. 1,809 of the 3,716 hold buffers end at
-       SRAM inputs (run 38).
+       buffers for the fast corner. 1,907 of the 3,820 hold buffers end at
+       SRAM inputs (run 46).
    * - memories
      - The hold buffers are sorted by endpoint class by structure only.
-       868 of the 1,809 counted at SRAM inputs also feed register inputs
-       (run 42).
+       1,134 of the 1,907 counted at SRAM inputs also feed endpoints of
+       later classes, such as register inputs (run 46).
    * - timing models
      - The Liberty models cover the functional and shift modes. No capture
        mode is modelled, and no model has arcs on ``scan_en`` or
@@ -1071,47 +1082,53 @@ the pending list holds none of them. These limits remain.
      - Nets that the repair changes are estimated inside the session until
        the extraction after routing. The port budgets keep the reference
        pins taken before the memory clock move, so the stage does not see
-       what the move does to the ports. On the run 38 layout the move took
-       the client ports' hold 1.1 to 1.2 ps lower. The stage read them above
-       its 7 ps margin, so its hold repair did not run, and the finishing
-       stage, which reads the constraints on the final layout, gave +6.4 ps.
+       what the move does to the ports. On the 2.0 candidate layout
+       (run 38) the move took the client ports' hold 1.1 to 1.2 ps lower.
+       The stage read them above its 7 ps margin, so its hold repair did not
+       run, and the finishing stage, which reads the constraints on the
+       final layout, gave +6.4 ps. Run 46 moved no memory clock.
    * - ECO stage
      - The memory clock step moves only the buffer of a memory that arrives
        after every register, and only to an ungated tree net within 40 um. A
        memory that no such net brings inside the register spread is reported
-       and left as it is. The step has acted once (run 38).
+       and left as it is. The step has acted once, on the 2.0 candidate
+       layout (run 38), and found nothing to move on run 46's.
    * - ECO stage
      - Slew and capacitance violations are counted by pin, while the
        repair's messages count nets. Moved wires are found by a CRC32 of the
        wire data, and the first line of ``changes.rpt`` holds the build
        path.
    * - ECO stage
-     - The list of moved cells has never held an entry. The stage repeated
-       itself byte for byte at eight threads (runs 38 and 42), and the
-       repository holds no planted test of it.
+     - The list of moved cells has never held an entry, run 46 included.
+       The stage repeated itself byte for byte at eight threads on the 2.0
+       candidate layout (runs 38 and 42), and the repository holds no
+       planted test of it.
    * - timing
-     - The hold margin at FF is +6.5 ps by the sign-off command in both
-       modes and both grades (run 42), from ``client_tag_valid[0]`` to
-       ``u_ingress.beat_tag_valid[0]``. The finishing stage gave +6.4 ps on
-       its own extraction (run 42). No top-level timing with the block's
-       netlist and parasitics has been run here, so how that margin reads in
-       a chip's flat timing is not known. Flat timing of other ASAP7 blocks
-       on this machine has read hold inside a block 4 to 6 ps worse than the
-       block alone, about as much as this margin. A chip that times the
-       block flat should keep hold margin of its own at the client ports.
+     - The hold margin at FF by the sign-off command is +8.0 ps in the
+       functional mode, from ``scan_in[16]`` to the first flop of the
+       ``pclk`` chain, and +9.2 ps in the shift mode, in both grades
+       (run 46). The finishing stage gave +7.9 ps on its own extraction, and
+       +11.6 ps at the worst client input, ``client_data[255]`` (run 46). No
+       top-level timing with the block's netlist and parasitics has been run
+       here, so how that margin reads in a chip's flat timing is not known.
+       Flat timing of other ASAP7 blocks on this machine has read hold
+       inside a block 4 to 6 ps worse than the block alone, a little less
+       than this margin. A chip that times the block flat should keep hold
+       margin of its own at the block's inputs.
    * - timing
      - Setup at SS in the functional mode is +24.9 ps at 800 ps and
-       +94.9 ps at 870 ps by the sign-off command (run 42), from ``line_ready`` into
-       the output register's enable multiplexers. The clock gate enables
-       come next. A gate's clock pin is reached some 35 ps before its
-       registers' (run 26), so the enable paths into the clock gates have
-       that much less time than register data. The finishing stage reports
-       the worst of them at SS and 800 ps, +27.6 ps for an ingress write
-       gate (``u_ingress.g_write[6].u_gate.u_icg``) and +30.9 ps for an
-       inferred gate on its own extraction (run 38).
+       +94.9 ps at 870 ps by the sign-off command (run 46), from
+       ``line_ready`` into the output register's enable multiplexers. The
+       clock gate enables come next. A gate's clock pin was reached some
+       35 ps before its registers' (run 26, not measured since), so the
+       enable paths into the clock gates have less time than register data.
+       On its own extraction at SS and 800 ps the finishing stage reports
+       +24.1 ps for the ``line_ready`` path, and for the gates +24.5 ps at
+       an ingress write gate (``u_ingress.g_write[4].u_gate.u_icg``) and
+       +27.0 ps at an inferred gate (run 46).
    * - ports
-     - The client inputs carry about 3.1 hold buffers each, 1,856 on the 593
-       inputs (run 42).
+     - The client inputs carry about 3.2 hold buffers each, 1,879 on the 593
+       inputs (run 46).
    * - clock gates
      - The map's slice data (1,024 registers) has no clock gates, because
        its enable is high in every cycle in which the line takes words.
@@ -1122,10 +1139,9 @@ the pending list holds none of them. These limits remain.
      - The cell list that the repairs may use does not bar SLVT cells. They
        are kept out because the technology set-up derives RVT and LVT
        libraries only. ``make vt-mix`` finds only RVT and LVT cells in the
-       synthesized netlist, the clock tree stage's DEF and the final DEF of
-       the release build, and so does the Vt check of the final netlist, DEF
-       and GDS (run 42).
+       synthesized netlist, the clock tree stage's DEF and the final DEF,
+       and so does the Vt check of the final netlist, DEF and GDS (run 46).
    * - floorplan
      - The floorplan log counts 5,706 end caps where the DEF holds 9,066
-       (runs 09, 11 and 19, and the run 28 and run 38 layouts). The cause is
-       not known.
+       (runs 09, 11 and 19, and the run 28, run 38 and run 46 layouts). The
+       cause is not known.

@@ -34,8 +34,10 @@ at this commit, for both grades where they differ: the 1.15 GHz grade at
 870 ps under `signoff/fgm_packer.toml` and the 1.25 GHz grade at 800 ps under
 `signoff/fgm_packer_1g25.toml`, on one layout. Measured figures name the run
 that made them; the runs are described in [runs/](runs/index.rst). Run 46 is
-the flow from an empty build folder at eight threads on commit 4a37cff, then
-`make signoff SIGNOFF_FLAGS=--record` at commit ed05715 (the sign-off command
+the flow at eight threads on commit 4a37cff, in a build folder that held run
+45's stages (its changed settings redid every stage from the floorplan, and
+the unchanged synthesis was kept), then `make signoff SIGNOFF_FLAGS=--record`
+at commit ed05715 (the sign-off command
 under both configurations and the project's own checks); the commits after
 4a37cff change views, documents, records and the signoff target's exit
 status only. Timing is at SS with 5% derates and the specified uncertainty
@@ -114,7 +116,7 @@ and no DRC seed draws. It misses the 2.0 target of 96,000 placed cells by
 2,973. Clients that send words up to the allowance early or late can
 underflow for longer after enabling than exactly paced ones (multiframe 185
 at the latest in run 45's sweep). The client ports carry 1,879 hold buffers,
-3.1 per input port. The pending list is empty.
+about 3.2 per input port. The pending list is empty.
 
 **Release 1.2, commit d449250, is the last release** ([release
 notes](doc/release.rst)). It runs at 870 ps with +20.2 ps of setup at SS and
