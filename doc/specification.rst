@@ -283,8 +283,8 @@ the runs of one index do not aim at the same words. It never emits a
 justification slot of count 1.
 
 With these rules, and the engine's estimate within 4 bytes below the balance,
-the balance stays inside the window with about 2 bytes to spare on each side,
-which is spent on the client's timing. A client word may be sent up to 0.1 of
+the balance stays inside the window with about 2 bytes to spare on each side
+by this estimate, which is spent on the client's timing. A client word may be sent up to 0.1 of
 a word time (0.8 bytes of the client) before or after it is due. A whole word
 early or late cannot be held: with 16-byte runs and 8-byte writes the window
 above has 9 bytes, and such a client needs 16 of them whatever the
