@@ -277,6 +277,8 @@ def check_map(slot_map, rates=None, active=None, strict=True):
 
     # allocation per tributary
     if rates is not None:
+        if active is not None:
+            errors.extend(switch_errors(active, slot_map, rates))
         totals = {}
         justifications = {}
         for entry in slot_map.entries:
@@ -344,6 +346,37 @@ def placement_errors(slot_map, rates):
         if not TRAILING_LOW * WORDS <= allocated * distance <= TRAILING_HIGH * WORDS:
             errors.append(f"tributary {trib}: last data slot {distance} words before the evaluation word, "
                           f"{allocated * distance / WORDS:.2f} bytes of its client")
+    return errors
+
+
+def read_totals(slot_map, trib):
+    """Bytes and justification slots of a tributary in a map."""
+    bank, index = bank_of(trib), index_of(trib)
+    fields = [entry.fields[bank] for entry in slot_map.entries]
+    carried = [field for field in fields if field.data and field.index == index]
+    return sum(field.count for field in carried), sum(int(field.justification) for field in carried)
+
+
+def switch_window(active, slot_map, trib):
+    """What a tributary reads between its evaluation words across a switch: the active map from the evaluation
+    word to word 255, then the new map from word 0."""
+    evaluation = 4 * index_of(trib)
+    return SlotMap([active.entries[word] if word >= evaluation else slot_map.entries[word] for word in range(WORDS)])
+
+
+def switch_errors(active, slot_map, rates):
+    """Placement rules over the multiframe that spans a switch, for every tributary that both maps carry with the
+    same allocation."""
+    errors = []
+    for trib, allocated in sorted(rates.items()):
+        if read_totals(active, trib)[0] != allocated:
+            continue
+        window = switch_window(active, slot_map, trib)
+        read, justifications = read_totals(window, trib)
+        if read != allocated or justifications != 1:
+            errors.append(f"switch: tributary {trib}: {read} bytes and {justifications} justification slots "
+                          f"between its evaluation words, allocated {allocated}")
+        errors.extend(f"switch: {error}" for error in placement_errors(window, {trib: allocated}))
     return errors
 
 
