@@ -6,7 +6,10 @@ import random
 import sys
 from multiprocessing import Pool
 
-from model.compiler import Slot, placement_errors
+from model.compiler import (
+    PROFILE_FALL, PROFILE_HIGH, PROFILE_LOW, TRAILING_HIGH, TRAILING_LOW, Slot, placement_errors, read_profile,
+    trailing_slot,
+)
 from model.fgm_model import MAX_RUN, MAX_SLOT, TRIBUTARIES, WORDS, Bank, Field, SlotMap, bank_of, index_of
 
 
@@ -41,6 +44,57 @@ def draw_slots(generator, trib, allocated):
     data = [slot for slot in slots if slot.count >= 2]
     generator.choice(data).justification = True
     return slots
+
+
+def draw_at_distance(generator, trib, allocated, distance):
+    """Like draw_slots, with the last data slot before the evaluation word the given number of words before it."""
+    slots = draw_slots(generator, trib, allocated)
+    if slots is None:
+        return None
+    bank, index = bank_of(trib), index_of(trib)
+    # move the run that holds the trailing slot so that it ends exactly there
+    slot_map = fields_only(slots)
+    last = (4 * index - trailing_slot(slot_map, trib)) % WORDS
+    run = [slot for slot in slots if last - 2 <= slot.word <= last]
+    start = min(slot.word for slot in run if slot.preload) if any(slot.preload for slot in run) else None
+    if start is None:
+        return None
+    shift = (4 * index - distance) - last
+    moved = [Slot((slot.word + shift) % WORDS, bank, index, slot.count, slot.preload, slot.justification)
+             if start <= slot.word <= last else slot for slot in slots]
+    if len({slot.word for slot in moved}) != len(moved) or any(slot.word == 0 for slot in moved):
+        return None
+    return moved
+
+
+EDGES = ("trailing low", "trailing high", "profile low", "profile high", "fall")
+
+
+def draw_edge_cases(per_edge, spread, multiframes, settle, seed):
+    """Maps at each end of every placement rule, with clients next to either end of the rate range."""
+    generator = random.Random(seed)
+    cases = {edge: [] for edge in EDGES}
+    while any(len(found) < per_edge for found in cases.values()):
+        edge = generator.choice([edge for edge, found in cases.items() if len(found) < per_edge])
+        trib = generator.randrange(TRIBUTARIES)
+        allocated = generator.randint(5, 48)
+        if edge.startswith("trailing"):
+            bound = TRAILING_LOW if edge.endswith("low") else TRAILING_HIGH
+            words = math.ceil(bound * WORDS / allocated) if edge.endswith("low") else bound * WORDS // allocated
+            slots = draw_at_distance(generator, trib, allocated, words)
+        else:
+            slots = draw_slots(generator, trib, allocated)
+        if slots is None or placement_errors(fields_only(slots), {trib: allocated}):
+            continue
+        lowest, highest, fall = read_profile(fields_only(slots), trib, allocated)
+        near = {"profile low": lowest < PROFILE_LOW + 0.3, "profile high": highest > PROFILE_HIGH - 0.3,
+                "fall": fall > PROFILE_FALL - 0.3}
+        if not near.get(edge, True):
+            continue
+        for fraction in (generator.uniform(0.0002, 0.002), generator.uniform(0.998, 0.9998)):
+            cases[edge].append((slots, trib, allocated - 1 + fraction, spread, multiframes, settle,
+                                generator.randrange(10**6)))
+    return cases
 
 
 def fields_only(slots):
@@ -121,6 +175,24 @@ def draw_cases(count, spread, multiframes, settle, seed):
     return cases
 
 
+def edge_sweep(arguments):
+    cases = draw_edge_cases(arguments.edges, arguments.spread, arguments.multiframes, arguments.settle,
+                            arguments.seed)
+    failed = 0
+    with Pool(arguments.jobs) as pool:
+        for edge, found in cases.items():
+            results = pool.map(run_case, found)
+            failing = [(case[1], round(case[2], 4), result) for case, result in zip(found, results)
+                       if result[0] or result[1]]
+            failed += len(failing)
+            print(f"{edge}: {len(found)} runs, spread {arguments.spread} word times, {arguments.multiframes} "
+                  f"multiframes, settle {arguments.settle}: {len(failing)} with drops or underflows after settling; "
+                  f"last underflow in multiframe {max(result[2] for result in results)}")
+            for trib, rate, result in failing[:5]:
+                print(f"  tributary {trib} at {rate} bytes per multiframe: {result[0]} drops, {result[1]} underflows")
+    return 1 if failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Single-tributary sweep of the justification over legal maps.")
     parser.add_argument("--cases", type=int, default=1000)
@@ -129,7 +201,10 @@ def main():
     parser.add_argument("--settle", type=int, default=30)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--edges", type=int, default=0, help="maps at each end of every rule instead, this many each")
     arguments = parser.parse_args()
+    if arguments.edges:
+        return edge_sweep(arguments)
     cases = draw_cases(arguments.cases, arguments.spread, arguments.multiframes, arguments.settle, arguments.seed)
     with Pool(arguments.jobs) as pool:
         results = pool.map(run_case, cases)

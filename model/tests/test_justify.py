@@ -4,8 +4,9 @@ import random
 import pytest
 
 from model.cases import case_justify, case_steady
-from model.compiler import Slot, build, compile_map
+from model.compiler import Slot, build, check_map, compile_map
 from model.fgm_model import WORDS, Bank, ClientSource, Demapper, LineModel, TIMING_ALLOWANCE, bank_of, stream_byte
+from scripts.justify_sweep import run_case
 
 MULTIFRAMES = 80
 SETTLED = 8
@@ -177,3 +178,28 @@ def test_clients_beyond_timing_allowance_are_not_held():
         line.step(clients.beat())
     overflow, underflow = settled_alarms(line, JITTER_SETTLED_MULTIFRAMES)
     assert overflow or underflow
+
+
+def case_c_slots():
+    # tributary 404 (bank 4, index 25, evaluated at word 100), last data slot 3.1 bytes of its client before it
+    bank, index = bank_of(404), 25
+    slots = []
+    for preload, counts in ((78, (7, 7)), (151, (7, 6)), (237, (7, 6))):
+        slots.append(Slot(preload, bank, index, preload=True))
+        for offset, count in enumerate(counts):
+            slots.append(Slot(preload + 1 + offset, bank, index, count))
+    slots[-1].justification = True
+    return slots
+
+
+def test_case_c_keeps_placement_rules():
+    slots = case_c_slots()
+    check_map(build(slots, straight=True), {404: 40})
+
+
+@pytest.mark.xfail(strict=True, reason="listed miss: the fill budget does not hold a client at the timing "
+                                       "allowance when the last data slot lies 3 bytes before the evaluation word")
+@pytest.mark.parametrize("rate", [39.0088, 39.0098])
+def test_case_c_client_at_timing_allowance_is_held(rate):
+    results = [run_case((case_c_slots(), 404, rate, TIMING_ALLOWANCE, 800, 30, seed)) for seed in range(4)]
+    assert all(drops == 0 and underflows == 0 for drops, underflows, _ in results)
