@@ -441,6 +441,28 @@ changed the RTL.
        of the acknowledge; an RTL assertion holds the response while the
        acknowledge stands still.
      - ``+test=reset_core``
+   * - C29
+     - Tributary 404 (40 bytes) with its last data slot 3.1 bytes of the
+       client before the evaluation word keeps every placement rule, and its
+       client at 39.0088 bytes per multiframe within 0.1 of a word time
+       underflows long after start-up. Over the rules the estimate lies from
+       1.8 bytes above to 5.8 bytes below the balance, and the budget needs
+       29.1 bytes of room where the FIFO gives 24.4.
+     - serious
+     - None made. The rules alone would need runs of at most 14 bytes; the
+       design would need a finer estimate or evaluation words staggered by
+       bank. Listed as a miss.
+     - model test of case C, an expected failure; run 47's edge sweep
+   * - C30
+     - Two maps that each keep the rules moved tributary 342's run from
+       before its evaluation word to after it. Between the two evaluation
+       words that span the switch the tributary read nothing one way and two
+       runs the other way, so it dropped a word and then underflowed.
+     - serious
+     - The checker requires each tributary that both maps carry with the
+       same allocation to keep its bytes, one justification slot and the
+       placement rules over the multiframe that spans the switch.
+     - model tests ``test_switch_window``
 
 Review of the 1.25 GHz grade
 ----------------------------

@@ -348,9 +348,10 @@ Further rules
   transfer.
 * A tributary's client must send each word within 0.1 of a word time of when
   it is due at the client's rate, which must lie inside the rate range of the
-  tributary's allocation. Such a client loses no word and sees no underflow
-  once its tributary has started, as the specification's Justification
-  section gives.
+  tributary's allocation. An exactly paced client loses no word and sees no
+  underflow after the first 8 multiframes. A client at the timing allowance
+  is not held for every map that the placement rules allow, as the
+  specification's FIFO fill budget section gives.
 * ``client_ready`` falls at the third ``clk`` edge after ``rst_n`` falls (two
   synchronizer stages and its own register), so beats may still be accepted
   at the first three edges; their words are cleared with the FIFOs. The core

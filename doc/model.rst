@@ -123,6 +123,11 @@ The checker raises ``MapRuleError`` with every violation found:
        -5 and +12.5 bytes from the evaluation word, falling by at most 16.5
    * - word 0
      - idle or a preload in every bank
+   * - switch
+     - given an active map, each tributary that both maps carry with the same
+       allocation keeps its bytes, one justification slot and the placement
+       rules over the active map's words from its evaluation word followed by
+       the new map's words before it
    * - allocation
      - each tributary has its ``N`` bytes and exactly one justification slot
 
@@ -224,6 +229,14 @@ package. They cover the following:
   either end of their range, at the allowance, is held from multiframe 30;
   clients a whole word time early or late are seen to lose words or
   underflow;
+* a client at the timing allowance on the map of case C (tributary 404, last
+  data slot 3.1 bytes before its evaluation word) is expected to lose words
+  or underflow after start-up, and that test is marked as an expected
+  failure because the design misses the allowance there;
+* a pair of maps that moves tributary 342's run across its evaluation word
+  is refused in both directions, loses a word one way and underflows the
+  other way in the bank model, and a pair that keeps the run before the
+  evaluation word is accepted and switches without a drop or underflow;
 * the files in ``tests/cases`` are equal to a fresh generation.
 
 With clients at their nominal rates that start together with the line, the

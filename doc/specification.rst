@@ -282,12 +282,29 @@ the others evenly spaced before it, and staggers the banks by a word so that
 the runs of one index do not aim at the same words. It never emits a
 justification slot of count 1.
 
-With these rules, and the engine's estimate within 4 bytes below the balance,
-the balance stays inside the window with about 2 bytes to spare on each side
-by this estimate, which is spent on the client's timing. A client word may be sent up to 0.1 of
-a word time (0.8 bytes of the client) before or after it is due. A whole word
-early or late cannot be held: with 16-byte runs and 8-byte writes the window
-above has 9 bytes, and such a client needs 16 of them whatever the
+The engine's estimate (see Justification) is exact only to the client's
+phase. With the last data slot ``d`` bytes of the client before the evaluation
+word and every fill sample off by up to 0.8 bytes for a client at its timing
+allowance, it lies between ``min(0, d - 4) - 0.8`` and ``max(4, d) + 0.8``
+bytes below the balance, that is from 1.8 bytes above to 5.8 bytes below it
+over the rules above. A decision moves the balance by up to one byte a
+multiframe, and where the justification slot follows the evaluation word it
+acts a multiframe late, so the balance at the evaluation word can lie up to
+two bytes beyond the point at which the estimate crosses 15. At the allowance a
+run needs a balance of at least 7.8 bytes after it and a write at most 32.2
+bytes before it. The worst case of these terms does not fit the read profile
+of -5 to +12.5 bytes: it needs 29.1 bytes of room where 24.4 are available.
+With the slot exactly 4 bytes before the evaluation word and 16-byte runs it
+needs 25.6, and 23.6 where the justification slot precedes the evaluation
+word.
+
+A client word may be sent up to 0.1 of a word time (0.8 bytes of the client)
+before or after it is due. The rules above do not hold every such client. The
+reference model's sweep of maps at each end of every placement rule, with
+clients next to either end of the rate range, finds drops or underflows long
+after start-up (run 47), and the README lists this as a miss. A whole word
+early or late cannot be held by any rule: with 16-byte runs and 8-byte writes
+the window above has 9 bytes, and such a client needs 16 of them whatever the
 justification rule.
 
 Justification
@@ -298,10 +315,12 @@ decides data for the next multiframe when the tributary's fill at its
 evaluation word is at least 15 bytes, or when the fill that its latest data
 slot left is at least 11 bytes; otherwise stuff. The second bound adds half a
 client word (4 bytes) to the fill left by that slot, because the placement
-rules put it about half a client word before the evaluation word. The part of
-the client's next word that is missing at the slot and the part missing at the
-evaluation word differ by about 4 bytes, so one of the two bounds is within 4
-bytes of the balance, and the engine takes the larger. Each bank keeps the
+rules put it about half a client word before the evaluation word. Where the
+slot lies exactly 4 bytes before, the part of the client's next word that is
+missing at the slot and the part missing at the evaluation word differ by 4
+bytes, so one of the two bounds is within 4 bytes of the balance, and the
+engine takes the larger. Other distances widen that error (see FIFO fill
+budget). Each bank keeps the
 second bound as one flag per tributary, written at every data slot of the
 window tributary with a count of 1 to 8 (sent or underflowed), from the fill
 before the slot less the bytes it consumed. A reset clears the flags.
@@ -325,11 +344,9 @@ they need. For a client that starts with an empty FIFO when the packer is
 enabled and sends each word at the first beat after it is due, underflows
 stop within the first 8 multiframes. A client that sends words up to the
 allowance early or late can take much longer, because the engine then raises
-the fill from the bottom of the window only by its own stuff decisions: over
-3,000 random maps that keep the placement rules the last underflow came in
-multiframe 185, and none after (run 45). Once a tributary has started in this
-sense, no word of a client inside the rate range and the timing allowance is
-dropped and no data slot underflows.
+the fill from the bottom of the window only by its own stuff decisions, and
+the rules above do not hold every such client afterwards either (see FIFO fill
+budget). No bound on the underflows of such a client is given.
 
 Pipeline
 --------
@@ -420,6 +437,17 @@ multiframe boundary by a switch command that names the target multiframe
   and ``T`` is ignored. Software selects a complete map this way before it
   enables the packer, because after a reset copy A is active and its contents
   are unknown at power-up.
+
+A switch is hitless for every tributary that both maps carry with the same
+allocation ``N`` when the pair keeps one more rule. Read as one multiframe,
+the active map's words from the tributary's evaluation word to word 255
+followed by the new map's words 0 up to the evaluation word must carry its
+``N`` bytes with one justification slot and keep the placement rules (see FIFO
+fill budget). The tributary therefore reads the same bytes before its
+evaluation word in both maps, so its balance does not move by a run at the
+switch. The map checker applies the rule given the active map, as it does the
+word 0 rule of the gather. A tributary that only one of the maps carries, or
+whose allocation changes, is not switched hitlessly.
 
 Map-busy is set from an accepted command until all four slices have finished
 with it. Map writes and further commands then end with ``apb_slverr``.

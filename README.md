@@ -54,7 +54,8 @@ unless a row says otherwise. The figures of releases 1.1 and 1.2 and of the
 | slew, capacitance, fanout | kit limits | electrical passes | 46 |
 | throughput | 1,000 line words per 1,000 cycles | 1,000 (`FIGURE line_words_per_kcycle`, workload run) | 46 |
 | client words early or late | one 8-byte word (the fill budget before the justification mend) | **miss**: 0.1 of a word time; a whole word cannot be held by a 32-byte FIFO with 16-byte runs and 8-byte writes, and the specification now states the 0.1 | 45 |
-| drops and underflows after start-up | none for clients inside the rate range and the timing allowance | none after multiframe 8 for 3,000 exactly paced single-tributary maps, none after multiframe 400 at 0.1 word time (`scripts/justify_sweep.py`); the bench's steady run and the model's tests | 45, bench |
+| drops and underflows after start-up | none for clients inside the rate range and the timing allowance | **miss** at the allowance: maps at the ends of the placement rules drop or underflow long after start-up (15 of 500 runs, last underflow in multiframe 741; case C underflows in 55 of 80 runs); none after multiframe 8 for 3,000 exactly paced single-tributary maps (run 45); the bench's steady run and the model's tests | 47, 45, bench |
+| map switch | hitless at a commanded multiframe boundary | the checker refuses a pair that moves a run across a tributary's evaluation word (case D, both directions), and the bank model switches an accepted pair without a drop or underflow; no bench run of case D | 47 |
 | map read to line output | <= 10 cycles | 9 by design; the switch runs check 9 transfers to the new map | bench |
 | outline | rectangle 1.2:1, long side east-west, fixed at RTL freeze | die 297.2 x 248.4 um (73,828 um2), core 295.1 x 246.2 um, the abstract equal to release 1.2's | 46 |
 | utilization | 56% at the start | 58.8% routed | 46 |
@@ -87,6 +88,32 @@ clocks.
 
 ## Closed and open
 
+**Clients at the timing allowance are not held for every map that the
+placement rules allow, and the map switch has a rule across the pair of
+maps (run 47).** A tributary whose last data slot lies 3 bytes before its
+evaluation word (case C) underflows long after start-up with a client that
+sends its words within 0.1 of a word time of when they are due. The engine's
+estimate lies from 1.8 bytes above to 5.8 bytes below the balance over the
+rules, and the budget needs 29.1 bytes of room where the FIFO gives 24.4
+(*Thunderbird-FGM slot packer specification*, FIFO fill budget). Run 47's
+sweep of maps at each end of every rule finds drops or underflows at every
+end. No mend was made: by the budget, the rules alone would need runs of at
+most 14 bytes, and the design would need a finer estimate or evaluation
+words staggered by bank. The RTL and the layout are those of run 46. The
+model's test of case C is an expected failure; the project's testbench has no
+run of it. No bound on the underflows of a client at the allowance is stated.
+
+A switch between two maps that each keep the rules could move a run across a
+tributary's evaluation word, so the tributary read a whole run more or less
+between two evaluations and dropped a word or underflowed (case D). The
+checker now requires, for every tributary that both maps carry with the same
+allocation, its bytes, one justification slot and the placement rules over
+the active map's words from its evaluation word followed by the new map's
+words before it; the specification (Map switch) and the integration notes
+(Software sequence), which now name every map rule, say so. The model's tests
+fail on the old checker and pass; the project's testbench has no run of case
+D.
+
 **The justification loop and the APB response at a core reset are mended,
 and the block is laid out and signed off again (run 46).** The engine's fill
 sample at the evaluation word sat at a free phase of the client's 8-byte
@@ -113,9 +140,7 @@ none is left over; that layout builds from commit 14d0905.
 Open: release 2.0 was not released, because its release run at 870 ps was
 not run before the mend; the layout at this commit has had no release run
 and no DRC seed draws. It misses the 2.0 target of 96,000 placed cells by
-2,973. Clients that send words up to the allowance early or late can
-underflow for longer after enabling than exactly paced ones (multiframe 185
-at the latest in run 45's sweep). The client ports carry 1,879 hold buffers,
+2,973. The client ports carry 1,879 hold buffers,
 about 3.2 per input port. The pending list is empty.
 
 **Release 1.2, commit d449250, is the last release** ([release
