@@ -28,7 +28,7 @@ evaluation word, 16-byte runs need 25.6 bytes where the justification slot
 follows the evaluation word (23.6 where it precedes it). Index 0 is evaluated
 at word 0, so its justification slot always follows.
 
-``python3 -m scripts.justify_sweep --edges 100 --spread 0.1 --multiframes 800
+At commit 798fcac, ``python3 -m scripts.justify_sweep --edges 100 --spread 0.1 --multiframes 800
 --jobs 14 --seed 1`` took 50 maps at each end of every placement rule, each
 with one client just above ``N - 1`` and one just below ``N``:
 

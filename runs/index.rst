@@ -434,7 +434,7 @@ are estimates.
      - 0
      - 98,973 placed cells, 58.8%
    * - `47 timing allowance at the rule ends, and the switch rule <47-allowance-and-switch.rst>`_
-     - reference model at the commit that adds the edge sweep
+     - reference model at commit 798fcac
      - model sweep; no layout
      - 
      - 
