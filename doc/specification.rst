@@ -290,9 +290,10 @@ bytes below the balance, that is from 1.8 bytes above to 5.8 bytes below it
 over the rules above. A decision moves the balance by up to one byte a
 multiframe, and where the justification slot follows the evaluation word it
 acts a multiframe late, so the balance at the evaluation word can lie up to
-two bytes beyond the point at which the estimate crosses 15. At the allowance a
-run needs a balance of at least 7.8 bytes after it and a write at most 32.2
-bytes before it. The worst case of these terms does not fit the read profile
+two bytes beyond the point at which the estimate crosses 15. At the allowance,
+and counting that the fill is a whole number of bytes, a run needs a balance
+of at least 7.8 bytes after it, and a write is taken while the balance is
+below 32.2 bytes. The worst case of these terms does not fit the read profile
 of -5 to +12.5 bytes: it needs 29.1 bytes of room where 24.4 are available.
 With the slot exactly 4 bytes before the evaluation word and 16-byte runs it
 needs 25.6, and 23.6 where the justification slot precedes the evaluation
