@@ -63,7 +63,10 @@ with one client just above ``N - 1`` and one just below ``N``:
 An exploration with a copy of the sweep, not kept, tried a trailing distance
 of 4 to 5 bytes, of 4 to 4.5 bytes, and a trailing bound of 12 bytes; each
 still failed at the profile ends, and the bound of 12 dropped words at the
-top. By the budget above, a mend in the rules alone needs runs of at most 14
+top. Maps drawn with runs of at most 14 bytes, a trailing distance of 4 to
+4.375 bytes and a profile of -4.4 to +10 bytes, which are the budget's own
+limits with no margin, still underflowed (one map 36 times, the last in
+multiframe 793). By the budget above, a mend in the rules alone needs runs of at most 14
 bytes and a trailing distance within about 0.4 bytes, and a bank of 32
 tributaries with two runs each would then carry at most 28 bytes per
 tributary; whether the compiler can place such maps with the sixteen banks
