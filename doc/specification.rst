@@ -262,8 +262,9 @@ bytes. A run of ``R`` bytes therefore finds its bytes whatever that part is
 when the balance before it is at least ``R + 7``, and no word is refused while
 the balance at the top of the swing is at most 32. For runs of 16 bytes this
 leaves a window of 9 bytes, in which the justification engine must hold the
-balance although no single fill sample tells it better than to 8 bytes
-(see Justification).
+balance although the fill alone tells it no better than to 8 bytes. The engine
+therefore estimates the balance from the fill and the time since the client's
+latest word (see Justification).
 
 The map compiler and its checker keep these placement rules, as rules of the
 design, for a tributary of ``N`` allocated bytes, evaluated at word
@@ -282,49 +283,61 @@ the others evenly spaced before it, and staggers the banks by a word so that
 the runs of one index do not aim at the same words. It never emits a
 justification slot of count 1.
 
-The engine's estimate (see Justification) is exact only to the client's
-phase. With the last data slot ``d`` bytes of the client before the evaluation
-word and every fill sample off by up to 0.8 bytes for a client at its timing
-allowance, it lies between ``min(0, d - 4) - 0.8`` and ``max(4, d) + 0.8``
-bytes below the balance, that is from 1.8 bytes above to 5.8 bytes below it
-over the rules above. A decision moves the balance by up to one byte a
-multiframe, and where the justification slot follows the evaluation word it
-acts a multiframe late, so the balance at the evaluation word can lie up to
-two bytes beyond the point at which the estimate crosses 15. At the allowance,
-and counting that the fill is a whole number of bytes, a run needs a balance
-of at least 7.8 bytes after it, and a write is taken while the balance is
-below 32.2 bytes. The worst case of these terms does not fit the read profile
-of -5 to +12.5 bytes: it needs 29.1 bytes of room where 24.4 are available.
-With the slot exactly 4 bytes before the evaluation word and 16-byte runs it
-needs 25.6, and 23.6 where the justification slot precedes the evaluation
-word.
-
 A client word may be sent up to 0.1 of a word time (0.8 bytes of the client)
-before or after it is due. The rules above do not hold every such client. The
-reference model's sweep of maps at each end of every placement rule, with
-clients next to either end of the rate range, finds drops or underflows long
-after start-up (run 47), and the README lists this as a miss. A whole word
-early or late cannot be held by any rule: with 16-byte runs and 8-byte writes
-the window above has 9 bytes, and such a client needs 16 of them whatever the
-justification rule.
+before or after it is due. The engine's estimate then differs from the balance
+at the evaluation word by at most ``e = 0.8 + N / 256 + 4.4 / (N - 1)`` bytes:
+the word's timing, the age's step of two words, and the production counted at
+``N - 0.5`` bytes per multiframe for a client between ``N - 1`` and ``N``, over
+an age that covers at most 8.8 bytes of production. ``e`` is 1.08 bytes at
+``N`` = 48, 1.22 at 13 and 1.92 at 5. A decision moves the balance by at most
+one byte a multiframe. The next evaluation sees a data decision's byte read
+even where the justification slot still lies ahead of it, because the
+threshold is raised by that byte, so the balance at the evaluation word stays
+between ``T - e - 1`` and ``T + e + 2``, with ``T`` = 15.875 bytes the
+threshold. At the allowance, counting that the fill is a whole number of bytes,
+a run needs a balance of at least 7.8 bytes after it, and a write is taken
+while the balance is below 32.2 bytes. With the read profile of -5 to +12.5
+bytes (and below ``+N``, since a multiframe produces ``N`` bytes at most) the
+balance stays between 7.96 bytes (``N`` = 5) and 31.59 bytes (``N`` = 13), so
+neither limit is reached for any rate in the range.
+
+A whole word early or late cannot be held by any rule: with 16-byte runs and
+8-byte writes the window above has 9 bytes, and such a client needs 16 of them
+whatever the justification rule.
 
 Justification
 -------------
 
 Each tributary has exactly one justification slot per multiframe. Its engine
-decides data for the next multiframe when the tributary's fill at its
-evaluation word is at least 15 bytes, or when the fill that its latest data
-slot left is at least 11 bytes; otherwise stuff. The second bound adds half a
-client word (4 bytes) to the fill left by that slot, because the placement
-rules put it about half a client word before the evaluation word. Where the
-slot lies exactly 4 bytes before, the part of the client's next word that is
-missing at the slot and the part missing at the evaluation word differ by 4
-bytes, so one of the two bounds is within 4 bytes of the balance, and the
-engine takes the larger. Other distances widen that error (see FIFO fill
-budget). Each bank keeps the
-second bound as one flag per tributary, written at every data slot of the
-window tributary with a count of 1 to 8 (sent or underflowed), from the fill
-before the slot less the bytes it consumed. A reset clears the flags.
+decides data for the next multiframe when its estimate of the tributary's
+balance reaches the threshold, and stuff otherwise. In units of 1/256 byte,
+
+* the estimate is ``256 * fill + (2 * N - 1) * age``, where ``fill`` is the
+  tributary's fill, ``N`` is the sum of the counts of its data slots (count 1
+  to 8, preload 0) since its previous evaluation, and ``age`` counts the pairs
+  of words since its latest accepted client word; the product is 0 while
+  ``N`` is 0;
+* the threshold is 4,064 (15.875 bytes), and 4,320 while the tributary's
+  decision for the current multiframe is data and its justification slot of
+  the current multiframe has not yet passed the pointer stage.
+
+Each bank keeps a 9-bit word time, which advances on every advancing edge, is
+set to ``256 * (1 - b8)`` (``b8`` its bit 8) on the edge that ends word 255,
+and so equals the word number in its low 8 bits from the second multiframe on.
+A word accepted by the fill check stamps the tributary with bits 8:1 of the word
+time in that cycle, and ``age`` is bits 8:1 of the word time at the evaluation
+less that stamp, modulo 256. Every data slot with a count of 1 to 8 adds its
+count to its tributary's sum, whether it sends, underflows or raises the
+map-rule alarm, and the evaluation clears the sum before the slot of its own
+word adds to it. The end of word 255 marks every justification slot of the
+next multiframe as not yet passed, and a data slot with the justification bit
+and a count of 1 to 8 marks its tributary's as passed. A reset clears the
+stamps, the sums, the marks and the word time.
+
+The age covers 512 words, so for a client of 4 to 4.4 bytes per multiframe a
+word more than 512 words old reads as recent, and the estimate is then too low
+by up to 8.8 bytes. Such a tributary (``N`` = 5) then decides stuff where data
+was due and its balance rises by a byte, which its 5-byte runs leave room for.
 
 A tributary of ``N`` allocated bytes per multiframe carries ``N`` or
 ``N - 1`` bytes, and tracks any client rate between the two. The map compiler
@@ -341,13 +354,26 @@ together when word 0 of the next multiframe reaches the pointer stage.
 
 After enabling, every decision is stuff and every FIFO is empty, so the data
 slots of a tributary underflow until its client has filled the FIFO past what
-they need. For a client that starts with an empty FIFO when the packer is
-enabled and sends each word at the first beat after it is due, underflows
-stop within the first 8 multiframes. A client that sends words up to the
-allowance early or late can take much longer, because the engine then raises
-the fill from the bottom of the window only by its own stuff decisions, and
-the rules above do not hold every such client afterwards either (see FIFO fill
-budget). No bound on the underflows of such a client is given.
+they need. An underflowed slot leaves its bytes in the FIFO, so each raises the
+balance by its need. For a client within the rate range and the timing
+allowance, whatever its start:
+
+* no slot of the tributary underflows after its first data decision, because
+  the estimate has then reached the threshold and the balance stays inside the
+  window of the FIFO fill budget from there on;
+* the slots that underflow before it carry fewer than ``N + 22`` bytes in
+  all. The balance before the last of them is below its need plus 8.8 bytes,
+  the read profile puts it at least 5 bytes less its need below the balance of
+  the evaluation before it, and that balance is at least the client's
+  production at enabling (at least ``-r`` bytes a multiframe before it) plus
+  the bytes underflowed so far;
+* no word is dropped.
+
+The time to the first data decision is not bounded: before it the balance
+rises by ``r - N + 1`` bytes a multiframe, which is close to 0 for a client
+near ``N - 1``. For a client that starts with an empty FIFO when the packer is
+enabled and sends each word at the first beat after it is due, underflows stop
+within the first 8 multiframes.
 
 Pipeline
 --------

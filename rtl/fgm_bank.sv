@@ -24,6 +24,7 @@ module fgm_bank #(
 );
 
   localparam int ADDRESS_BITS = INDEX_BITS + 2;
+  localparam logic [15:0] JUSTIFY_THRESHOLD = 16'd4064;
 
   // clock gates of the advancing stages
   logic stage_clock;
@@ -66,6 +67,7 @@ module fgm_bank #(
   // pointer files and decisions
   logic [5:0] read_pointer [TRIBUTARIES];
   logic [2:0] write_pointer [TRIBUTARIES];
+  logic [7:0] write_time [TRIBUTARIES];
   logic [TRIBUTARIES-1:0] next_decision;
   logic [TRIBUTARIES-1:0] current_decision;
 
@@ -115,7 +117,7 @@ module fgm_bank #(
   logic [5:0] slot_fill;
   logic       slot_enough;
   logic       slot_checked;
-  logic       slot_trailing_high;
+  logic       slot_counted;
   logic       slot_send;
   logic       slot_consume;
   logic       slot_short;
@@ -134,9 +136,9 @@ module fgm_bank #(
   assign slot_write_pointer = write_pointer[field_index];
   assign slot_fill = {slot_write_pointer, 3'b000} - window_pointer;
   assign slot_enough = slot_fill >= {2'b00, slot_need};
-  assign slot_trailing_high = slot_fill >= {2'b00, slot_need} + 6'd11;
 
-  assign slot_checked = slot_data & !slot_malformed & slot_window_hit;
+  assign slot_counted = slot_data & !slot_malformed;
+  assign slot_checked = slot_counted & slot_window_hit;
   assign slot_send = slot_checked & slot_enough;
   assign slot_consume = slot_send & (slot_need != 4'd0);
   assign slot_short = slot_checked & !slot_enough;
@@ -222,15 +224,61 @@ module fgm_bank #(
     assign read_pointer[entry] = pointer;
   end
 
-  // fill left by the latest data slot
-  logic [TRIBUTARIES-1:0] trailing_high;
+  // word time, aligned to the word number from the end of the first multiframe
+  logic [8:0] word_time;
+
+  always_ff @(posedge stage_clock) begin
+    if (dp_reset) begin
+      word_time <= '0;
+    end
+    else if (multiframe_last) begin
+      word_time <= {!word_time[8], 8'd0};
+    end
+    else begin
+      word_time <= word_time + 9'd1;
+    end
+  end
+
+  // bytes named by each tributary's data slots since its evaluation, its allocation at the next one
+  logic [5:0] allocated [TRIBUTARIES];
+  logic [5:0] slot_allocated;
+  logic [5:0] allocated_next;
+  logic       evaluate_field_index;
+
+  assign slot_allocated = allocated[field_index];
+  assign evaluate_field_index = justify_evaluate & (justify_index == field_index);
+  assign allocated_next = (evaluate_field_index ? 6'd0 : slot_allocated) + {2'b00, field_count};
+
+  for (genvar entry = 0; entry < TRIBUTARIES; entry++) begin : g_allocated
+    logic [5:0] count;
+
+    always_ff @(posedge clk) begin
+      if (dp_reset) begin
+        count <= '0;
+      end
+      else if (adv & slot_counted & (field_index == INDEX_BITS'(entry))) begin
+        count <= allocated_next;
+      end
+      else if (adv & justify_evaluate & (justify_index == INDEX_BITS'(entry))) begin
+        count <= '0;
+      end
+    end
+
+    assign allocated[entry] = count;
+  end
+
+  // justification slots still ahead in this multiframe
+  logic [TRIBUTARIES-1:0] justify_pending;
 
   always_ff @(posedge clk) begin
     if (dp_reset) begin
-      trailing_high <= '0;
+      justify_pending <= '0;
     end
-    else if (adv & slot_checked) begin
-      trailing_high[field_index] <= slot_trailing_high;
+    else if (adv & multiframe_last) begin
+      justify_pending <= '1;
+    end
+    else if (adv & slot_counted & field_justify) begin
+      justify_pending[field_index] <= 1'b0;
     end
   end
 
@@ -239,8 +287,14 @@ module fgm_bank #(
   logic [INDEX_BITS-1:0] evaluated_index;
   logic [2:0]            evaluated_write_pointer;
   logic [5:0]            evaluated_read_pointer;
-  logic                  evaluated_trailing;
+  logic [7:0]            evaluated_age;
+  logic [5:0]            evaluated_allocated;
+  logic                  evaluated_pending;
   logic [5:0]            evaluate_fill;
+  logic [6:0]            evaluate_rate;
+  logic [14:0]           evaluate_produced;
+  logic [15:0]           evaluate_estimate;
+  logic [15:0]           evaluate_threshold;
   logic                  evaluate_decision;
 
   always_ff @(posedge stage_clock) begin
@@ -249,21 +303,30 @@ module fgm_bank #(
       evaluated_index <= '0;
       evaluated_write_pointer <= '0;
       evaluated_read_pointer <= '0;
-      evaluated_trailing <= 1'b0;
+      evaluated_age <= '0;
+      evaluated_allocated <= '0;
+      evaluated_pending <= 1'b0;
     end
     else begin
       evaluated <= justify_evaluate;
       evaluated_index <= justify_index;
       evaluated_write_pointer <= write_pointer[justify_index];
       evaluated_read_pointer <= read_pointer[justify_index];
-      evaluated_trailing <= trailing_high[justify_index];
+      evaluated_age <= word_time[8:1] - write_time[justify_index];
+      evaluated_allocated <= allocated[justify_index];
+      evaluated_pending <= current_decision[justify_index] & justify_pending[justify_index];
     end
   end
 
-  // the map places the latest data slot about half a client word (4 bytes) ahead of the evaluation word, so the
-  // fill it left plus 4 bytes is a second lower bound of the fill there, and the decision takes the larger bound
+  // estimate in 1/256 byte: the fill plus the client's production since its last word at N - 0.5 bytes per
+  // multiframe, with the age in steps of two words; a data decision whose slot is still ahead in this multiframe
+  // raises the threshold by a byte, because the next evaluation sees that slot's byte read
   assign evaluate_fill = {evaluated_write_pointer, 3'b000} - evaluated_read_pointer;
-  assign evaluate_decision = (evaluate_fill >= 6'd15) | evaluated_trailing;
+  assign evaluate_rate = (evaluated_allocated == 6'd0) ? 7'd0 : {evaluated_allocated, 1'b0} - 7'd1;
+  assign evaluate_produced = evaluate_rate * evaluated_age;
+  assign evaluate_estimate = {2'b00, evaluate_fill, 8'h00} + {1'b0, evaluate_produced};
+  assign evaluate_threshold = evaluated_pending ? JUSTIFY_THRESHOLD + 16'd256 : JUSTIFY_THRESHOLD;
+  assign evaluate_decision = evaluate_estimate >= evaluate_threshold;
 
   always_ff @(posedge clk) begin
     if (dp_reset) begin
@@ -416,20 +479,24 @@ module fgm_bank #(
     end
   end
 
-  // write pointer file
+  // write pointer and write time files
   for (genvar entry = 0; entry < TRIBUTARIES; entry++) begin : g_write_pointer
     logic [2:0] pointer;
+    logic [7:0] stamp;
 
     always_ff @(posedge clk) begin
       if (dp_reset) begin
         pointer <= '0;
+        stamp <= '0;
       end
       else if (write_accept & (write_index == INDEX_BITS'(entry))) begin
         pointer <= write_side_pointer + 3'd1;
+        stamp <= word_time[8:1];
       end
     end
 
     assign write_pointer[entry] = pointer;
+    assign write_time[entry] = stamp;
   end
 
 endmodule
