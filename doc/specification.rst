@@ -321,12 +321,12 @@ balance reaches the threshold, and stuff otherwise. In units of 1/256 byte,
   decision for the current multiframe is data and its justification slot of
   the current multiframe has not yet passed the pointer stage.
 
-Each bank keeps a 9-bit word time, which advances on every advancing edge, is
-set to ``256 * (1 - b8)`` (``b8`` its bit 8) on the edge that ends word 255,
-and so equals the word number in its low 8 bits from the second multiframe on.
-A word accepted by the fill check stamps the tributary with bits 8:1 of the word
-time in that cycle, and ``age`` is bits 8:1 of the word time at the evaluation
-less that stamp, modulo 256. Every data slot with a count of 1 to 8 adds its
+Each bank keeps a 9-bit word time, which counts advancing edges from the end
+of the datapath reset. A word accepted by the fill check stamps the tributary
+with bits 8:1 of the word time in that cycle, and ``age`` is bits 8:1 of the
+word time at the evaluation less that stamp, modulo 256. The decision is
+registered two advancing edges after the evaluation word's pointer stage, in
+time for the overhead of that word's cell. Every data slot with a count of 1 to 8 adds its
 count to its tributary's sum, whether it sends, underflows or raises the
 map-rule alarm, and the evaluation clears the sum before the slot of its own
 word adds to it. The end of word 255 marks every justification slot of the
@@ -550,10 +550,12 @@ clock gates, which are opened by the reset itself.
 
 The block has two modes. In ``func`` both clocks run at their periods. In
 ``shift`` ``scan_en`` and ``test_mode`` are high and ``clk`` and ``pclk`` run at
-100 MHz. Every flop is a scan flop, in 17 chains of at most 1,200 flops: chains 0
-to 15 hold the ``clk`` domain and chain 16 the ``pclk`` domain. The first
-synthesis gave 18,108 flops, of which about 18,000 are in the ``clk`` domain,
-more than 15 chains can hold, so the plan's 16 chains became 17.
+100 MHz. Every flop is a scan flop, in 17 chains of at most 1,700 flops: chains 0
+to 15 hold the ``clk`` domain and chain 16 the ``pclk`` domain. Synthesis
+gives 26,673 registers, about 26,580 of them in the ``clk`` domain, because
+every bank keeps a write stamp, a slot sum and a passed mark for each of its
+32 tributaries (see Justification), so each ``clk`` chain holds about 1,660
+flops, a shift of about 17 us at 100 MHz.
 
 Clock gates (``fgm_clock_gate``, the ASAP7 ICG) serve the advance-enable
 groups: each bank's pipeline registers and window, the network sections and

@@ -70,6 +70,8 @@ module fgm_bank #(
   logic [7:0] write_time [TRIBUTARIES];
   logic [TRIBUTARIES-1:0] next_decision;
   logic [TRIBUTARIES-1:0] current_decision;
+  logic                   evaluated;
+  logic [INDEX_BITS-1:0]  evaluated_index;
 
   // the stuff decision is looked up a cycle early to keep it out of the pointer loop; at the end of a multiframe
   // the current decisions are replaced on this same edge, so the next ones are read instead
@@ -224,15 +226,12 @@ module fgm_bank #(
     assign read_pointer[entry] = pointer;
   end
 
-  // word time, aligned to the word number from the end of the first multiframe
+  // word time, a count of advancing edges of which only differences are used
   logic [8:0] word_time;
 
   always_ff @(posedge stage_clock) begin
     if (dp_reset) begin
       word_time <= '0;
-    end
-    else if (multiframe_last) begin
-      word_time <= {!word_time[8], 8'd0};
     end
     else begin
       word_time <= word_time + 9'd1;
@@ -240,14 +239,15 @@ module fgm_bank #(
   end
 
   // bytes named by each tributary's data slots since its evaluation, its allocation at the next one
-  logic [5:0] allocated [TRIBUTARIES];
-  logic [5:0] slot_allocated;
-  logic [5:0] allocated_next;
-  logic       evaluate_field_index;
+  // the sums are updated one advancing edge after the pointer stage, so the evaluation reads them there too
+  logic                  count_valid;
+  logic [INDEX_BITS-1:0] count_index;
+  logic [3:0]            count_bytes;
+  logic                  count_restart;
+  logic [5:0]            allocated [TRIBUTARIES];
+  logic [5:0]            allocated_next;
 
-  assign slot_allocated = allocated[field_index];
-  assign evaluate_field_index = justify_evaluate & (justify_index == field_index);
-  assign allocated_next = (evaluate_field_index ? 6'd0 : slot_allocated) + {2'b00, field_count};
+  assign allocated_next = (count_restart ? 6'd0 : allocated[count_index]) + {2'b00, count_bytes};
 
   for (genvar entry = 0; entry < TRIBUTARIES; entry++) begin : g_allocated
     logic [5:0] count;
@@ -256,10 +256,10 @@ module fgm_bank #(
       if (dp_reset) begin
         count <= '0;
       end
-      else if (adv & slot_counted & (field_index == INDEX_BITS'(entry))) begin
+      else if (adv & count_valid & (count_index == INDEX_BITS'(entry))) begin
         count <= allocated_next;
       end
-      else if (adv & justify_evaluate & (justify_index == INDEX_BITS'(entry))) begin
+      else if (adv & evaluated & (evaluated_index == INDEX_BITS'(entry))) begin
         count <= '0;
       end
     end
@@ -282,15 +282,18 @@ module fgm_bank #(
     end
   end
 
-  // justification, fill looked up in the pointer stage and compared one cycle later
-  logic                  evaluated;
-  logic [INDEX_BITS-1:0] evaluated_index;
+  // justification, looked up in the pointer stage, reduced one cycle later and compared the cycle after
   logic [2:0]            evaluated_write_pointer;
   logic [5:0]            evaluated_read_pointer;
-  logic [7:0]            evaluated_age;
-  logic [5:0]            evaluated_allocated;
+  logic [7:0]            evaluated_time;
+  logic [7:0]            evaluated_stamp;
   logic                  evaluated_pending;
-  logic [5:0]            evaluate_fill;
+  logic                  estimated;
+  logic [INDEX_BITS-1:0] estimated_index;
+  logic [5:0]            estimated_fill;
+  logic [7:0]            estimated_age;
+  logic [5:0]            estimated_allocated;
+  logic                  estimated_pending;
   logic [6:0]            evaluate_rate;
   logic [14:0]           evaluate_produced;
   logic [15:0]           evaluate_estimate;
@@ -303,29 +306,48 @@ module fgm_bank #(
       evaluated_index <= '0;
       evaluated_write_pointer <= '0;
       evaluated_read_pointer <= '0;
-      evaluated_age <= '0;
-      evaluated_allocated <= '0;
+      evaluated_time <= '0;
+      evaluated_stamp <= '0;
       evaluated_pending <= 1'b0;
+      count_valid <= 1'b0;
+      count_index <= '0;
+      count_bytes <= '0;
+      count_restart <= 1'b0;
+      estimated <= 1'b0;
+      estimated_index <= '0;
+      estimated_fill <= '0;
+      estimated_age <= '0;
+      estimated_allocated <= '0;
+      estimated_pending <= 1'b0;
     end
     else begin
       evaluated <= justify_evaluate;
       evaluated_index <= justify_index;
       evaluated_write_pointer <= write_pointer[justify_index];
       evaluated_read_pointer <= read_pointer[justify_index];
-      evaluated_age <= word_time[8:1] - write_time[justify_index];
-      evaluated_allocated <= allocated[justify_index];
+      evaluated_time <= word_time[8:1];
+      evaluated_stamp <= write_time[justify_index];
       evaluated_pending <= current_decision[justify_index] & justify_pending[justify_index];
+      count_valid <= slot_counted;
+      count_index <= field_index;
+      count_bytes <= field_count;
+      count_restart <= justify_evaluate & (justify_index == field_index);
+      estimated <= evaluated;
+      estimated_index <= evaluated_index;
+      estimated_fill <= {evaluated_write_pointer, 3'b000} - evaluated_read_pointer;
+      estimated_age <= evaluated_time - evaluated_stamp;
+      estimated_allocated <= allocated[evaluated_index];
+      estimated_pending <= evaluated_pending;
     end
   end
 
   // estimate in 1/256 byte: the fill plus the client's production since its last word at N - 0.5 bytes per
   // multiframe, with the age in steps of two words; a data decision whose slot is still ahead in this multiframe
   // raises the threshold by a byte, because the next evaluation sees that slot's byte read
-  assign evaluate_fill = {evaluated_write_pointer, 3'b000} - evaluated_read_pointer;
-  assign evaluate_rate = (evaluated_allocated == 6'd0) ? 7'd0 : {evaluated_allocated, 1'b0} - 7'd1;
-  assign evaluate_produced = evaluate_rate * evaluated_age;
-  assign evaluate_estimate = {2'b00, evaluate_fill, 8'h00} + {1'b0, evaluate_produced};
-  assign evaluate_threshold = evaluated_pending ? JUSTIFY_THRESHOLD + 16'd256 : JUSTIFY_THRESHOLD;
+  assign evaluate_rate = (estimated_allocated == 6'd0) ? 7'd0 : {estimated_allocated, 1'b0} - 7'd1;
+  assign evaluate_produced = evaluate_rate * estimated_age;
+  assign evaluate_estimate = {2'b00, estimated_fill, 8'h00} + {1'b0, evaluate_produced};
+  assign evaluate_threshold = estimated_pending ? JUSTIFY_THRESHOLD + 16'd256 : JUSTIFY_THRESHOLD;
   assign evaluate_decision = evaluate_estimate >= evaluate_threshold;
 
   always_ff @(posedge clk) begin
@@ -337,14 +359,14 @@ module fgm_bank #(
       underflow <= 1'b0;
     end
     else begin
-      if (adv & evaluated) begin
-        next_decision[evaluated_index] <= evaluate_decision;
+      if (adv & estimated) begin
+        next_decision[estimated_index] <= evaluate_decision;
       end
       if (adv & multiframe_last) begin
         current_decision <= next_decision;
       end
       if (adv) begin
-        justify_bit <= evaluated ? evaluate_decision : next_decision[evaluated_index];
+        justify_bit <= estimated ? evaluate_decision : next_decision[estimated_index];
       end
       map_rule <= adv & slot_rule;
       underflow <= adv & slot_short;
