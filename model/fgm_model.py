@@ -13,7 +13,7 @@ FIFO_WORDS = 4
 FIFO_BYTES = 8 * FIFO_WORDS
 FULL_LEVEL = 24
 # decision threshold of the balance estimate, in 1/256 byte
-JUSTIFY_THRESHOLD = 4064
+JUSTIFY_THRESHOLD = 4128
 WORD_TIME_STEPS = 512
 HALF_WORD_BYTES = 4
 # client words may be sent this fraction of a word time before or after they are due

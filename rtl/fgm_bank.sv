@@ -24,7 +24,7 @@ module fgm_bank #(
 );
 
   localparam int ADDRESS_BITS = INDEX_BITS + 2;
-  localparam logic [15:0] JUSTIFY_THRESHOLD = 16'd4064;
+  localparam logic [15:0] JUSTIFY_THRESHOLD = 16'd4128;
 
   // clock gates of the advancing stages
   logic stage_clock;

@@ -221,13 +221,13 @@ def estimate_bank(fill, allocated, age_words, correction):
 
 @pytest.mark.parametrize("fill, allocated, age_words, correction, data", [
     (15, 40, 2, False, False),
-    (15, 40, 4, False, False),
-    (15, 40, 6, False, True),
+    (15, 40, 6, False, False),
+    (15, 40, 10, False, True),
     (10, 40, 70, False, True),
     (10, 40, 70, True, True),
-    (16, 40, 0, False, True),
-    (16, 40, 0, True, False),
-    (17, 40, 0, True, True),
+    (17, 40, 0, False, True),
+    (17, 40, 0, True, False),
+    (18, 40, 0, True, True),
     (3, 0, 500, False, False),
     (20, 5, 2, False, True),
 ])
