@@ -550,7 +550,7 @@ clock gates, which are opened by the reset itself.
 
 The block has two modes. In ``func`` both clocks run at their periods. In
 ``shift`` ``scan_en`` and ``test_mode`` are high and ``clk`` and ``pclk`` run at
-100 MHz. Every flop is a scan flop, in 17 chains of at most 1,700 flops: chains 0
+100 MHz. Every flop is a scan flop, in 17 chains of at most 1,800 flops: chains 0
 to 15 hold the ``clk`` domain and chain 16 the ``pclk`` domain. Synthesis
 gives 26,673 registers, about 26,580 of them in the ``clk`` domain, because
 every bank keeps a write stamp, a slot sum and a passed mark for each of its
