@@ -284,22 +284,41 @@ the runs of one index do not aim at the same words. It never emits a
 justification slot of count 1.
 
 A client word may be sent up to 0.1 of a word time (0.8 bytes of the client)
-before or after it is due. The engine's estimate then differs from the balance
-at the evaluation word by at most ``e = 0.8 + N / 256 + 4.4 / (N - 1)`` bytes:
-the word's timing, the age's step of two words, and the production counted at
-``N - 0.5`` bytes per multiframe for a client between ``N - 1`` and ``N``, over
-an age that covers at most 8.8 bytes of production. ``e`` is 1.08 bytes at
-``N`` = 48, 1.22 at 13 and 1.92 at 5. A decision moves the balance by at most
-one byte a multiframe. The next evaluation sees a data decision's byte read
-even where the justification slot still lies ahead of it, because the
-threshold is raised by that byte, so the balance at the evaluation word stays
-between ``T - e - 1`` and ``T + e + 2``, with ``T`` = 15.875 bytes the
-threshold. At the allowance, counting that the fill is a whole number of bytes,
-a run needs a balance of at least 7.8 bytes after it, and a write is taken
-while the balance is below 32.2 bytes. With the read profile of -5 to +12.5
-bytes (and below ``+N``, since a multiframe produces ``N`` bytes at most) the
-balance stays between 7.96 bytes (``N`` = 5) and 31.59 bytes (``N`` = 13), so
-neither limit is reached for any rate in the range.
+before or after it is due. For a client within its rate range, the engine's
+estimate (see Justification) then differs from the balance at the evaluation
+word by at most ``e = (0.8 * (N - 0.5) + 4.8) / (N - 1) + (N - 0.5) / 256``
+bytes: the word's timing, credited at ``N - 0.5`` bytes per multiframe; the
+rate error of at most half a byte per multiframe, over an age that covers at
+most 9.6 bytes of production (a word early and the next one late); and the
+age's step of two words. ``e`` is 2.12 bytes at ``N`` = 5, 1.28 at 13 and 1.10
+at 48. A decision moves the balance by at most one byte a multiframe. The next
+evaluation sees a data decision's byte read even where the justification slot
+still lies ahead of it, because the threshold is raised by that byte, so the
+balance at the evaluation word stays between ``T - e - 1`` and ``T + e + 2``,
+with ``T`` = 16.125 bytes the threshold.
+
+From there the read profile moves the balance. The rule bounds it at -5 and
++12.5 bytes at the allocated rate. At the client's own rate it lies up to
+``k / 256`` bytes lower ``k`` words on, and since a multiframe reads ``N``
+bytes it stays above ``-N * (1 - k / 256)`` and below ``N``. At the allowance,
+counting that the fill is a whole number of bytes, a run needs a balance of at
+least 7.8 bytes after it, and a write is taken while the balance is below 32.2
+bytes. For ``N`` = 5 to 64 the balance stays between 8.01 bytes (``N`` = 5) and
+31.91 bytes (``N`` = 13), so neither limit is reached; the smallest margins are
+0.21 bytes at the bottom and 0.29 bytes at the top
+(``python3 -m scripts.fill_budget`` prints the window for every ``N``). The
+map checker refuses an allocation above 64 bytes, the largest that this
+budget covers (the engine's slot sum counts to 127). For ``N`` of 2 to 4 the age wraps between a client's words and
+the estimate is not bounded this way.
+
+The budget counts the client's production in line words. A line that runs
+``D`` words behind or ahead of an even pace of 256 words per multiframe moves
+the balance by ``N * D / 256`` bytes, and the estimate, whose age counts
+advancing edges, by as much again. The margins above hold only a line that
+stays within 0.55 words of an even pace at ``N`` = 64 (0.9 words at 48), so
+the framer must pull words evenly, for example in a fixed pattern of 7 in 10
+cycles; a framer that holds ``line_ready`` low for longer runs can cause drops
+or underflows at the allowance.
 
 A whole word early or late cannot be held by any rule: with 16-byte runs and
 8-byte writes the window above has 9 bytes, and such a client needs 16 of them
@@ -317,7 +336,7 @@ balance reaches the threshold, and stuff otherwise. In units of 1/256 byte,
   to 8, preload 0) since its previous evaluation, and ``age`` counts the pairs
   of words since its latest accepted client word; the product is 0 while
   ``N`` is 0;
-* the threshold is 4,064 (15.875 bytes), and 4,320 while the tributary's
+* the threshold is 4,128 (16.125 bytes), and 4,384 while the tributary's
   decision for the current multiframe is data and its justification slot of
   the current multiframe has not yet passed the pointer stage.
 
@@ -334,10 +353,10 @@ next multiframe as not yet passed, and a data slot with the justification bit
 and a count of 1 to 8 marks its tributary's as passed. A reset clears the
 stamps, the sums, the marks and the word time.
 
-The age covers 512 words, so for a client of 4 to 4.4 bytes per multiframe a
+The age covers 512 words, so for a client of 4 to 4.8 bytes per multiframe a
 word more than 512 words old reads as recent, and the estimate is then too low
-by up to 8.8 bytes. Such a tributary (``N`` = 5) then decides stuff where data
-was due and its balance rises by a byte, which its 5-byte runs leave room for.
+by 9 bytes at ``N`` = 5. Such a tributary then decides stuff where data was
+due and its balance rises by a byte, which its 5-byte runs leave room for.
 
 A tributary of ``N`` allocated bytes per multiframe carries ``N`` or
 ``N - 1`` bytes, and tracks any client rate between the two. The map compiler
@@ -355,25 +374,29 @@ together when word 0 of the next multiframe reaches the pointer stage.
 After enabling, every decision is stuff and every FIFO is empty, so the data
 slots of a tributary underflow until its client has filled the FIFO past what
 they need. An underflowed slot leaves its bytes in the FIFO, so each raises the
-balance by its need. For a client within the rate range and the timing
-allowance, whatever its start:
+balance by its need. The stamps read as words written at enabling, so the
+following holds for a client of ``N`` = 5 to 64 within the rate range and the
+timing allowance that sends its first word within one word time of enabling:
 
 * no slot of the tributary underflows after its first data decision, because
   the estimate has then reached the threshold and the balance stays inside the
   window of the FIFO fill budget from there on;
-* the slots that underflow before it carry fewer than ``N + 22`` bytes in
-  all. The balance before the last of them is below its need plus 8.8 bytes,
-  the read profile puts it at least 5 bytes less its need below the balance of
-  the evaluation before it, and that balance is at least the client's
-  production at enabling (at least ``-r`` bytes a multiframe before it) plus
-  the bytes underflowed so far;
+* the slots that underflow before it carry fewer than ``N + 23`` bytes in
+  all. The balance before the last of them is below its need plus 8.8 bytes.
+  At the client's rate the read profile puts that balance no lower than its
+  need less 6 bytes above the balance of the evaluation before it, and that
+  balance is at least the bytes underflowed so far less ``r`` (the client's
+  production from a multiframe before its first evaluation to enabling);
 * no word is dropped.
 
 The time to the first data decision is not bounded: before it the balance
 rises by ``r - N + 1`` bytes a multiframe, which is close to 0 for a client
 near ``N - 1``. For a client that starts with an empty FIFO when the packer is
 enabled and sends each word at the first beat after it is due, underflows stop
-within the first 8 multiframes.
+within the first 8 multiframes. A client that starts later, or pauses and
+resumes, finds a stamp that reads too old, so the engine can decide data on
+an empty FIFO and slots can underflow after the first data decision, for a few
+multiframes after its words resume. No bound is given for such a client.
 
 Pipeline
 --------

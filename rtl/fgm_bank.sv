@@ -24,7 +24,7 @@ module fgm_bank #(
 );
 
   localparam int ADDRESS_BITS = INDEX_BITS + 2;
-  localparam logic [15:0] JUSTIFY_THRESHOLD = 16'd4128;
+  localparam logic [16:0] JUSTIFY_THRESHOLD = 17'd4128;
 
   // clock gates of the advancing stages
   logic stage_clock;
@@ -244,13 +244,13 @@ module fgm_bank #(
   logic [INDEX_BITS-1:0] count_index;
   logic [3:0]            count_bytes;
   logic                  count_restart;
-  logic [5:0]            allocated [TRIBUTARIES];
-  logic [5:0]            allocated_next;
+  logic [6:0]            allocated [TRIBUTARIES];
+  logic [6:0]            allocated_next;
 
-  assign allocated_next = (count_restart ? 6'd0 : allocated[count_index]) + {2'b00, count_bytes};
+  assign allocated_next = (count_restart ? 7'd0 : allocated[count_index]) + {3'b000, count_bytes};
 
   for (genvar entry = 0; entry < TRIBUTARIES; entry++) begin : g_allocated
-    logic [5:0] count;
+    logic [6:0] count;
 
     always_ff @(posedge clk) begin
       if (dp_reset) begin
@@ -292,12 +292,12 @@ module fgm_bank #(
   logic [INDEX_BITS-1:0] estimated_index;
   logic [5:0]            estimated_fill;
   logic [7:0]            estimated_age;
-  logic [5:0]            estimated_allocated;
+  logic [6:0]            estimated_allocated;
   logic                  estimated_pending;
-  logic [6:0]            evaluate_rate;
-  logic [14:0]           evaluate_produced;
-  logic [15:0]           evaluate_estimate;
-  logic [15:0]           evaluate_threshold;
+  logic [7:0]            evaluate_rate;
+  logic [15:0]           evaluate_produced;
+  logic [16:0]           evaluate_estimate;
+  logic [16:0]           evaluate_threshold;
   logic                  evaluate_decision;
 
   always_ff @(posedge stage_clock) begin
@@ -344,10 +344,10 @@ module fgm_bank #(
   // estimate in 1/256 byte: the fill plus the client's production since its last word at N - 0.5 bytes per
   // multiframe, with the age in steps of two words; a data decision whose slot is still ahead in this multiframe
   // raises the threshold by a byte, because the next evaluation sees that slot's byte read
-  assign evaluate_rate = (estimated_allocated == 6'd0) ? 7'd0 : {estimated_allocated, 1'b0} - 7'd1;
+  assign evaluate_rate = (estimated_allocated == 7'd0) ? 8'd0 : {estimated_allocated, 1'b0} - 8'd1;
   assign evaluate_produced = evaluate_rate * estimated_age;
-  assign evaluate_estimate = {2'b00, estimated_fill, 8'h00} + {1'b0, evaluate_produced};
-  assign evaluate_threshold = estimated_pending ? JUSTIFY_THRESHOLD + 16'd256 : JUSTIFY_THRESHOLD;
+  assign evaluate_estimate = {3'b000, estimated_fill, 8'h00} + {1'b0, evaluate_produced};
+  assign evaluate_threshold = estimated_pending ? JUSTIFY_THRESHOLD + 17'd256 : JUSTIFY_THRESHOLD;
   assign evaluate_decision = evaluate_estimate >= evaluate_threshold;
 
   always_ff @(posedge clk) begin

@@ -4,6 +4,7 @@ limits."""
 
 import sys
 
+from model.compiler import MAX_ALLOCATION
 from model.fgm_model import JUSTIFY_THRESHOLD
 
 THRESHOLD = JUSTIFY_THRESHOLD / 256
@@ -41,7 +42,7 @@ def window(allocated):
 def main():
     print("N  error  lowest  highest  margin_low  margin_high")
     worst = None
-    for allocated in range(5, 49):
+    for allocated in range(5, MAX_ALLOCATION + 1):
         error, lowest, highest = window(allocated)
         low, high = lowest - RUN_LIMIT, WRITE_LIMIT - highest
         print(f"{allocated:2d} {error:6.3f} {lowest:7.3f} {highest:8.3f} {low:10.3f} {high:11.3f}")
@@ -49,7 +50,7 @@ def main():
             worst = (min(low, high), allocated)
     print(f"smallest margin {worst[0]:.3f} bytes at N = {worst[1]}")
     # a line that runs D words behind or ahead of its even pace moves the balance and the estimate by N D / 256
-    pacing = min(min(window(n)[1] - RUN_LIMIT, WRITE_LIMIT - window(n)[2]) * 256 / (2 * n) for n in range(5, 49))
+    pacing = min(min(window(n)[1] - RUN_LIMIT, WRITE_LIMIT - window(n)[2]) * 256 / (2 * n) for n in range(5, MAX_ALLOCATION + 1))
     print(f"line pacing held: within {pacing:.2f} words of an even pace")
     return 0 if worst[0] >= 0 else 1
 

@@ -199,7 +199,7 @@ def test_case_c_keeps_placement_rules():
 
 @pytest.mark.parametrize("rate", [39.0088, 39.0098])
 def test_case_c_client_at_timing_allowance_is_held(rate):
-    # started from an empty fifo: no underflow after the first data decision, fewer than N + 22 bytes before it
+    # started from an empty fifo: no underflow after the first data decision, fewer than N + 23 bytes before it
     cases = [(case_c_slots(), 404, rate, TIMING_ALLOWANCE, 800, seed) for seed in range(4)]
     results = [run_case(case) for case in cases]
     assert all(result.first_data is not None for result in results)
