@@ -828,7 +828,7 @@ estimates, because the SRAM models are typical only.
 Scan
 ----
 
-Every flop is a scan flop, in 17 chains of at most 1,800 flops. Chains 0 to
+Every flop is a scan flop, in 17 chains of at most 1,200 flops. Chains 0 to
 15 hold the ``clk`` domain and chain 16 the ``pclk`` domain. Chain ``k`` runs
 from ``scan_in[k]`` to ``scan_out[k]``. The chains are stitched again along
 the clock tree once the tree is built, before any timing repair. The flops of

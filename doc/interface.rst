@@ -348,16 +348,10 @@ Further rules
   transfer.
 * A tributary's client must send each word within 0.1 of a word time of when
   it is due at the client's rate, which must lie inside the rate range of the
-  tributary's allocation, and start within one word time of enabling. Such a
-  client of 5 to 64 bytes per multiframe loses no word, and no slot of its
-  tributary underflows after the tributary's first data decision. Before it,
-  the underflowed slots carry fewer than ``N + 23`` bytes in all, and an
-  exactly paced client sees none after the first 8 multiframes. The time to
-  the first data decision is not bounded for a client close to ``N - 1``
-  bytes per multiframe (see the specification's Justification section).
-* The framer must pull line words at an even pace, within 0.55 words of 256
-  words per multiframe over any interval, for the timing allowance above to
-  hold (see the specification's FIFO fill budget section).
+  tributary's allocation. An exactly paced client loses no word and sees no
+  underflow after the first 8 multiframes. A client at the timing allowance
+  is not held for every map that the placement rules allow, as the
+  specification's FIFO fill budget section gives.
 * ``client_ready`` falls at the third ``clk`` edge after ``rst_n`` falls (two
   synchronizer stages and its own register), so beats may still be accepted
   at the first three edges; their words are cleared with the FIFOs. The core

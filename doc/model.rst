@@ -36,22 +36,17 @@ this order:
 #. The ingress steers each client word to its bank. A bank that receives two
    or more words drops them all (protocol error). A word for a FIFO that
    holds more than 24 bytes is dropped (overflow).
-#. At word 0 every bank takes its pending justification decisions and marks
-   every justification slot as still ahead. At the first word of cell ``c``
-   below 32, index ``c`` of every bank is evaluated as the specification's
-   "Justification" section gives: the fill level, ``(8 * wp - rp) mod 64``,
-   plus the production since the latest write at ``N - 0.5`` bytes per
-   multiframe, against 16.125 bytes (17.125 while its data decision's slot is
-   still ahead). The evaluation then clears the tributary's slot sum.
+#. At word 0 every bank takes its pending justification decisions. At the
+   first word of cell ``c`` below 32, index ``c`` of every bank is evaluated:
+   data when its fill level, ``(8 * wp - rp) mod 64``, is at least 15 bytes or
+   its trailing flag is set.
 #. Each bank applies its field as the table "Slot actions" of the
    specification's "Gather rule" section gives, with the pointers as they
    were before the word. The SRAM read returns the same cycle's write data
-   when the addresses are equal. Every data slot with a count of 1 to 8 adds
-   its count to its tributary's slot sum, and one with the justification bit
-   marks the tributary's justification slot as passed. The word time
-   advances.
-#. Accepted client words are written, their write pointers advance, and each
-   stamps its tributary with the word time of its word.
+   when the addresses are equal. A data slot of the window tributary with a
+   count of 1 to 8 sets that tributary's trailing flag to whether the fill it
+   leaves is at least 11 bytes.
+#. Accepted client words are written and their write pointers advance.
 #. The lanes pass the network, and the cell overhead replaces bytes 0 to 7 of
    the first word of every cell.
 
@@ -235,12 +230,9 @@ package. They cover the following:
   clients a whole word time early or late are seen to lose words or
   underflow;
 * a client at the timing allowance on the map of case C (tributary 404, last
-  data slot 3.1 bytes before its evaluation word), at 39.0088 and 39.0098
-  bytes per multiframe with four seeds over 800 multiframes from an empty
-  FIFO, reaches a data decision, underflows no slot after the first one,
-  underflows fewer than ``N + 23`` bytes before it and drops no word;
-* the estimate against the threshold in ten set cases of fill, slot sum, age
-  and a data decision whose slot is still ahead;
+  data slot 3.1 bytes before its evaluation word) is expected to lose words
+  or underflow after start-up, and that test is marked as an expected
+  failure because the design misses the allowance there;
 * a pair of maps that moves tributary 342's run across its evaluation word
   is refused in both directions, loses a word one way and underflows the
   other way in the bank model, and a pair that keeps the run before the

@@ -262,9 +262,8 @@ bytes. A run of ``R`` bytes therefore finds its bytes whatever that part is
 when the balance before it is at least ``R + 7``, and no word is refused while
 the balance at the top of the swing is at most 32. For runs of 16 bytes this
 leaves a window of 9 bytes, in which the justification engine must hold the
-balance although the fill alone tells it no better than to 8 bytes. The engine
-therefore estimates the balance from the fill and the time since the client's
-latest word (see Justification).
+balance although no single fill sample tells it better than to 8 bytes
+(see Justification).
 
 The map compiler and its checker keep these placement rules, as rules of the
 design, for a tributary of ``N`` allocated bytes, evaluated at word
@@ -283,80 +282,49 @@ the others evenly spaced before it, and staggers the banks by a word so that
 the runs of one index do not aim at the same words. It never emits a
 justification slot of count 1.
 
+The engine's estimate (see Justification) is exact only to the client's
+phase. With the last data slot ``d`` bytes of the client before the evaluation
+word and every fill sample off by up to 0.8 bytes for a client at its timing
+allowance, it lies between ``min(0, d - 4) - 0.8`` and ``max(4, d) + 0.8``
+bytes below the balance, that is from 1.8 bytes above to 5.8 bytes below it
+over the rules above. A decision moves the balance by up to one byte a
+multiframe, and where the justification slot follows the evaluation word it
+acts a multiframe late, so the balance at the evaluation word can lie up to
+two bytes beyond the point at which the estimate crosses 15. At the allowance,
+and counting that the fill is a whole number of bytes, a run needs a balance
+of at least 7.8 bytes after it, and a write is taken while the balance is
+below 32.2 bytes. The worst case of these terms does not fit the read profile
+of -5 to +12.5 bytes: it needs 29.1 bytes of room where 24.4 are available.
+With the slot exactly 4 bytes before the evaluation word and 16-byte runs it
+needs 25.6, and 23.6 where the justification slot precedes the evaluation
+word.
+
 A client word may be sent up to 0.1 of a word time (0.8 bytes of the client)
-before or after it is due. For a client within its rate range, the engine's
-estimate (see Justification) then differs from the balance at the evaluation
-word by at most ``e = (0.8 * (N - 0.5) + 4.8) / (N - 1) + (N - 0.5) / 256``
-bytes: the word's timing, credited at ``N - 0.5`` bytes per multiframe; the
-rate error of at most half a byte per multiframe, over an age that covers at
-most 9.6 bytes of production (a word early and the next one late); and the
-age's step of two words. ``e`` is 2.12 bytes at ``N`` = 5, 1.28 at 13 and 1.10
-at 48. A decision moves the balance by at most one byte a multiframe. The next
-evaluation sees a data decision's byte read even where the justification slot
-still lies ahead of it, because the threshold is raised by that byte, so the
-balance at the evaluation word stays between ``T - e - 1`` and ``T + e + 2``,
-with ``T`` = 16.125 bytes the threshold.
-
-From there the read profile moves the balance. The rule bounds it at -5 and
-+12.5 bytes at the allocated rate. At the client's own rate it lies up to
-``k / 256`` bytes lower ``k`` words on, and since a multiframe reads ``N``
-bytes it stays above ``-N * (1 - k / 256)`` and below ``N``. At the allowance,
-counting that the fill is a whole number of bytes, a run needs a balance of at
-least 7.8 bytes after it, and a write is taken while the balance is below 32.2
-bytes. For ``N`` = 5 to 64 the balance stays between 8.01 bytes (``N`` = 5) and
-31.91 bytes (``N`` = 13), so neither limit is reached; the smallest margins are
-0.21 bytes at the bottom and 0.29 bytes at the top
-(``python3 -m scripts.fill_budget`` prints the window for every ``N``). The
-map checker refuses an allocation above 64 bytes, the largest that this
-budget covers (the engine's slot sum counts to 127). For ``N`` of 2 to 4 the age wraps between a client's words and
-the estimate is not bounded this way.
-
-The budget counts the client's production in line words. A line that runs
-``D`` words behind or ahead of an even pace of 256 words per multiframe moves
-the balance by ``N * D / 256`` bytes, and the estimate, whose age counts
-advancing edges, by as much again. The margins above hold only a line that
-stays within 0.55 words of an even pace at ``N`` = 64 (0.9 words at 48), so
-the framer must pull words evenly, for example in a fixed pattern of 7 in 10
-cycles; a framer that holds ``line_ready`` low for longer runs can cause drops
-or underflows at the allowance.
-
-A whole word early or late cannot be held by any rule: with 16-byte runs and
-8-byte writes the window above has 9 bytes, and such a client needs 16 of them
-whatever the justification rule.
+before or after it is due. The rules above do not hold every such client. The
+reference model's sweep of maps at each end of every placement rule, with
+clients next to either end of the rate range, finds drops or underflows long
+after start-up (run 47), and the README lists this as a miss. A whole word
+early or late cannot be held by any rule: with 16-byte runs and 8-byte writes
+the window above has 9 bytes, and such a client needs 16 of them whatever the
+justification rule.
 
 Justification
 -------------
 
 Each tributary has exactly one justification slot per multiframe. Its engine
-decides data for the next multiframe when its estimate of the tributary's
-balance reaches the threshold, and stuff otherwise. In units of 1/256 byte,
-
-* the estimate is ``256 * fill + (2 * N - 1) * age``, where ``fill`` is the
-  tributary's fill, ``N`` is the sum of the counts of its data slots (count 1
-  to 8, preload 0) since its previous evaluation, and ``age`` counts the pairs
-  of words since its latest accepted client word; the product is 0 while
-  ``N`` is 0;
-* the threshold is 4,128 (16.125 bytes), and 4,384 while the tributary's
-  decision for the current multiframe is data and its justification slot of
-  the current multiframe has not yet passed the pointer stage.
-
-Each bank keeps a 9-bit word time, which counts advancing edges from the end
-of the datapath reset. A word accepted by the fill check stamps the tributary
-with bits 8:1 of the word time in that cycle, and ``age`` is bits 8:1 of the
-word time at the evaluation less that stamp, modulo 256. The decision is
-registered two advancing edges after the evaluation word's pointer stage, in
-time for the overhead of that word's cell. Every data slot with a count of 1 to 8 adds its
-count to its tributary's sum, whether it sends, underflows or raises the
-map-rule alarm, and the evaluation clears the sum before the slot of its own
-word adds to it. The end of word 255 marks every justification slot of the
-next multiframe as not yet passed, and a data slot with the justification bit
-and a count of 1 to 8 marks its tributary's as passed. A reset clears the
-stamps, the sums, the marks and the word time.
-
-The age covers 512 words, so for a client of 4 to 4.8 bytes per multiframe a
-word more than 512 words old reads as recent, and the estimate is then too low
-by 9 bytes at ``N`` = 5. Such a tributary then decides stuff where data was
-due and its balance rises by a byte, which its 5-byte runs leave room for.
+decides data for the next multiframe when the tributary's fill at its
+evaluation word is at least 15 bytes, or when the fill that its latest data
+slot left is at least 11 bytes; otherwise stuff. The second bound adds half a
+client word (4 bytes) to the fill left by that slot, because the placement
+rules put it about half a client word before the evaluation word. Where the
+slot lies exactly 4 bytes before, the part of the client's next word that is
+missing at the slot and the part missing at the evaluation word differ by 4
+bytes, so one of the two bounds is within 4 bytes of the balance, and the
+engine takes the larger. Other distances widen that error (see FIFO fill
+budget). Each bank keeps the
+second bound as one flag per tributary, written at every data slot of the
+window tributary with a count of 1 to 8 (sent or underflowed), from the fill
+before the slot less the bytes it consumed. A reset clears the flags.
 
 A tributary of ``N`` allocated bytes per multiframe carries ``N`` or
 ``N - 1`` bytes, and tracks any client rate between the two. The map compiler
@@ -373,30 +341,13 @@ together when word 0 of the next multiframe reaches the pointer stage.
 
 After enabling, every decision is stuff and every FIFO is empty, so the data
 slots of a tributary underflow until its client has filled the FIFO past what
-they need. An underflowed slot leaves its bytes in the FIFO, so each raises the
-balance by its need. The stamps read as words written at enabling, so the
-following holds for a client of ``N`` = 5 to 64 within the rate range and the
-timing allowance that sends its first word within one word time of enabling:
-
-* no slot of the tributary underflows after its first data decision, because
-  the estimate has then reached the threshold and the balance stays inside the
-  window of the FIFO fill budget from there on;
-* the slots that underflow before it carry fewer than ``N + 23`` bytes in
-  all. The balance before the last of them is below its need plus 8.8 bytes.
-  At the client's rate the read profile puts that balance no lower than its
-  need less 6 bytes above the balance of the evaluation before it, and that
-  balance is at least the bytes underflowed so far less ``r`` (the client's
-  production from a multiframe before its first evaluation to enabling);
-* no word is dropped.
-
-The time to the first data decision is not bounded: before it the balance
-rises by ``r - N + 1`` bytes a multiframe, which is close to 0 for a client
-near ``N - 1``. For a client that starts with an empty FIFO when the packer is
-enabled and sends each word at the first beat after it is due, underflows stop
-within the first 8 multiframes. A client that starts later, or pauses and
-resumes, finds a stamp that reads too old, so the engine can decide data on
-an empty FIFO and slots can underflow after the first data decision, for a few
-multiframes after its words resume. No bound is given for such a client.
+they need. For a client that starts with an empty FIFO when the packer is
+enabled and sends each word at the first beat after it is due, underflows
+stop within the first 8 multiframes. A client that sends words up to the
+allowance early or late can take much longer, because the engine then raises
+the fill from the bottom of the window only by its own stuff decisions, and
+the rules above do not hold every such client afterwards either (see FIFO fill
+budget). No bound on the underflows of such a client is given.
 
 Pipeline
 --------
@@ -573,12 +524,10 @@ clock gates, which are opened by the reset itself.
 
 The block has two modes. In ``func`` both clocks run at their periods. In
 ``shift`` ``scan_en`` and ``test_mode`` are high and ``clk`` and ``pclk`` run at
-100 MHz. Every flop is a scan flop, in 17 chains of at most 1,800 flops: chains 0
-to 15 hold the ``clk`` domain and chain 16 the ``pclk`` domain. Synthesis
-gives 26,673 registers, about 26,580 of them in the ``clk`` domain, because
-every bank keeps a write stamp, a slot sum and a passed mark for each of its
-32 tributaries (see Justification), so each ``clk`` chain holds about 1,660
-flops, a shift of about 17 us at 100 MHz.
+100 MHz. Every flop is a scan flop, in 17 chains of at most 1,200 flops: chains 0
+to 15 hold the ``clk`` domain and chain 16 the ``pclk`` domain. The first
+synthesis gave 18,108 flops, of which about 18,000 are in the ``clk`` domain,
+more than 15 chains can hold, so the plan's 16 chains became 17.
 
 Clock gates (``fgm_clock_gate``, the ASAP7 ICG) serve the advance-enable
 groups: each bank's pipeline registers and window, the network sections and

@@ -24,8 +24,6 @@ TRAILING_HIGH = 5
 PROFILE_LOW = -5
 PROFILE_HIGH = 12.5
 PROFILE_FALL = 16.5
-# the largest allocation that the specification's fill budget covers, four runs of 16 bytes
-MAX_ALLOCATION = 64
 
 
 def allocation(nominal):
@@ -290,8 +288,6 @@ def check_map(slot_map, rates=None, active=None, strict=True):
                     totals[trib] = totals.get(trib, 0) + bank_field.count
                     justifications[trib] = justifications.get(trib, 0) + int(bank_field.justification)
         for trib in sorted(set(totals) | set(rates)):
-            if rates.get(trib, 0) > MAX_ALLOCATION:
-                errors.append(f"tributary {trib}: allocated {rates[trib]} bytes, above {MAX_ALLOCATION}")
             if totals.get(trib, 0) != rates.get(trib, 0):
                 errors.append(f"tributary {trib}: {totals.get(trib, 0)} bytes, allocated {rates.get(trib, 0)}")
             if trib in rates and justifications.get(trib, 0) != 1:

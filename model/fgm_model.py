@@ -12,9 +12,8 @@ CELLS = WORDS // 4
 FIFO_WORDS = 4
 FIFO_BYTES = 8 * FIFO_WORDS
 FULL_LEVEL = 24
-# decision threshold of the balance estimate, in 1/256 byte
-JUSTIFY_THRESHOLD = 4128
-WORD_TIME_STEPS = 512
+JUSTIFY_LEVEL = 15
+TRAILING_LEVEL = 11
 HALF_WORD_BYTES = 4
 # client words may be sent this fraction of a word time before or after they are due
 TIMING_ALLOWANCE = 0.1
@@ -253,10 +252,7 @@ class Bank:
         self.window = bytes(8)
         self.current = [False] * TRIBS_PER_BANK
         self.pending = [False] * TRIBS_PER_BANK
-        self.time = 0
-        self.stamp = [0] * TRIBS_PER_BANK
-        self.allocated = [0] * TRIBS_PER_BANK
-        self.justify_ahead = [False] * TRIBS_PER_BANK
+        self.trailing = [False] * TRIBS_PER_BANK
         self.forwards = 0
 
     def fill(self, index):
@@ -273,12 +269,7 @@ class Bank:
 
     def gather(self, bank_field, write):
         """Returns (lanes, alarm) for one word; lanes holds the slot's bytes."""
-        self.time = (self.time + 1) % WORD_TIME_STEPS
         count = bank_field.count
-        if not bank_field.preload and 1 <= count <= MAX_SLOT:
-            self.allocated[bank_field.index] += count
-            if bank_field.justification:
-                self.justify_ahead[bank_field.index] = False
         if bank_field.preload:
             index = bank_field.index
             self.window_index = index
@@ -301,8 +292,10 @@ class Bank:
         need = count - 1 if stuff else count
         fill = self.fill(index)
         if fill < need:
+            self.trailing[index] = fill >= TRAILING_LEVEL
             self.window = self.read(self.address(index), write)
             return [0] * count, "underflow"
+        self.trailing[index] = fill - need >= TRAILING_LEVEL
         if need == 0:
             self.window = self.read(self.address(index), write)
             return [0], None
@@ -326,24 +319,12 @@ class Bank:
         address = FIFO_WORDS * index + self.wp[index] % FIFO_WORDS
         self.sram[address] = bytes(data)
         self.wp[index] = (self.wp[index] + 1) % (2 * FIFO_WORDS)
-        # the word time has already moved on to the next word
-        self.stamp[index] = (self.time - 1) % WORD_TIME_STEPS // 2
-
-    def estimate(self, index):
-        """Balance estimate in 1/256 byte: the fill plus the production since the latest write at N - 0.5 bytes
-        per multiframe, with N the bytes that the tributary's data slots named since its previous evaluation."""
-        age = (self.time // 2 - self.stamp[index]) % (WORD_TIME_STEPS // 2)
-        rate = 2 * self.allocated[index] - 1 if self.allocated[index] else 0
-        return 256 * self.fill(index) + rate * age
 
     def evaluate(self, index):
-        ahead = self.current[index] and self.justify_ahead[index]
-        self.pending[index] = self.estimate(index) >= JUSTIFY_THRESHOLD + (256 if ahead else 0)
-        self.allocated[index] = 0
+        self.pending[index] = self.fill(index) >= JUSTIFY_LEVEL or self.trailing[index]
 
     def apply_decisions(self):
         self.current = list(self.pending)
-        self.justify_ahead = [True] * TRIBS_PER_BANK
 
 
 @dataclass

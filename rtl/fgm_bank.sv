@@ -24,7 +24,6 @@ module fgm_bank #(
 );
 
   localparam int ADDRESS_BITS = INDEX_BITS + 2;
-  localparam logic [16:0] JUSTIFY_THRESHOLD = 17'd4128;
 
   // clock gates of the advancing stages
   logic stage_clock;
@@ -67,11 +66,8 @@ module fgm_bank #(
   // pointer files and decisions
   logic [5:0] read_pointer [TRIBUTARIES];
   logic [2:0] write_pointer [TRIBUTARIES];
-  logic [7:0] write_time [TRIBUTARIES];
   logic [TRIBUTARIES-1:0] next_decision;
   logic [TRIBUTARIES-1:0] current_decision;
-  logic                   evaluated;
-  logic [INDEX_BITS-1:0]  evaluated_index;
 
   // the stuff decision is looked up a cycle early to keep it out of the pointer loop; at the end of a multiframe
   // the current decisions are replaced on this same edge, so the next ones are read instead
@@ -119,7 +115,7 @@ module fgm_bank #(
   logic [5:0] slot_fill;
   logic       slot_enough;
   logic       slot_checked;
-  logic       slot_counted;
+  logic       slot_trailing_high;
   logic       slot_send;
   logic       slot_consume;
   logic       slot_short;
@@ -138,9 +134,9 @@ module fgm_bank #(
   assign slot_write_pointer = write_pointer[field_index];
   assign slot_fill = {slot_write_pointer, 3'b000} - window_pointer;
   assign slot_enough = slot_fill >= {2'b00, slot_need};
+  assign slot_trailing_high = slot_fill >= {2'b00, slot_need} + 6'd11;
 
-  assign slot_counted = slot_data & !slot_malformed;
-  assign slot_checked = slot_counted & slot_window_hit;
+  assign slot_checked = slot_data & !slot_malformed & slot_window_hit;
   assign slot_send = slot_checked & slot_enough;
   assign slot_consume = slot_send & (slot_need != 4'd0);
   assign slot_short = slot_checked & !slot_enough;
@@ -226,78 +222,25 @@ module fgm_bank #(
     assign read_pointer[entry] = pointer;
   end
 
-  // word time, a count of advancing edges of which only differences are used
-  logic [8:0] word_time;
-
-  always_ff @(posedge stage_clock) begin
-    if (dp_reset) begin
-      word_time <= '0;
-    end
-    else begin
-      word_time <= word_time + 9'd1;
-    end
-  end
-
-  // bytes named by each tributary's data slots since its evaluation, its allocation at the next one
-  // the sums are updated one advancing edge after the pointer stage, so the evaluation reads them there too
-  logic                  count_valid;
-  logic [INDEX_BITS-1:0] count_index;
-  logic [3:0]            count_bytes;
-  logic                  count_restart;
-  logic [6:0]            allocated [TRIBUTARIES];
-  logic [6:0]            allocated_next;
-
-  assign allocated_next = (count_restart ? 7'd0 : allocated[count_index]) + {3'b000, count_bytes};
-
-  for (genvar entry = 0; entry < TRIBUTARIES; entry++) begin : g_allocated
-    logic [6:0] count;
-
-    always_ff @(posedge clk) begin
-      if (dp_reset) begin
-        count <= '0;
-      end
-      else if (adv & count_valid & (count_index == INDEX_BITS'(entry))) begin
-        count <= allocated_next;
-      end
-      else if (adv & evaluated & (evaluated_index == INDEX_BITS'(entry))) begin
-        count <= '0;
-      end
-    end
-
-    assign allocated[entry] = count;
-  end
-
-  // justification slots still ahead in this multiframe
-  logic [TRIBUTARIES-1:0] justify_pending;
+  // fill left by the latest data slot
+  logic [TRIBUTARIES-1:0] trailing_high;
 
   always_ff @(posedge clk) begin
     if (dp_reset) begin
-      justify_pending <= '0;
+      trailing_high <= '0;
     end
-    else if (adv & multiframe_last) begin
-      justify_pending <= '1;
-    end
-    else if (adv & slot_counted & field_justify) begin
-      justify_pending[field_index] <= 1'b0;
+    else if (adv & slot_checked) begin
+      trailing_high[field_index] <= slot_trailing_high;
     end
   end
 
-  // justification, looked up in the pointer stage, reduced one cycle later and compared the cycle after
+  // justification, fill looked up in the pointer stage and compared one cycle later
+  logic                  evaluated;
+  logic [INDEX_BITS-1:0] evaluated_index;
   logic [2:0]            evaluated_write_pointer;
   logic [5:0]            evaluated_read_pointer;
-  logic [7:0]            evaluated_time;
-  logic [7:0]            evaluated_stamp;
-  logic                  evaluated_pending;
-  logic                  estimated;
-  logic [INDEX_BITS-1:0] estimated_index;
-  logic [5:0]            estimated_fill;
-  logic [7:0]            estimated_age;
-  logic [6:0]            estimated_allocated;
-  logic                  estimated_pending;
-  logic [7:0]            evaluate_rate;
-  logic [15:0]           evaluate_produced;
-  logic [16:0]           evaluate_estimate;
-  logic [16:0]           evaluate_threshold;
+  logic                  evaluated_trailing;
+  logic [5:0]            evaluate_fill;
   logic                  evaluate_decision;
 
   always_ff @(posedge stage_clock) begin
@@ -306,49 +249,21 @@ module fgm_bank #(
       evaluated_index <= '0;
       evaluated_write_pointer <= '0;
       evaluated_read_pointer <= '0;
-      evaluated_time <= '0;
-      evaluated_stamp <= '0;
-      evaluated_pending <= 1'b0;
-      count_valid <= 1'b0;
-      count_index <= '0;
-      count_bytes <= '0;
-      count_restart <= 1'b0;
-      estimated <= 1'b0;
-      estimated_index <= '0;
-      estimated_fill <= '0;
-      estimated_age <= '0;
-      estimated_allocated <= '0;
-      estimated_pending <= 1'b0;
+      evaluated_trailing <= 1'b0;
     end
     else begin
       evaluated <= justify_evaluate;
       evaluated_index <= justify_index;
       evaluated_write_pointer <= write_pointer[justify_index];
       evaluated_read_pointer <= read_pointer[justify_index];
-      evaluated_time <= word_time[8:1];
-      evaluated_stamp <= write_time[justify_index];
-      evaluated_pending <= current_decision[justify_index] & justify_pending[justify_index];
-      count_valid <= slot_counted;
-      count_index <= field_index;
-      count_bytes <= field_count;
-      count_restart <= justify_evaluate & (justify_index == field_index);
-      estimated <= evaluated;
-      estimated_index <= evaluated_index;
-      estimated_fill <= {evaluated_write_pointer, 3'b000} - evaluated_read_pointer;
-      estimated_age <= evaluated_time - evaluated_stamp;
-      estimated_allocated <= allocated[evaluated_index];
-      estimated_pending <= evaluated_pending;
+      evaluated_trailing <= trailing_high[justify_index];
     end
   end
 
-  // estimate in 1/256 byte: the fill plus the client's production since its last word at N - 0.5 bytes per
-  // multiframe, with the age in steps of two words; a data decision whose slot is still ahead in this multiframe
-  // raises the threshold by a byte, because the next evaluation sees that slot's byte read
-  assign evaluate_rate = (estimated_allocated == 7'd0) ? 8'd0 : {estimated_allocated, 1'b0} - 8'd1;
-  assign evaluate_produced = evaluate_rate * estimated_age;
-  assign evaluate_estimate = {3'b000, estimated_fill, 8'h00} + {1'b0, evaluate_produced};
-  assign evaluate_threshold = estimated_pending ? JUSTIFY_THRESHOLD + 17'd256 : JUSTIFY_THRESHOLD;
-  assign evaluate_decision = evaluate_estimate >= evaluate_threshold;
+  // the map places the latest data slot about half a client word (4 bytes) ahead of the evaluation word, so the
+  // fill it left plus 4 bytes is a second lower bound of the fill there, and the decision takes the larger bound
+  assign evaluate_fill = {evaluated_write_pointer, 3'b000} - evaluated_read_pointer;
+  assign evaluate_decision = (evaluate_fill >= 6'd15) | evaluated_trailing;
 
   always_ff @(posedge clk) begin
     if (dp_reset) begin
@@ -359,14 +274,14 @@ module fgm_bank #(
       underflow <= 1'b0;
     end
     else begin
-      if (adv & estimated) begin
-        next_decision[estimated_index] <= evaluate_decision;
+      if (adv & evaluated) begin
+        next_decision[evaluated_index] <= evaluate_decision;
       end
       if (adv & multiframe_last) begin
         current_decision <= next_decision;
       end
       if (adv) begin
-        justify_bit <= estimated ? evaluate_decision : next_decision[estimated_index];
+        justify_bit <= evaluated ? evaluate_decision : next_decision[evaluated_index];
       end
       map_rule <= adv & slot_rule;
       underflow <= adv & slot_short;
@@ -501,24 +416,20 @@ module fgm_bank #(
     end
   end
 
-  // write pointer and write time files
+  // write pointer file
   for (genvar entry = 0; entry < TRIBUTARIES; entry++) begin : g_write_pointer
     logic [2:0] pointer;
-    logic [7:0] stamp;
 
     always_ff @(posedge clk) begin
       if (dp_reset) begin
         pointer <= '0;
-        stamp <= '0;
       end
       else if (write_accept & (write_index == INDEX_BITS'(entry))) begin
         pointer <= write_side_pointer + 3'd1;
-        stamp <= word_time[8:1];
       end
     end
 
     assign write_pointer[entry] = pointer;
-    assign write_time[entry] = stamp;
   end
 
 endmodule

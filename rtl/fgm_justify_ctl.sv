@@ -24,9 +24,9 @@ module fgm_justify_ctl #(
   output logic [NUM_BANKS-1:0]  tag_justify
 );
 
-  // tag stages cover cycles 3 to 8, and the justification bits join in cycle 7
+  // tag stages cover cycles 3 to 8, and the justification bits join in cycle 6
   localparam int DEPTH = 6;
-  localparam int JUSTIFY_STAGE = 4;
+  localparam int JUSTIFY_STAGE = 3;
 
   logic stage_clock;
 

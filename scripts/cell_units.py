@@ -14,12 +14,10 @@ from count_added_cells import (BUFFER, CLOCK_GATE, CONSTANT, FLOP, INVERTER, LAT
 UNITS = ["ingress", "bank", "justification", "map", "network", "output", "control", "clock tree", "physical"]
 
 # registers and macros by name
-# a bank's decision registers, the word time, write stamps, slot sums and passed marks of its estimate, and its
-# fill evaluation are its share of the justification engine. Every other
+# a bank's decision registers and its fill evaluation are its share of the justification engine. Every other
 # register of a bank counts to the bank, the sram write, forwarding and held read address registers included.
 NAMED = [
-    (re.compile(r"g_bank\[\d+\]\.u_bank\.(next_decision|current_decision|evaluated\w*|justify_bit|"
-                r"justify_pending|word_time|g_allocated\[\d+\]\.count|g_write_pointer\[\d+\]\.stamp)\b"),
+    (re.compile(r"g_bank\[\d+\]\.u_bank\.(next_decision|current_decision|evaluated\w*|justify_bit)\b"),
      "justification"),
     (re.compile(r"g_bank\[\d+\]\.u_bank\."), "bank"),
     (re.compile(r"u_justify_ctl\."), "justification"),

@@ -4,7 +4,6 @@ import argparse
 import math
 import random
 import sys
-from collections import namedtuple
 from multiprocessing import Pool
 
 from model.compiler import (
@@ -71,7 +70,7 @@ def draw_at_distance(generator, trib, allocated, distance):
 EDGES = ("trailing low", "trailing high", "profile low", "profile high", "fall")
 
 
-def draw_edge_cases(per_edge, spread, multiframes, seed):
+def draw_edge_cases(per_edge, spread, multiframes, settle, seed):
     """Maps at each end of every placement rule, with clients next to either end of the rate range."""
     generator = random.Random(seed)
     cases = {edge: [] for edge in EDGES}
@@ -93,7 +92,7 @@ def draw_edge_cases(per_edge, spread, multiframes, seed):
         if not near.get(edge, True):
             continue
         for fraction in (generator.uniform(0.0002, 0.002), generator.uniform(0.998, 0.9998)):
-            cases[edge].append((slots, trib, allocated - 1 + fraction, spread, multiframes,
+            cases[edge].append((slots, trib, allocated - 1 + fraction, spread, multiframes, settle,
                                 generator.randrange(10**6)))
     return cases
 
@@ -122,20 +121,14 @@ def client_times(generator, rate, spread, multiframes):
     return sorted(times)
 
 
-Result = namedtuple("Result", "drops late_underflows startup_bytes first_data last_underflow")
-
-
 def run_case(case):
-    """Drops, underflows after the first data decision, bytes of the slots that underflowed before it, the
-    multiframe of the first data decision (None if there was none) and that of the last underflow."""
-    slots, trib, rate, spread, multiframes, seed = case
+    slots, trib, rate, spread, multiframes, settle, seed = case
     generator = random.Random(seed)
     slot_map = fields_only(slots)
     bank = Bank(bank_of(trib))
     index = index_of(trib)
     times = client_times(generator, rate, spread, multiframes)
-    drops = late_underflows = startup_bytes = 0
-    first_data = None
+    drops = underflows = 0
     last_underflow = -1
     sent = 0
     byte = 0
@@ -146,7 +139,7 @@ def run_case(case):
         while sent < len(times) and times[sent] <= cycle:
             sent += 1
             if write is not None or not bank.accepts(index):
-                drops += 1
+                drops += multiframe >= settle
                 continue
             data = bytes((byte + k) % 255 + 1 for k in range(8))
             byte += 8
@@ -155,34 +148,18 @@ def run_case(case):
             bank.apply_decisions()
         if word == 4 * index:
             bank.evaluate(index)
-            if bank.pending[index] and first_data is None:
-                first_data = multiframe
-        field = slot_map.entries[word].fields[bank_of(trib)]
-        stuff = field.justification and not bank.current[index]
-        _, alarm = bank.gather(field, write)
+        _, alarm = bank.gather(slot_map.entries[word].fields[bank_of(trib)], write)
         if alarm == "underflow":
             last_underflow = multiframe
-            if first_data is None:
-                startup_bytes += field.count - stuff
-            else:
-                late_underflows += 1
+            underflows += multiframe >= settle
         if write is not None:
             bank.write(index, write[1])
-    return Result(drops, late_underflows, startup_bytes, first_data, last_underflow)
+    return drops, underflows, last_underflow
 
 
-def startup_limit(slots):
-    """The specification's bound on the bytes that underflow before the first data decision: N + 23."""
-    return sum(slot.count for slot in slots if not slot.preload) + 23
-
-
-def failed(case, result):
-    return result.drops or result.late_underflows or result.startup_bytes >= startup_limit(case[0])
-
-
-def draw_cases(count, spread, multiframes, seed):
+def draw_cases(count, spread, multiframes, settle, seed):
     generator = random.Random(seed)
-    sizes = list(range(2, 41)) + [47, 48, 56, 63]
+    sizes = list(range(2, 41)) + [47, 48, 56, 63, 64]
     cases = []
     while len(cases) < count:
         trib = generator.randrange(TRIBUTARIES)
@@ -194,31 +171,26 @@ def draw_cases(count, spread, multiframes, seed):
             continue
         fraction = generator.choice([generator.uniform(0.0002, 0.01), generator.uniform(0.99, 0.9998),
                                      generator.random()])
-        cases.append((slots, trib, allocated - 1 + fraction, spread, multiframes, generator.randrange(10**6)))
+        cases.append((slots, trib, allocated - 1 + fraction, spread, multiframes, settle, generator.randrange(10**6)))
     return cases
 
 
-def report(name, cases, results, arguments):
-    failing = [(case, result) for case, result in zip(cases, results) if failed(case, result)]
-    never = sum(1 for result in results if result.first_data is None)
-    print(f"{name}: {len(cases)} runs, spread {arguments.spread} word times, {arguments.multiframes} multiframes: "
-          f"{len(failing)} failing; underflows after the first data decision {sum(r.late_underflows for r in results)}, "
-          f"drops {sum(r.drops for r in results)}, most bytes underflowed before it "
-          f"{max(r.startup_bytes - startup_limit(c[0]) + 23 for c, r in zip(cases, results))} over N, "
-          f"last underflow in multiframe {max(r.last_underflow for r in results)}, "
-          f"{never} without a data decision")
-    for case, result in failing[:5]:
-        print(f"  tributary {case[1]} at {round(case[2], 4)} bytes per multiframe: {result}")
-    return len(failing)
-
-
 def edge_sweep(arguments):
-    cases = draw_edge_cases(arguments.edges, arguments.spread, arguments.multiframes, arguments.seed)
-    failing = 0
+    cases = draw_edge_cases(arguments.edges, arguments.spread, arguments.multiframes, arguments.settle,
+                            arguments.seed)
+    failed = 0
     with Pool(arguments.jobs) as pool:
         for edge, found in cases.items():
-            failing += report(edge, found, pool.map(run_case, found), arguments)
-    return 1 if failing else 0
+            results = pool.map(run_case, found)
+            failing = [(case[1], round(case[2], 4), result) for case, result in zip(found, results)
+                       if result[0] or result[1]]
+            failed += len(failing)
+            print(f"{edge}: {len(found)} runs, spread {arguments.spread} word times, {arguments.multiframes} "
+                  f"multiframes, settle {arguments.settle}: {len(failing)} with drops or underflows after settling; "
+                  f"last underflow in multiframe {max(result[2] for result in results)}")
+            for trib, rate, result in failing[:5]:
+                print(f"  tributary {trib} at {rate} bytes per multiframe: {result[0]} drops, {result[1]} underflows")
+    return 1 if failed else 0
 
 
 def main():
@@ -226,16 +198,25 @@ def main():
     parser.add_argument("--cases", type=int, default=1000)
     parser.add_argument("--spread", type=float, default=0.0, help="early or late, in word times")
     parser.add_argument("--multiframes", type=int, default=300)
+    parser.add_argument("--settle", type=int, default=30)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--edges", type=int, default=0, help="maps at each end of every rule instead, this many each")
     arguments = parser.parse_args()
     if arguments.edges:
         return edge_sweep(arguments)
-    cases = draw_cases(arguments.cases, arguments.spread, arguments.multiframes, arguments.seed)
+    cases = draw_cases(arguments.cases, arguments.spread, arguments.multiframes, arguments.settle, arguments.seed)
     with Pool(arguments.jobs) as pool:
         results = pool.map(run_case, cases)
-    return 1 if report("random maps", cases, results, arguments) else 0
+    failing = [(case[1], len(case[0]), round(case[2], 4), result) for case, result in zip(cases, results)
+               if result[0] or result[1]]
+    last = max(result[2] for result in results)
+    print(f"{len(cases)} maps, spread {arguments.spread} word times, {arguments.multiframes} multiframes, "
+          f"settle {arguments.settle}: {len(failing)} with drops or underflows after settling; "
+          f"last underflow in multiframe {last}")
+    for trib, slots, rate, result in failing[:10]:
+        print(f"  tributary {trib} at {rate} bytes per multiframe: {result[0]} drops, {result[1]} underflows")
+    return 1 if failing else 0
 
 
 if __name__ == "__main__":

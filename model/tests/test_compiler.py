@@ -172,16 +172,3 @@ def test_cases_are_current(tmp_path):
     committed = Path(__file__).resolve().parents[2] / "tests" / "cases"
     for path in sorted(tmp_path.iterdir()):
         assert path.read_bytes() == (committed / path.name).read_bytes(), path.name
-
-
-def test_checker_refuses_allocation_above_slot_sum():
-    # four runs of 16 bytes and one of 2, above the largest allocation of the fill budget
-    slots = []
-    for start in (20, 80, 140, 200):
-        slots.append(Slot(start, 3, 1, preload=True))
-        slots.append(Slot(start + 1, 3, 1, 8))
-        slots.append(Slot(start + 2, 3, 1, 8))
-    slots.append(Slot(230, 3, 1, preload=True))
-    slots.append(Slot(231, 3, 1, 2, justification=True))
-    with pytest.raises(MapRuleError, match="allocated 66 bytes, above 64"):
-        check_map(build(slots, straight=True), {19: 66})
