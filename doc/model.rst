@@ -194,6 +194,21 @@ that name the generator.
      - 8,191
      - compiled, 15,360 of the 15,872 payload bytes, runs of 15 bytes;
        clients at random rates from 29.10 to 29.90 bytes per multiframe
+   * - ``allowance``
+     - one of 40 bytes in every bank ``b``, at indices 0 to 16 without 5
+     - 278
+     - slots placed by hand (case C): preload at word ``4 * index - 22``
+       with slots of 7 and 7 bytes, at ``4 * index + 51`` with 7 and 6, and
+       at ``4 * index + 137`` with 7 and 6, the last with the justification
+       bit, so the last data slot lies 3.1 bytes of the client before the
+       evaluation word; bytes routed as straight as the network allows;
+       clients at 39.008 to 39.020 bytes per multiframe
+   * - ``switch_early``, ``switch_late``, ``switch_earlier``
+     - 342 (13)
+     - 42, 39, 37
+     - one run of 7 and 6 bytes after a preload at word 21, 240 or 7
+       (case D); ``switch_rule.verdict.hex`` holds the checker's verdict on
+       each ordered pair, given the first as the active map
 
 Tests
 -----

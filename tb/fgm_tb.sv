@@ -9,6 +9,8 @@ module fgm_tb;
   // bytes accepted this many edges before a pointer stage are surely counted in its fill
   localparam int INGRESS_MARGIN = 8;
 
+  localparam int WORD_HISTORY = 16;
+
   localparam logic [15:0] CTRL = 16'h8000;
   localparam logic [15:0] STATUS = 16'h8004;
   localparam logic [15:0] COMMAND = 16'h8008;
@@ -36,6 +38,16 @@ module fgm_tb;
 
   localparam int EV_UNDERFLOW = 0;
   localparam int EV_MAP_RULE = 1;
+
+  localparam int PACE_EXACT = 0;
+  localparam int PACE_ALLOWANCE = 1;
+
+  // a client word may be sent this fraction of a word time before or after it is due
+  localparam real TIMING_ALLOWANCE = 0.1;
+
+  // balance at a client's first evaluation word when it starts at its steady fill. It lies 1.5 bytes past two
+  // whole words, so that the fill there is normally 16 bytes and the first decision is data.
+  localparam real STEADY_BALANCE = 17.5;
 
   // ports
   logic clk;
@@ -146,6 +158,11 @@ module fgm_tb;
   int pos [TRIBS];
   int trailing_low [TRIBS];
   int trailing_high [TRIBS];
+  int first_data_transfer [TRIBS];
+  int underflows_after_data [TRIBS];
+  int first_late_underflow [TRIBS];
+  bit lossy [TRIBS];
+  int lost_words [TRIBS];
   int hidden_reports;
   int mismatch_reports;
   int slots_checked;
@@ -177,8 +194,9 @@ module fgm_tb;
   int next_word [TRIBS];
   int accepted [TRIBS];
   int accepted_floor [TRIBS];
-  int history_edge [TRIBS][8];
-  int history_bytes [TRIBS][8];
+  int history_edge [TRIBS][WORD_HISTORY];
+  int history_bytes [TRIBS][WORD_HISTORY];
+  bit history_lost [TRIBS][WORD_HISTORY];
   int history_count [TRIBS];
   int pending [TRIBS];
   bit forced [TRIBS];
@@ -195,6 +213,9 @@ module fgm_tb;
   int beats_accepted;
   bit client_quiet;
   int stop_tributary;
+  int pacing;
+  real word_due [TRIBS];
+  int word_send [TRIBS];
 
   // apb
   int apb_start_cycle;
@@ -206,8 +227,9 @@ module fgm_tb;
   real apb_ready_time;
   real pclk_rise_time;
 
-  // steady run
+  // steady and allowance runs
   int steady_multiframes;
+  bit listed_miss;
 
   // reporting
   function automatic void fail(string message);
@@ -339,21 +361,73 @@ module fgm_tb;
 
   function automatic void use_rates(int copy, bit fill);
     for (int t = 0; t < TRIBS; t++) begin
-      if (copy_rate[copy][t] > 0 && rate[t] == 0 && fill)
+      // a client sent within the allowance always starts at its steady fill
+      if (copy_rate[copy][t] > 0 && rate[t] == 0 && pacing == PACE_ALLOWANCE) begin
+        steady_start(copy, t);
+        word_send[t] = send_time(word_due[t], word_time_of(copy_rate[copy][t]));
+      end else if (copy_rate[copy][t] > 0 && rate[t] == 0 && fill) begin
         top_up(t);
+      end
       if (copy_rate[copy][t] == 0)
         credit[t] = 0;
       rate[t] = copy_rate[copy][t];
     end
   endfunction
 
+  // words in the fifo and due time of the next word that put the balance at the tributary's first evaluation word
+  // at the steady value; the balance counts the part of the next word that the client has produced
+  function automatic void steady_start(int copy, int tributary);
+    int index;
+    int read_before;
+    int held;
+    real balance;
+    real part;
+    logic [11:0] field;
+    index = tributary / BANKS;
+    read_before = 0;
+    for (int entry = 0; entry < 4 * index; entry++) begin
+      field = bank_field(copy, entry, tributary % BANKS);
+      if (!field[9] && field[8:5] >= 1 && field[8:5] <= 8 && int'(field[4:0]) == index)
+        read_before += int'(field[8:5]);
+    end
+    balance = STEADY_BALANCE + read_before - copy_rate[copy][tributary] * 4.0 * index / 65536.0;
+    held = 8 * $rtoi(balance / 8.0);
+    if (held > 0 && held >= balance)
+      held -= 8;
+    part = balance - held;
+    repeat (held / 8) enqueue_word(tributary);
+    word_due[tributary] = line_count + word_time_of(copy_rate[copy][tributary]) * (1.0 - part / 8.0);
+  endfunction
+
+  // line words per client word at a rate in 1/256 byte per multiframe
+  function automatic real word_time_of(int client_rate);
+    return 8.0 * 65536.0 / client_rate;
+  endfunction
+
+  // the offset leaves half a line word for rounding to a whole transfer
+  function automatic int send_time(real due, real word_time);
+    real spread;
+    real offset;
+    spread = TIMING_ALLOWANCE * word_time - 0.5;
+    offset = spread * (random_below(2000001) - 1000000) / 1000000.0;
+    return $rtoi(due + offset + 0.5);
+  endfunction
+
   function automatic void pace_client();
     for (int t = 0; t < TRIBS; t++) begin
       if (rate[t] > 0 && t != stop_tributary) begin
-        credit[t] += rate[t];
-        if (credit[t] >= 8 * 65536) begin
-          credit[t] -= 8 * 65536;
-          enqueue_word(t);
+        if (pacing == PACE_ALLOWANCE) begin
+          while (line_count >= word_send[t]) begin
+            enqueue_word(t);
+            word_due[t] += word_time_of(rate[t]);
+            word_send[t] = send_time(word_due[t], word_time_of(rate[t]));
+          end
+        end else begin
+          credit[t] += rate[t];
+          if (credit[t] >= 8 * 65536) begin
+            credit[t] -= 8 * 65536;
+            enqueue_word(t);
+          end
         end
       end
     end
@@ -364,21 +438,46 @@ module fgm_tb;
     int best;
     int slot;
     best = accepted_floor[tributary];
-    for (int i = 0; i < 8 && i < history_count[tributary]; i++) begin
-      slot = (history_count[tributary] - 1 - i) % 8;
+    for (int i = 0; i < WORD_HISTORY && i < history_count[tributary]; i++) begin
+      slot = (history_count[tributary] - 1 - i) % WORD_HISTORY;
       if (history_edge[tributary][slot] <= edge_number && history_bytes[tributary][slot] > best)
         best = history_bytes[tributary][slot];
     end
     return best;
   endfunction
 
+  // words of a tributary that the ingress may have dropped, among the stream bytes after first up to last
+  function automatic int lost_between(int tributary, int first, int last);
+    int slot;
+    int n;
+    n = 0;
+    for (int i = 0; i < WORD_HISTORY && i < history_count[tributary]; i++) begin
+      slot = (history_count[tributary] - 1 - i) % WORD_HISTORY;
+      if (history_lost[tributary][slot] && history_bytes[tributary][slot] > first && history_bytes[tributary][slot] <= last)
+        n++;
+    end
+    return n;
+  endfunction
+
+  function automatic bit word_may_be_lost(int tributary, int stream_word);
+    int slot;
+    for (int i = 0; i < WORD_HISTORY && i < history_count[tributary]; i++) begin
+      slot = (history_count[tributary] - 1 - i) % WORD_HISTORY;
+      if (history_bytes[tributary][slot] == 8 * (stream_word + 1))
+        return history_lost[tributary][slot];
+    end
+    return 0;
+  endfunction
+
   // the pointer stage of transfer x comes after transfer x-8
   function automatic int accepted_low(int tributary, int x);
     int edge_number;
+    int best;
     if (x - 8 < line_start_count)
       return accepted_floor[tributary];
     edge_number = transfer_edge[(x - 8) % 16] - INGRESS_MARGIN;
-    return accepted_by(tributary, edge_number);
+    best = accepted_by(tributary, edge_number);
+    return best - 8 * lost_between(tributary, pos[tributary], best);
   endfunction
 
   function automatic void add_event(int kind, int bank, int x);
@@ -422,6 +521,10 @@ module fgm_tb;
     int low;
     int high;
     int first_bad;
+    int skip_word;
+    int skipped;
+    int stream_index;
+    bit fits;
 
     transfer = line_count;
     if (line_fresh) begin
@@ -576,6 +679,41 @@ module fgm_tb;
           if (tributary == trace_tributary)
             $display("%0.1f ns: word %0d multiframe %0d transfer %0d: tributary %0d count %0d need %0d from stream byte %0d, accepted %0d (at least %0d), first byte 0x%02h",
                      $realtime, word, multiframe, transfer, tributary, count, need, pos[tributary], accepted[tributary], accepted_low(tributary, transfer), slot_bytes[b][0]);
+
+          // a tributary whose words the ingress may drop is read past the words that it dropped
+          skip_word = -1;
+          skipped = 0;
+          if (!match && !all_zero && lossy[tributary]) begin
+            for (int words = 1; words <= 2 && skip_word < 0; words++) begin
+              for (int start = (pos[tributary] + 7) / 8 * 8; start < pos[tributary] + need && skip_word < 0; start += 8) begin
+                fits = 1;
+                for (int w = 0; w < words; w++)
+                  if (!word_may_be_lost(tributary, start / 8 + w))
+                    fits = 0;
+                for (int j = 0; j < need && fits; j++) begin
+                  stream_index = pos[tributary] + j;
+                  if (stream_index >= start)
+                    stream_index += 8 * words;
+                  if (slot_bytes[b][j] != stream_byte(tributary, stream_index))
+                    fits = 0;
+                end
+                if (need < count && slot_bytes[b][count-1] != 0)
+                  fits = 0;
+                if (fits) begin
+                  skip_word = start / 8;
+                  skipped = words;
+                end
+              end
+            end
+            if (skip_word >= 0) begin
+              match = 1;
+              pos[tributary] += 8 * skipped;
+              lost_words[tributary] += skipped;
+              $display("%0.1f ns: word %0d multiframe %0d: tributary %0d reads past %0d dropped words from stream word %0d",
+                       $realtime, word, multiframe, tributary, skipped, skip_word);
+            end
+          end
+
           if (match) begin
             pos[tributary] += need;
             trailing_low[tributary] = accepted_low(tributary, transfer) - pos[tributary];
@@ -592,6 +730,11 @@ module fgm_tb;
             if (low >= need)
               fail_data($sformatf("word %0d multiframe %0d: tributary %0d sent stuff although its fifo held at least %0d of %0d bytes", word, multiframe, tributary, low, need));
             add_event(EV_UNDERFLOW, b, transfer);
+            if (first_data_transfer[tributary] >= 0) begin
+              underflows_after_data[tributary]++;
+              if (first_late_underflow[tributary] < 0)
+                first_late_underflow[tributary] = transfer;
+            end
             trailing_low[tributary] = low;
             trailing_high[tributary] = accepted[tributary] - pos[tributary];
             if (trailing_high[tributary] > need - 1)
@@ -627,6 +770,8 @@ module fgm_tb;
         if (decision && high < 15 && trailing_high_before[b] < 11)
           fail_data($sformatf("multiframe %0d: tributary %0d decided data with at most %0d bytes held and at most %0d left by its last data slot",
                               multiframe, tributary, high, trailing_high_before[b]));
+        if (decision && first_data_transfer[tributary] < 0)
+          first_data_transfer[tributary] = transfer;
       end
     end
 
@@ -807,11 +952,13 @@ module fgm_tb;
       for (int i = 0; i < 8; i++) begin
         if (beat_used[i] && !beat_junk[i]) begin
           tributary = beat_tributary[i];
+          // the fifo holds at most what was accepted less what the line has shown read
+          history_lost[tributary][history_count[tributary] % WORD_HISTORY] = lossy[tributary] && accepted[tributary] - pos[tributary] > 24;
           accepted[tributary] += 8;
           if (tributary == trace_tributary)
             $display("%0.1f ns: tributary %0d word %0d accepted at edge %0d, %0d bytes accepted", $realtime, tributary, beat_word[i], cycle + 1, accepted[tributary]);
-          history_edge[tributary][history_count[tributary] % 8] = cycle + 1;
-          history_bytes[tributary][history_count[tributary] % 8] = accepted[tributary];
+          history_edge[tributary][history_count[tributary] % WORD_HISTORY] = cycle + 1;
+          history_bytes[tributary][history_count[tributary] % WORD_HISTORY] = accepted[tributary];
           history_count[tributary]++;
         end
       end
@@ -1128,6 +1275,9 @@ module fgm_tb;
       pos[t] = accepted[t];
       trailing_low[t] = -1;
       trailing_high[t] = -1;
+      first_data_transfer[t] = -1;
+      underflows_after_data[t] = 0;
+      first_late_underflow[t] = -1;
       accepted_floor[t] = accepted[t];
       rate[t] = 0;
       credit[t] = 0;
@@ -2455,6 +2605,245 @@ module fgm_tb;
     $display("steady_b: %0d errors", errors - first_errors);
   endtask
 
+  // one tributary of 40 bytes in every bank, started at its steady fill, each client word sent within the timing
+  // allowance of when it is due, line_ready high
+  task automatic run_allowance();
+    int tributaries [BANKS];
+    int found;
+    int decided;
+    int tributary;
+    int read_start;
+    int read_end;
+    int missed;
+    int late [BANKS];
+    int late_first [BANKS];
+    string figures;
+    logic [31:0] underflow;
+    logic [31:0] overflow;
+    logic [31:0] drops;
+
+    load_case("allowance");
+    found = 0;
+    for (int b = 0; b < BANKS; b++)
+      tributaries[b] = -1;
+    for (int t = 0; t < TRIBS; t++) begin
+      if (copy_rate[expected_copy][t] > 0) begin
+        found += (tributaries[t % BANKS] < 0) ? 1 : BANKS;
+        tributaries[t % BANKS] = t;
+      end
+    end
+    checks++;
+    if (found != BANKS) begin
+      fail("case allowance does not have exactly one tributary in every bank");
+      return;
+    end
+
+    // a word for a full fifo must be dropped, and seen missing, rather than held back by the client
+    for (int b = 0; b < BANKS; b++) begin
+      forced[tributaries[b]] = 1;
+      lossy[tributaries[b]] = 1;
+    end
+    pacing = PACE_ALLOWANCE;
+    sink_mode = SINK_HIGH;
+    enable_packer(1);
+
+    // until every tributary has decided data once
+    decided = 0;
+    while (line_count - line_start_count < steady_multiframes * 256 && decided < BANKS) begin
+      @(negedge clk);
+      decided = 0;
+      for (int b = 0; b < BANKS; b++)
+        if (first_data_transfer[tributaries[b]] >= 0)
+          decided++;
+    end
+    $display("%0.1f ns: %0d of %0d tributaries have decided data, multiframe %0d", $realtime, decided, BANKS,
+             (line_count - line_start_count) / 256);
+    checks++;
+    if (decided < BANKS)
+      fail($sformatf("only %0d of %0d tributaries decided data in %0d multiframes from the steady fill, so the rest could not be checked after it",
+                     decided, BANKS, steady_multiframes));
+
+    // underflow bits up to here against the slots seen, then cleared
+    read_start = line_count;
+    reg_read(UNDERFLOW_BANKS, underflow);
+    read_end = line_count;
+    judge_bits(EV_UNDERFLOW, underflow[15:0], read_start, read_end + 12, "UNDERFLOW_BANKS");
+    read_start = line_count;
+    reg_write(UNDERFLOW_BANKS, 32'hFFFF);
+    for (int b = 0; b < BANKS; b++) begin
+      clear_lo[b] = read_start;
+      clear_hi[b] = line_count + 12;
+    end
+
+    // to the end of the run, then clients and line held still for the registers
+    if (line_count - line_start_count < steady_multiframes * 256)
+      wait_transfers(line_start_count + steady_multiframes * 256 - line_count, steady_multiframes * 256 + 2000);
+    for (int b = 0; b < BANKS; b++) begin
+      late[b] = underflows_after_data[tributaries[b]];
+      late_first[b] = first_late_underflow[tributaries[b]];
+    end
+    client_run = 0;
+    sink_mode = SINK_LOW;
+    wait_clk(30);
+    read_start = line_count;
+    reg_read(UNDERFLOW_BANKS, underflow);
+    reg_read(OVERFLOW_BANKS, overflow);
+    reg_read(DROP_COUNT, drops);
+    read_end = line_count;
+    judge_bits(EV_UNDERFLOW, underflow[15:0], read_start, read_end + 12, "UNDERFLOW_BANKS");
+    expected_drops = drops;
+    expected_overflow = overflow[15:0];
+    $display("%0.1f ns: allowance at multiframe %0d: UNDERFLOW_BANKS 0x%04h since every tributary decided data, OVERFLOW_BANKS 0x%04h, DROP_COUNT %0d",
+             $realtime, (line_count - line_start_count) / 256, underflow[15:0], overflow[15:0], drops);
+
+    // underflows after the first data decision, and drops
+    missed = 0;
+    figures = "";
+    for (int b = 0; b < BANKS; b++) begin
+      tributary = tributaries[b];
+      $display("tributary %0d rate %0d/256 bytes per multiframe: first data decision in multiframe %0d, %0d underflowed slots after it, %0d data and %0d stuff justification bytes, %0d dropped words",
+               tributary, rate[tributary], (first_data_transfer[tributary] < 0) ? -1 : (first_data_transfer[tributary] - line_start_count) / 256, late[b],
+               justified_data[tributary], justified_stuff[tributary], lost_words[tributary]);
+      if (late[b] > 0) begin
+        missed++;
+        figures = {figures, $sformatf(" %0d (%0d slots from multiframe %0d)", tributary, late[b], (late_first[b] - line_start_count) / 256)};
+      end
+    end
+    checks++;
+    if (listed_miss) begin
+      if (missed > 0 || drops != 0)
+        $display("LISTED MISS: %0d of %0d tributaries underflowed after their first data decision in %0d multiframes:%s; DROP_COUNT %0d",
+                 missed, BANKS, steady_multiframes, figures, drops);
+      else
+        fail($sformatf("listed miss not seen: no tributary underflowed after its first data decision in %0d multiframes and DROP_COUNT is 0",
+                       steady_multiframes));
+    end else begin
+      for (int b = 0; b < BANKS; b++)
+        if (late[b] > 0)
+          fail($sformatf("tributary %0d: %0d data slots underflowed after its first data decision, the first in multiframe %0d",
+                         tributaries[b], late[b], (late_first[b] - line_start_count) / 256));
+      expect_equal(drops, 0, "DROP_COUNT");
+    end
+  endtask
+
+  // switches of one tributary between placements of its run, each judged by the map checker's verdict on the pair
+  task automatic run_switch_rule();
+    string names [3];
+    int order [5];
+    logic [11:0] verdict_lines [0:15];
+    int verdict [3][3];
+    int tributary;
+    int found;
+    int active;
+    int next;
+    names = '{"early", "late", "earlier"};
+    order = '{0, 2, 0, 1, 0};
+
+    // verdicts as active map, new map, accepted
+    for (int i = 0; i < 16; i++)
+      verdict_lines[i] = '1;
+    $readmemh("tests/cases/switch_rule.verdict.hex", verdict_lines);
+    for (int a = 0; a < 3; a++)
+      for (int n = 0; n < 3; n++)
+        verdict[a][n] = -1;
+    for (int i = 0; i < 16; i++)
+      if (verdict_lines[i] !== '1 && verdict_lines[i][11:8] < 3 && verdict_lines[i][7:4] < 3 && verdict_lines[i][3:0] < 2)
+        verdict[verdict_lines[i][11:8]][verdict_lines[i][7:4]] = int'(verdict_lines[i][3:0]);
+
+    load_case("switch_early");
+    tributary = -1;
+    found = 0;
+    for (int t = 0; t < TRIBS; t++) begin
+      if (copy_rate[expected_copy][t] > 0) begin
+        tributary = t;
+        found++;
+      end
+    end
+    checks++;
+    if (found != 1) begin
+      fail($sformatf("case switch_early has %0d tributaries, expected one", found));
+      return;
+    end
+    forced[tributary] = 1;
+    lossy[tributary] = 1;
+    sink_mode = SINK_HIGH;
+    enable_packer(1);
+
+    // an exactly paced client is held from the eighth multiframe on
+    wait_multiframes(8);
+    for (int step = 1; step < 5; step++) begin
+      active = order[step - 1];
+      next = order[step];
+      switch_rule_step(names[active], names[next], verdict[active][next], tributary);
+    end
+  endtask
+
+  task automatic switch_rule_step(input string from_name, input string to_name, input int accepted_pair, input int tributary);
+    logic [31:0] status;
+    logic [31:0] underflow;
+    logic [31:0] drops;
+    logic [31:0] overflow;
+    int bank;
+    int done;
+    int target;
+    int read_start;
+    int read_end;
+    int lost_before;
+    int underflows_before;
+    bit lost;
+    string verdict_name;
+    bank = tributary % BANKS;
+
+    // alarms cleared, then the next map loaded and switched to
+    read_start = line_count;
+    reg_write(UNDERFLOW_BANKS, 32'(1 << bank));
+    reg_write(OVERFLOW_BANKS, 32'(1 << bank));
+    reg_write(DROP_COUNT, 0);
+    clear_lo[bank] = read_start;
+    clear_hi[bank] = line_count + 12;
+    expected_drops = 0;
+    expected_overflow = 0;
+    lost_before = lost_words[tributary];
+    underflows_before = events[EV_UNDERFLOW][bank].size();
+    load_descriptor({"switch_", to_name}, apb_standby);
+    load_image({"switch_", to_name});
+    reg_read(STATUS, status);
+    target = (int'(status[15:8]) + 2) % 256;
+    done = switches_done;
+    command_ok(OP_SWITCH, target);
+    while (switches_done == done)
+      @(negedge clk);
+    wait_multiframes(3);
+
+    read_start = line_count;
+    reg_read(UNDERFLOW_BANKS, underflow);
+    reg_read(DROP_COUNT, drops);
+    reg_read(OVERFLOW_BANKS, overflow);
+    read_end = line_count;
+    judge_bits(EV_UNDERFLOW, underflow[15:0], read_start, read_end + 12, "UNDERFLOW_BANKS");
+    lost = underflow[bank] || drops != 0;
+    verdict_name = "not judged";
+    if (accepted_pair == 1)
+      verdict_name = "accepted";
+    else if (accepted_pair == 0)
+      verdict_name = "refused";
+    $display("%0.1f ns: switch from %s to %s at multiframe %0d, %s by the map checker: UNDERFLOW_BANKS bit %0d %0b, DROP_COUNT %0d, on the line %0d underflowed slots and %0d dropped words",
+             $realtime, from_name, to_name, target, verdict_name,
+             bank, underflow[bank], drops, events[EV_UNDERFLOW][bank].size() - underflows_before, lost_words[tributary] - lost_before);
+    checks++;
+    if (accepted_pair < 0)
+      fail($sformatf("no map checker verdict for a switch from %s to %s", from_name, to_name));
+    else if (accepted_pair == 1 && lost)
+      fail($sformatf("switch from %s to %s, which the map checker accepts, lost a word (UNDERFLOW_BANKS bit %0b, DROP_COUNT %0d)",
+                     from_name, to_name, underflow[bank], drops));
+    else if (accepted_pair == 0 && !lost)
+      fail($sformatf("switch from %s to %s, which the map checker refuses, lost no word", from_name, to_name));
+
+    // drops seen stay counted up to the next clear
+    expected_drops = drops;
+    expected_overflow[bank] = overflow[bank];
+  endtask
+
   task automatic response_access(input int kind, input logic [15:0] address, output logic [31:0] data, output bit error);
     bit aborted;
     apb_access(0, (kind == 0) ? STATUS : address, 0, data, error, aborted);
@@ -2670,6 +3059,7 @@ module fgm_tb;
     beats_accepted = 0;
     client_quiet = 0;
     stop_tributary = -1;
+    pacing = PACE_EXACT;
     apb_start_cycle = 0;
     apb_end_cycle = 0;
     apb_end_pclk_cycle = 0;
@@ -2695,6 +3085,11 @@ module fgm_tb;
       pos[t] = 0;
       trailing_low[t] = -1;
       trailing_high[t] = -1;
+      first_data_transfer[t] = -1;
+      underflows_after_data[t] = 0;
+      first_late_underflow[t] = -1;
+      lossy[t] = 0;
+      lost_words[t] = 0;
       rate[t] = 0;
       credit[t] = 0;
       next_word[t] = 0;
@@ -2705,9 +3100,10 @@ module fgm_tb;
       history_count[t] = 0;
       copy_rate[0][t] = 0;
       copy_rate[1][t] = 0;
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < WORD_HISTORY; i++) begin
         history_edge[t][i] = 0;
         history_bytes[t][i] = 0;
+        history_lost[t][i] = 0;
       end
     end
     for (int c = 0; c < 2; c++) begin
@@ -2720,9 +3116,11 @@ module fgm_tb;
     // the power run loads the full map at the signed-off APB period, which takes about 600 us
     if (!$value$plusargs("multiframes=%d", steady_multiframes))
       steady_multiframes = 120;
+    if (!$value$plusargs("listed_miss=%d", listed_miss))
+      listed_miss = 0;
     if (test_name == "workload")
       limit_us = (load_pclk_period > 2.0) ? 1500 : 300;
-    else if (test_name == "steady")
+    else if (test_name == "steady" || test_name == "allowance")
       limit_us = 60 + steady_multiframes;
     else
       limit_us = 150;
@@ -2752,6 +3150,8 @@ module fgm_tb;
       "reset_apb": run_reset(0);
       "reset_start": run_reset_start();
       "steady": run_steady_cases();
+      "allowance": run_allowance();
+      "switch_rule": run_switch_rule();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
