@@ -449,10 +449,12 @@ changed the RTL.
        1.8 bytes above to 5.8 bytes below the balance, and the budget needs
        29.1 bytes of room where the FIFO gives 24.4.
      - serious
-     - None made. The rules alone would need runs of at most 14 bytes; the
-       design would need a finer estimate or evaluation words staggered by
-       bank. Listed as a miss.
-     - model test of case C, an expected failure; run 47's edge sweep
+     - None landed. The rules alone would need runs of at most 14 bytes,
+       which a full map cannot fit. An estimate from the time since the
+       client's latest word closes the budget in the model but did not fit
+       the frozen outline (run 48). Listed as a miss.
+     - model test of case C and the bench's ``allowance`` run, both expected
+       failures; runs 47 and 48
    * - C30
      - Two maps that each keep the rules moved tributary 342's run from
        before its evaluation word to after it. Between the two evaluation
@@ -462,7 +464,16 @@ changed the RTL.
      - The checker requires each tributary that both maps carry with the
        same allocation to keep its bytes, one justification slot and the
        placement rules over the multiframe that spans the switch.
-     - model tests ``test_switch_window``
+     - model tests ``test_switch_window``; ``+test=switch_rule``
+   * - C31
+     - The framer pulls line words on about 70% of cycles with no bound on
+       how unevenly. A stall of ``L`` cycles lets a client of ``N`` bytes per
+       multiframe produce about ``N * L / 366`` bytes that no slot reads
+       (3.9 bytes for ``N`` = 47 and ``L`` = 30), and the fill budget has no
+       term for it.
+     - serious
+     - None yet. The interface states no pacing bound for ``line_ready``.
+     - none; no stall sweep has been run
 
 Review of the 1.25 GHz grade
 ----------------------------

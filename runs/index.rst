@@ -442,3 +442,12 @@ are estimates.
      - 
      - 
      - 
+   * - `48 balance estimate from the time since the client's latest word <48-balance-estimate.rst>`_
+     - commits fbb67f6 to 2652d90, reverted at 29fd851
+     - global route; stopped there
+     - -55.6 (800 ps, global route)
+     - 
+     - 
+     - 15% of the die over detailed routing's tracks
+     - 
+     - 111,558 cells synthesized, 67.0%

@@ -54,8 +54,8 @@ unless a row says otherwise. The figures of releases 1.1 and 1.2 and of the
 | slew, capacitance, fanout | kit limits | electrical passes | 46 |
 | throughput | 1,000 line words per 1,000 cycles | 1,000 (`FIGURE line_words_per_kcycle`, workload run) | 46 |
 | client words early or late | one 8-byte word (the fill budget before the justification mend) | **miss**: 0.1 of a word time; a whole word cannot be held by a 32-byte FIFO with 16-byte runs and 8-byte writes, and the specification now states the 0.1 | 45 |
-| drops and underflows after start-up | none for clients inside the rate range and the timing allowance | **miss** at the allowance: maps at the ends of the placement rules drop or underflow long after start-up (15 of 500 runs, last underflow in multiframe 741; case C underflows in 55 of 80 runs); none after multiframe 8 for 3,000 exactly paced single-tributary maps (run 45); the bench's steady run and the model's tests | 47, 45, bench |
-| map switch | hitless at a commanded multiframe boundary | the checker refuses a pair that moves a run across a tributary's evaluation word (case D, both directions), and the bank model switches an accepted pair without a drop or underflow; no bench run of case D | 47 |
+| drops and underflows after start-up | none for clients inside the rate range and the timing allowance | **miss** at the allowance: maps at the ends of the placement rules drop or underflow long after start-up (15 of 500 runs, last underflow in multiframe 741; case C underflows in 55 of 80 runs), and the bench's `allowance` run (case C, one tributary per bank, 7 multiframes) sees tributary 186 underflow a slot after its first data decision, a listed miss that fails the run once it is no longer seen; none after multiframe 8 for 3,000 exactly paced single-tributary maps (run 45); the bench's steady run and the model's tests | 47, 45, bench |
+| map switch | hitless at a commanded multiframe boundary | the checker refuses a pair that moves a run across a tributary's evaluation word (case D, both directions), and the bench's `switch_rule` run switches the pairs that the checker accepts without a drop or underflow and sees each refused pair lose a word, in both directions | 47, bench |
 | map read to line output | <= 10 cycles | 9 by design; the switch runs check 9 transfers to the new map | bench |
 | outline | rectangle 1.2:1, long side east-west, fixed at RTL freeze | die 297.2 x 248.4 um (73,828 um2), core 295.1 x 246.2 um, the abstract equal to release 1.2's | 46 |
 | utilization | 56% at the start | 58.8% routed | 46 |
@@ -90,18 +90,23 @@ clocks.
 
 **Clients at the timing allowance are not held for every map that the
 placement rules allow, and the map switch has a rule across the pair of
-maps (run 47).** A tributary whose last data slot lies 3 bytes before its
-evaluation word (case C) underflows long after start-up with a client that
-sends its words within 0.1 of a word time of when they are due. The engine's
-estimate lies from 1.8 bytes above to 5.8 bytes below the balance over the
-rules, and the budget needs 29.1 bytes of room where the FIFO gives 24.4
-(*Thunderbird-FGM slot packer specification*, FIFO fill budget). Run 47's
-sweep of maps at each end of every rule finds drops or underflows at every
-end. No mend was made: by the budget, the rules alone would need runs of at
-most 14 bytes, and the design would need a finer estimate or evaluation
-words staggered by bank. The RTL and the layout are those of run 46. The
-model's test of case C is an expected failure; the project's testbench has no
-run of it. No bound on the underflows of a client at the allowance is stated.
+maps (runs 47 and 48).** A tributary whose last data slot lies 3 bytes before
+its evaluation word (case C) underflows long after start-up with a client
+that sends its words within 0.1 of a word time of when they are due. The
+engine's estimate lies from 1.8 bytes above to 5.8 bytes below the balance
+over the rules, and the budget needs 29.1 bytes of room where the FIFO gives
+24.4 (*Thunderbird-FGM slot packer specification*, FIFO fill budget). Run
+47's sweep of maps at each end of every rule finds drops or underflows at
+every end. By the budget, the rules alone would need runs of at most 14
+bytes, which a full map cannot fit. Run 48 built an estimate from the time
+since each client's latest word (per-tributary write stamps, slot sums and
+passed marks). It closes the budget, and it passed the model's sweep at the
+rule ends and every bench run, but synthesis gave 111,558
+cells and 27,825 registers and the layout stopped at global route with
+-55.6 ps of setup and 67.0% of the core, so it was reverted. The RTL and the
+layout are those of run 46. The model's test of case C and the bench's
+`allowance` run are expected failures, and no bound on the underflows of a
+client at the allowance is stated.
 
 A switch between two maps that each keep the rules could move a run across a
 tributary's evaluation word, so the tributary read a whole run more or less
@@ -111,8 +116,10 @@ allocation, its bytes, one justification slot and the placement rules over
 the active map's words from its evaluation word followed by the new map's
 words before it; the specification (Map switch) and the integration notes
 (Software sequence), which now name every map rule, say so. The model's tests
-fail on the old checker and pass; the project's testbench has no run of case
-D.
+fail on the old checker and pass. The bench's `switch_rule` run takes the
+checker's verdicts on the three maps of case D from a generated file: with
+the pair that moves the run marked as accepted, as the old checker had it,
+the run fails on the lost word.
 
 **The justification loop and the APB response at a core reset are mended,
 and the block is laid out and signed off again (run 46).** The engine's fill
@@ -141,7 +148,10 @@ Open: release 2.0 was not released, because its release run at 870 ps was
 not run before the mend; the layout at this commit has had no release run
 and no DRC seed draws. It misses the 2.0 target of 96,000 placed cells by
 2,973. The client ports carry 1,879 hold buffers,
-about 3.2 per input port. The pending list is empty.
+about 3.2 per input port. The fill budget has no term for a framer that pulls
+line words unevenly: a stall of 30 cycles lets a 47-byte client produce
+about 3.9 bytes that no slot reads, and the interface states no pacing bound
+for `line_ready`; no stall sweep has been run. The pending list is empty.
 
 **Release 1.2, commit d449250, is the last release** ([release
 notes](doc/release.rst)). It runs at 870 ps with +20.2 ps of setup at SS and
