@@ -30,7 +30,7 @@ export SDC_FILE := $(FUNC_SDC)
 export CORE_PERIOD
 export TOP
 
-.PHONY: all kit cases cases-check model-test bench synth floorplan place cts route recover eco finish power views gds \
+.PHONY: all kit cases cases-check model-test bench bench-cases synth floorplan place cts route recover eco finish power views gds \
 	picture doc-picture check-vt check-vt-planted check-floorplan check-floorplan-planted check-clock-tree \
 	check-clock-tree-planted equiv equiv-synth early signoff-function layout-checks ci signoff clean FORCE
 
@@ -82,6 +82,24 @@ bench: $(BUILD_DIR)/bench/$(TOP)_bench
 		fi; \
 	done < $(BUILD_DIR)/bench/runs.txt; \
 	echo "bench: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# bench runs beyond the sign-off's limit of 12, run by CI after the sign-off's own
+BENCH_CASE_RUNS := "+test=switch_rule +pclk_ns=1.27" "+test=allowance +listed_miss=1 +seed=3 +multiframes=7 +pclk_ns=1.27"
+
+bench-cases: $(BUILD_DIR)/bench/$(TOP)_bench
+	@passed=0; failed=0; \
+	for arguments in $(BENCH_CASE_RUNS); do \
+		log=$(BUILD_DIR)/bench/$$(echo "$$arguments" | tr -c 'A-Za-z0-9=\n' '_').log; \
+		if $(BUILD_DIR)/bench/$(TOP)_bench $$arguments +period_ns=$(BENCH_PERIOD) > $$log 2>&1 \
+			&& [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+			passed=$$((passed + 1)); echo "pass: $$arguments"; \
+		else \
+			failed=$$((failed + 1)); echo "FAIL: $$arguments (see $$log)"; tail -n 5 $$log; \
+		fi; \
+		grep -h "^LISTED MISS" $$log || true; \
+	done; \
+	echo "bench-cases: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 $(STAMPS)/bench: design.json $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS) FORCE
@@ -538,7 +556,7 @@ signoff: gds views
 
 # continuous integration
 # the sign-off command's function checks need only the sources, so they run beside the layout flow on their own cores
-CI_STEPS := kit cases-check model-test check-vt-planted synth floorplan place check-floorplan check-floorplan-planted early \
+CI_STEPS := kit cases-check model-test bench-cases check-vt-planted synth floorplan place check-floorplan check-floorplan-planted early \
 	cts route recover eco finish ci-clock-tree check-clock-tree-planted gds layout-checks check-vt equiv
 
 # each stage runs once: later steps take its output as it is, or fail on its absence, and never build it again

@@ -64,9 +64,7 @@
       "+test=reset_apb +load_pclk_ns=1.27",
       "+test=reset_start +load_pclk_ns=1.27 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=switch +seed=8 +load_pclk_ns=1.27",
-      "+test=steady +pclk_ns=1.27",
-      "+test=switch_rule +pclk_ns=1.27",
-      "+test=allowance +listed_miss=1 +seed=3 +multiframes=7 +pclk_ns=1.27"
+      "+test=steady +pclk_ns=1.27"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1385,37 +1385,51 @@ module fgm_tb;
     end
   endfunction
 
+  // edges of a reset that hold_reset applies, counted by the clocks' own processes, because a fork in the task
+  // was lost by the coverage build's split of the inlined initial block
+  int reset_clk_edges;
+  int reset_clk_limit;
+  int reset_pclk_edges;
+  int reset_pclk_limit;
+  bit reset_core_held;
+  bit reset_apb_held;
+  real reset_request_time;
+
+  always @(posedge clk) begin
+    if (reset_clk_edges < reset_clk_limit && $realtime > reset_request_time) begin
+      reset_clk_edges++;
+      if (reset_core_held && reset_clk_edges == 4)
+        client_quiet = 1;
+      if (reset_core_held && reset_clk_edges == 7) begin
+        line_on = 0;
+        line_quiet = 1;
+      end
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (reset_pclk_edges < reset_pclk_limit && $realtime > reset_request_time) begin
+      reset_pclk_edges++;
+      if (reset_apb_held && reset_pclk_edges == 3)
+        apb_quiet = 1;
+    end
+  end
+
   task automatic hold_reset(input bit core, input bit apb, input int clk_cycles, input int pclk_cycles);
-    int clk_edges;
-    int pclk_edges;
     if (core)
       rst_n = 0;
     if (apb)
       presetn = 0;
-    fork
-      begin
-        clk_edges = 0;
-        while (clk_edges < clk_cycles) begin
-          @(posedge clk);
-          clk_edges++;
-          if (core && clk_edges == 4)
-            client_quiet = 1;
-          if (core && clk_edges == 7) begin
-            line_on = 0;
-            line_quiet = 1;
-          end
-        end
-      end
-      begin
-        pclk_edges = 0;
-        while (pclk_edges < pclk_cycles) begin
-          @(posedge pclk);
-          pclk_edges++;
-          if (apb && pclk_edges == 3)
-            apb_quiet = 1;
-        end
-      end
-    join
+    reset_core_held = core;
+    reset_apb_held = apb;
+    reset_request_time = $realtime;
+    reset_clk_edges = 0;
+    reset_pclk_edges = 0;
+    reset_clk_limit = clk_cycles;
+    reset_pclk_limit = pclk_cycles;
+    wait (reset_clk_edges >= clk_cycles && reset_pclk_edges >= pclk_cycles);
+    reset_clk_limit = 0;
+    reset_pclk_limit = 0;
     if (core && clk_cycles < 7) begin
       line_on = 0;
       line_quiet = 1;
@@ -3135,6 +3149,7 @@ module fgm_tb;
     join_none
 
     power_up();
+
     case (test_name)
       "workload": run_workload();
       "justify": run_justify();
@@ -3154,6 +3169,7 @@ module fgm_tb;
       "switch_rule": run_switch_rule();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
     finish_run();
   end
 

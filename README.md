@@ -173,7 +173,9 @@ and the [integration notes](doc/integration.rst).
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout.
 It checks the locked limits and runs the bench, coverage and the mutants check
-through the sign-off command, the model tests and the Vt checks with a planted
+through the sign-off command, the model tests, the two bench runs of cases C
+and D that the sign-off's limit of 12 bench runs leaves out (`make
+bench-cases`, the `allowance` run as a listed miss), the Vt checks with a planted
 SLVT cell, then synthesizes, places, builds the clock tree, routes, runs the
 Vt recovery and the ECO stage and finishes the full-size block, proves the
 final netlist equal to the RTL, runs the early sign-off checks on the placed
