@@ -20,6 +20,12 @@ PLACED_ALLOCATION = 5
 TRAILING_LOW = 3
 TRAILING_HIGH = 5
 
+# a preload names the allocation less one in six bits
+MAX_ALLOCATION = 64
+
+# the bank's estimate of a data slot is ready for an evaluation this many words later
+LATEST_SLOT = 4
+
 # bytes a tributary's reads may run behind or ahead of its allocation, counted from its evaluation word
 PROFILE_LOW = -5
 PROFILE_HIGH = 12.5
@@ -45,6 +51,7 @@ class Slot:
     count: int = 0
     preload: bool = False
     justification: bool = False
+    allocation: int = 0
 
 
 @dataclass
@@ -148,7 +155,7 @@ def schedule(rates, offsets=None, lookahead=2):
             queues[bank].pop(0)
             free_at[bank] = word + run.words
             index = index_of(run.trib)
-            slots.append(Slot(word, bank, index, preload=True))
+            slots.append(Slot(word, bank, index, preload=True, allocation=rates[run.trib]))
             for k, count in enumerate(run.counts):
                 room[word + 1 + k] -= count
                 last = k == len(run.counts) - 1
@@ -160,6 +167,15 @@ def schedule(rates, offsets=None, lookahead=2):
     return slots
 
 
+def slot_totals(slots):
+    """Bytes of each tributary's data slots, by bank and index; a preload without an allocation names this."""
+    totals = {}
+    for slot in slots:
+        if not slot.preload:
+            totals[slot.bank, slot.index] = totals.get((slot.bank, slot.index), 0) + slot.count
+    return totals
+
+
 def build(slots, seed=0, straight=False):
     """Makes a map from slots, placing each word's bytes on shuffled payload positions.
 
@@ -169,11 +185,15 @@ def build(slots, seed=0, straight=False):
     generator = random.Random(seed)
     slot_map = SlotMap()
     by_word = [[] for _ in range(WORDS)]
+    totals = slot_totals(slots)
     for slot in slots:
         entry = slot_map.entries[slot.word]
         if not entry.fields[slot.bank].idle:
             raise MapRuleError(f"word {slot.word} bank {slot.bank}: two slots in one field")
-        entry.fields[slot.bank] = Field(slot.index, slot.count, slot.preload, slot.justification)
+        if slot.preload:
+            entry.fields[slot.bank] = Field.preload_of(slot.index, slot.allocation or totals.get((slot.bank, slot.index), 1))
+        else:
+            entry.fields[slot.bank] = Field(slot.index, slot.count, False, slot.justification)
         if slot.count and not slot.preload:
             by_word[slot.word].append(slot)
 
@@ -226,13 +246,13 @@ def check_map(slot_map, rates=None, active=None, strict=True):
         total = 0
         for bank, bank_field in enumerate(entry.fields):
             where = f"word {word} bank {bank}"
+            if bank_field.preload:
+                continue
             if bank_field.reserved:
                 errors.append(f"{where}: reserved bit set")
-            if bank_field.preload and bank_field.count:
-                errors.append(f"{where}: preload with count {bank_field.count}")
             if bank_field.count > MAX_SLOT:
                 errors.append(f"{where}: count {bank_field.count} above {MAX_SLOT}")
-            if bank_field.justification and (bank_field.count == 0 or bank_field.preload):
+            if bank_field.justification and bank_field.count == 0:
                 errors.append(f"{where}: justification bit without data")
             if strict and bank_field.justification and bank_field.count == 1:
                 errors.append(f"{where}: justification slot of one byte")
@@ -287,7 +307,15 @@ def check_map(slot_map, rates=None, active=None, strict=True):
                     trib = tributary(bank, bank_field.index)
                     totals[trib] = totals.get(trib, 0) + bank_field.count
                     justifications[trib] = justifications.get(trib, 0) + int(bank_field.justification)
+        for word, entry in enumerate(slot_map.entries):
+            for bank, bank_field in enumerate(entry.fields):
+                trib = tributary(bank, bank_field.index)
+                if bank_field.preload and bank_field.allocation != rates.get(trib):
+                    errors.append(f"word {word} bank {bank}: preload names {bank_field.allocation} bytes for "
+                                  f"tributary {trib}, allocated {rates.get(trib, 0)}")
         for trib in sorted(set(totals) | set(rates)):
+            if rates.get(trib, 0) > MAX_ALLOCATION:
+                errors.append(f"tributary {trib}: allocated {rates[trib]} bytes, above {MAX_ALLOCATION}")
             if totals.get(trib, 0) != rates.get(trib, 0):
                 errors.append(f"tributary {trib}: {totals.get(trib, 0)} bytes, allocated {rates.get(trib, 0)}")
             if trib in rates and justifications.get(trib, 0) != 1:
@@ -338,10 +366,12 @@ def placement_errors(slot_map, rates):
                           f"its allocation from the evaluation word")
         if fall > PROFILE_FALL:
             errors.append(f"tributary {trib}: reads run {fall:.2f} bytes ahead of its allocation within the multiframe")
-        if allocated < PLACED_ALLOCATION:
-            continue
         distance = trailing_slot(slot_map, trib)
         if distance is None:
+            continue
+        if distance < LATEST_SLOT:
+            errors.append(f"tributary {trib}: last data slot {distance} words before the evaluation word")
+        if allocated < PLACED_ALLOCATION:
             continue
         if not TRAILING_LOW * WORDS <= allocated * distance <= TRAILING_HIGH * WORDS:
             errors.append(f"tributary {trib}: last data slot {distance} words before the evaluation word, "

@@ -12,9 +12,13 @@ CELLS = WORDS // 4
 FIFO_WORDS = 4
 FIFO_BYTES = 8 * FIFO_WORDS
 FULL_LEVEL = 24
-JUSTIFY_LEVEL = 15
-TRAILING_LEVEL = 11
 HALF_WORD_BYTES = 4
+# balance estimate, in 1/256 byte: decision thresholds by allocation, and the most production credited to the time
+# since a tributary's latest word (a word early and the next late, plus the trailing distance)
+JUSTIFY_THRESHOLDS = ((7, 4256), (11, 4160), (64, 4112))
+PRODUCTION_LIMIT = 3840
+# word time in the bank: four multiframes of words, write stamps in steps of two words
+WORD_TIME = 4 * 256
 # client words may be sent this fraction of a word time before or after they are due
 TIMING_ALLOWANCE = 0.1
 OVERHEAD_BYTES = 8
@@ -55,6 +59,16 @@ class Field:
     preload: bool = False
     justification: bool = False
     reserved: int = 0
+
+    @classmethod
+    def preload_of(cls, index, allocated):
+        """A preload, which names its tributary's allocation less one in bits 11:10 and 8:5."""
+        code = allocated - 1
+        return cls(index, code & 0xF, True, bool((code >> 4) & 1), (code >> 5) & 1)
+
+    @property
+    def allocation(self):
+        return 1 + self.count + 16 * int(self.justification) + 32 * self.reserved
 
     def encode(self):
         value = self.index & 0x1F
@@ -249,10 +263,15 @@ class Bank:
         self.wp = [0] * TRIBS_PER_BANK
         self.rp = [0] * TRIBS_PER_BANK
         self.window_index = None
+        self.window_allocation = 0
         self.window = bytes(8)
         self.current = [False] * TRIBS_PER_BANK
         self.pending = [False] * TRIBS_PER_BANK
-        self.trailing = [False] * TRIBS_PER_BANK
+        self.estimate_high = [False] * TRIBS_PER_BANK
+        self.justify_ahead = [False] * TRIBS_PER_BANK
+        self.stamp = [0] * TRIBS_PER_BANK
+        self.frames = 0
+        self.time = 0
         self.forwards = 0
 
     def fill(self, index):
@@ -267,14 +286,36 @@ class Bank:
             return write[1]
         return self.sram[address]
 
-    def gather(self, bank_field, write):
+    def estimate(self, index, word, fill):
+        """Balance estimate at the tributary's next evaluation word, in 1/256 byte, from the fill that a data slot
+        leaves and the client's production since its latest word at N - 0.5 bytes per multiframe."""
+        evaluation = 4 * index
+        frames = self.frames if word < evaluation else self.frames + 1
+        age = ((frames * WORDS + evaluation) % WORD_TIME // 2 - self.stamp[index]) % (WORD_TIME // 2)
+        produced = min((2 * self.window_allocation - 1) * age, PRODUCTION_LIMIT)
+        return 256 * fill + produced
+
+    def threshold(self, pending):
+        """The decision threshold; a data decision whose justification slot is still ahead raises it by a byte,
+        because the estimate does not yet hold the byte that slot will read."""
+        level = next(level for most, level in JUSTIFY_THRESHOLDS if self.window_allocation <= most)
+        return level + 256 * int(pending)
+
+    def gather(self, bank_field, write, word):
         """Returns (lanes, alarm) for one word; lanes holds the slot's bytes."""
+        self.time = (self.frames * WORDS + word) % WORD_TIME
         count = bank_field.count
         if bank_field.preload:
             index = bank_field.index
             self.window_index = index
+            self.window_allocation = bank_field.allocation
             self.window = self.read(self.address(index), write)
-            return [], "map_rule" if count else None
+            return [], None
+        # a justification slot reads its decision's byte itself, so it leaves none pending
+        justification_slot = 1 <= count <= MAX_SLOT and bank_field.justification
+        ahead = self.justify_ahead[bank_field.index] and not justification_slot
+        if justification_slot:
+            self.justify_ahead[bank_field.index] = False
         if self.window_index is None:
             return [0] * min(count, MAX_SLOT), "map_rule" if count or bank_field.justification else None
         if count == 0:
@@ -291,11 +332,15 @@ class Bank:
         stuff = bank_field.justification and not self.current[index]
         need = count - 1 if stuff else count
         fill = self.fill(index)
+        if word >= 4 * index:
+            pending = self.pending[index]
+        else:
+            pending = self.current[index] and ahead
+        left = fill if fill < need else fill - need
+        self.estimate_high[index] = self.estimate(index, word, left) >= self.threshold(pending)
         if fill < need:
-            self.trailing[index] = fill >= TRAILING_LEVEL
             self.window = self.read(self.address(index), write)
             return [0] * count, "underflow"
-        self.trailing[index] = fill - need >= TRAILING_LEVEL
         if need == 0:
             self.window = self.read(self.address(index), write)
             return [0], None
@@ -319,12 +364,15 @@ class Bank:
         address = FIFO_WORDS * index + self.wp[index] % FIFO_WORDS
         self.sram[address] = bytes(data)
         self.wp[index] = (self.wp[index] + 1) % (2 * FIFO_WORDS)
+        self.stamp[index] = self.time // 2
 
     def evaluate(self, index):
-        self.pending[index] = self.fill(index) >= JUSTIFY_LEVEL or self.trailing[index]
+        self.pending[index] = self.estimate_high[index]
 
     def apply_decisions(self):
         self.current = list(self.pending)
+        self.justify_ahead = [True] * TRIBS_PER_BANK
+        self.frames += 1
 
 
 @dataclass
@@ -395,7 +443,7 @@ class LineModel:
         for bank in self.banks:
             write = writes[bank.bank]
             forward = (write[0], write[1]) if write else None
-            slot, alarm = bank.gather(entry.fields[bank.bank], forward)
+            slot, alarm = bank.gather(entry.fields[bank.bank], forward, word)
             if alarm == "map_rule":
                 self.alarms.map_rule.append((self.cycle, bank.bank))
             elif alarm == "underflow":

@@ -8,7 +8,7 @@ from multiprocessing import Pool
 
 from model.compiler import (
     PROFILE_FALL, PROFILE_HIGH, PROFILE_LOW, TRAILING_HIGH, TRAILING_LOW, Slot, placement_errors, read_profile,
-    trailing_slot,
+    slot_totals, trailing_slot,
 )
 from model.fgm_model import MAX_RUN, MAX_SLOT, TRIBUTARIES, WORDS, Bank, Field, SlotMap, bank_of, index_of
 
@@ -100,19 +100,25 @@ def draw_edge_cases(per_edge, spread, multiframes, settle, seed):
 def fields_only(slots):
     """A map with the slots' fields and no network settings, which the bank alone does not need."""
     slot_map = SlotMap()
+    totals = slot_totals(slots)
     for slot in slots:
-        slot_map.entries[slot.word].fields[slot.bank] = Field(slot.index, slot.count, slot.preload, slot.justification)
+        if slot.preload:
+            bank_field = Field.preload_of(slot.index, slot.allocation or totals.get((slot.bank, slot.index), 1))
+        else:
+            bank_field = Field(slot.index, slot.count, False, slot.justification)
+        slot_map.entries[slot.word].fields[slot.bank] = bank_field
     return slot_map
 
 
-def client_times(generator, rate, spread, multiframes):
-    """Cycles at which each word is sent: due at the client's rate, moved by up to spread word times."""
+def client_times(generator, rate, spread, multiframes, delay=0):
+    """Cycles at which each word is sent: due at the client's rate from delay on, moved by up to spread word
+    times."""
     word_time = 8 * WORDS / rate
     phase = generator.random() * word_time
     times = []
     k = 0
     while True:
-        due = (k + 1) * word_time - phase
+        due = delay + (k + 1) * word_time - phase
         if due >= multiframes * WORDS:
             break
         moved = due + generator.uniform(-spread, spread) * word_time
@@ -122,14 +128,21 @@ def client_times(generator, rate, spread, multiframes):
 
 
 def run_case(case):
-    slots, trib, rate, spread, multiframes, settle, seed = case
+    """One tributary from an empty fifo; the client's first word is due up to a word time after delay.
+
+    Returns the drops and the underflows from multiframe settle on, the multiframe of the last underflow, and a
+    dict with the multiframes of the client's first word and of the first data decision, the underflows after that
+    decision, the bytes of every underflowed slot and the drops at any time."""
+    slots, trib, rate, spread, multiframes, settle, seed, *rest = case
+    delay = rest[0] if rest else 0
     generator = random.Random(seed)
     slot_map = fields_only(slots)
     bank = Bank(bank_of(trib))
     index = index_of(trib)
-    times = client_times(generator, rate, spread, multiframes)
+    times = client_times(generator, rate, spread, multiframes, delay)
     drops = underflows = 0
     last_underflow = -1
+    stats = {"first_word": None, "first_data": None, "late_underflows": 0, "underflow_bytes": 0, "all_drops": 0}
     sent = 0
     byte = 0
     for cycle in range(multiframes * WORDS):
@@ -140,21 +153,29 @@ def run_case(case):
             sent += 1
             if write is not None or not bank.accepts(index):
                 drops += multiframe >= settle
+                stats["all_drops"] += 1
                 continue
             data = bytes((byte + k) % 255 + 1 for k in range(8))
             byte += 8
             write = (4 * index + bank.wp[index] % 4, data)
+            if stats["first_word"] is None:
+                stats["first_word"] = multiframe
         if word == 0:
             bank.apply_decisions()
         if word == 4 * index:
             bank.evaluate(index)
-        _, alarm = bank.gather(slot_map.entries[word].fields[bank_of(trib)], write)
+            if bank.pending[index] and stats["first_data"] is None:
+                stats["first_data"] = multiframe
+        lanes, alarm = bank.gather(slot_map.entries[word].fields[bank_of(trib)], write, word)
         if alarm == "underflow":
             last_underflow = multiframe
             underflows += multiframe >= settle
+            stats["underflow_bytes"] += len(lanes)
+            if stats["first_data"] is not None:
+                stats["late_underflows"] += 1
         if write is not None:
             bank.write(index, write[1])
-    return drops, underflows, last_underflow
+    return drops, underflows, last_underflow, stats
 
 
 def draw_cases(count, spread, multiframes, settle, seed):

@@ -5,7 +5,7 @@ import pytest
 from model.cases import case_maprule, case_switch, generate
 from model.compiler import MapRuleError, Slot, allocation, build, check_map, compile_map, schedule
 from model.fgm_model import (
-    TRIBUTARIES, WORDS, Entry, LineModel, SlotMap, capacity, network_destinations, route_permutation,
+    TRIBUTARIES, WORDS, Entry, Field, LineModel, SlotMap, capacity, network_destinations, route_permutation,
 )
 
 
@@ -60,6 +60,13 @@ def small_slots():
     ]
 
 
+def test_preload_names_allocation():
+    for allocated in (1, 5, 16, 17, 33, 64):
+        field = Field.preload_of(7, allocated)
+        assert Field.decode(field.encode()).allocation == allocated
+    assert build(small_slots()).entries[190].fields[3].allocation == 14
+
+
 def test_small_map_passes():
     check_map(build(small_slots()), {19: 14})
 
@@ -71,7 +78,9 @@ def test_small_map_passes():
     ("word over capacity", "above capacity"),
     ("justification twice", "2 justification slots"),
     ("data at word 0", "data slot, so the map cannot follow"),
-    ("preload with count", "preload with count 2"),
+    ("preload naming another allocation", "preload names 16 bytes for tributary 19, allocated 14"),
+    ("allocation above 64", "allocated 65 bytes, above 64"),
+    ("last data slot next to the evaluation word", "last data slot 2 words before the evaluation word"),
     ("count above 8", "count 9 above 8"),
     ("justification of one byte", "justification slot of one byte"),
 ])
@@ -95,9 +104,14 @@ def test_checker_rejects(fault, message):
         slots[1].justification = True
     elif fault == "data at word 0":
         slots = [Slot(255, 3, 1, preload=True), Slot(0, 3, 1, 8), Slot(1, 3, 1, 6, justification=True)]
-    elif fault == "preload with count":
-        slots[0].count = 2
-        rates[19] = 16
+    elif fault == "preload naming another allocation":
+        slots[0].allocation = 16
+    elif fault == "allocation above 64":
+        slots += [Slot(100 + 2 * k, 3, 1, 8 if k < 6 else 3) for k in range(7)]
+        rates[19] = 65
+    elif fault == "last data slot next to the evaluation word":
+        # tributary 19 is evaluated at word 4
+        slots = [Slot(0, 3, 1, preload=True), Slot(1, 3, 1, 8), Slot(2, 3, 1, 6, justification=True)]
     elif fault == "count above 8":
         slots[2].count = 9
         rates[19] = 17

@@ -197,9 +197,7 @@ def test_case_c_keeps_placement_rules():
     check_map(build(slots, straight=True), {404: 40})
 
 
-@pytest.mark.xfail(strict=True, reason="listed miss: the fill budget does not hold a client at the timing "
-                                       "allowance when the last data slot lies 3 bytes before the evaluation word")
 @pytest.mark.parametrize("rate", [39.0088, 39.0098])
 def test_case_c_client_at_timing_allowance_is_held(rate):
     results = [run_case((case_c_slots(), 404, rate, TIMING_ALLOWANCE, 800, 30, seed)) for seed in range(4)]
-    assert all(drops == 0 and underflows == 0 for drops, underflows, _ in results)
+    assert all(drops == 0 and underflows == 0 for drops, underflows, _, _ in results)

@@ -42,7 +42,7 @@ def switched_run(schedule, multiframes, rate=12.5):
         if word == 4 * INDEX:
             bank.evaluate(INDEX)
         field = MAPS[schedule(multiframe)].entries[word].fields[BANK]
-        if bank.gather(field, write)[1] == "underflow":
+        if bank.gather(field, write, word)[1] == "underflow":
             underflows.append(multiframe)
         if write is not None:
             bank.write(INDEX, write[1])
