@@ -11,6 +11,7 @@ module fgm_bank #(
   input  logic                  map_valid,
   input  logic                  justify_evaluate,
   input  logic [INDEX_BITS-1:0] justify_index,
+  input  logic [9:0]            justify_time,
   input  logic                  multiframe_last,
   input  logic                  write_valid,
   input  logic [INDEX_BITS-1:0] write_index,
@@ -24,6 +25,7 @@ module fgm_bank #(
 );
 
   localparam int ADDRESS_BITS = INDEX_BITS + 2;
+  localparam logic [11:0] PRODUCTION_LIMIT = 12'd3840;
 
   // clock gates of the advancing stages
   logic stage_clock;
@@ -57,6 +59,7 @@ module fgm_bank #(
   logic [3:0]            field_count;
   logic                  field_preload;
   logic                  field_justify;
+  logic                  field_reserved;
   logic                  field_valid;
   logic                  field_stuff;
   logic [3:0]            field_need;
@@ -81,6 +84,7 @@ module fgm_bank #(
       field_count <= '0;
       field_preload <= 1'b0;
       field_justify <= 1'b0;
+      field_reserved <= 1'b0;
       field_stuff <= 1'b0;
       field_need <= '0;
     end
@@ -90,6 +94,7 @@ module fgm_bank #(
       field_count <= map_field[8:5];
       field_preload <= map_field[9];
       field_justify <= map_field[10];
+      field_reserved <= map_field[11];
       field_stuff <= map_stuff;
       field_need <= map_field[8:5] - {3'b000, map_stuff};
     end
@@ -104,6 +109,7 @@ module fgm_bank #(
   logic [INDEX_BITS-1:0] window_tributary;
   logic                  window_valid;
   logic [5:0]            window_pointer;
+  logic [5:0]            window_allocation;
 
   // slot decode
   logic       slot_preload;
@@ -115,7 +121,8 @@ module fgm_bank #(
   logic [5:0] slot_fill;
   logic       slot_enough;
   logic       slot_checked;
-  logic       slot_trailing_high;
+  logic       slot_counted;
+  logic [5:0] slot_left;
   logic       slot_send;
   logic       slot_consume;
   logic       slot_short;
@@ -134,13 +141,14 @@ module fgm_bank #(
   assign slot_write_pointer = write_pointer[field_index];
   assign slot_fill = {slot_write_pointer, 3'b000} - window_pointer;
   assign slot_enough = slot_fill >= {2'b00, slot_need};
-  assign slot_trailing_high = slot_fill >= {2'b00, slot_need} + 6'd11;
+  assign slot_left = slot_enough ? slot_fill - {2'b00, slot_need} : slot_fill;
 
-  assign slot_checked = slot_data & !slot_malformed & slot_window_hit;
+  assign slot_counted = slot_data & !slot_malformed;
+  assign slot_checked = slot_counted & slot_window_hit;
   assign slot_send = slot_checked & slot_enough;
   assign slot_consume = slot_send & (slot_need != 4'd0);
   assign slot_short = slot_checked & !slot_enough;
-  assign slot_rule = (slot_preload & (field_count != 4'd0)) | (slot_data & (slot_malformed | !slot_window_hit));
+  assign slot_rule = slot_data & (slot_malformed | !slot_window_hit);
 
   assign slot_read_pointer = read_pointer[field_index];
   assign advanced_pointer = window_pointer + {2'b00, slot_need};
@@ -174,6 +182,7 @@ module fgm_bank #(
       window_tributary <= '0;
       window_valid <= 1'b0;
       window_pointer <= '0;
+      window_allocation <= '0;
       send <= 1'b0;
       send_count <= '0;
       send_offset <= '0;
@@ -186,6 +195,7 @@ module fgm_bank #(
         window_tributary <= field_index;
         window_valid <= 1'b1;
         window_pointer <= slot_read_pointer;
+        window_allocation <= {field_reserved, field_justify, field_count};
       end
       else if (slot_send) begin
         window_pointer <= advanced_pointer;
@@ -222,48 +232,139 @@ module fgm_bank #(
     assign read_pointer[entry] = pointer;
   end
 
-  // fill left by the latest data slot
-  logic [TRIBUTARIES-1:0] trailing_high;
+  // balance estimate of each data slot for the tributary's next evaluation word, in 1/256 byte: the fill that the
+  // slot leaves plus the production since the client's latest word at N - 0.5 bytes per multiframe, with N named
+  // by the window's preload and the age in steps of two words; pipelined over the two cycles after the pointer
+  // stage, so the map keeps the last data slot at least four words ahead of the evaluation word
+  logic [8:0]             write_time [TRIBUTARIES];
+  logic [TRIBUTARIES-1:0] justify_ahead;
+  logic [TRIBUTARIES-1:0] estimate_high;
+  logic                   slot_after;
+  logic [8:0]             slot_evaluation_time;
+  logic [1:0]             slot_frame;
 
-  always_ff @(posedge clk) begin
+  assign slot_after = justify_time[7:0] >= {1'b0, field_index, 2'b00};
+  assign slot_frame = justify_time[9:8] + {1'b0, slot_after};
+  assign slot_evaluation_time = {slot_frame, 1'b0, field_index, 1'b0};
+
+  logic                  age_valid;
+  logic [INDEX_BITS-1:0] age_index;
+  logic [5:0]            age_left;
+  logic [8:0]            age_steps;
+  logic [5:0]            age_allocation;
+  logic                  age_after;
+  logic                  age_pending;
+  logic [15:0]           age_product;
+  logic                  produced_valid;
+  logic [INDEX_BITS-1:0] produced_index;
+  logic [5:0]            produced_left;
+  logic [11:0]           produced_bytes;
+  logic [5:0]            produced_allocation;
+  logic                  produced_after;
+  logic                  produced_pending;
+  logic                  produced_ahead;
+  logic [14:0]           produced_estimate;
+  logic [12:0]           produced_level;
+  logic [13:0]           produced_threshold;
+  logic                  produced_high;
+
+  assign age_product = {age_allocation, 1'b1} * age_steps;
+
+  always_ff @(posedge stage_clock) begin
     if (dp_reset) begin
-      trailing_high <= '0;
+      age_valid <= 1'b0;
+      age_index <= '0;
+      age_left <= '0;
+      age_steps <= '0;
+      age_allocation <= '0;
+      age_after <= 1'b0;
+      age_pending <= 1'b0;
+      produced_valid <= 1'b0;
+      produced_index <= '0;
+      produced_left <= '0;
+      produced_bytes <= '0;
+      produced_allocation <= '0;
+      produced_after <= 1'b0;
+      produced_pending <= 1'b0;
     end
-    else if (adv & slot_checked) begin
-      trailing_high[field_index] <= slot_trailing_high;
+    else begin
+      age_valid <= slot_checked;
+      age_index <= field_index;
+      age_left <= slot_left;
+      age_steps <= slot_evaluation_time - write_time[field_index];
+      age_allocation <= window_allocation;
+      age_after <= slot_after;
+      // a justification slot reads its own decision's byte, so none is left pending after it
+      age_pending <= current_decision[field_index] & justify_ahead[field_index] & !field_justify;
+      produced_valid <= age_valid;
+      produced_index <= age_index;
+      produced_left <= age_left;
+      produced_bytes <= (age_product > {4'h0, PRODUCTION_LIMIT}) ? PRODUCTION_LIMIT : age_product[11:0];
+      produced_allocation <= age_allocation;
+      produced_after <= age_after;
+      produced_pending <= age_pending;
     end
   end
 
-  // justification, fill looked up in the pointer stage and compared one cycle later
+  // a data decision whose justification slot is still ahead raises the threshold by a byte, because the estimate
+  // does not yet hold the byte that slot will read; after the evaluation word that is the decision just taken
+  assign produced_ahead = produced_after ? next_decision[produced_index] : produced_pending;
+  assign produced_estimate = {1'b0, produced_left, 8'h00} + {3'b000, produced_bytes};
+
+  always_comb begin
+    if (produced_allocation < 6'd7) begin
+      produced_level = 13'd4256;
+    end
+    else if (produced_allocation < 6'd11) begin
+      produced_level = 13'd4160;
+    end
+    else begin
+      produced_level = 13'd4112;
+    end
+  end
+
+  assign produced_threshold = {1'b0, produced_level} + {5'd0, produced_ahead, 8'h00};
+  assign produced_high = produced_estimate >= {1'b0, produced_threshold};
+
+  always_ff @(posedge clk) begin
+    if (dp_reset) begin
+      estimate_high <= '0;
+    end
+    else if (adv & produced_valid) begin
+      estimate_high[produced_index] <= produced_high;
+    end
+  end
+
+  // justification slots still ahead in this multiframe
+  always_ff @(posedge clk) begin
+    if (dp_reset) begin
+      justify_ahead <= '0;
+    end
+    else if (adv & multiframe_last) begin
+      justify_ahead <= '1;
+    end
+    else if (adv & slot_counted & field_justify) begin
+      justify_ahead[field_index] <= 1'b0;
+    end
+  end
+
+  // justification, the estimate of the latest data slot looked up in the pointer stage
   logic                  evaluated;
   logic [INDEX_BITS-1:0] evaluated_index;
-  logic [2:0]            evaluated_write_pointer;
-  logic [5:0]            evaluated_read_pointer;
-  logic                  evaluated_trailing;
-  logic [5:0]            evaluate_fill;
   logic                  evaluate_decision;
 
   always_ff @(posedge stage_clock) begin
     if (dp_reset) begin
       evaluated <= 1'b0;
       evaluated_index <= '0;
-      evaluated_write_pointer <= '0;
-      evaluated_read_pointer <= '0;
-      evaluated_trailing <= 1'b0;
+      evaluate_decision <= 1'b0;
     end
     else begin
       evaluated <= justify_evaluate;
       evaluated_index <= justify_index;
-      evaluated_write_pointer <= write_pointer[justify_index];
-      evaluated_read_pointer <= read_pointer[justify_index];
-      evaluated_trailing <= trailing_high[justify_index];
+      evaluate_decision <= estimate_high[justify_index];
     end
   end
-
-  // the map places the latest data slot about half a client word (4 bytes) ahead of the evaluation word, so the
-  // fill it left plus 4 bytes is a second lower bound of the fill there, and the decision takes the larger bound
-  assign evaluate_fill = {evaluated_write_pointer, 3'b000} - evaluated_read_pointer;
-  assign evaluate_decision = (evaluate_fill >= 6'd15) | evaluated_trailing;
 
   always_ff @(posedge clk) begin
     if (dp_reset) begin
@@ -416,20 +517,24 @@ module fgm_bank #(
     end
   end
 
-  // write pointer file
+  // write pointer and write time files
   for (genvar entry = 0; entry < TRIBUTARIES; entry++) begin : g_write_pointer
     logic [2:0] pointer;
+    logic [8:0] stamp;
 
     always_ff @(posedge clk) begin
       if (dp_reset) begin
         pointer <= '0;
+        stamp <= '0;
       end
       else if (write_accept & (write_index == INDEX_BITS'(entry))) begin
         pointer <= write_side_pointer + 3'd1;
+        stamp <= justify_time[9:1];
       end
     end
 
     assign write_pointer[entry] = pointer;
+    assign write_time[entry] = stamp;
   end
 
 endmodule

@@ -15,6 +15,7 @@ module fgm_justify_ctl #(
   input  logic [NUM_BANKS-1:0]  justify_bits,
   output logic                  justify_evaluate,
   output logic [INDEX_BITS-1:0] justify_index,
+  output logic [9:0]            justify_time,
   output logic                  multiframe_last,
   output logic                  tag_valid,
   output logic [7:0]            tag_word,
@@ -39,18 +40,26 @@ module fgm_justify_ctl #(
 
   // cell decode for the banks
   logic [5:0] cell_number;
+  logic [1:0] frame;
+  logic [1:0] frame_next;
 
   assign cell_number = map_word[7:2];
+  assign frame_next = (map_valid & (map_word == 8'd0)) ? frame + 2'd1 : frame;
 
+  // word time of the pointer stage, four multiframes of words
   always_ff @(posedge stage_clock) begin
     if (dp_reset) begin
       justify_evaluate <= 1'b0;
       justify_index <= '0;
+      justify_time <= '0;
+      frame <= '0;
       multiframe_last <= 1'b0;
     end
     else begin
       justify_evaluate <= map_valid & (map_word[1:0] == 2'd0) & (cell_number < 6'(TRIBUTARIES));
       justify_index <= cell_number[INDEX_BITS-1:0];
+      justify_time <= {frame_next, map_word};
+      frame <= frame_next;
       multiframe_last <= map_valid & (map_word == 8'd255);
     end
   end

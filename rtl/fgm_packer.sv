@@ -105,6 +105,7 @@ module fgm_packer #(
   logic [4:0] drop_words;
   logic justify_evaluate;
   logic [INDEX_BITS-1:0] justify_index;
+  logic [9:0] justify_time;
   logic multiframe_last;
   logic [NUM_BANKS-1:0] justify_bits;
   logic [8*LANES-1:0] bank_lanes;
@@ -278,6 +279,7 @@ module fgm_packer #(
       .map_valid        (map_tag[0]),
       .justify_evaluate (justify_evaluate),
       .justify_index    (justify_index),
+      .justify_time     (justify_time),
       .multiframe_last  (multiframe_last),
       .write_valid      (write_valid[b]),
       .write_index      (write_index[INDEX_BITS*b +: INDEX_BITS]),
@@ -306,6 +308,7 @@ module fgm_packer #(
     .justify_bits     (justify_bits),
     .justify_evaluate (justify_evaluate),
     .justify_index    (justify_index),
+    .justify_time     (justify_time),
     .multiframe_last  (multiframe_last),
     .tag_valid        (tag_valid),
     .tag_word         (tag_word),

@@ -14,10 +14,12 @@ from count_added_cells import (BUFFER, CLOCK_GATE, CONSTANT, FLOP, INVERTER, LAT
 UNITS = ["ingress", "bank", "justification", "map", "network", "output", "control", "clock tree", "physical"]
 
 # registers and macros by name
-# a bank's decision registers and its fill evaluation are its share of the justification engine. Every other
-# register of a bank counts to the bank, the sram write, forwarding and held read address registers included.
+# a bank's decision registers, the write stamps, passed marks and pipeline of its balance estimate, and its
+# evaluation are its share of the justification engine. Every other register of a bank counts to the bank, the
+# sram write, forwarding and held read address registers included.
 NAMED = [
-    (re.compile(r"g_bank\[\d+\]\.u_bank\.(next_decision|current_decision|evaluated\w*|justify_bit)\b"),
+    (re.compile(r"g_bank\[\d+\]\.u_bank\.(next_decision|current_decision|evaluate\w*|justify_bit|justify_ahead|"
+                r"estimate_high|age_\w+|produced_\w+|window_allocation|g_write_pointer\[\d+\]\.stamp)\b"),
      "justification"),
     (re.compile(r"g_bank\[\d+\]\.u_bank\."), "bank"),
     (re.compile(r"u_justify_ctl\."), "justification"),
