@@ -154,13 +154,18 @@ and each slice is one fakeram7_256x256 word at the entry's address.
      - bytes sent in this word, 0 to 8
    * - 9
      - preload
-     - load the read window of tributary ``index`` (count must be 0)
+     - load the read window of tributary ``index``
    * - 10
      - justification
      - the slot's last byte is the tributary's justification byte
    * - 11
      - reserved
      - written 0, ignored
+
+A preload names its tributary's allocation ``N`` (see Justification) in the
+bits that it does not otherwise use. Bits 11:10 and 8:5 hold ``N - 1``, bit 11
+its bit 5, bit 10 its bit 4 and bits 8:5 its bits 3:0, so a preload can name
+1 to 64 bytes.
 
 A field with count 0 and preload 0 is idle. A field with count 1 to 8 and
 preload 0 is a data slot. The bytes of a data slot leave bank ``b`` on network
@@ -236,9 +241,7 @@ written. When the ingress writes the word that the bank reads in the same
 cycle, the bank forwards the write data, because the SRAM returns the old
 contents.
 
-A preload with a count other than 0 raises the map-rule alarm and acts as a
-preload. A preload with the justification bit set acts as a preload, and the
-bit raises no alarm. A data slot with a count above 8, or a justification bit
+A preload raises no alarm, whatever its bits 11:10 and 8:5 hold. A data slot with a count above 8, or a justification bit
 with count 0, raises the map-rule alarm, sends stuff on all eight lanes and
 consumes no data. Stuff is 0x00 on every lane of the slot. After a reset the
 window holds no tributary, so every data slot raises the map-rule alarm until
@@ -275,35 +278,44 @@ design, for a tributary of ``N`` allocated bytes, evaluated at word
   bytes of the client, about half a client word;
 * counted from the evaluation word, ``N * k / 256`` less the bytes read in the
   ``k`` words from it stays between -5 and +12.5 bytes for every ``k``, and
-  falls by at most 16.5 bytes from any word to a later one.
+  falls by at most 16.5 bytes from any word to a later one;
+* for every ``N``, the last data slot before the evaluation word lies at least
+  4 words before it, because the bank's estimate of a slot is ready three
+  cycles after the slot's pointer stage;
+* ``N`` is at most 64, the most that a preload can name.
 
 The compiler places the run that ends before the evaluation word first, then
 the others evenly spaced before it, and staggers the banks by a word so that
 the runs of one index do not aim at the same words. It never emits a
 justification slot of count 1.
 
-The engine's estimate (see Justification) is exact only to the client's
-phase. With the last data slot ``d`` bytes of the client before the evaluation
-word and every fill sample off by up to 0.8 bytes for a client at its timing
-allowance, it lies between ``min(0, d - 4) - 0.8`` and ``max(4, d) + 0.8``
-bytes below the balance, that is from 1.8 bytes above to 5.8 bytes below it
-over the rules above. A decision moves the balance by up to one byte a
-multiframe, and where the justification slot follows the evaluation word it
-acts a multiframe late, so the balance at the evaluation word can lie up to
-two bytes beyond the point at which the estimate crosses 15. At the allowance,
-and counting that the fill is a whole number of bytes, a run needs a balance
-of at least 7.8 bytes after it, and a write is taken while the balance is
-below 32.2 bytes. The worst case of these terms does not fit the read profile
-of -5 to +12.5 bytes: it needs 29.1 bytes of room where 24.4 are available.
-With the slot exactly 4 bytes before the evaluation word and 16-byte runs it
-needs 25.6, and 23.6 where the justification slot precedes the evaluation
-word.
-
 A client word may be sent up to 0.1 of a word time (0.8 bytes of the client)
-before or after it is due. The rules above do not hold every such client. The
-reference model's sweep of maps at each end of every placement rule, with
-clients next to either end of the rate range, finds drops or underflows long
-after start-up (run 47), and the README lists this as a miss. A whole word
+before or after it is due. The justification engine estimates the balance
+itself (see Justification), to within ``e`` bytes on either side:
+
+``e = (0.8 (N - 0.5) + 0.5 (9.6 + d)) / (N - 1) + (N - 0.5) / 256``
+
+Here 0.8 bytes is the timing allowance credited at ``N - 0.5`` bytes per
+multiframe to a client just above ``N - 1``, 9.6 bytes is the longest
+production between two client words (one early, the next late), over which,
+and over the trailing distance ``d`` (at most 5 bytes, or ``N`` where no rule
+bounds it), the rate ``N - 0.5`` is off by up to half a byte per multiframe,
+and the last term is the age's step of two words. For ``N`` of 3 or less the
+estimate is the fill alone, which lies from 0.8 bytes above to ``8.8 + d``
+bytes below the balance. The estimate crosses the decision threshold ``T``
+within those errors of the balance, a decision moves the balance by up to a
+byte a multiframe, and a stuff decision whose slot follows the evaluation
+word acts a multiframe late. The balance at the evaluation word therefore
+stays between ``T - e - 1`` and ``T + e + 2``, and along the read profile
+between ``T - e - 1 - 5`` (less the rate's shortfall over the multiframe, and
+above ``-N`` where ``N`` is small) and ``T + e + 2 + min(12.5, N)``.
+
+At the allowance, and counting that the fill is a whole number of bytes, a
+run needs a balance of at least 7.8 bytes after it, and a write is taken while
+the balance is below 32.2 bytes. With the thresholds of Justification the
+balance stays inside these limits for every ``N`` from 2 to 64: the smallest
+margin is 0.08 bytes, at ``N = 5`` on the low side, and the high side keeps at
+least 0.15 bytes (``N = 13``), by ``scripts/fill_budget.py``. A whole word
 early or late cannot be held by any rule: with 16-byte runs and 8-byte writes
 the window above has 9 bytes, and such a client needs 16 of them whatever the
 justification rule.
@@ -312,19 +324,53 @@ Justification
 -------------
 
 Each tributary has exactly one justification slot per multiframe. Its engine
-decides data for the next multiframe when the tributary's fill at its
-evaluation word is at least 15 bytes, or when the fill that its latest data
-slot left is at least 11 bytes; otherwise stuff. The second bound adds half a
-client word (4 bytes) to the fill left by that slot, because the placement
-rules put it about half a client word before the evaluation word. Where the
-slot lies exactly 4 bytes before, the part of the client's next word that is
-missing at the slot and the part missing at the evaluation word differ by 4
-bytes, so one of the two bounds is within 4 bytes of the balance, and the
-engine takes the larger. Other distances widen that error (see FIFO fill
-budget). Each bank keeps the
-second bound as one flag per tributary, written at every data slot of the
-window tributary with a count of 1 to 8 (sent or underflowed), from the fill
-before the slot less the bytes it consumed. A reset clears the flags.
+decides data for the next multiframe when its estimate of the balance at the
+evaluation word reaches the threshold of the tributary's allocation ``N``,
+otherwise stuff:
+
+.. list-table:: Decision thresholds
+   :header-rows: 1
+
+   * - ``N``
+     - threshold
+   * - 2 to 3
+     - 14 bytes (3,584/256)
+   * - 4 to 7
+     - 16.625 bytes (4,256/256)
+   * - 8 to 11
+     - 16.25 bytes (4,160/256)
+   * - 12 to 64
+     - 16.0625 bytes (4,112/256)
+
+The threshold is a byte higher while a data decision's justification byte is
+still to be read: for a slot at or after the evaluation word, when the
+decision just taken there is data, and for a slot before it, when the
+multiframe's decision is data and the tributary's justification slot is later
+in the multiframe (the justification slot itself reads that byte).
+
+The estimate is made at every data slot of the window tributary with a count
+of 1 to 8, sent or underflowed, for the tributary's next evaluation word. It is
+the fill that the slot leaves (the fill before it, less the bytes it consumed)
+plus the client's production since its latest word, in 1/256 byte:
+``256 * left + min((2N - 1) * age, 3840)``, with ``age`` the time from the
+bank's acceptance of that word to the evaluation word in steps of two words.
+The production is credited at ``N - 0.5`` bytes per multiframe and for at
+most 15 bytes, which is more than a client inside the allowance produces
+between its latest word and the evaluation word, so a client that has not
+started or has paused, whose stamp is old, cannot bring the estimate of an
+empty FIFO to a threshold. For ``N`` of 3 or less a client word can take
+longer than the stamps reach (1,024 words), so the estimate is
+``256 * left`` alone. The evaluation at the evaluation word takes the result of
+the tributary's latest such slot, which the map keeps at least 4 words ahead.
+
+Each bank keeps, per tributary, the word time of its latest accepted word in
+steps of two words (9 bits), whether its justification slot of the multiframe
+is still ahead, and the result of its latest data slot. The word time is that
+of the word in the pointer stage, counted over four multiframes of advancing
+cycles. The allocation comes from the window's preload (see Slot map). The
+age is counted from the stamp to the slot modulo 1,024 words and from the
+slot to the evaluation word (1 to 256 words), so it never wraps. A reset
+clears the stamps, the marks and the results.
 
 A tributary of ``N`` allocated bytes per multiframe carries ``N`` or
 ``N - 1`` bytes, and tracks any client rate between the two. The map compiler
@@ -343,11 +389,22 @@ After enabling, every decision is stuff and every FIFO is empty, so the data
 slots of a tributary underflow until its client has filled the FIFO past what
 they need. For a client that starts with an empty FIFO when the packer is
 enabled and sends each word at the first beat after it is due, underflows
-stop within the first 8 multiframes. A client that sends words up to the
-allowance early or late can take much longer, because the engine then raises
-the fill from the bottom of the window only by its own stuff decisions, and
-the rules above do not hold every such client afterwards either (see FIFO fill
-budget). No bound on the underflows of such a client is given.
+stop within the first 8 multiframes. For a client that sends each word
+within the allowance, at enabling or at any later time, from an empty FIFO,
+no word is dropped, the tributary's slots underflow in fewer than 40 bytes in
+all from the client's first word on, and no slot underflows after the
+tributary's first data decision. Before its first word every data slot of the
+tributary underflows. A client just above ``N - 1`` can take many multiframes
+to reach its first data decision, because each stuff decision raises its
+balance only by its rate's excess over ``N - 1``, so the bound is given in
+bytes rather than multiframes. It follows from the rules: an underflowing slot
+finds a balance below its need plus 8.8 bytes, the client's first word brings
+at least 7.2 bytes, and until the first data decision the slots ask for at
+most 17.5 bytes more than the client produces (the profile's fall and one
+stuff byte), so the underflowed bytes stay below 16.8 - 7.2 + 17.5 + 8 = 35.1.
+From the first data decision on, the estimate holds the balance inside the
+FIFO fill budget. The reference model's start-up sweep found at most 24 bytes
+(run 49).
 
 Pipeline
 --------
@@ -524,10 +581,12 @@ clock gates, which are opened by the reset itself.
 
 The block has two modes. In ``func`` both clocks run at their periods. In
 ``shift`` ``scan_en`` and ``test_mode`` are high and ``clk`` and ``pclk`` run at
-100 MHz. Every flop is a scan flop, in 17 chains of at most 1,200 flops: chains 0
+100 MHz. Every flop is a scan flop, in 17 chains of at most 1,600 flops: chains 0
 to 15 hold the ``clk`` domain and chain 16 the ``pclk`` domain. The first
 synthesis gave 18,108 flops, of which about 18,000 are in the ``clk`` domain,
-more than 15 chains can hold, so the plan's 16 chains became 17.
+more than 15 chains of 1,200 can hold, so the plan's 16 chains became 17. The
+balance estimate's stamps, marks and pipeline (run 49) brought the ``clk``
+domain to about 25,000 flops, so the chains hold up to 1,600.
 
 Clock gates (``fgm_clock_gate``, the ASAP7 ICG) serve the advance-enable
 groups: each bank's pipeline registers and window, the network sections and

@@ -15,8 +15,10 @@ FULL_LEVEL = 24
 HALF_WORD_BYTES = 4
 # balance estimate, in 1/256 byte: decision thresholds by allocation, and the most production credited to the time
 # since a tributary's latest word (a word early and the next late, plus the trailing distance)
-JUSTIFY_THRESHOLDS = ((7, 4256), (11, 4160), (64, 4112))
+JUSTIFY_THRESHOLDS = ((3, 3584), (7, 4256), (11, 4160), (64, 4112))
 PRODUCTION_LIMIT = 3840
+# below this allocation a client word can take longer than the write stamps reach, and the estimate is the fill
+CREDITED_ALLOCATION = 4
 # word time in the bank: four multiframes of words, write stamps in steps of two words
 WORD_TIME = 4 * 256
 # client words may be sent this fraction of a word time before or after they are due
@@ -289,9 +291,10 @@ class Bank:
     def estimate(self, index, word, fill):
         """Balance estimate at the tributary's next evaluation word, in 1/256 byte, from the fill that a data slot
         leaves and the client's production since its latest word at N - 0.5 bytes per multiframe."""
-        evaluation = 4 * index
-        frames = self.frames if word < evaluation else self.frames + 1
-        age = ((frames * WORDS + evaluation) % WORD_TIME // 2 - self.stamp[index]) % (WORD_TIME // 2)
+        if self.window_allocation < CREDITED_ALLOCATION:
+            return 256 * fill
+        distance = (4 * index - word) % WORDS or WORDS
+        age = (self.time // 2 - self.stamp[index]) % (WORD_TIME // 2) + (distance + word % 2) // 2
         produced = min((2 * self.window_allocation - 1) * age, PRODUCTION_LIMIT)
         return 256 * fill + produced
 

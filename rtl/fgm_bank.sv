@@ -240,21 +240,24 @@ module fgm_bank #(
   logic [TRIBUTARIES-1:0] justify_ahead;
   logic [TRIBUTARIES-1:0] estimate_high;
   logic                   slot_after;
-  logic [8:0]             slot_evaluation_time;
-  logic [1:0]             slot_frame;
+  logic [7:0]             slot_distance;
+  logic [8:0]             slot_age;
+  logic [8:0]             slot_to_evaluation;
 
+  // the age runs to the slot in the stamps' range and from there to the evaluation word, so that it never wraps
   assign slot_after = justify_time[7:0] >= {1'b0, field_index, 2'b00};
-  assign slot_frame = justify_time[9:8] + {1'b0, slot_after};
-  assign slot_evaluation_time = {slot_frame, 1'b0, field_index, 1'b0};
+  assign slot_distance = {1'b0, field_index, 2'b00} - justify_time[7:0];
+  assign slot_age = justify_time[9:1] - write_time[field_index];
+  assign slot_to_evaluation = {slot_distance == 8'd0, slot_distance} + {8'd0, justify_time[0]};
 
   logic                  age_valid;
   logic [INDEX_BITS-1:0] age_index;
   logic [5:0]            age_left;
-  logic [8:0]            age_steps;
+  logic [9:0]            age_steps;
   logic [5:0]            age_allocation;
   logic                  age_after;
   logic                  age_pending;
-  logic [15:0]           age_product;
+  logic [16:0]           age_product;
   logic                  produced_valid;
   logic [INDEX_BITS-1:0] produced_index;
   logic [5:0]            produced_left;
@@ -291,7 +294,7 @@ module fgm_bank #(
       age_valid <= slot_checked;
       age_index <= field_index;
       age_left <= slot_left;
-      age_steps <= slot_evaluation_time - write_time[field_index];
+      age_steps <= {1'b0, slot_age} + {2'b00, slot_to_evaluation[8:1]};
       age_allocation <= window_allocation;
       age_after <= slot_after;
       // a justification slot reads its own decision's byte, so none is left pending after it
@@ -299,7 +302,16 @@ module fgm_bank #(
       produced_valid <= age_valid;
       produced_index <= age_index;
       produced_left <= age_left;
-      produced_bytes <= (age_product > {4'h0, PRODUCTION_LIMIT}) ? PRODUCTION_LIMIT : age_product[11:0];
+      // below 4 bytes a client word can take longer than the stamps reach, so the estimate is the fill alone
+      if (age_allocation < 6'd3) begin
+        produced_bytes <= '0;
+      end
+      else if (age_product > {5'h0, PRODUCTION_LIMIT}) begin
+        produced_bytes <= PRODUCTION_LIMIT;
+      end
+      else begin
+        produced_bytes <= age_product[11:0];
+      end
       produced_allocation <= age_allocation;
       produced_after <= age_after;
       produced_pending <= age_pending;
@@ -312,7 +324,10 @@ module fgm_bank #(
   assign produced_estimate = {1'b0, produced_left, 8'h00} + {3'b000, produced_bytes};
 
   always_comb begin
-    if (produced_allocation < 6'd7) begin
+    if (produced_allocation < 6'd3) begin
+      produced_level = 13'd3584;
+    end
+    else if (produced_allocation < 6'd7) begin
       produced_level = 13'd4256;
     end
     else if (produced_allocation < 6'd11) begin

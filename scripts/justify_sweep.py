@@ -132,7 +132,8 @@ def run_case(case):
 
     Returns the drops and the underflows from multiframe settle on, the multiframe of the last underflow, and a
     dict with the multiframes of the client's first word and of the first data decision, the underflows after that
-    decision, the bytes of every underflowed slot and the drops at any time."""
+    decision, the bytes of every underflowed slot, the slots and bytes that underflowed from the client's first word
+    on, and the drops at any time."""
     slots, trib, rate, spread, multiframes, settle, seed, *rest = case
     delay = rest[0] if rest else 0
     generator = random.Random(seed)
@@ -142,7 +143,8 @@ def run_case(case):
     times = client_times(generator, rate, spread, multiframes, delay)
     drops = underflows = 0
     last_underflow = -1
-    stats = {"first_word": None, "first_data": None, "late_underflows": 0, "underflow_bytes": 0, "all_drops": 0}
+    stats = {"first_word": None, "first_data": None, "late_underflows": 0, "underflow_bytes": 0, "started_slots": 0,
+             "started_bytes": 0, "all_drops": 0}
     sent = 0
     byte = 0
     for cycle in range(multiframes * WORDS):
@@ -171,6 +173,9 @@ def run_case(case):
             last_underflow = multiframe
             underflows += multiframe >= settle
             stats["underflow_bytes"] += len(lanes)
+            if stats["first_word"] is not None:
+                stats["started_slots"] += 1
+                stats["started_bytes"] += len(lanes)
             if stats["first_data"] is not None:
                 stats["late_underflows"] += 1
         if write is not None:
