@@ -280,7 +280,7 @@ design, for a tributary of ``N`` allocated bytes, evaluated at word
   ``k`` words from it stays between -5 and +12.5 bytes for every ``k``, and
   falls by at most 16.5 bytes from any word to a later one;
 * for every ``N``, the last data slot before the evaluation word lies at least
-  4 words before it, because the bank's estimate of a slot is ready three
+  4 words before it, because the bank's estimate of a slot takes the three
   cycles after the slot's pointer stage;
 * ``N`` is at most 64, the most that a preload can name.
 
@@ -581,12 +581,12 @@ clock gates, which are opened by the reset itself.
 
 The block has two modes. In ``func`` both clocks run at their periods. In
 ``shift`` ``scan_en`` and ``test_mode`` are high and ``clk`` and ``pclk`` run at
-100 MHz. Every flop is a scan flop, in 17 chains of at most 1,600 flops: chains 0
+100 MHz. Every flop is a scan flop, in 17 chains of at most 1,700 flops: chains 0
 to 15 hold the ``clk`` domain and chain 16 the ``pclk`` domain. The first
 synthesis gave 18,108 flops, of which about 18,000 are in the ``clk`` domain,
 more than 15 chains of 1,200 can hold, so the plan's 16 chains became 17. The
 balance estimate's stamps, marks and pipeline (run 49) brought the ``clk``
-domain to about 25,000 flops, so the chains hold up to 1,600.
+domain to about 25,000 flops, so the chains hold up to 1,700.
 
 Clock gates (``fgm_clock_gate``, the ASAP7 ICG) serve the advance-enable
 groups: each bank's pipeline registers and window, the network sections and

@@ -59,7 +59,7 @@ set clock_layers M4-M7
 
 # scan
 set scan_chains 17
-set scan_chain_limit 1600
+set scan_chain_limit 1700
 set scan_pclk_chain 16
 set scan_twins {
   DFFHQNx1 SDFHx1

@@ -56,6 +56,7 @@ module fgm_bank #(
 
   // field register
   logic [INDEX_BITS-1:0] field_index;
+  logic [INDEX_BITS-1:0] estimate_index;
   logic [3:0]            field_count;
   logic                  field_preload;
   logic                  field_justify;
@@ -81,6 +82,7 @@ module fgm_bank #(
     if (dp_reset) begin
       field_valid <= 1'b0;
       field_index <= '0;
+      estimate_index <= '0;
       field_count <= '0;
       field_preload <= 1'b0;
       field_justify <= 1'b0;
@@ -91,6 +93,7 @@ module fgm_bank #(
     else begin
       field_valid <= map_valid;
       field_index <= map_field[INDEX_BITS-1:0];
+      estimate_index <= map_field[INDEX_BITS-1:0];
       field_count <= map_field[8:5];
       field_preload <= map_field[9];
       field_justify <= map_field[10];
@@ -122,7 +125,6 @@ module fgm_bank #(
   logic       slot_enough;
   logic       slot_checked;
   logic       slot_counted;
-  logic [5:0] slot_left;
   logic       slot_send;
   logic       slot_consume;
   logic       slot_short;
@@ -141,8 +143,6 @@ module fgm_bank #(
   assign slot_write_pointer = write_pointer[field_index];
   assign slot_fill = {slot_write_pointer, 3'b000} - window_pointer;
   assign slot_enough = slot_fill >= {2'b00, slot_need};
-  assign slot_left = slot_enough ? slot_fill - {2'b00, slot_need} : slot_fill;
-
   assign slot_counted = slot_data & !slot_malformed;
   assign slot_checked = slot_counted & slot_window_hit;
   assign slot_send = slot_checked & slot_enough;
@@ -234,22 +234,27 @@ module fgm_bank #(
 
   // balance estimate of each data slot for the tributary's next evaluation word, in 1/256 byte: the fill that the
   // slot leaves plus the production since the client's latest word at N - 0.5 bytes per multiframe, with N named
-  // by the window's preload and the age in steps of two words; pipelined over the two cycles after the pointer
-  // stage, so the map keeps the last data slot at least four words ahead of the evaluation word
+  // by the window's preload and the age in steps of two words. It takes the three cycles after the pointer stage,
+  // so the map keeps the last data slot at least four words ahead of the evaluation word; its lookups take their
+  // own copy of the field index, to keep their load off the pointer loop.
   logic [8:0]             write_time [TRIBUTARIES];
   logic [TRIBUTARIES-1:0] justify_ahead;
   logic [TRIBUTARIES-1:0] estimate_high;
   logic                   slot_after;
-  logic [7:0]             slot_distance;
-  logic [8:0]             slot_age;
-  logic [8:0]             slot_to_evaluation;
 
-  // the age runs to the slot in the stamps' range and from there to the evaluation word, so that it never wraps
-  assign slot_after = justify_time[7:0] >= {1'b0, field_index, 2'b00};
-  assign slot_distance = {1'b0, field_index, 2'b00} - justify_time[7:0];
-  assign slot_age = justify_time[9:1] - write_time[field_index];
-  assign slot_to_evaluation = {slot_distance == 8'd0, slot_distance} + {8'd0, justify_time[0]};
+  assign slot_after = justify_time[7:0] >= {1'b0, estimate_index, 2'b00};
 
+  logic                  stamp_valid;
+  logic [INDEX_BITS-1:0] stamp_index;
+  logic [5:0]            stamp_fill;
+  logic [3:0]            stamp_need;
+  logic                  stamp_enough;
+  logic [8:0]            stamp_time;
+  logic [8:0]            stamp_value;
+  logic [8:0]            stamp_to_evaluation;
+  logic [5:0]            stamp_allocation;
+  logic                  stamp_after;
+  logic                  stamp_pending;
   logic                  age_valid;
   logic [INDEX_BITS-1:0] age_index;
   logic [5:0]            age_left;
@@ -270,11 +275,26 @@ module fgm_bank #(
   logic [12:0]           produced_level;
   logic [13:0]           produced_threshold;
   logic                  produced_high;
+  logic [7:0]            slot_distance;
 
+  // the age runs to the slot within the stamps' range and from there to the evaluation word, so that it never
+  // wraps; a slot on the evaluation word itself is 256 words from the next one
+  assign slot_distance = {1'b0, estimate_index, 2'b00} - justify_time[7:0];
   assign age_product = {age_allocation, 1'b1} * age_steps;
 
   always_ff @(posedge stage_clock) begin
     if (dp_reset) begin
+      stamp_valid <= 1'b0;
+      stamp_index <= '0;
+      stamp_fill <= '0;
+      stamp_need <= '0;
+      stamp_enough <= 1'b0;
+      stamp_time <= '0;
+      stamp_value <= '0;
+      stamp_to_evaluation <= '0;
+      stamp_allocation <= '0;
+      stamp_after <= 1'b0;
+      stamp_pending <= 1'b0;
       age_valid <= 1'b0;
       age_index <= '0;
       age_left <= '0;
@@ -291,14 +311,25 @@ module fgm_bank #(
       produced_pending <= 1'b0;
     end
     else begin
-      age_valid <= slot_checked;
-      age_index <= field_index;
-      age_left <= slot_left;
-      age_steps <= {1'b0, slot_age} + {2'b00, slot_to_evaluation[8:1]};
-      age_allocation <= window_allocation;
-      age_after <= slot_after;
+      stamp_valid <= slot_checked;
+      stamp_index <= estimate_index;
+      stamp_fill <= slot_fill;
+      stamp_need <= slot_need;
+      stamp_enough <= slot_enough;
+      stamp_time <= justify_time[9:1];
+      stamp_value <= write_time[estimate_index];
+      stamp_to_evaluation <= {slot_distance == 8'd0, slot_distance} + {8'd0, justify_time[0]};
+      stamp_allocation <= window_allocation;
+      stamp_after <= slot_after;
       // a justification slot reads its own decision's byte, so none is left pending after it
-      age_pending <= current_decision[field_index] & justify_ahead[field_index] & !field_justify;
+      stamp_pending <= current_decision[estimate_index] & justify_ahead[estimate_index] & !field_justify;
+      age_valid <= stamp_valid;
+      age_index <= stamp_index;
+      age_left <= stamp_enough ? stamp_fill - {2'b00, stamp_need} : stamp_fill;
+      age_steps <= {1'b0, stamp_time - stamp_value} + {2'b00, stamp_to_evaluation[8:1]};
+      age_allocation <= stamp_allocation;
+      age_after <= stamp_after;
+      age_pending <= stamp_pending;
       produced_valid <= age_valid;
       produced_index <= age_index;
       produced_left <= age_left;
@@ -359,7 +390,7 @@ module fgm_bank #(
       justify_ahead <= '1;
     end
     else if (adv & slot_counted & field_justify) begin
-      justify_ahead[field_index] <= 1'b0;
+      justify_ahead[estimate_index] <= 1'b0;
     end
   end
 

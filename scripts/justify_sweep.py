@@ -201,21 +201,46 @@ def draw_cases(count, spread, multiframes, settle, seed):
     return cases
 
 
+# the specification's start-up bound: bytes of underflowed slots from the client's first word on
+START_BYTES = 40
+
+
+def breaks_start_bound(result):
+    """A drop at any time, an underflow after the first data decision, or START_BYTES underflowed after the first
+    word."""
+    stats = result[3]
+    return stats["all_drops"] > 0 or stats["late_underflows"] > 0 or stats["started_bytes"] >= START_BYTES
+
+
+def with_delays(cases, most, seed):
+    """The cases with a start delay of up to most multiframes each."""
+    generator = random.Random(seed)
+    return [case + (generator.randrange(most * WORDS + 1),) for case in cases]
+
+
+def summary(results):
+    started = max(result[3]["started_bytes"] for result in results)
+    undecided = sum(result[3]["first_data"] is None for result in results)
+    return (f"at most {started} bytes underflowed from the first word on; {undecided} made no data decision; "
+            f"last underflow in multiframe {max(result[2] for result in results)}")
+
+
 def edge_sweep(arguments):
     cases = draw_edge_cases(arguments.edges, arguments.spread, arguments.multiframes, arguments.settle,
                             arguments.seed)
     failed = 0
     with Pool(arguments.jobs) as pool:
         for edge, found in cases.items():
+            found = with_delays(found, arguments.start_delay, arguments.seed + 1)
             results = pool.map(run_case, found)
             failing = [(case[1], round(case[2], 4), result) for case, result in zip(found, results)
-                       if result[0] or result[1]]
+                       if breaks_start_bound(result)]
             failed += len(failing)
             print(f"{edge}: {len(found)} runs, spread {arguments.spread} word times, {arguments.multiframes} "
-                  f"multiframes, settle {arguments.settle}: {len(failing)} with drops or underflows after settling; "
-                  f"last underflow in multiframe {max(result[2] for result in results)}")
+                  f"multiframes, start up to {arguments.start_delay} multiframes late: {len(failing)} beyond the "
+                  f"start-up bound; {summary(results)}")
             for trib, rate, result in failing[:5]:
-                print(f"  tributary {trib} at {rate} bytes per multiframe: {result[0]} drops, {result[1]} underflows")
+                print(f"  tributary {trib} at {rate} bytes per multiframe: {result[3]}")
     return 1 if failed else 0
 
 
@@ -227,21 +252,21 @@ def main():
     parser.add_argument("--settle", type=int, default=30)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--start-delay", type=int, default=0, help="clients start up to this many multiframes late")
     parser.add_argument("--edges", type=int, default=0, help="maps at each end of every rule instead, this many each")
     arguments = parser.parse_args()
     if arguments.edges:
         return edge_sweep(arguments)
     cases = draw_cases(arguments.cases, arguments.spread, arguments.multiframes, arguments.settle, arguments.seed)
+    cases = with_delays(cases, arguments.start_delay, arguments.seed + 1)
     with Pool(arguments.jobs) as pool:
         results = pool.map(run_case, cases)
     failing = [(case[1], len(case[0]), round(case[2], 4), result) for case, result in zip(cases, results)
-               if result[0] or result[1]]
-    last = max(result[2] for result in results)
-    print(f"{len(cases)} maps, spread {arguments.spread} word times, {arguments.multiframes} multiframes, "
-          f"settle {arguments.settle}: {len(failing)} with drops or underflows after settling; "
-          f"last underflow in multiframe {last}")
+               if breaks_start_bound(result)]
+    print(f"{len(cases)} maps, spread {arguments.spread} word times, {arguments.multiframes} multiframes, start up "
+          f"to {arguments.start_delay} multiframes late: {len(failing)} beyond the start-up bound; {summary(results)}")
     for trib, slots, rate, result in failing[:10]:
-        print(f"  tributary {trib} at {rate} bytes per multiframe: {result[0]} drops, {result[1]} underflows")
+        print(f"  tributary {trib} at {rate} bytes per multiframe: {result[3]}")
     return 1 if failing else 0
 
 
