@@ -927,8 +927,9 @@ at a named multiframe at least two ahead of the current one (``STATUS`` bits
 15:8). ``line_map_switch`` marks word 247 of the last multiframe under the old
 map, and the first word under the new map follows exactly 9 transfers later.
 The map itself must keep the rules of the *Thunderbird-FGM slot packer
-specification*: the field and word rules (Slot map), the preload and word 0
-rules (Gather rule), the placement rules (FIFO fill budget), one
+specification*: the field and word rules (Slot map), among them the
+allocation that every preload names, the preload and word 0 rules (Gather
+rule), the placement rules (FIFO fill budget), one
 justification slot and ``N`` bytes per tributary (Justification), and for a
 switch at a named multiframe the rule across the pair of maps (Map switch).
 The map compiler's checker applies all of them, given the active map for the

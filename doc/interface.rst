@@ -348,10 +348,12 @@ Further rules
   transfer.
 * A tributary's client must send each word within 0.1 of a word time of when
   it is due at the client's rate, which must lie inside the rate range of the
-  tributary's allocation. An exactly paced client loses no word and sees no
-  underflow after the first 8 multiframes. A client at the timing allowance
-  is not held for every map that the placement rules allow, as the
-  specification's FIFO fill budget section gives.
+  tributary's allocation. From an empty FIFO, at enabling or later, such a
+  client loses no word, its tributary's slots underflow in fewer than 40
+  bytes in all from the client's first word on, and no slot underflows after
+  the tributary's first data decision. An exactly paced client that starts at
+  enabling sees no underflow after the first 8 multiframes. An underflow
+  beyond these bounds is a fault.
 * ``client_ready`` falls at the third ``clk`` edge after ``rst_n`` falls (two
   synchronizer stages and its own register), so beats may still be accepted
   at the first three edges; their words are cleared with the FIFOs. The core

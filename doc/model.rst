@@ -38,15 +38,17 @@ this order:
    holds more than 24 bytes is dropped (overflow).
 #. At word 0 every bank takes its pending justification decisions. At the
    first word of cell ``c`` below 32, index ``c`` of every bank is evaluated:
-   data when its fill level, ``(8 * wp - rp) mod 64``, is at least 15 bytes or
-   its trailing flag is set.
+   data when the estimate of its latest data slot reached the threshold.
 #. Each bank applies its field as the table "Slot actions" of the
    specification's "Gather rule" section gives, with the pointers as they
    were before the word. The SRAM read returns the same cycle's write data
-   when the addresses are equal. A data slot of the window tributary with a
-   count of 1 to 8 sets that tributary's trailing flag to whether the fill it
-   leaves is at least 11 bytes.
-#. Accepted client words are written and their write pointers advance.
+   when the addresses are equal. A preload keeps the allocation that it
+   names with the window. A data slot of the window tributary with a count of
+   1 to 8 estimates the balance at the tributary's next evaluation word, as
+   the specification's "Justification" section gives, and keeps whether it
+   reaches the threshold.
+#. Accepted client words are written, their write pointers advance, and the
+   word time of the word is kept as the tributary's stamp.
 #. The lanes pass the network, and the cell overhead replaces bytes 0 to 7 of
    the first word of every cell.
 
@@ -105,8 +107,8 @@ The checker raises ``MapRuleError`` with every violation found:
    * - check
      - rule
    * - field
-     - reserved bit 0, preload with count 0, count at most 8, justification
-       only on a data slot, and not on a slot of one byte
+     - reserved bit 0 and count at most 8 on every field but a preload,
+       justification only on a data slot, and not on a slot of one byte
    * - word
      - byte count within the capacity of the word
    * - line positions
@@ -221,7 +223,11 @@ package. They cover the following:
 * the full map keeps the gather rule, the word capacity and word 0 idle, its
   image decodes back to the same entries, and the bank model raises no
   map-rule alarm on it;
-* the checker rejects a map for each of nine faults, a line position in the
+* a preload's allocation survives encoding, and the compiler names the
+  tributary's allocation in it;
+* the checker rejects a map for each of eleven faults (among them a preload
+  that names another allocation, an allocation above 64 bytes and a last
+  data slot 2 words before the evaluation word), a line position in the
   overhead, and a switch that breaks the boundary rule;
 * the line model with all 512 tributaries demaps to the client streams over
   12 multiframes, with no overflow and no underflow from multiframe 8 on;
@@ -245,9 +251,18 @@ package. They cover the following:
   clients a whole word time early or late are seen to lose words or
   underflow;
 * a client at the timing allowance on the map of case C (tributary 404, last
-  data slot 3.1 bytes before its evaluation word) is expected to lose words
-  or underflow after start-up, and that test is marked as an expected
-  failure because the design misses the allowance there;
+  data slot 3.1 bytes before its evaluation word), at 39.0088 and
+  39.0098 bytes per multiframe, four seeds and 800 multiframes, loses no
+  word and underflows no slot after multiframe 30 (this test failed on the
+  engine before the balance estimate);
+* 12 or more maps at each end of every placement rule (trailing distance of
+  3 and 5 bytes, read profile near -5 and +12.5 bytes, fall near 16.5
+  bytes), with clients within 0.2% of a byte above ``N - 1`` and below ``N``
+  at the allowance, starting up to 4 multiframes after enabling, run for
+  800 multiframes within the specification's start-up bound (no drop, no
+  underflow after the first data decision, fewer than 40 bytes underflowed
+  from the client's first word on), and with every threshold two bytes
+  lower the same runs are seen to break it;
 * a pair of maps that moves tributary 342's run across its evaluation word
   is refused in both directions, loses a word one way and underflows the
   other way in the bank model, and a pair that keeps the run before the

@@ -191,7 +191,8 @@ def build(slots, seed=0, straight=False):
         if not entry.fields[slot.bank].idle:
             raise MapRuleError(f"word {slot.word} bank {slot.bank}: two slots in one field")
         if slot.preload:
-            entry.fields[slot.bank] = Field.preload_of(slot.index, slot.allocation or totals.get((slot.bank, slot.index), 1))
+            allocated = slot.allocation or totals.get((slot.bank, slot.index), 1)
+            entry.fields[slot.bank] = Field.preload_of(slot.index, allocated)
         else:
             entry.fields[slot.bank] = Field(slot.index, slot.count, False, slot.justification)
         if slot.count and not slot.preload:

@@ -103,7 +103,8 @@ def fields_only(slots):
     totals = slot_totals(slots)
     for slot in slots:
         if slot.preload:
-            bank_field = Field.preload_of(slot.index, slot.allocation or totals.get((slot.bank, slot.index), 1))
+            allocated = slot.allocation or totals.get((slot.bank, slot.index), 1)
+            bank_field = Field.preload_of(slot.index, allocated)
         else:
             bank_field = Field(slot.index, slot.count, False, slot.justification)
         slot_map.entries[slot.word].fields[slot.bank] = bank_field

@@ -1,12 +1,16 @@
 import math
 import random
+from multiprocessing import Pool
 
 import pytest
 
 from model.cases import case_justify, case_steady
 from model.compiler import Slot, build, check_map, compile_map
-from model.fgm_model import WORDS, Bank, ClientSource, Demapper, LineModel, TIMING_ALLOWANCE, bank_of, stream_byte
-from scripts.justify_sweep import run_case
+from model import fgm_model
+from model.fgm_model import (
+    JUSTIFY_THRESHOLDS, TIMING_ALLOWANCE, WORDS, Bank, ClientSource, Demapper, LineModel, bank_of, stream_byte,
+)
+from scripts.justify_sweep import EDGES, breaks_start_bound, draw_edge_cases, run_case, with_delays
 
 MULTIFRAMES = 80
 SETTLED = 8
@@ -201,3 +205,32 @@ def test_case_c_keeps_placement_rules():
 def test_case_c_client_at_timing_allowance_is_held(rate):
     results = [run_case((case_c_slots(), 404, rate, TIMING_ALLOWANCE, 800, 30, seed)) for seed in range(4)]
     assert all(drops == 0 and underflows == 0 for drops, underflows, _, _ in results)
+
+
+# maps at both ends of every placement rule, clients next to both ends of their range at the timing allowance,
+# starting up to 4 multiframes after enabling
+EDGE_RUNS = 12
+EDGE_SEED = 5
+
+
+def edge_results(seed):
+    cases = draw_edge_cases(EDGE_RUNS, TIMING_ALLOWANCE, 800, 30, seed)
+    assert sorted(cases) == sorted(EDGES) and all(len(found) >= EDGE_RUNS for found in cases.values())
+    delayed = [case for edge in EDGES for case in with_delays(cases[edge], 4, seed)]
+    with Pool(4) as pool:
+        return delayed, pool.map(run_case, delayed)
+
+
+def test_rule_ends_keep_start_bound():
+    cases, results = edge_results(EDGE_SEED)
+    assert any(case[7] >= 2 * WORDS for case in cases)
+    assert [result[3] for result in results if breaks_start_bound(result)] == []
+    assert all(result[3]["first_word"] is not None for result in results)
+
+
+def test_start_bound_check_sees_a_low_threshold(monkeypatch):
+    # thresholds two bytes low leave the balance too low for the runs at the low end of the profile
+    lowered = tuple((most, level - 512) for most, level in JUSTIFY_THRESHOLDS)
+    monkeypatch.setattr(fgm_model, "JUSTIFY_THRESHOLDS", lowered)
+    _, results = edge_results(EDGE_SEED)
+    assert any(breaks_start_bound(result) for result in results)
