@@ -85,7 +85,12 @@ bench: $(BUILD_DIR)/bench/$(TOP)_bench
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 # bench runs beyond the sign-off's limit of 12, run by CI after the sign-off's own
-BENCH_CASE_RUNS := "+test=switch_rule +pclk_ns=1.27" "+test=allowance +listed_miss=1 +seed=3 +multiframes=7 +pclk_ns=1.27"
+BENCH_CASE_RUNS := "+test=switch_rule +pclk_ns=1.27" "+test=evaluation_word +pclk_ns=1.27" \
+	"+test=allowance +start=steady +rate_mix=1 +seed=3 +multiframes=300 +pclk_ns=1.27" \
+	"+test=allowance +start=empty +rate_mix=1 +seed=5 +multiframes=1000 +pclk_ns=1.27" \
+	"+test=allowance +start=empty +seed=4 +multiframes=1000 +pclk_ns=1.27" \
+	"+test=allowance +start=delayed +start_delay=1 +rate_mix=1 +seed=7 +multiframes=1000 +pclk_ns=1.27" \
+	"+test=allowance +start=delayed +start_delay=3 +seed=2 +multiframes=1000 +pclk_ns=1.27"
 
 bench-cases: $(BUILD_DIR)/bench/$(TOP)_bench
 	@passed=0; failed=0; \

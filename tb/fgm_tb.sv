@@ -11,6 +11,21 @@ module fgm_tb;
 
   localparam int WORD_HISTORY = 16;
 
+  // line transfers made by each edge, kept for the bounds on the bank's word time at a client word
+  localparam int EDGE_HISTORY = 65536;
+
+  // estimates kept for each tributary, enough that one lies at least three words before its evaluation word
+  localparam int SLOT_RECORDS = 4;
+
+  // balance estimate in 1/256 byte: the most production credited and the decision thresholds by allocation
+  localparam int PRODUCTION_LIMIT = 3840;
+  localparam int THRESHOLD_SMALL = 4256;
+  localparam int THRESHOLD_MEDIUM = 4160;
+  localparam int THRESHOLD_LARGE = 4112;
+
+  // most bytes that the underflowed slots of a 40-byte tributary may carry from its client's first word on
+  localparam int START_BYTES = 2 * 40 + 16;
+
   localparam logic [15:0] CTRL = 16'h8000;
   localparam logic [15:0] STATUS = 16'h8004;
   localparam logic [15:0] COMMAND = 16'h8008;
@@ -41,6 +56,10 @@ module fgm_tb;
 
   localparam int PACE_EXACT = 0;
   localparam int PACE_ALLOWANCE = 1;
+
+  localparam int START_STEADY = 0;
+  localparam int START_EMPTY = 1;
+  localparam int START_DELAYED = 2;
 
   // a client word may be sent this fraction of a word time before or after it is due
   localparam real TIMING_ALLOWANCE = 0.1;
@@ -155,9 +174,8 @@ module fgm_tb;
   int justified_data [TRIBS];
   int justified_stuff [TRIBS];
   int window [BANKS];
+  int window_allocation [BANKS];
   int pos [TRIBS];
-  int trailing_low [TRIBS];
-  int trailing_high [TRIBS];
   int first_data_transfer [TRIBS];
   int underflows_after_data [TRIBS];
   int first_late_underflow [TRIBS];
@@ -167,6 +185,21 @@ module fgm_tb;
   int mismatch_reports;
   int slots_checked;
   int stuff_slots;
+
+  // justification estimate
+  int transfers_by [EDGE_HISTORY];
+  bit justify_ahead [TRIBS];
+  int record_count [TRIBS];
+  int record_slot [TRIBS][SLOT_RECORDS];
+  int record_low [TRIBS][SLOT_RECORDS];
+  int record_high [TRIBS][SLOT_RECORDS];
+  int record_threshold [TRIBS][SLOT_RECORDS];
+  bit record_known [TRIBS][SLOT_RECORDS];
+  int decisions_bound;
+  int decisions_idle;
+  int decisions_open;
+  int estimates_unknown;
+  int estimates_infeasible;
 
   // alarm bookkeeping
   int events [2][BANKS][$];
@@ -198,6 +231,10 @@ module fgm_tb;
   int history_bytes [TRIBS][WORD_HISTORY];
   bit history_lost [TRIBS][WORD_HISTORY];
   int history_count [TRIBS];
+  int history_base [TRIBS];
+  int first_word_edge [TRIBS];
+  int first_word_multiframe [TRIBS];
+  int start_underflow_bytes [TRIBS];
   int pending [TRIBS];
   bit forced [TRIBS];
   int tributary_turn [BANKS];
@@ -229,7 +266,9 @@ module fgm_tb;
 
   // steady and allowance runs
   int steady_multiframes;
-  bit listed_miss;
+  int client_start;
+  int start_delay;
+  bit rate_mix;
 
   // reporting
   function automatic void fail(string message);
@@ -361,9 +400,8 @@ module fgm_tb;
 
   function automatic void use_rates(int copy, bit fill);
     for (int t = 0; t < TRIBS; t++) begin
-      // a client sent within the allowance always starts at its steady fill
       if (copy_rate[copy][t] > 0 && rate[t] == 0 && pacing == PACE_ALLOWANCE) begin
-        steady_start(copy, t);
+        allowance_start(copy, t);
         word_send[t] = send_time(word_due[t], word_time_of(copy_rate[copy][t]));
       end else if (copy_rate[copy][t] > 0 && rate[t] == 0 && fill) begin
         top_up(t);
@@ -397,6 +435,19 @@ module fgm_tb;
     part = balance - held;
     repeat (held / 8) enqueue_word(tributary);
     word_due[tributary] = line_count + word_time_of(copy_rate[copy][tributary]) * (1.0 - part / 8.0);
+  endfunction
+
+  // A client at the allowance starts at its steady fill, or from an empty fifo with its first word due within a
+  // word time, or start_delay to start_delay + 3 multiframes later by bank, at a random word.
+  function automatic void allowance_start(int copy, int tributary);
+    real word_time;
+    word_time = word_time_of(copy_rate[copy][tributary]);
+    if (client_start == START_STEADY)
+      steady_start(copy, tributary);
+    else if (client_start == START_EMPTY)
+      word_due[tributary] = line_count + word_time * (1 + random_below(1000)) / 1000.0;
+    else
+      word_due[tributary] = line_count + 256 * (start_delay + tributary % 4) + random_below(256) + word_time;
   endfunction
 
   // line words per client word at a rate in 1/256 byte per multiframe
@@ -491,6 +542,243 @@ module fgm_tb;
     return 0;
   endfunction
 
+  // line transfers made at or before an edge, or -1 where the edge is out of the record
+  function automatic int transfers_at(int edge_number);
+    if (edge_number > cycle || edge_number <= cycle - EDGE_HISTORY)
+      return -1;
+    if (edge_number < 0)
+      return 0;
+    return transfers_by[edge_number % EDGE_HISTORY];
+  endfunction
+
+  // half the bank's word time of word x of the line, which is 0 until the first word reaches the pointer stage
+  function automatic int half_time(int x);
+    if (x < 0)
+      return 0;
+    return ((x + 256) % 1024) / 2;
+  endfunction
+
+  function automatic int production(int allocation, int evaluation_half, int stamp);
+    int credit;
+    credit = (2 * allocation - 1) * ((evaluation_half - stamp + 512) % 512);
+    return (credit > PRODUCTION_LIMIT) ? PRODUCTION_LIMIT : credit;
+  endfunction
+
+  // Production credited from the stamp of a word accepted at an edge. The bank stamps the word on the second edge
+  // after the transfer with the word time of the pointer stage. That stage holds word x once transfer x - 8 is made,
+  // and by the seventh edge before transfer x.
+  function automatic bit production_range(int accept_edge, int allocation, int evaluation_half,
+                                          inout int lowest, inout int highest);
+    int earliest;
+    int latest;
+    int credit;
+    earliest = transfers_at(accept_edge + 8);
+    latest = transfers_at(accept_edge);
+    if (earliest < 0 || latest < 0)
+      return 0;
+    earliest = earliest - 1 - line_start_count;
+    latest = latest - 1 - line_start_count + 8;
+    for (int x = (earliest < 0) ? -1 : earliest; x <= latest; x++) begin
+      credit = production(allocation, evaluation_half, half_time(x));
+      if (credit < lowest)
+        lowest = credit;
+      if (credit > highest)
+        highest = credit;
+    end
+    return 1;
+  endfunction
+
+  // Bounds of the balance estimate that the bank forms at a data slot of its window tributary, in 1/256 byte. The
+  // pointer stage takes the fill and the stamp of the client's latest word on the edge that ends it, which comes
+  // after transfer S - 7 and at least six edges before transfer S, and counts the words accepted up to three edges
+  // before. Each possible latest word gives a fill and a stamp; a fill that contradicts what the slot sent is
+  // left out. Returns 0 where the records do not reach back far enough.
+  function automatic bit estimate_range(int tributary, int transfer, int word, int need, bit sent,
+                                        output int lowest, output int highest);
+    int index;
+    int allocation;
+    int evaluation_half;
+    int sure_edge;
+    int last_edge;
+    int oldest;
+    int newest;
+    int bytes;
+    int fill_high;
+    int fill_low;
+    int lost;
+    int credit;
+    int credit_low;
+    int credit_high;
+    int left;
+    int estimate;
+    int feasible;
+    int loose_low;
+    int loose_high;
+    bit surely;
+    bit covered;
+    int slot;
+
+    index = tributary / BANKS;
+    allocation = window_allocation[tributary % BANKS];
+    evaluation_half = half_time(transfer - line_start_count - word + 4 * index + ((word >= 4 * index) ? 256 : 0));
+    last_edge = cycle + 1 - 6 - 3;
+    sure_edge = (transfer - 7 >= line_start_count) ? transfer_edge[(transfer - 7) % 16] + 1 - 3 : -1;
+    oldest = history_count[tributary] - WORD_HISTORY;
+    if (oldest < history_base[tributary])
+      oldest = history_base[tributary];
+    newest = history_count[tributary] - 1;
+    lowest = 1 << 30;
+    highest = -1;
+    loose_low = 1 << 30;
+    loose_high = -1;
+    feasible = 0;
+    surely = 0;
+
+    // cuts from the newest word that may be counted down to the newest that surely is, or to no word at all
+    for (int cut = newest; cut >= oldest - 1 && !surely; cut--) begin
+      if (cut < oldest && oldest > history_base[tributary])
+        return 0;
+      slot = cut % WORD_HISTORY;
+      if (cut >= oldest && history_edge[tributary][slot] > last_edge)
+        continue;
+      if (cut < oldest || history_edge[tributary][slot] <= sure_edge)
+        surely = 1;
+      bytes = (cut < oldest) ? accepted_floor[tributary] : history_bytes[tributary][slot];
+      fill_high = bytes - pos[tributary];
+      if (fill_high < 0)
+        continue;
+
+      // a word that the ingress may have dropped holds no bytes and leaves the older stamp
+      lost = 0;
+      for (int k = oldest; k <= cut; k++)
+        if (history_lost[tributary][k % WORD_HISTORY] && history_bytes[tributary][k % WORD_HISTORY] > pos[tributary])
+          lost++;
+      fill_low = fill_high - 8 * lost;
+      if (fill_low < 0)
+        fill_low = 0;
+      credit_low = 1 << 30;
+      credit_high = -1;
+      covered = 0;
+      for (int k = cut; k >= oldest - 1 && !covered; k--) begin
+        if (k < oldest) begin
+          if (oldest > history_base[tributary])
+            return 0;
+          credit = production(allocation, evaluation_half, 0);
+          if (credit < credit_low)
+            credit_low = credit;
+          if (credit > credit_high)
+            credit_high = credit;
+          covered = 1;
+        end else begin
+          if (!production_range(history_edge[tributary][k % WORD_HISTORY], allocation, evaluation_half, credit_low, credit_high))
+            return 0;
+          covered = !history_lost[tributary][k % WORD_HISTORY];
+        end
+      end
+
+      for (int fill = fill_low; fill <= fill_high; fill++) begin
+        left = (fill >= need) ? fill - need : fill;
+        if (256 * left + credit_low < loose_low)
+          loose_low = 256 * left + credit_low;
+        if (256 * left + credit_high > loose_high)
+          loose_high = 256 * left + credit_high;
+        if ((fill >= need) == sent) begin
+          feasible++;
+          estimate = 256 * left + credit_low;
+          if (estimate < lowest)
+            lowest = estimate;
+          estimate = 256 * left + credit_high;
+          if (estimate > highest)
+            highest = estimate;
+        end
+      end
+    end
+    if (feasible == 0) begin
+      estimates_infeasible++;
+      lowest = loose_low;
+      highest = loose_high;
+    end
+    return highest >= 0;
+  endfunction
+
+  function automatic int threshold_of(int allocation, bit pending);
+    int level;
+    if (allocation <= 7)
+      level = THRESHOLD_SMALL;
+    else if (allocation <= 11)
+      level = THRESHOLD_MEDIUM;
+    else
+      level = THRESHOLD_LARGE;
+    return level + (pending ? 256 : 0);
+  endfunction
+
+  // estimate of a data slot of the window tributary, kept for the tributary's next evaluation
+  function automatic void record_estimate(int tributary, int transfer, int word, int need, bit sent, bit justification);
+    int entry;
+    int index;
+    bit pending;
+    int lowest;
+    int highest;
+    index = tributary / BANKS;
+    if (word >= 4 * index)
+      pending = decision_next[tributary];
+    else
+      pending = decision_now[tributary] && justify_ahead[tributary] && !justification;
+    entry = record_count[tributary] % SLOT_RECORDS;
+    record_slot[tributary][entry] = transfer - line_start_count;
+    record_threshold[tributary][entry] = threshold_of(window_allocation[tributary % BANKS], pending);
+    record_known[tributary][entry] = estimate_range(tributary, transfer, word, need, sent, lowest, highest);
+    if (!record_known[tributary][entry])
+      estimates_unknown++;
+    record_low[tributary][entry] = lowest;
+    record_high[tributary][entry] = highest;
+    record_count[tributary]++;
+    if (tributary == trace_tributary)
+      $display("%0.1f ns: word %0d transfer %0d: tributary %0d estimate between %0d and %0d (known %0b), threshold %0d",
+               $realtime, word, transfer, tributary, lowest, highest, record_known[tributary][entry], record_threshold[tributary][entry]);
+  endfunction
+
+  // The evaluation takes the estimate of the latest data slot that lies at least three words before it, or none
+  // since enabling. The decision is held to it wherever the bounds of that estimate lie on one side of the threshold.
+  function automatic void judge_decision(int tributary, int transfer, int multiframe, bit decision);
+    int x;
+    int entry;
+    int expected;
+    string basis;
+    x = transfer - line_start_count;
+    entry = -1;
+    for (int i = 0; i < SLOT_RECORDS && i < record_count[tributary] && entry < 0; i++)
+      if (record_slot[tributary][(record_count[tributary] - 1 - i) % SLOT_RECORDS] <= x - 3)
+        entry = (record_count[tributary] - 1 - i) % SLOT_RECORDS;
+    expected = -1;
+    if (record_count[tributary] == 0) begin
+      expected = 0;
+      basis = "no data slot since enabling";
+    end else if (entry >= 0 && record_known[tributary][entry]) begin
+      basis = $sformatf("estimate between %0d and %0d against %0d (1/256 byte) at line word %0d", record_low[tributary][entry],
+                        record_high[tributary][entry], record_threshold[tributary][entry], record_slot[tributary][entry]);
+      if (record_low[tributary][entry] >= record_threshold[tributary][entry])
+        expected = 1;
+      else if (record_high[tributary][entry] < record_threshold[tributary][entry])
+        expected = 0;
+    end else begin
+      basis = "no estimate";
+    end
+    if (tributary == trace_tributary)
+      $display("%0.1f ns: multiframe %0d tributary %0d decision %0b, %s", $realtime, multiframe, tributary, decision, basis);
+    checks++;
+    if (expected < 0)
+      decisions_open++;
+    else if (record_count[tributary] == 0)
+      decisions_idle++;
+    else
+      decisions_bound++;
+    if (expected >= 0) begin
+      if (decision != expected[0])
+        fail_data($sformatf("multiframe %0d: tributary %0d decided %s with %s", multiframe, tributary, decision ? "data" : "stuff", basis));
+    end
+  endfunction
+
   // one transferred line word
   function automatic void check_word();
     int transfer;
@@ -501,9 +789,6 @@ module fgm_tb;
     logic [7:0] bytes [64];
     logic [7:0] slot_bytes [BANKS][8];
     bit seen [BANKS][8];
-    int consumed_before [BANKS];
-    int trailing_low_before [BANKS];
-    int trailing_high_before [BANKS];
     logic [7:0] head;
     logic [7:0] parity;
     logic [11:0] field;
@@ -519,7 +804,6 @@ module fgm_tb;
     bit all_zero;
     bit match;
     int low;
-    int high;
     int first_bad;
     int skip_word;
     int skipped;
@@ -539,6 +823,7 @@ module fgm_tb;
       for (int t = 0; t < TRIBS; t++) begin
         decision_now[t] = decision_known[t] ? decision_next[t] : 1'b0;
         decision_known[t] = 0;
+        justify_ahead[t] = 1;
       end
     end
     word = expected_word;
@@ -628,13 +913,9 @@ module fgm_tb;
       index = int'(field[4:0]);
       count = int'(field[8:5]);
       tributary = 16 * index + b;
-      consumed_before[b] = pos[16 * (cell_number % 32) + b];
-      trailing_low_before[b] = trailing_low[16 * (cell_number % 32) + b];
-      trailing_high_before[b] = trailing_high[16 * (cell_number % 32) + b];
       if (field[9]) begin
-        if (count != 0)
-          add_event(EV_MAP_RULE, b, transfer);
         window[b] = index;
+        window_allocation[b] = 1 + int'({field[11:10], field[8:5]});
       end else if (count == 0) begin
         if (field[10])
           add_event(EV_MAP_RULE, b, transfer);
@@ -715,9 +996,8 @@ module fgm_tb;
           end
 
           if (match) begin
+            record_estimate(tributary, transfer, word, need, 1, field[10]);
             pos[tributary] += need;
-            trailing_low[tributary] = accepted_low(tributary, transfer) - pos[tributary];
-            trailing_high[tributary] = accepted[tributary] - pos[tributary];
             if (field[10]) begin
               if (decision_now[tributary])
                 justified_data[tributary]++;
@@ -730,46 +1010,36 @@ module fgm_tb;
             if (low >= need)
               fail_data($sformatf("word %0d multiframe %0d: tributary %0d sent stuff although its fifo held at least %0d of %0d bytes", word, multiframe, tributary, low, need));
             add_event(EV_UNDERFLOW, b, transfer);
+            record_estimate(tributary, transfer, word, need, 0, field[10]);
             if (first_data_transfer[tributary] >= 0) begin
               underflows_after_data[tributary]++;
               if (first_late_underflow[tributary] < 0)
                 first_late_underflow[tributary] = transfer;
             end
-            trailing_low[tributary] = low;
-            trailing_high[tributary] = accepted[tributary] - pos[tributary];
-            if (trailing_high[tributary] > need - 1)
-              trailing_high[tributary] = need - 1;
+            // slots whose fill check can have counted the client's first word
+            if (first_word_edge[tributary] >= 0 && cycle + 1 - 9 >= first_word_edge[tributary])
+              start_underflow_bytes[tributary] += count;
           end else begin
             mismatch_reports++;
             fail_data($sformatf("word %0d multiframe %0d: tributary %0d slot byte %0d is 0x%02h, expected 0x%02h (stream byte %0d, count %0d, need %0d)",
                            word, multiframe, tributary, first_bad, slot_bytes[b][first_bad],
                            (first_bad < need) ? stream_byte(tributary, pos[tributary] + first_bad) : 8'h00,
                            pos[tributary] + first_bad, count, need));
+            record_estimate(tributary, transfer, word, need, 1, field[10]);
             pos[tributary] += need;
-            trailing_low[tributary] = accepted_low(tributary, transfer) - pos[tributary];
-            trailing_high[tributary] = accepted[tributary] - pos[tributary];
           end
         end
+        if (field[10])
+          justify_ahead[tributary] = 0;
       end
     end
 
-    // justification decision against the fill bounds and the fill left by the latest data slot
+    // justification decisions against the balance estimate
     if (word % 4 == 0 && cell_number < 32) begin
       for (int b = 0; b < BANKS; b++) begin
         tributary = 16 * cell_number + b;
         decision = decision_next[tributary];
-        low = accepted_low(tributary, transfer) - pos[tributary];
-        high = accepted[tributary] - consumed_before[b];
-        if (tributary == trace_tributary)
-          $display("%0.1f ns: multiframe %0d tributary %0d decision %0b, fill between %0d and %0d, trailing fill between %0d and %0d",
-                   $realtime, multiframe, tributary, decision, low, high, trailing_low_before[b], trailing_high_before[b]);
-        checks++;
-        if (!decision && (low >= 15 || trailing_low_before[b] >= 11))
-          fail_data($sformatf("multiframe %0d: tributary %0d decided stuff with at least %0d bytes held and at least %0d left by its last data slot",
-                              multiframe, tributary, low, trailing_low_before[b]));
-        if (decision && high < 15 && trailing_high_before[b] < 11)
-          fail_data($sformatf("multiframe %0d: tributary %0d decided data with at most %0d bytes held and at most %0d left by its last data slot",
-                              multiframe, tributary, high, trailing_high_before[b]));
+        judge_decision(tributary, transfer, multiframe, decision);
         if (decision && first_data_transfer[tributary] < 0)
           first_data_transfer[tributary] = transfer;
       end
@@ -865,6 +1135,7 @@ module fgm_tb;
       if (client_quiet && client_ready !== 1'b0)
         fail("client_ready high while the packer is disabled or in reset");
     end
+    transfers_by[(cycle + 1) % EDGE_HISTORY] = line_count;
   end
 
   // beat on the client bus
@@ -958,6 +1229,10 @@ module fgm_tb;
           if (tributary == trace_tributary)
             $display("%0.1f ns: tributary %0d word %0d accepted at edge %0d, %0d bytes accepted", $realtime, tributary, beat_word[i], cycle + 1, accepted[tributary]);
           history_edge[tributary][history_count[tributary] % WORD_HISTORY] = cycle + 1;
+          if (first_word_edge[tributary] < 0) begin
+            first_word_edge[tributary] = cycle + 1;
+            first_word_multiframe[tributary] = (line_count - line_start_count) / 256;
+          end
           history_bytes[tributary][history_count[tributary] % WORD_HISTORY] = accepted[tributary];
           history_count[tributary]++;
         end
@@ -1273,17 +1548,22 @@ module fgm_tb;
     idle_cycles = 0;
     for (int t = 0; t < TRIBS; t++) begin
       pos[t] = accepted[t];
-      trailing_low[t] = -1;
-      trailing_high[t] = -1;
       first_data_transfer[t] = -1;
+      history_base[t] = history_count[t];
+      first_word_edge[t] = -1;
+      start_underflow_bytes[t] = 0;
+      record_count[t] = 0;
+      justify_ahead[t] = 0;
       underflows_after_data[t] = 0;
       first_late_underflow[t] = -1;
       accepted_floor[t] = accepted[t];
       rate[t] = 0;
       credit[t] = 0;
     end
-    for (int b = 0; b < BANKS; b++)
+    for (int b = 0; b < BANKS; b++) begin
       window[b] = -1;
+      window_allocation[b] = 1;
+    end
     use_rates(expected_copy, fill);
     client_quiet = 0;
     client_run = 1;
@@ -2203,13 +2483,14 @@ module fgm_tb;
       fail($sformatf("malformed fields placed in %0d banks, %0d on a window with traffic", placed, hits));
   endtask
 
-  // fields that break the map rules, each kind in several banks, where no later slot relies on the window
+  // fields that break the map rules, each kind in several banks, where no later slot relies on the window; the
+  // count above 8 with the justification bit must not count as the tributary's justification slot
   task automatic add_malformed_fields();
     int placed;
     logic [11:0] field [3];
     field[0] = {1'b0, 1'b0, 1'b0, 4'd9, 5'd1};
     field[1] = {1'b0, 1'b1, 1'b0, 4'd0, 5'd2};
-    field[2] = {1'b0, 1'b0, 1'b1, 4'd3, 5'd3};
+    field[2] = {1'b0, 1'b1, 1'b0, 4'd10, 5'd3};
     placed = 0;
     for (int b = 0; b < BANKS; b++) begin
       for (int e = 40 + 11 * b; e < 250; e += 7) begin
@@ -2619,8 +2900,8 @@ module fgm_tb;
     $display("steady_b: %0d errors", errors - first_errors);
   endtask
 
-  // one tributary of 40 bytes in every bank, started at its steady fill, each client word sent within the timing
-  // allowance of when it is due, line_ready high
+  // one tributary of 40 bytes in every bank, each client word sent within the timing allowance of when it is due,
+  // line_ready high; with rate_mix the odd banks run next to 40 bytes instead of next to 39
   task automatic run_allowance();
     int tributaries [BANKS];
     int found;
@@ -2628,10 +2909,9 @@ module fgm_tb;
     int tributary;
     int read_start;
     int read_end;
-    int missed;
     int late [BANKS];
     int late_first [BANKS];
-    string figures;
+    string start_name;
     logic [31:0] underflow;
     logic [31:0] overflow;
     logic [31:0] drops;
@@ -2651,6 +2931,14 @@ module fgm_tb;
       fail("case allowance does not have exactly one tributary in every bank");
       return;
     end
+    for (int b = 0; b < BANKS; b++) begin
+      tributary = tributaries[b];
+      checks++;
+      if (descriptor[tributary][47:32] != 40)
+        fail($sformatf("tributary %0d of case allowance has %0d bytes, the start-up bound is set for 40", tributary, descriptor[tributary][47:32]));
+      if (rate_mix && b % 2 == 1)
+        copy_rate[expected_copy][tributary] = 256 * 40 - 3 - (b / 2) % 4;
+    end
 
     // a word for a full fifo must be dropped, and seen missing, rather than held back by the client
     for (int b = 0; b < BANKS; b++) begin
@@ -2659,7 +2947,10 @@ module fgm_tb;
     end
     pacing = PACE_ALLOWANCE;
     sink_mode = SINK_HIGH;
-    enable_packer(1);
+    enable_packer();
+    start_name = (client_start == START_STEADY) ? "at the steady fill" : (client_start == START_EMPTY) ? "from empty fifos" :
+                 $sformatf("%0d to %0d multiframes after enabling", start_delay, start_delay + 4);
+    $display("%0.1f ns: allowance clients start %s", $realtime, start_name);
 
     // until every tributary has decided data once
     decided = 0;
@@ -2674,7 +2965,7 @@ module fgm_tb;
              (line_count - line_start_count) / 256);
     checks++;
     if (decided < BANKS)
-      fail($sformatf("only %0d of %0d tributaries decided data in %0d multiframes from the steady fill, so the rest could not be checked after it",
+      fail($sformatf("only %0d of %0d tributaries decided data in %0d multiframes, so the rest could not be checked after it",
                      decided, BANKS, steady_multiframes));
 
     // underflow bits up to here against the slots seen, then cleared
@@ -2705,38 +2996,32 @@ module fgm_tb;
     reg_read(DROP_COUNT, drops);
     read_end = line_count;
     judge_bits(EV_UNDERFLOW, underflow[15:0], read_start, read_end + 12, "UNDERFLOW_BANKS");
-    expected_drops = drops;
-    expected_overflow = overflow[15:0];
     $display("%0.1f ns: allowance at multiframe %0d: UNDERFLOW_BANKS 0x%04h since every tributary decided data, OVERFLOW_BANKS 0x%04h, DROP_COUNT %0d",
              $realtime, (line_count - line_start_count) / 256, underflow[15:0], overflow[15:0], drops);
+    expect_equal(overflow[15:0], 0, "OVERFLOW_BANKS");
+    expect_equal(drops, 0, "DROP_COUNT");
+    expected_overflow = overflow[15:0];
+    expected_drops = drops;
 
-    // underflows after the first data decision, and drops
-    missed = 0;
-    figures = "";
+    // start-up bytes, underflows after the first data decision, and words read past
     for (int b = 0; b < BANKS; b++) begin
       tributary = tributaries[b];
-      $display("tributary %0d rate %0d/256 bytes per multiframe: first data decision in multiframe %0d, %0d underflowed slots after it, %0d data and %0d stuff justification bytes, %0d dropped words",
-               tributary, rate[tributary], (first_data_transfer[tributary] < 0) ? -1 : (first_data_transfer[tributary] - line_start_count) / 256, late[b],
-               justified_data[tributary], justified_stuff[tributary], lost_words[tributary]);
-      if (late[b] > 0) begin
-        missed++;
-        figures = {figures, $sformatf(" %0d (%0d slots from multiframe %0d)", tributary, late[b], (late_first[b] - line_start_count) / 256)};
-      end
-    end
-    checks++;
-    if (listed_miss) begin
-      if (missed > 0 || drops != 0)
-        $display("LISTED MISS: %0d of %0d tributaries underflowed after their first data decision in %0d multiframes:%s; DROP_COUNT %0d",
-                 missed, BANKS, steady_multiframes, figures, drops);
-      else
-        fail($sformatf("listed miss not seen: no tributary underflowed after its first data decision in %0d multiframes and DROP_COUNT is 0",
-                       steady_multiframes));
-    end else begin
-      for (int b = 0; b < BANKS; b++)
-        if (late[b] > 0)
-          fail($sformatf("tributary %0d: %0d data slots underflowed after its first data decision, the first in multiframe %0d",
-                         tributaries[b], late[b], (late_first[b] - line_start_count) / 256));
-      expect_equal(drops, 0, "DROP_COUNT");
+      $display("tributary %0d rate %0d/256 bytes per multiframe: first word in multiframe %0d, first data decision in multiframe %0d, %0d underflowed bytes from the first word, %0d underflowed slots after the first data decision, %0d data and %0d stuff justification bytes, %0d dropped words",
+               tributary, rate[tributary], (first_word_edge[tributary] < 0) ? -1 : first_word_multiframe[tributary],
+               (first_data_transfer[tributary] < 0) ? -1 : (first_data_transfer[tributary] - line_start_count) / 256,
+               start_underflow_bytes[tributary], late[b], justified_data[tributary], justified_stuff[tributary], lost_words[tributary]);
+      checks++;
+      if (late[b] > 0)
+        fail($sformatf("tributary %0d: %0d data slots underflowed after its first data decision, the first in multiframe %0d",
+                       tributary, late[b], (late_first[b] - line_start_count) / 256));
+      checks++;
+      if (start_underflow_bytes[tributary] >= START_BYTES)
+        fail($sformatf("tributary %0d: its underflowed slots carried %0d bytes from its client's first word on, where fewer than %0d are allowed",
+                       tributary, start_underflow_bytes[tributary], START_BYTES));
+      checks++;
+      if (first_word_edge[tributary] < 0)
+        fail($sformatf("tributary %0d: no client word was accepted", tributary));
+      expect_equal(lost_words[tributary], 0, $sformatf("words of tributary %0d read past", tributary));
     end
   endtask
 
@@ -2856,6 +3141,63 @@ module fgm_tb;
     // drops seen stay counted up to the next clear
     expected_drops = drops;
     expected_overflow[bank] = overflow[bank];
+  endtask
+
+  // Three tributaries whose last data slot lies on their own evaluation word, one for each threshold, with a slot one
+  // word before it whose estimate no evaluation takes. No compiled map places a slot there. The placement breaks the
+  // map rule for the last data slot, on which the estimate relies, so the clients are not held and only the decisions
+  // and the line data are checked. All network settings are 0, which routes lane n to line byte n, so banks 1 to 7
+  // reach the line without overhead bytes in their lanes.
+  task automatic run_evaluation_word();
+    int bank [3];
+    int index [3];
+    int allocation [3];
+    int client_rate [3];
+    int tributary;
+    int decided_before;
+    bank = '{3, 5, 6};
+    index = '{10, 20, 1};
+    allocation = '{13, 9, 5};
+    client_rate = '{3149, 2227, 1178};
+
+    command_ok(OP_CLEAR, 0);
+    wait_not_busy();
+    for (int i = 0; i < 3; i++) begin
+      tributary = BANKS * index[i] + bank[i];
+      write_field(4 * index[i] - 2, bank[i], {1'(allocation[i] - 1 >> 5), 1'(allocation[i] - 1 >> 4), 1'b1, 4'(allocation[i] - 1), 5'(index[i])});
+      write_field(4 * index[i] - 1, bank[i], {1'b0, 1'b0, 1'b0, 4'(allocation[i] / 2), 5'(index[i])});
+      write_field(4 * index[i], bank[i], {1'b0, 1'b1, 1'b0, 4'(allocation[i] - allocation[i] / 2), 5'(index[i])});
+      copy_rate[apb_standby][tributary] = client_rate[i];
+    end
+    command_ok(OP_SWITCH, 0);
+    command_ok(OP_CLEAR, 0);
+    wait_not_busy();
+
+    // line_ready high, then random, then in bursts
+    sink_mode = SINK_HIGH;
+    enable_packer(1);
+    decided_before = decisions_bound;
+    wait_multiframes(20);
+    sink_mode = SINK_RANDOM;
+    sink_percent = 70;
+    wait_multiframes(20);
+    sink_mode = SINK_BURST;
+    sink_run = 10;
+    wait_multiframes(20);
+    sink_mode = SINK_HIGH;
+    wait_multiframes(2);
+
+    checks++;
+    if (decisions_bound - decided_before < 3 * 50)
+      fail($sformatf("only %0d decisions were held to an estimate's bounds in 62 multiframes", decisions_bound - decided_before));
+    for (int i = 0; i < 3; i++) begin
+      tributary = BANKS * index[i] + bank[i];
+      $display("tributary %0d of %0d bytes at %0d/256 bytes per multiframe: %0d data and %0d stuff justification bytes, %0d underflowed slots after its first data decision",
+               tributary, allocation[i], client_rate[i], justified_data[tributary], justified_stuff[tributary], underflows_after_data[tributary]);
+      checks++;
+      if (justified_data[tributary] == 0 || justified_stuff[tributary] == 0)
+        fail($sformatf("tributary %0d justified %0d data and %0d stuff bytes", tributary, justified_data[tributary], justified_stuff[tributary]));
+    end
   endtask
 
   task automatic response_access(input int kind, input logic [15:0] address, output logic [31:0] data, output bit error);
@@ -2991,6 +3333,8 @@ module fgm_tb;
       alarm_snapshot(0);
     $display("run %s: %0d checks, %0d errors, %0d line words, %0d slots, %0d stuff slots, %0d switches, %0d beats",
              test_name, checks, errors, line_count, slots_checked, stuff_slots, switches_done, beats_accepted);
+    $display("justification: %0d decisions held to an estimate's bounds, %0d with the threshold inside them, %0d with no data slot since enabling; %0d estimates without bounds, %0d without a fill that fits the slot",
+             decisions_bound, decisions_open, decisions_idle, estimates_unknown, estimates_infeasible);
     if (errors == 0 && checks > 0)
       $display("BENCH PASS");
     else
@@ -3000,6 +3344,7 @@ module fgm_tb;
 
   initial begin
     int limit_us;
+    string start_name;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -3084,8 +3429,16 @@ module fgm_tb;
     pclk_rise_time = 0;
     for (int i = 0; i < 16; i++)
       transfer_edge[i] = 0;
+    for (int i = 0; i < EDGE_HISTORY; i++)
+      transfers_by[i] = 0;
+    decisions_bound = 0;
+    decisions_idle = 0;
+    decisions_open = 0;
+    estimates_unknown = 0;
+    estimates_infeasible = 0;
     for (int b = 0; b < BANKS; b++) begin
       window[b] = -1;
+      window_allocation[b] = 1;
       tributary_turn[b] = 0;
       clear_lo[b] = 0;
       clear_hi[b] = 0;
@@ -3097,9 +3450,12 @@ module fgm_tb;
       justified_data[t] = 0;
       justified_stuff[t] = 0;
       pos[t] = 0;
-      trailing_low[t] = -1;
-      trailing_high[t] = -1;
       first_data_transfer[t] = -1;
+      history_base[t] = 0;
+      first_word_edge[t] = -1;
+      start_underflow_bytes[t] = 0;
+      record_count[t] = 0;
+      justify_ahead[t] = 0;
       underflows_after_data[t] = 0;
       first_late_underflow[t] = -1;
       lossy[t] = 0;
@@ -3130,8 +3486,19 @@ module fgm_tb;
     // the power run loads the full map at the signed-off APB period, which takes about 600 us
     if (!$value$plusargs("multiframes=%d", steady_multiframes))
       steady_multiframes = 120;
-    if (!$value$plusargs("listed_miss=%d", listed_miss))
-      listed_miss = 0;
+    client_start = START_STEADY;
+    if ($value$plusargs("start=%s", start_name)) begin
+      if (start_name == "empty")
+        client_start = START_EMPTY;
+      else if (start_name == "delayed")
+        client_start = START_DELAYED;
+      else if (start_name != "steady")
+        fail($sformatf("unknown client start %s", start_name));
+    end
+    if (!$value$plusargs("start_delay=%d", start_delay))
+      start_delay = 1;
+    if (!$value$plusargs("rate_mix=%d", rate_mix))
+      rate_mix = 0;
     if (test_name == "workload")
       limit_us = (load_pclk_period > 2.0) ? 1500 : 300;
     else if (test_name == "steady" || test_name == "allowance")
@@ -3167,6 +3534,7 @@ module fgm_tb;
       "steady": run_steady_cases();
       "allowance": run_allowance();
       "switch_rule": run_switch_rule();
+      "evaluation_word": run_evaluation_word();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
