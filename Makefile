@@ -102,7 +102,6 @@ bench-cases: $(BUILD_DIR)/bench/$(TOP)_bench
 		else \
 			failed=$$((failed + 1)); echo "FAIL: $$arguments (see $$log)"; tail -n 5 $$log; \
 		fi; \
-		grep -h "^LISTED MISS" $$log || true; \
 	done; \
 	echo "bench-cases: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]

@@ -19,12 +19,13 @@ module fgm_tb;
 
   // balance estimate in 1/256 byte: the most production credited and the decision thresholds by allocation
   localparam int PRODUCTION_LIMIT = 3840;
+  localparam int THRESHOLD_FILL = 3584;
   localparam int THRESHOLD_SMALL = 4256;
   localparam int THRESHOLD_MEDIUM = 4160;
   localparam int THRESHOLD_LARGE = 4112;
 
-  // most bytes that the underflowed slots of a 40-byte tributary may carry from its client's first word on
-  localparam int START_BYTES = 2 * 40 + 16;
+  // underflowed bytes of a tributary from its client's first word on stay below this
+  localparam int START_BYTES = 40;
 
   localparam logic [15:0] CTRL = 16'h8000;
   localparam logic [15:0] STATUS = 16'h8004;
@@ -558,16 +559,20 @@ module fgm_tb;
     return ((x + 256) % 1024) / 2;
   endfunction
 
-  function automatic int production(int allocation, int evaluation_half, int stamp);
+  // the age runs from the stamp to the slot within the stamps' range, then on to the evaluation word; below 4 bytes
+  // the estimate is the fill alone
+  function automatic int production(int allocation, int slot_half, int to_evaluation, int stamp);
     int credit;
-    credit = (2 * allocation - 1) * ((evaluation_half - stamp + 512) % 512);
+    if (allocation < 4)
+      return 0;
+    credit = (2 * allocation - 1) * ((slot_half - stamp + 512) % 512 + to_evaluation);
     return (credit > PRODUCTION_LIMIT) ? PRODUCTION_LIMIT : credit;
   endfunction
 
   // Production credited from the stamp of a word accepted at an edge. The bank stamps the word on the second edge
   // after the transfer with the word time of the pointer stage. That stage holds word x once transfer x - 8 is made,
   // and by the seventh edge before transfer x.
-  function automatic bit production_range(int accept_edge, int allocation, int evaluation_half,
+  function automatic bit production_range(int accept_edge, int allocation, int slot_half, int to_evaluation,
                                           inout int lowest, inout int highest);
     int earliest;
     int latest;
@@ -579,7 +584,7 @@ module fgm_tb;
     earliest = earliest - 1 - line_start_count;
     latest = latest - 1 - line_start_count + 8;
     for (int x = (earliest < 0) ? -1 : earliest; x <= latest; x++) begin
-      credit = production(allocation, evaluation_half, half_time(x));
+      credit = production(allocation, slot_half, to_evaluation, half_time(x));
       if (credit < lowest)
         lowest = credit;
       if (credit > highest)
@@ -597,7 +602,9 @@ module fgm_tb;
                                         output int lowest, output int highest);
     int index;
     int allocation;
-    int evaluation_half;
+    int slot_half;
+    int to_evaluation;
+    int distance;
     int sure_edge;
     int last_edge;
     int oldest;
@@ -620,7 +627,11 @@ module fgm_tb;
 
     index = tributary / BANKS;
     allocation = window_allocation[tributary % BANKS];
-    evaluation_half = half_time(transfer - line_start_count - word + 4 * index + ((word >= 4 * index) ? 256 : 0));
+    slot_half = half_time(transfer - line_start_count);
+    distance = (4 * index - word + 256) % 256;
+    if (distance == 0)
+      distance = 256;
+    to_evaluation = (distance + word % 2) / 2;
     last_edge = cycle + 1 - 6 - 3;
     sure_edge = (transfer - 7 >= line_start_count) ? transfer_edge[(transfer - 7) % 16] + 1 - 3 : -1;
     oldest = history_count[tributary] - WORD_HISTORY;
@@ -663,14 +674,15 @@ module fgm_tb;
         if (k < oldest) begin
           if (oldest > history_base[tributary])
             return 0;
-          credit = production(allocation, evaluation_half, 0);
+          credit = production(allocation, slot_half, to_evaluation, 0);
           if (credit < credit_low)
             credit_low = credit;
           if (credit > credit_high)
             credit_high = credit;
           covered = 1;
         end else begin
-          if (!production_range(history_edge[tributary][k % WORD_HISTORY], allocation, evaluation_half, credit_low, credit_high))
+          if (!production_range(history_edge[tributary][k % WORD_HISTORY], allocation, slot_half, to_evaluation,
+                                credit_low, credit_high))
             return 0;
           covered = !history_lost[tributary][k % WORD_HISTORY];
         end
@@ -703,7 +715,9 @@ module fgm_tb;
 
   function automatic int threshold_of(int allocation, bit pending);
     int level;
-    if (allocation <= 7)
+    if (allocation <= 3)
+      level = THRESHOLD_FILL;
+    else if (allocation <= 7)
       level = THRESHOLD_SMALL;
     else if (allocation <= 11)
       level = THRESHOLD_MEDIUM;
