@@ -449,12 +449,12 @@ changed the RTL.
        1.8 bytes above to 5.8 bytes below the balance, and the budget needs
        29.1 bytes of room where the FIFO gives 24.4.
      - serious
-     - None landed. The rules alone would need runs of at most 14 bytes,
-       which a full map cannot fit. An estimate from the time since the
-       client's latest word closes the budget in the model but did not fit
-       the frozen outline (run 48). Listed as a miss.
-     - model test of case C and the bench's ``allowance`` run, both expected
-       failures; runs 47 and 48
+     - The engine estimates the balance at every data slot from the fill it
+       leaves and the time since the client's latest word, with ``N`` named by
+       the preload, against thresholds by allocation. The budget closes for
+       ``N`` = 2 to 64 with at least 0.08 bytes of margin.
+     - model tests of case C and of the rule ends; the bench's ``allowance``
+       runs (``make bench-cases``); run 49
    * - C30
      - Two maps that each keep the rules moved tributary 342's run from
        before its evaluation word to after it. Between the two evaluation
@@ -472,8 +472,29 @@ changed the RTL.
        (3.9 bytes for ``N`` = 47 and ``L`` = 30), and the fill budget has no
        term for it.
      - serious
-     - None yet. The interface states no pacing bound for ``line_ready``.
+     - None yet. The interface states no pacing bound for ``line_ready`` and
+       lists uneven pacing as an exception to the bounds for clients at the
+       timing allowance. The estimate counts its age in advancing cycles, so
+       it gives a stall no credit either.
      - none; no stall sweep has been run
+   * - C32
+     - Tributary 19 (32 bytes, runs of 8 and 8 at words 92 and 93 and at 231
+       and 232) keeps every placement rule. In multiframe 7 the slot at word
+       93 finds 7 of its 8 bytes, because the client's next word arrives in
+       that cycle, and underflows while the decisions are still stuff, so the
+       balance at the next evaluation word is about 20.5 bytes, above the top
+       of the window. An exactly paced client at 31.5 bytes per multiframe
+       removes only 0.5 byte a multiframe with data decisions, and a write in
+       multiframe 9 finds 25 bytes and is dropped (7 of 600 starts).
+     - serious
+     - None landed. A start-up underflow can leave up to its need above the
+       lowest balance that its slot allows, which is more than the window's
+       room. A rule on the profile's rise after a slot of about 14 bytes would
+       exclude it, but a full map needs runs of 15 bytes; an underflow that
+       consumed the bytes held, or skipped the missing ones later, would
+       change the gather rule and the pointer loop. Listed as a miss.
+     - model test ``test_start_underflow_leaves_balance_inside_window``, an
+       expected failure
 
 Review of the 1.25 GHz grade
 ----------------------------

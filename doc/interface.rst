@@ -353,7 +353,11 @@ Further rules
   bytes in all from the client's first word on, and no slot underflows after
   the tributary's first data decision. An exactly paced client that starts at
   enabling sees no underflow after the first 8 multiframes. An underflow
-  beyond these bounds is a fault.
+  beyond these bounds is a fault. Two exceptions are not bounded: a start-up
+  underflow can leave the balance above the FIFO's window, so that a client
+  near ``N`` later drops a word, and a framer that takes line words unevenly
+  moves the balance by the production over its stalls (specification,
+  Justification; design review C31 and C32).
 * ``client_ready`` falls at the third ``clk`` edge after ``rst_n`` falls (two
   synchronizer stages and its own register), so beats may still be accepted
   at the first three edges; their words are cleared with the FIFOs. The core

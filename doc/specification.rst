@@ -403,8 +403,21 @@ at least 7.2 bytes, and until the first data decision the slots ask for at
 most 17.5 bytes more than the client produces (the profile's fall and one
 stuff byte), so the underflowed bytes stay below 16.8 - 7.2 + 17.5 + 8 = 35.1.
 From the first data decision on, the estimate holds the balance inside the
-FIFO fill budget. The reference model's start-up sweep found at most 24 bytes
-(run 49).
+FIFO fill budget. The reference model's sweep of maps at the ends of every
+placement rule, with clients starting up to 4 multiframes late, found at most
+20 bytes (run 49).
+
+The bound does not hold where a start-up underflow leaves the balance above
+the fill budget's window. A slot whose fill is short only by the client's next
+word underflows with a balance of up to its need plus 7.8 bytes, and the bytes
+it did not read stay in the FIFO. Where the read profile then rises by more
+than about 14 bytes before the next run, the balance at the profile's top
+exceeds 32.2 bytes, and a data decision removes the excess only at ``N - r``
+bytes a multiframe. Tributary 19 (32 bytes in runs of 8 and 8 at words 92 and
+93 and at 231 and 232) with an exactly paced client at 31.5 or 31.9 bytes per
+multiframe drops a word in 7 of 600 starts in the reference model. No
+placement rule that keeps a full map compilable excludes this, and the README
+lists it as a miss.
 
 Pipeline
 --------

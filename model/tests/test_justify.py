@@ -234,3 +234,29 @@ def test_start_bound_check_sees_a_low_threshold(monkeypatch):
     monkeypatch.setattr(fgm_model, "JUSTIFY_THRESHOLDS", lowered)
     _, results = edge_results(EDGE_SEED)
     assert any(breaks_start_bound(result) for result in results)
+
+
+def start_overshoot_slots():
+    # tributary 19 (bank 3, index 1, evaluated at word 4), 32 bytes in runs of 8 and 8 bytes at words 92 and 93 and
+    # at words 231 and 232, the last with the justification bit; the map keeps every placement rule
+    slots = []
+    for preload, justification in ((91, False), (230, True)):
+        slots.append(Slot(preload, 3, 1, preload=True))
+        slots.append(Slot(preload + 1, 3, 1, 8))
+        slots.append(Slot(preload + 2, 3, 1, 8, justification=justification))
+    return slots
+
+
+def test_start_overshoot_map_keeps_placement_rules():
+    check_map(build(start_overshoot_slots(), straight=True), {19: 32})
+
+
+@pytest.mark.xfail(strict=True, reason="listed miss: a start-up underflow of a slot whose fill is short only by the "
+                                       "client's next word leaves the balance above the fill budget's window, and "
+                                       "a client near N then drops a word")
+def test_start_underflow_leaves_balance_inside_window():
+    # a client exactly paced at 31.5 or 31.9 bytes per multiframe, or at the timing allowance, from enabling on
+    cases = [(31.5, 0.0, 512, 0), (31.9, 0.0, 586, 6), (31.5, TIMING_ALLOWANCE, 228, 60)]
+    results = [run_case((start_overshoot_slots(), 19, rate, spread, 60, 0, seed, delay))
+               for rate, spread, seed, delay in cases]
+    assert [result[3] for result in results if breaks_start_bound(result)] == []
