@@ -3,24 +3,24 @@
 # func constraints without the port drivers, each taken midway between its early and late arrival and the
 # memories left out. The port budgets count from the mean.
 # corner clock        min      mean       max registers
-# ss     clk        270.5     287.9     318.1     19043
-# tt     clk        203.5     219.1     242.0     19043
-# ff     clk        163.4     179.6     200.8     19043
-# ss     pclk        76.8      79.0      80.6        94
-# tt     pclk        60.0      62.1      63.8        94
-# ff     pclk        50.3      52.3      54.1        94
+# ss     clk        286.2     304.0     335.9     25967
+# tt     clk        218.7     231.7     254.1     25967
+# ff     clk        179.8     190.1     210.1     25967
+# ss     pclk        65.7      66.8      67.6        94
+# tt     pclk        51.5      52.6      53.4        94
+# ff     pclk        43.2      44.5      45.4        94
 #
 # the port budgets refer to one register clock pin of each clock, the same in both modes, whose arrival
 # is the mean at every corner to within the offset given here. A pin follows the corner, the parasitics and
 # the clock port's driver of whatever session reads this file, where a mean given as a number would hold only
 # for the session that measured it, so the block's netlist and parasitics are timed right at every corner.
 # corner clock    arrival    offset pin
-# ss     clk        288.0     +0.12 u_benes.stage0_delay[2][62]$_DFF_P_/CLK
-# tt     clk        219.1     +0.03 u_benes.stage0_delay[2][62]$_DFF_P_/CLK
-# ff     clk        179.6     +0.01 u_benes.stage0_delay[2][62]$_DFF_P_/CLK
-# ss     pclk        79.0     +0.01 u_reset_sync.u_core_apb_sync.sync_second$_DFF_P_/CLK
-# tt     pclk        62.0     -0.09 u_reset_sync.u_core_apb_sync.sync_second$_DFF_P_/CLK
-# ff     pclk        52.2     -0.11 u_reset_sync.u_core_apb_sync.sync_second$_DFF_P_/CLK
+# ss     clk        304.1     +0.13 g_bank[15].u_bank.g_read_pointer[31].pointer[2]$_SDFFE_PP0P_/CLK
+# tt     clk        231.9     +0.15 g_bank[15].u_bank.g_read_pointer[31].pointer[2]$_SDFFE_PP0P_/CLK
+# ff     clk        190.2     +0.10 g_bank[15].u_bank.g_read_pointer[31].pointer[2]$_SDFFE_PP0P_/CLK
+# ss     pclk        66.7     -0.03 u_reset_sync.link_apb_synced$_DFF_P_/CLK
+# tt     pclk        52.6     -0.03 u_reset_sync.link_apb_synced$_DFF_P_/CLK
+# ff     pclk        44.5     -0.02 u_reset_sync.link_apb_synced$_DFF_P_/CLK
 
 # units: ps and fF, as the ASAP7 Liberty
 
@@ -63,8 +63,8 @@ set_load 4 [all_outputs]
 # port budgets count from the mean clock arrival at the registers
 # the clock tree is built, so the clocks are propagated
 set_propagated_clock [all_clocks]
-set clk_reference [get_pins {u_benes.stage0_delay\[2\]\[62\]$_DFF_P_/CLK}]
-set pclk_reference [get_pins {u_reset_sync.u_core_apb_sync.sync_second$_DFF_P_/CLK}]
+set clk_reference [get_pins {g_bank\[15\].u_bank.g_read_pointer\[31\].pointer\[2\]$_SDFFE_PP0P_/CLK}]
+set pclk_reference [get_pins {u_reset_sync.link_apb_synced$_DFF_P_/CLK}]
 
 # client interface
 set client_inputs [get_ports {client_valid client_data[*] client_tag[*] client_tag_valid[*]}]
