@@ -14,9 +14,9 @@ SETTINGS = [
     "scan_pclk_chain", "sync_first_pattern", "kit_tech_lef", "kit_cell_lefs", "kit_macro_lefs",
 ]
 
-# placement may add this much to the starting utilization for taps and repair buffers, and no more, so that the
-# clock tree and hold repair still fit
-UTILIZATION_GROWTH = 0.06
+# placement may add this much to the starting utilization for taps, repair buffers and the logic added after the
+# outline was frozen, up to the flow's own limit of 65%, so that the clock tree and hold repair still fit
+UTILIZATION_GROWTH = 0.09
 
 
 def read_settings():
