@@ -599,7 +599,7 @@ to 15 hold the ``clk`` domain and chain 16 the ``pclk`` domain. The first
 synthesis gave 18,108 flops, of which about 18,000 are in the ``clk`` domain,
 more than 15 chains of 1,200 can hold, so the plan's 16 chains became 17. The
 balance estimate's stamps, marks and pipeline (run 49) brought the ``clk``
-domain to about 25,000 flops, so the chains hold up to 1,700.
+domain to 25,967 flops, so the chains hold up to 1,700.
 
 Clock gates (``fgm_clock_gate``, the ASAP7 ICG) serve the advance-enable
 groups: each bank's pipeline registers and window, the network sections and

@@ -451,3 +451,12 @@ are estimates.
      - 15% of the die over detailed routing's tracks
      - 
      - 111,558 cells synthesized, 67.0%
+   * - `49 balance estimate per data slot <49-estimate-per-slot.rst>`_
+     - commit 4b9fb24; sign-off at 172db9d
+     - SIGNOFF PASS under both configurations, 29 checks each; own checks 9 of 9
+     - +25.0 (800 ps), +95.0 (870 ps)
+     - 0
+     - +7.2
+     - 12% of the die over detailed routing's tracks at global route, closed
+     - 0
+     - 119,121 placed cells, 62.6%

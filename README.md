@@ -14,10 +14,11 @@ at both clocks. The design is described in the
 ![standard cells of the routed block by unit](doc/units.png)
 
 The standard cells of the routed block coloured by unit, with the SRAMs in
-grey (`make doc-units-picture`, the layout of run 46). Client words enter on the
+grey (`make doc-units-picture`, the layout of run 49). Client words enter on the
 west edge into the ingress registers (orange) and are written into the bank
 SRAMs in the four western columns, whose pointer files, read windows and
-alignment (light blue) fill the space around them. The map SRAMs stand in a
+alignment (light blue) fill the space around them, with the justification
+engine's write stamps and estimate (green) beside them. The map SRAMs stand in a
 north row (copy A) and a south row (copy B), and the band between them holds
 the map's registers and copy select (pink) and the Benes network (dark
 blue). The output stage (red) lines the east edge under the line pins, next
@@ -33,41 +34,39 @@ The main table holds the specification's targets as measured on the layout
 at this commit, for both grades where they differ: the 1.15 GHz grade at
 870 ps under `signoff/fgm_packer.toml` and the 1.25 GHz grade at 800 ps under
 `signoff/fgm_packer_1g25.toml`, on one layout. Measured figures name the run
-that made them; the runs are described in [runs/](runs/index.rst). Run 46 is
-the flow at eight threads on commit 4a37cff, in a build folder that held run
-45's stages (its changed settings redid every stage from the floorplan, and
-the unchanged synthesis was kept), then `make signoff SIGNOFF_FLAGS=--record`
-at commit ed05715 (the sign-off command
-under both configurations and the project's own checks); the commits after
-4a37cff change views, documents, records and the signoff target's exit
-status only. Timing is at SS with 5% derates and the specified uncertainty
+that made them; the runs are described in [runs/](runs/index.rst). Run 49 is
+the flow at eight threads on commit 4b9fb24, then `make signoff
+SIGNOFF_FLAGS=--record` at commit 172db9d (the sign-off command under both
+configurations and the project's own checks); the commits after 4b9fb24
+change the bench, the model's tests, views, pictures, documents, records and
+the floorplan check's utilization bound only. Timing is at SS with 5% derates and the specified uncertainty
 unless a row says otherwise. The figures of releases 1.1 and 1.2 and of the
 2.0 candidate are in the [release notes](doc/release.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 870 ps or 800 ps, WNS >= 0 | +94.9 ps (func), +564.2 ps (shift) at 870 ps; +24.9 ps (func), +494.2 ps (shift) at 800 ps | 46 |
-| hold at FF | WNS >= 0 | +8.0 ps in func, +9.2 ps in shift, both grades | 46 |
-| clock insertion delay | <= 380 ps | 333.8 ps latest sink at SS, 253.0 at TT, 209.4 at FF (`make check-clock-tree`); 297.7 ps mean by sign-off | 46 |
-| clock skew | <= 60 ps | 45.6 ps at SS, 39.4 at TT, 39.0 at FF (`make check-clock-tree`); 47.7 ps by sign-off | 46 |
-| port budgets, uncertainty, derates | as specified, the budgets outside the block the same in both grades | sdc, constrained, exceptions and clocks pass under both; port-register skew 17.1 ps | 46 |
-| slew, capacitance, fanout | kit limits | electrical passes | 46 |
-| throughput | 1,000 line words per 1,000 cycles | 1,000 (`FIGURE line_words_per_kcycle`, workload run) | 46 |
+| core clock, setup at SS | 870 ps or 800 ps, WNS >= 0 | +95.0 ps (func), +505.6 ps (shift) at 870 ps; +25.0 ps (func), +435.6 ps (shift) at 800 ps | 49 |
+| hold at FF | WNS >= 0 | +7.2 ps in func and in shift, both grades | 49 |
+| clock insertion delay | <= 380 ps | 355.6 ps latest sink at SS, 265.1 at TT, 218.1 at FF (`make check-clock-tree`); 315.5 ps mean by sign-off | 49 |
+| clock skew | <= 60 ps | 52.0 ps at SS, 34.2 at TT, 29.9 at FF (`make check-clock-tree`); 49.8 ps by sign-off | 49 |
+| port budgets, uncertainty, derates | as specified, the budgets outside the block the same in both grades | sdc, constrained, exceptions and clocks pass under both; port-register skew 27.7 ps | 49 |
+| slew, capacitance, fanout | kit limits | electrical passes | 49 |
+| throughput | 1,000 line words per 1,000 cycles | 1,000 (`FIGURE line_words_per_kcycle`, workload run) | 49 |
 | client words early or late | one 8-byte word (the fill budget before the justification mend) | **miss**: 0.1 of a word time; a whole word cannot be held by a 32-byte FIFO with 16-byte runs and 8-byte writes, and the specification now states the 0.1 | 45 |
-| drops and underflows after start-up | none for clients inside the rate range and the timing allowance | **miss** at the allowance: maps at the ends of the placement rules drop or underflow long after start-up (15 of 500 runs, last underflow in multiframe 741; case C underflows in 55 of 80 runs), and the bench's `allowance` run (case C, one tributary per bank, 7 multiframes) sees tributary 186 underflow a slot after its first data decision, a listed miss that fails the run once it is no longer seen; none after multiframe 8 for 3,000 exactly paced single-tributary maps (run 45); the bench's steady run and the model's tests | 47, 45, bench |
+| drops and underflows after start-up | none for clients inside the rate range and the timing allowance | met but for one start-up case: no drop, no underflow after the first data decision and fewer than 40 bytes underflowed from the client's first word on (the specification's start-up bound) in 500 runs at the ends of every placement rule and 1,000 random maps, clients starting up to 4 multiframes late (at most 20 bytes); case C held in the model and in the bench's five `allowance` runs; **miss**: a start-up underflow can leave the balance above the window, and a client near `N` then drops a word (tributary 19, 7 of 600 starts, design review C32); uneven line pacing is not bounded (C31) | 49, bench |
 | map switch | hitless at a commanded multiframe boundary | the checker refuses a pair that moves a run across a tributary's evaluation word (case D, both directions), and the bench's `switch_rule` run switches the pairs that the checker accepts without a drop or underflow and sees each refused pair lose a word, in both directions | 47, bench |
 | map read to line output | <= 10 cycles | 9 by design; the switch runs check 9 transfers to the new map | bench |
-| outline | rectangle 1.2:1, long side east-west, fixed at RTL freeze | die 297.2 x 248.4 um (73,828 um2), core 295.1 x 246.2 um, the abstract equal to release 1.2's | 46 |
-| utilization | 56% at the start | 58.8% routed | 46 |
+| outline | rectangle 1.2:1, long side east-west, fixed at RTL freeze | die 297.2 x 248.4 um (73,828 um2), core 295.1 x 246.2 um, the abstract equal to release 1.2's | 49 |
+| utilization | 56% at the start | 62.6% placed (the floorplan check allows up to 65%, the flow's limit) | 49 |
 | pin edges | client west, line east, APB/scan/clocks south | `check_floorplan.py` passes | CI |
-| routing layers | signals M1-M7, M8/M9 power only | routing passes, 0 router violations, 0 open nets | 46 |
-| DRC, LVS | no class beyond a stock block's | drc and lvs pass; the DRC deck ran on 150 of 750 windows (142,126 markers of the stock classes, not judged); no further draws on this layout | 46 |
-| static IR drop | <= 3% per rail | 1.11% at 1.15 GHz and 1.18% at 1.25 GHz, the worse rail | 46 |
-| power | | 298.0 mW, 72.2 mW of it in standard cells and the tree, at 1.15 GHz; 315.3 mW, 78.5 mW of it in standard cells and the tree, at 1.25 GHz (workload, TT; an estimate, since the SRAM views are typical only) | 46 |
-| SLVT instances | 0 | 0 in synthesis, final netlist, DEF and GDS | 46 |
-| size | about 85,000 placed cells, 24 macros | 83,426 synthesized standard cells; 98,973 placed with tree, hold, repair and port buffers | 46 |
-| scan | 17 chains, at most 1,200 flops | 16 chains of 1,190 or 1,191 flops and one of 94, shift simulation passes | 46 |
-| coverage, mutants, gate-level simulation | as the sign-off command requires | all pass (lines 98.3%, branches 97.9%; mutants 28 of 30 and 18 of 20) | 46 |
+| routing layers | signals M1-M7, M8/M9 power only | routing passes, 0 router violations, 0 open nets | 49 |
+| DRC, LVS | no class beyond a stock block's | drc and lvs pass; the DRC deck ran on 150 of 750 windows (141,670 markers of the stock classes, not judged); no further draws on this layout | 49 |
+| static IR drop | <= 3% per rail | 1.11% at 1.15 GHz and 1.21% at 1.25 GHz, the worse rail | 49 |
+| power | | 310.6 mW, 84.5 mW of it in standard cells and the tree, at 1.15 GHz; 329.1 mW, 91.9 mW of it in standard cells and the tree, at 1.25 GHz (workload, TT; an estimate, since the SRAM views are typical only) | 49 |
+| SLVT instances | 0 | 0 in synthesis, final netlist, DEF and GDS | 49 |
+| size | about 85,000 placed cells, 24 macros | 102,070 synthesized standard cells; 119,121 placed with tree, hold, repair and port buffers; the estimate's registers and logic make the difference to run 46's 83,426 and 98,973 | 49 |
+| scan | 17 chains, at most 1,700 flops (1,200 before the estimate) | 15 chains of 1,623 flops, one of 1,622 and one of 94, shift simulation passes | 49 |
+| coverage, mutants, gate-level simulation | as the sign-off command requires | all pass (mutants 27 of 30 and 16 of 20; four survivors in the estimate have no better test yet) | 49 |
 
 Release 2.0 set its own targets on the same limits, outline, pins and port
 budgets. The layout at this commit is measured against them below; the
@@ -76,37 +75,46 @@ clocks.
 
 | release 2.0 target | measured | run |
 |---|---|---|
-| SIGNOFF PASS in both configurations on one layout built by make | SIGNOFF PASS at 870 ps and at 800 ps, 29 checks each | 46 |
-| setup at SS >= +16 ps in func at 800 ps | +24.9 ps | 46 |
-| hold at FF >= +6 ps by the sign-off in both modes and configurations | +8.0 ps | 46 |
-| insertion <= 380 ps and skew <= 60 ps at every corner (own check) | met at SS, TT and FF (45.6 ps of skew at SS) | 46 |
-| standard-cell and tree power <= 72.5 mW at 1.15 GHz, <= 78.8 mW at 1.25 GHz | 72.2 mW and 78.5 mW (macros apart) | 46 |
-| static IR drop <= 2.7% per rail | 1.18% at most | 46 |
-| placed standard cells <= 96,000 | **miss**: 98,973 (94,890 on the 2.0 candidate; 3,600 more come with synthesis, the trailing flags and their decode) | 46 |
-| the same die, pins and pin layers as release 1.2 | `make check-abstract` passes | 46 |
+| SIGNOFF PASS in both configurations on one layout built by make | SIGNOFF PASS at 870 ps and at 800 ps, 29 checks each | 49 |
+| setup at SS >= +16 ps in func at 800 ps | +25.0 ps | 49 |
+| hold at FF >= +6 ps by the sign-off in both modes and configurations | +7.2 ps | 49 |
+| insertion <= 380 ps and skew <= 60 ps at every corner (own check) | met at SS, TT and FF (52.0 ps of skew at SS) | 49 |
+| standard-cell and tree power <= 72.5 mW at 1.15 GHz, <= 78.8 mW at 1.25 GHz | **miss**: 84.5 mW and 91.9 mW (macros apart), the estimate's registers and logic | 49 |
+| static IR drop <= 2.7% per rail | 1.21% at most | 49 |
+| placed standard cells <= 96,000 | **miss**: 119,121 (98,973 on run 46; the estimate's write stamps, marks and pipelines) | 49 |
+| the same die, pins and pin layers as release 1.2 | `make check-abstract` passes; the LEF views are unchanged | 49 |
 | release runs of both configurations, DRC seed draws | not run on this layout | |
 
 ## Closed and open
 
-**Clients at the timing allowance are not held for every map that the
-placement rules allow, and the map switch has a rule across the pair of
-maps (runs 47 and 48).** A tributary whose last data slot lies 3 bytes before
-its evaluation word (case C) underflows long after start-up with a client
-that sends its words within 0.1 of a word time of when they are due. The
-engine's estimate lies from 1.8 bytes above to 5.8 bytes below the balance
-over the rules, and the budget needs 29.1 bytes of room where the FIFO gives
-24.4 (*Thunderbird-FGM slot packer specification*, FIFO fill budget). Run
-47's sweep of maps at each end of every rule finds drops or underflows at
-every end. By the budget, the rules alone would need runs of at most 14
-bytes, which a full map cannot fit. Run 48 built an estimate from the time
-since each client's latest word (per-tributary write stamps, slot sums and
-passed marks). It closes the budget, and it passed the model's sweep at the
-rule ends and every bench run, but synthesis gave 111,558
-cells and 27,825 registers and the layout stopped at global route with
--55.6 ps of setup and 67.0% of the core, so it was reverted. The RTL and the
-layout are those of run 46. The model's test of case C and the bench's
-`allowance` run are expected failures, and no bound on the underflows of a
-client at the allowance is stated.
+**Clients at the timing allowance are held by a balance estimate (run 49).**
+Each data slot estimates its tributary's balance at the next evaluation word
+from the fill it leaves and the time since the client's latest word, credited
+at `N - 0.5` bytes per multiframe with `N` named by the preload, and the
+evaluation decides against a threshold by allocation (*Thunderbird-FGM slot
+packer specification*, FIFO fill budget and Justification). The budget closes
+for allocations of 2 to 64 bytes with at least 0.08 bytes to spare. A
+tributary whose client sends each word within 0.1 of a word time, from an
+empty FIFO at enabling or later, drops no word, underflows fewer than 40
+bytes from the client's first word on and none after its first data
+decision. The model's tests run case C and maps at both ends of every
+placement rule against that bound, and the bench's five `allowance` runs hold
+16 tributaries of case C to it. A preload now carries its tributary's
+allocation, so maps written before this change must be compiled again.
+
+Open: a start-up underflow of a slot that is short only by the client's next
+word can leave the balance above the window, and a client near `N` then
+drops a word (design review C32; 7 of 600 starts of tributary 19, exactly
+paced clients too). No placement rule that keeps a full map compilable
+excludes it, and the model's test of that map stays in as an expected
+failure. A framer that takes line words unevenly is not bounded either
+(C31): a stall of 30 cycles lets a 47-byte client produce about 3.9 bytes
+that no slot reads, the estimate counts its age in advancing cycles, and no
+stall sweep has been run. The estimate costs 18,644 synthesized cells over
+run 46, so the 2.0 targets of 96,000 placed cells and 72.5 mW of
+standard-cell and tree power are missed. Four mutants in the estimate
+survive the bench (a threshold bound, the passed mark never cleared or
+cleared by a preload); no test was added for them yet.
 
 A switch between two maps that each keep the rules could move a run across a
 tributary's evaluation word, so the tributary read a whole run more or less
@@ -121,37 +129,8 @@ checker's verdicts on the three maps of case D from a generated file: with
 the pair that moves the run marked as accepted, as the old checker had it,
 the run fails on the lost word.
 
-**The justification loop and the APB response at a core reset are mended,
-and the block is laid out and signed off again (run 46).** The engine's fill
-sample at the evaluation word sat at a free phase of the client's 8-byte
-words, so clients exactly paced near either end of their range lost words or
-sent unmarked stuff. Each bank now also keeps, per tributary, whether the fill
-left by its latest data slot reaches 11 bytes, the map rules place that slot
-half a client word before the evaluation word, and the decision takes the
-larger of the two bounds against 15 bytes; the map compiler, the checker, the
-reference model and the specification follow (*Thunderbird-FGM slot packer
-specification*, FIFO fill budget and Justification). A client may send its
-words 0.1 of a word time early or late, not one word as the fill budget
-stated before; that is listed as a miss above. A core reset no longer
-rewrites the APB response without a toggle of the acknowledge, and an RTL
-assertion holds the response while the acknowledge stands still. The bench's
-steady run and the reset sweep of its `reset_core` run fail on the RTL
-before these changes and pass after; so do the model's tests of the same
-cases and of clients at the allowance. The ECO stage now takes a hold buffer
-out only with 8 ps beyond its margin (run 45 ended at +3.5 ps with 4 ps).
-Under both configurations `make signoff` gave SIGNOFF PASS with 29 checks,
-and the project's own checks passed 9 of 9. No ECO script or metal patch
-was made for the 2.0 candidate's layout outside the flow's own ECO stage, so
-none is left over; that layout builds from commit 14d0905.
-
-Open: release 2.0 was not released, because its release run at 870 ps was
-not run before the mend; the layout at this commit has had no release run
-and no DRC seed draws. It misses the 2.0 target of 96,000 placed cells by
-2,973. The client ports carry 1,879 hold buffers,
-about 3.2 per input port. The fill budget has no term for a framer that pulls
-line words unevenly: a stall of 30 cycles lets a 47-byte client produce
-about 3.9 bytes that no slot reads, and the interface states no pacing bound
-for `line_ready`; no stall sweep has been run. The pending list is empty.
+Open: release 2.0 was not released; the layout at this commit has had no
+release run and no DRC seed draws. The pending list is empty.
 
 **Release 1.2, commit d449250, is the last release** ([release
 notes](doc/release.rst)). It runs at 870 ps with +20.2 ps of setup at SS and
@@ -173,9 +152,10 @@ and the [integration notes](doc/integration.rst).
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout.
 It checks the locked limits and runs the bench, coverage and the mutants check
-through the sign-off command, the model tests, the two bench runs of cases C
-and D that the sign-off's limit of 12 bench runs leaves out (`make
-bench-cases`, the `allowance` run as a listed miss), the Vt checks with a planted
+through the sign-off command, the model tests, the seven bench runs that the
+sign-off's limit of 12 bench runs leaves out (`make bench-cases`: case D's
+switch pairs, a slot on its evaluation word, and five `allowance` runs of
+case C), the Vt checks with a planted
 SLVT cell, then synthesizes, places, builds the clock tree, routes, runs the
 Vt recovery and the ECO stage and finishes the full-size block, proves the
 final netlist equal to the RTL, runs the early sign-off checks on the placed
