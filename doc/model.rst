@@ -263,6 +263,12 @@ package. They cover the following:
   underflow after the first data decision, fewer than 40 bytes underflowed
   from the client's first word on), and with every threshold two bytes
   lower the same runs are seen to break it;
+* tributary 19 (32 bytes in runs of 8 and 8 bytes at words 92 and 93 and at
+  231 and 232) keeps the placement rules, and three starts of its client at
+  31.5 and 31.9 bytes per multiframe are expected to keep the start-up bound;
+  that test is marked as an expected failure, because a start-up underflow
+  there leaves the balance above the window and a word is dropped (design
+  review C32);
 * a pair of maps that moves tributary 342's run across its evaluation word
   is refused in both directions, loses a word one way and underflows the
   other way in the bank model, and a pair that keeps the run before the
