@@ -164,11 +164,12 @@ floorplan and clock tree checks with their planted faults. Routing, the
 recovery, the ECO stage and finishing fail on a router violation or negative
 slack unless signoff/pending lists it, and the clock tree check fails on a
 miss unless signoff/pending lists `check-clock-tree`. A fresh clone of commit
-a04a010 ran `.ci/run` with an empty home folder, `FLOW_THREADS=4` and a
-python3 from pyenv first on the path, in 36 min on this machine, with 23
-steps passed and none failed (the model's tests 69 passed and 2 expected
-failures; `make bench-cases` 2 passed, the `allowance` run printing its
-listed miss); the commits after it change documents only.
+c7f3e1c ran `.ci/run` with an empty home folder, `FLOW_THREADS=4` and a
+python3 from pyenv first on the path, in 44 min on this machine, with 23
+steps passed and none failed (the model's tests 77 passed and 1 expected
+failure, C32; `make bench-cases` 7 passed; the flow finished at +25.4 ps
+setup and +7.2 ps hold by its own report); the commits after it change
+documents only.
 
 `make signoff` rebuilds every stage to GDS and the hand-off views, runs the
 whole sign-off command under both configurations side by side and then the
